@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 include flow/rxb_part/rxb_part.mk
 include flow/teulon_rxb/teulon_rxb.mk
+include checks/checks.mk
 
 .PHONY: all ci bench model model-test cases signoff-function signoff-early
 
@@ -37,6 +38,22 @@ signoff-function:
 # constraints and taps before routing, on every level
 signoff-early: rxb_part-place rxb_part-views teulon_rxb-synth
 	signoff run signoff/rxb_part.toml --early $(RXB_PART_BUILD)/6_gplace.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_rxb_part
-	signoff run signoff/teulon_rxb.toml --early $(TEULON_RXB_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_teulon_rxb
+	signoff run signoff/teulon_rxb.toml --early $(TEULON_RXB_BUILD)/synth.v -D views=views_placed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_teulon_rxb
 
 ci: model-test cases signoff-function rxb_part-place rxb_part-check signoff-early
+
+# Every level to GDS, then sign-off of both levels with both power workloads
+# and the project's own scripts. A failing run does not stop the next; the
+# summary at the end fails unless every run passed.
+.PHONY: signoff rxb_part-final teulon_rxb-final
+rxb_part-final: $(RXB_PART_BUILD)/final.gds rxb_part-final-views
+teulon_rxb-final: rxb_part-final $(TEULON_RXB_BUILD)/final.gds
+
+signoff: teulon_rxb-final
+	-signoff run signoff/rxb_part.toml --record -j $(SIGNOFF_JOBS)
+	-signoff run signoff/rxb_part.toml -D workload=shift -D tag=-shift -j $(SIGNOFF_JOBS)
+	-signoff run signoff/teulon_rxb.toml --record -j $(SIGNOFF_JOBS)
+	-signoff run signoff/teulon_rxb.toml -D workload=shift -D tag=-shift -j $(SIGNOFF_JOBS)
+	-$(MAKE) -k checks
+	-$(MAKE) -k dft
+	python3 flow/signoff_summary.py $(BUILD)/signoff rxb_part rxb_part-shift teulon_rxb teulon_rxb-shift

@@ -43,8 +43,12 @@ set_input_delay {*}$outside -min 0 [get_ports {ecr*_valid ecr*_vc ecr*_class* ec
 set_output_delay {*}$outside -max 500 [get_ports ecr*_ready]
 set_output_delay {*}$outside -min 0 [get_ports ecr*_ready]
 
-# The chains carry nothing in this mode, but the scan enable is a register
-# output, so the scan inputs stay timed. They get a quarter period outside.
+# The chains carry nothing in this mode. The scan enable is a register
+# output, but it is low from the first cycle with test_mode low (an assertion
+# in the clock controller holds this), so no SI pin is ever selected and the
+# chain paths between partitions are false. The die's scan pins keep a
+# quarter period outside.
+set_false_path -through [get_pins {u_part*/scan_in*}]
 set_input_delay {*}$outside -max 250 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 250 [get_ports scan_out*]

@@ -1,6 +1,7 @@
 # openroad -python -exit -no_init flow/check_floorplan.py LEVEL [DATABASE] [SETTINGS]
 
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -324,7 +325,7 @@ def check_scan(block, settings):
 
     chains = int(value("scan_chains"))
     linked = [f.getName() for f in scan if f.findITerm("SI").getNet() is not None]
-    if value("scan_stitched") != "1":
+    if value("scan_stitched") != "1" and os.environ.get("RXB_SCAN_STITCHED") != "1":
         report("scan chains", not linked,
                f"not stitched at this stage, {len(linked)} scan inputs connected, {chains} chains planned")
         return

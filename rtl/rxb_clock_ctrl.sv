@@ -44,6 +44,9 @@ module rxb_clock_ctrl (
     dead_frame <= test_mode & (frame_end ? mode_change : dead_frame);
   end
 
+  // functional mode never selects a scan input, which the top's constraints rely on
+  assert property (@(posedge clk) !test_mode |=> !scan_enable);
+
   // an enable loaded in cycle n is latched by the gate while clk is low and passes the
   // pulse that starts cycle n + 1, so it is decided two cycles ahead; in cycles 2 and 3
   // that decision belongs to the next frame

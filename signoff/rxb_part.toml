@@ -1,5 +1,11 @@
-include = "signoff/rxb_part.limits.toml"
+include = ["signoff/rxb_part.limits.toml", "signoff/rxb_part.$workload.toml"]
+name = "rxb_part$tag"
 design = "designs/rxb_part.json"
+
+# workload: full (default) or shift for power, run with -D workload=shift -D tag=-shift
+[vars]
+workload = "full"
+tag = ""
 
 [files]
 synth = "build/rxb_part/synth.v"

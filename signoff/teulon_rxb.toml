@@ -1,6 +1,14 @@
-include = "signoff/teulon_rxb.limits.toml"
+include = ["signoff/teulon_rxb.limits.toml", "signoff/teulon_rxb.$workload.toml", "signoff/teulon_rxb.bumps.toml"]
+name = "teulon_rxb$tag"
 design = "designs/teulon_rxb.json"
 patience = 4
+
+# views: the partition's final views, or views_placed before it is routed
+# workload: full (default) or shift for power, run with -D workload=shift -D tag=-shift
+[vars]
+views = "views"
+workload = "full"
+tag = ""
 
 [files]
 synth = "build/teulon_rxb/synth.v"
@@ -23,9 +31,9 @@ sdc = ["constraints/teulon_rxb.shift.sdc"]
 # hardened partition and memories
 [[macro]]
 name = "rxb_part"
-lef = "build/rxb_part/views/rxb_part.lef"
+lef = "build/rxb_part/$views/rxb_part.lef"
 gds = "build/rxb_part/final.gds"
-lib = { slow = "build/rxb_part/views/rxb_part_slow.lib", typical = "build/rxb_part/views/rxb_part_typical.lib", fast = "build/rxb_part/views/rxb_part_fast.lib" }
+lib = { slow = "build/rxb_part/$views/rxb_part_slow.lib", typical = "build/rxb_part/$views/rxb_part_typical.lib", fast = "build/rxb_part/$views/rxb_part_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

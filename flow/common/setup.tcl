@@ -16,6 +16,9 @@ foreach vt {L R SL} {
 foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
+if {[info exists part_views]} {
+  read_lef $part_views/rxb_part.lef
+}
 
 # slow and fast corners; the SRAMs have one typical view, used at both
 source $platform/liberty_suppressions.tcl
@@ -28,6 +31,9 @@ foreach {corner pvt} {slow SS fast FF} {
   }
   foreach master $sram_masters {
     read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+  if {[info exists part_views]} {
+    read_liberty -corner $corner $part_views/rxb_part_$corner.lib
   }
 }
 

@@ -37,6 +37,9 @@ set keepouts {}
 set scan_chains 8
 set scan_stitched 0
 
+# database names of the later stages
+set stages {cts 8_cts grt 9_grt route 10_route}
+
 # placement
 set place_density 0.60
 

@@ -2,10 +2,11 @@ set root [file normalize [file dirname [info script]]/../..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RXB_BUILD)
 set view $::env(RXB_VIEW)
-set views $build/views
+set stage $::env(RXB_VIEW_STAGE)
+set views $build/[dict get {placed views_placed cts views_cts final views} $stage]
 file mkdir $views
 
-read_db $build/6_gplace.odb
+read_db $build/[dict get {placed 6_gplace cts 8_cts final final} $stage].odb
 
 # abstract with the M6 supply straps as its pins
 if {$view eq "lef"} {
@@ -44,12 +45,25 @@ puts $target [join $kept \n]
 close $target
 read_sdc $sdc
 
-# Clocks stay ideal and wires are estimated from placement, so the arcs are
-# a placed-stage estimate without the partition's clock tree.
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# From placement the clocks stay ideal and wires are estimated, so the arcs
+# are an estimate without the partition's clock tree. From the clock tree
+# stage they carry the tree on estimated wires, which lets the top build its
+# own tree before the partition is routed. From the final database they
+# carry the tree and the extracted wires.
+if {$stage eq "placed"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+} elseif {$stage eq "cts"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+} else {
+  read_spef $build/final.spef
+  set_propagated_clock [all_clocks]
+}
 
 write_timing_model -library_name rxb_part_$view -cell_name rxb_part $views/rxb_part_$view.lib.tmp
 file rename -force $views/rxb_part_$view.lib.tmp $views/rxb_part_$view.lib

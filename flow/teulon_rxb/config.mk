@@ -14,7 +14,7 @@ export SDC_FILE = $(RXB_ROOT)/constraints/teulon_rxb.func.sdc
 # The partition is a black box from its abstract and its slow view. Its RTL
 # is left out, since slang would elaborate the units below it. The SRAMs lie
 # inside the partition only.
-export RXB_PART_VIEWS ?= $(RXB_ROOT)/build/rxb_part/views
+export RXB_PART_VIEWS ?= $(RXB_ROOT)/build/rxb_part/views_placed
 export ADDITIONAL_LEFS = $(RXB_PART_VIEWS)/rxb_part.lef
 export ADDITIONAL_LIBS = $(RXB_PART_VIEWS)/rxb_part_slow.lib
 

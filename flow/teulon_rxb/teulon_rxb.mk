@@ -3,15 +3,17 @@ RXB_ROOT ?= $(abspath $(TEULON_RXB_FLOW)/../..)
 TEULON_RXB_BUILD ?= $(RXB_ROOT)/build/teulon_rxb
 TEULON_RXB_THREADS ?= 4
 
-# Partition views from its placed database, each corner in a session of its
-# own. Clocks are ideal there, so the arcs are a placed-stage estimate.
+# Partition views, each corner in a session of its own: from its placed
+# database for the top's synthesis and placement, and from its final database
+# for the top's clock tree, routing and sign-off.
+RXB_PART_PLACED_VIEWS = $(RXB_PART_BUILD)/views_placed
 RXB_PART_VIEWS = $(RXB_PART_BUILD)/views
 RXB_PART_CORNERS = slow typical fast
-RXB_PART_VIEW_INPUTS = $(RXB_PART_BUILD)/6_gplace.odb $(RXB_PART_FLOW)/views.tcl
+RXB_PART_VIEW_SCRIPT = $(RXB_PART_FLOW)/views.tcl $(RXB_ROOT)/constraints/rxb_part.func.sdc
 
 # the top's synthesized netlist and the partition's abstract
 TEULON_RXB_NETLIST ?= $(TEULON_RXB_BUILD)/synth.v
-TEULON_RXB_PART_LEF ?= $(RXB_PART_VIEWS)/rxb_part.lef
+TEULON_RXB_PART_LEF ?= $(RXB_PART_PLACED_VIEWS)/rxb_part.lef
 
 # full load at the typical corner, for the grid's drop before placement
 TEULON_RXB_LOAD_MW ?= 480
@@ -19,9 +21,10 @@ TEULON_RXB_LOAD_MW ?= 480
 TEULON_RXB_OPENROAD = RXB_BUILD=$(TEULON_RXB_BUILD) RXB_NETLIST=$(TEULON_RXB_NETLIST) \
 	RXB_PART_LEF=$(TEULON_RXB_PART_LEF) openroad -exit -no_init -threads $(TEULON_RXB_THREADS)
 
-.PHONY: rxb_part-views teulon_rxb-synth teulon_rxb-floorplan teulon_rxb-grid teulon_rxb-grid-ir teulon_rxb-place teulon_rxb-picture
+.PHONY: rxb_part-views rxb_part-final-views teulon_rxb-synth teulon_rxb-floorplan teulon_rxb-grid teulon_rxb-grid-ir teulon_rxb-place teulon_rxb-picture
 
-rxb_part-views: $(RXB_PART_VIEWS)/rxb_part.lef $(foreach corner,$(RXB_PART_CORNERS),$(RXB_PART_VIEWS)/rxb_part_$(corner).lib)
+rxb_part-views: $(RXB_PART_PLACED_VIEWS)/rxb_part.lef $(foreach corner,$(RXB_PART_CORNERS),$(RXB_PART_PLACED_VIEWS)/rxb_part_$(corner).lib)
+rxb_part-final-views: $(RXB_PART_VIEWS)/rxb_part.lef $(foreach corner,$(RXB_PART_CORNERS),$(RXB_PART_VIEWS)/rxb_part_$(corner).lib)
 teulon_rxb-synth: $(TEULON_RXB_NETLIST)
 teulon_rxb-floorplan: $(TEULON_RXB_BUILD)/floorplan.odb
 teulon_rxb-grid: $(TEULON_RXB_BUILD)/grid.odb
@@ -29,15 +32,18 @@ teulon_rxb-grid-ir: $(TEULON_RXB_BUILD)/grid_ir.log
 teulon_rxb-place: $(TEULON_RXB_BUILD)/place.odb
 teulon_rxb-picture: $(RXB_ROOT)/runs/teulon_rxb_floorplan.png $(RXB_ROOT)/runs/teulon_rxb_place.png
 
-$(RXB_PART_VIEWS)/rxb_part.lef: $(RXB_PART_VIEW_INPUTS)
-	mkdir -p $(RXB_PART_VIEWS)
-	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW=lef openroad -exit -no_init -threads 1 \
-		-log $(RXB_PART_VIEWS)/lef.log $(RXB_PART_FLOW)/views.tcl
-
-$(RXB_PART_VIEWS)/rxb_part_%.lib: $(RXB_PART_VIEW_INPUTS) $(RXB_ROOT)/constraints/rxb_part.func.sdc
-	mkdir -p $(RXB_PART_VIEWS)
-	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW=$* openroad -exit -no_init -threads 1 \
-		-log $(RXB_PART_VIEWS)/$*.log $(RXB_PART_FLOW)/views.tcl
+$(RXB_PART_PLACED_VIEWS)/rxb_part.lef: $(RXB_PART_BUILD)/6_gplace.odb $(RXB_PART_VIEW_SCRIPT)
+	mkdir -p $(@D)
+	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW_STAGE=placed RXB_VIEW=lef openroad -exit -no_init -threads 1 -log $(@D)/lef.log $(RXB_PART_FLOW)/views.tcl
+$(RXB_PART_PLACED_VIEWS)/rxb_part_%.lib: $(RXB_PART_BUILD)/6_gplace.odb $(RXB_PART_VIEW_SCRIPT)
+	mkdir -p $(@D)
+	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW_STAGE=placed RXB_VIEW=$* openroad -exit -no_init -threads 1 -log $(@D)/$*.log $(RXB_PART_FLOW)/views.tcl
+$(RXB_PART_VIEWS)/rxb_part.lef: $(RXB_PART_BUILD)/final.odb $(RXB_PART_VIEW_SCRIPT)
+	mkdir -p $(@D)
+	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW_STAGE=final RXB_VIEW=lef openroad -exit -no_init -threads 1 -log $(@D)/lef.log $(RXB_PART_FLOW)/views.tcl
+$(RXB_PART_VIEWS)/rxb_part_%.lib: $(RXB_PART_BUILD)/final.odb $(RXB_PART_VIEW_SCRIPT)
+	mkdir -p $(@D)
+	RXB_BUILD=$(RXB_PART_BUILD) RXB_VIEW_STAGE=final RXB_VIEW=$* openroad -exit -no_init -threads 1 -log $(@D)/$*.log $(RXB_PART_FLOW)/views.tcl
 
 # synthesis in ORFS, with the partition as a black box
 TEULON_RXB_RTL = $(addprefix $(RXB_ROOT)/rtl/,rxb_pkg.sv teulon_rxb.sv rxb_alloc.sv rxb_egress_credit.sv \
@@ -45,9 +51,9 @@ TEULON_RXB_RTL = $(addprefix $(RXB_ROOT)/rtl/,rxb_pkg.sv teulon_rxb.sv rxb_alloc
 TEULON_RXB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TEULON_RXB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TEULON_RXB_FLOW)/config.mk \
 	WORK_HOME=$(TEULON_RXB_BUILD)/orfs NUM_CORES=$(TEULON_RXB_THREADS) \
-	RXB_PART_VIEWS=$(RXB_PART_VIEWS) DONT_USE_CELLS="$(TEULON_RXB_DONT_USE)"
+	RXB_PART_VIEWS=$(RXB_PART_PLACED_VIEWS) DONT_USE_CELLS="$(TEULON_RXB_DONT_USE)"
 
-$(TEULON_RXB_BUILD)/synth.v: $(TEULON_RXB_RTL) $(TEULON_RXB_FLOW)/config.mk $(RXB_PART_VIEWS)/rxb_part.lef $(RXB_PART_VIEWS)/rxb_part_slow.lib
+$(TEULON_RXB_BUILD)/synth.v: $(TEULON_RXB_RTL) $(TEULON_RXB_FLOW)/config.mk $(RXB_PART_PLACED_VIEWS)/rxb_part.lef $(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib
 	mkdir -p $(TEULON_RXB_BUILD)
 	$(TEULON_RXB_ORFS) synth
 	cp $(TEULON_RXB_BUILD)/orfs/results/asap7/teulon_rxb/base/1_2_yosys.v $@
@@ -66,9 +72,9 @@ $(TEULON_RXB_BUILD)/grid_ir.log: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)
 	mv $@.tmp $@
 
 # spine registers, then global placement and the timing report at the slow corner
-$(TEULON_RXB_BUILD)/place.odb: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)/place.tcl $(RXB_PART_VIEWS)/rxb_part_slow.lib \
+$(TEULON_RXB_BUILD)/place.odb: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)/place.tcl $(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib \
 		$(RXB_ROOT)/constraints/teulon_rxb.func.sdc
-	RXB_PART_LIB=$(RXB_PART_VIEWS)/rxb_part_slow.lib $(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/place.log $(TEULON_RXB_FLOW)/place.tcl
+	RXB_PART_LIB=$(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib $(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/place.log $(TEULON_RXB_FLOW)/place.tcl
 
 $(RXB_ROOT)/runs/teulon_rxb_place.png: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RXB_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen RXB_ODB=$< RXB_PICTURE=$@ \
@@ -77,3 +83,37 @@ $(RXB_ROOT)/runs/teulon_rxb_place.png: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RX
 $(RXB_ROOT)/runs/teulon_rxb_floorplan.png: $(TEULON_RXB_BUILD)/floorplan.odb $(TEULON_RXB_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen RXB_ODB=$< RXB_PICTURE=$@ \
 		openroad -exit -no_init -threads $(TEULON_RXB_THREADS) $(TEULON_RXB_FLOW)/picture.tcl
+
+# scan flops, the top's chain segments and the scan enable tree
+$(TEULON_RXB_BUILD)/scan.odb: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RXB_FLOW)/scan.tcl $(RXB_ROOT)/flow/common/scan.tcl
+	$(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/scan.log $(TEULON_RXB_FLOW)/scan.tcl
+
+# clock tree, routing and the final database, as in the partition
+TEULON_RXB_STAGE = RXB_BUILD=$(TEULON_RXB_BUILD) RXB_LEVEL_FLOW=$(TEULON_RXB_FLOW) RXB_PART_VIEWS=$(RXB_PART_VIEWS) \
+	RXB_PART_LATENCY=$(RXB_PART_BUILD)/8_cts_latency.txt \
+	openroad -exit -no_init -threads $(TEULON_RXB_THREADS)
+$(TEULON_RXB_BUILD)/cts.odb: $(TEULON_RXB_BUILD)/scan.odb $(TEULON_RXB_FLOW)/cts.tcl $(RXB_ROOT)/flow/common/cts_repair.tcl \
+		$(RXB_PART_BUILD)/8_cts.odb $(RXB_PART_VIEWS)/rxb_part.lef $(RXB_PART_VIEWS)/rxb_part_slow.lib $(RXB_PART_VIEWS)/rxb_part_fast.lib
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/cts.log $(TEULON_RXB_FLOW)/cts.tcl
+$(TEULON_RXB_BUILD)/grt.odb: $(TEULON_RXB_BUILD)/cts.odb $(RXB_ROOT)/flow/common/grt.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/grt.log $(RXB_ROOT)/flow/common/grt.tcl
+$(TEULON_RXB_BUILD)/route.odb: $(TEULON_RXB_BUILD)/grt.odb $(RXB_ROOT)/flow/common/drt.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/route.log $(RXB_ROOT)/flow/common/drt.tcl
+$(TEULON_RXB_BUILD)/final.odb: $(TEULON_RXB_BUILD)/route.odb $(RXB_ROOT)/flow/common/final.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/final.log $(RXB_ROOT)/flow/common/final.tcl
+
+# GDS with the partition's own layout merged in
+TEULON_RXB_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(RXB_PART_VIEWS)/rxb_part.lef
+$(TEULON_RXB_BUILD)/final.gds: $(TEULON_RXB_BUILD)/final.odb $(RXB_PART_BUILD)/final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(TEULON_RXB_BUILD)/klayout.lyt --lef-files $(TEULON_RXB_LEFS) --reference-dir $(TEULON_RXB_BUILD)
+	cd $(TEULON_RXB_BUILD) && $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=teulon_rxb -rd in_def=final.def \
+		-rd in_files="$(RXB_PART_GDS_CELLS) $(RXB_PART_BUILD)/final.gds" -rd seal_file="" -rd out_file=final.tmp.gds \
+		-rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
+	mv $(TEULON_RXB_BUILD)/final.tmp.gds $@
+
+# bump feed points for the sign-off drop, from the grid run
+$(RXB_ROOT)/signoff/teulon_rxb.bumps.toml: $(TEULON_RXB_BUILD)/grid_ir.log
+	{ echo "# generated by make signoff/teulon_rxb.bumps.toml (flow/teulon_rxb/grid_ir.tcl): the M9 feed points under each bump's pad"; \
+	  cat $(TEULON_RXB_BUILD)/power_sources.toml; } > $@

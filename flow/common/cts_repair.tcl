@@ -1,0 +1,47 @@
+source $root/flow/common/clock_latency.tcl
+
+# port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level.func.sdc
+estimate_parasitics -placement
+detailed_placement
+
+set reports $build/reports
+set stage [dict get $stages cts]
+file mkdir $reports
+report_clock_skew -setup -corner slow -digits 1 > $reports/${stage}_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $reports/${stage}_skew.rpt
+puts "before repair"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Slew, capacitance and long wires of the nets built after placement (scan
+# enable tree, chains, delay chains), before hold is judged on them.
+repair_design
+
+# Hold is repaired with the test pins free, so that the shift paths get
+# their buffers too. Setup is left to the RTL while it misses by hundreds of
+# picoseconds on thousands of endpoints: a trial repair here made no
+# progress on the worst endpoint in 80 iterations.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/$stage.odb
+
+puts "after repair"
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+
+set latency [open $build/${stage}_latency.txt w]
+puts $latency [format %.1f [register_clock_arrival]]
+close $latency

@@ -1,0 +1,34 @@
+source $::env(RXB_LEVEL_FLOW)/settings.tcl
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/[dict get $stages cts].odb
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level.func.sdc
+set_dont_use $dont_use
+source $platform/setRC.tcl
+
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -verbose -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion.rpt
+
+# antenna diodes where the global routes break the ratio
+estimate_parasitics -global_routing
+repair_antennas -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
+check_placement -verbose
+global_connect
+
+write_db $build/[dict get $stages grt].odb
+
+estimate_parasitics -global_routing
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/[dict get $stages grt]_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/[dict get $stages grt]_hold.rpt

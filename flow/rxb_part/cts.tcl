@@ -1,0 +1,83 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/setup.tcl
+
+read_db $build/7_scan.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 0
+read_sdc $root/constraints/rxb_part.func.sdc
+set_dont_use $dont_use
+
+# the hold room beside the SRAM pins is free from here on
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+detailed_placement
+check_placement -verbose
+
+# The SRAMs leave the clock net while the tree is built, or the builder
+# gives them a tree of their own clocked far ahead of the registers.
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the
+# net that drives the nearest leaf buffer's parent. Its clock then arrives
+# about one buffer ahead of the registers around it, and the pin's load and
+# wire stay off the register tree.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_buffers $inst
+      break
+    }
+  }
+}
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach sram $srams {
+  set pin [[$sram findITerm clk] getBBox]
+  set best {}
+  set best_distance 1e18
+  foreach buffer $leaf_buffers {
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set parent {}
+  foreach iterm [[[$best findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  set name [$sram getName]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_[string map {/ _} $name]]
+  set net [odb::dbNet_create $block clknet_sram_[string map {/ _} $name]]
+  [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  $net setSigType CLOCK
+  $buffer setLocation [$pin xMax] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "$name clocked beside its pin from the input of [$parent getName]"
+}
+write_db $build/8_cts_tree.odb
+
+source $root/flow/common/cts_repair.tcl

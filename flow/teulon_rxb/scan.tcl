@@ -1,0 +1,94 @@
+set root [file normalize [file dirname [info script]]/../..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(RXB_BUILD)
+source $root/flow/common/scan.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(RXB_PART_LEF)
+read_db $build/place.odb
+set block [ord::get_db_block]
+
+# The clock-control flops stay off the chains, as do the reset
+# synchronizers, whose asynchronous reset no scan flop has.
+set scan_enable [[[$block findInst u_part0] findITerm scan_en] getNet]
+puts "swapped [swap_scan_flops $block $scan_enable u_clock_ctrl*] flops to scan flops"
+set left {}
+foreach name [unscanned_flops $block u_clock_ctrl*] {
+  if {![string match *DFFASR* $name]} {
+    lappend left $name
+  }
+}
+if {[llength $left]} {
+  error "flops without a scan twin: [join [lrange $left 0 19] {, }]"
+}
+
+# The spine registers were fixed for global placement at their old width.
+# The scan flops are wider, so they are released to legalization.
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The top's segment follows partition 1 on every chain. The RTL joins
+# partition 1's scan_out to the die port, so the port gets a net of its own.
+set scan_in_nets {}
+set scan_out_nets {}
+set names {}
+for {set k 0} {$k < 8} {incr k} {
+  set from [[[$block findInst u_part1] findITerm "scan_out\[$k\]"] getNet]
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set to [$port getNet]
+  while {$to ne $from} {
+    set driver {}
+    foreach iterm [$to getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set to [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+  }
+  $port disconnect
+  set own [odb::dbNet_create $block scan_out_port$k]
+  $port connect $own
+  lappend scan_in_nets $from
+  lappend scan_out_nets $own
+  lappend names "scan_in\[$k\]" "scan_out\[$k\]"
+}
+
+# scan enable tree, then the chains by location, west to east
+lassign [rebuild_fanout_tree $block $scan_enable BUFx4_ASAP7_75t_L 24 scan_en_tree] removed loads buffers
+puts "scan enable: $removed buffers removed, $loads loads on $buffers tree buffers"
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set orders {}
+foreach order [chain_order $block $flops 8 4.32 x] {
+  lappend orders [lsort -command {apply {{a b} {string compare [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName]}}} $order]
+}
+set chains [stitch_chains $block $orders $scan_in_nets $scan_out_nets top_scan]
+set lengths {}
+foreach chain $chains {
+  lappend lengths [expr {[llength $chain] - 1}]
+}
+puts "top segments: $lengths cells"
+
+set segments {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend segments {"u_part6" "u_part7" "u_part4" "u_part5" "u_part2" "u_part3" "u_part0" "u_part1" "top"}
+}
+write_chain_list $build/scan_chains.json teulon_rxb $chains \
+  [lmap {a b} $names {set a}] [lmap {a b} $names {set b}] ph0 $segments
+
+global_connect
+write_db $build/scan.odb
+write_verilog $build/scan.v

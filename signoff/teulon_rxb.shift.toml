@@ -1,0 +1,3 @@
+# scan shift with random data
+[power]
+workload = "test=shift +seed=10"
