@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 include flow/rxb_part/rxb_part.mk
 include flow/teulon_rxb/teulon_rxb.mk
 include checks/checks.mk
+include dft/dft.mk
 
 .PHONY: all ci bench model model-test cases signoff-function signoff-early
 

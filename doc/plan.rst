@@ -411,6 +411,36 @@ unit, and the route table. The size is open. The flops set a floor that no
 window depth removes, and the reduction is work on the queue, egress and
 window storage (clock-gated entry registers, shallower write queues).
 
+Scan and clock trees in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops are swapped for scan flops after the grid is built and stitched
+after global placement. A partition's flops are cut north to south into eight
+bands of equal count, and each band is walked in strips of 2.16 um, east and
+west by turns. The lockup latch of each chain stands at the chain's scan-out
+pin, so that the long wire back to the pins lies ahead of the latch, where the
+path has a whole cycle. The scan enable gets a tree of its own, each buffer
+driving at most four buffers or 24 flops. At the top the 3,374 scan flops
+follow partition 1, cut into eight bands from west to east; a chain that
+passes from the top's registers to the register port's gets a lockup latch at
+that change. The clock controller and the reset synchronizers, whose flops
+have an asynchronous reset that no scan flop has, stay off the chains. The
+stitch step writes the chain list (`scan_chains.json`) that goes to the tester.
+
+The partition's clock tree is built with the SRAMs' clock pins disconnected.
+Each SRAM then gets a buffer of its own beside its pin, fed from the net
+above the nearest leaf buffer, so that its load stays off the register tree.
+Hold is repaired with the test pins free, so that shift paths get their
+buffers, and on the scan-in branch only, since the repair buffers the failing
+loads of a net.
+
+At the top each partition's clock gate stands in the spine right above the
+partition's clock pin. The gate of the top's own registers is fed through a
+chain of buffers that brings those registers to the mean arrival of the
+partitions' registers, taken from the partition's clock tree run. The clock
+controller's flops sit at the root, so the outputs that reach gated registers
+(scan enable and core reset) pass a chain of buffers that keeps their hold.
+
 Power and IR drop
 -----------------
 

@@ -14,10 +14,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
 global_route -verbose -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion.rpt
 
-# antenna diodes where the global routes break the ratio
+# Slew and capacitance on the routed wires. The kit's LEF has no antenna
+# rules, so no diodes are placed.
 estimate_parasitics -global_routing
-repair_antennas -ratio_margin 20
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
 check_placement -verbose

@@ -263,7 +263,7 @@ proc write_chain_list {path design chains scan_in_names scan_out_names clock {se
     }
     set entry "    {\"index\": $k, \"scan_in\": \"[lindex $scan_in_names $k]\", \"scan_out\": \"[lindex $scan_out_names $k]\", \"clock\": \"$clock\",\n"
     if {$segments ne ""} {
-      append entry "     \"segments\": \[[join [lindex $segments $k] {, }]\],\n"
+      append entry "     \"segments\": \[[join [lmap segment [lindex $segments $k] {format {"%s"} $segment}] {, }]\],\n"
     }
     append entry "     \"lockup\": \"[string map {\\ \\\\} [lindex $chain end]]\", \"inverting_stages\": $flops,\n"
     append entry "     \"cells\": \[\n      [join $cells ",\n      "]\n     \]}"

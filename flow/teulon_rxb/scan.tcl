@@ -84,7 +84,7 @@ puts "top segments: $lengths cells"
 
 set segments {}
 for {set k 0} {$k < 8} {incr k} {
-  lappend segments {"u_part6" "u_part7" "u_part4" "u_part5" "u_part2" "u_part3" "u_part0" "u_part1" "top"}
+  lappend segments {u_part6 u_part7 u_part4 u_part5 u_part2 u_part3 u_part0 u_part1 top}
 }
 write_chain_list $build/scan_chains.json teulon_rxb $chains \
   [lmap {a b} $names {set a}] [lmap {a b} $names {set b}] ph0 $segments

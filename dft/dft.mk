@@ -1,0 +1,17 @@
+.PHONY: dft dft-part dft-top dft-faults
+
+dft: dft-part dft-top
+
+# scan shift and four-state reset on the routed netlists
+dft-part: $(RXB_PART_BUILD)/final.odb
+	dft/shift_sim --chains $(RXB_PART_BUILD)/scan_chains.json $(RXB_PART_BUILD)/final.v
+	dft/reset_4state $(RXB_PART_BUILD)/final.v
+dft-top: $(TEULON_RXB_BUILD)/final.odb $(RXB_PART_BUILD)/final.odb
+	dft/shift_sim --chains $(TEULON_RXB_BUILD)/scan_chains.json --chains $(RXB_PART_BUILD)/scan_chains.json \
+		$(TEULON_RXB_BUILD)/final.v $(RXB_PART_BUILD)/final.v
+	dft/reset_4state $(TEULON_RXB_BUILD)/final.v $(RXB_PART_BUILD)/final.v
+
+# broken copies, each of which must be reported
+dft-faults: $(RXB_PART_BUILD)/7_scan.odb
+	dft/shift_sim_faults --chains $(RXB_PART_BUILD)/scan_chains.json $(RXB_PART_BUILD)/7_scan.v
+	dft/reset_4state_faults $(RXB_PART_BUILD)/7_scan.v
