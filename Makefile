@@ -33,8 +33,8 @@ bench:
 
 # sign-off of the sources at both levels
 signoff-function:
-	signoff run signoff/rxb_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_rxb_part
-	signoff run signoff/teulon_rxb.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_teulon_rxb
+	signoff run signoff/rxb_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_rxb_part
+	signoff run signoff/teulon_rxb.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_teulon_rxb
 
 # constraints and taps before routing, on every level
 signoff-early: rxb_part-place rxb_part-views teulon_rxb-synth

@@ -71,7 +71,9 @@
       "+test=malformed +seed=7",
       "+test=resets +seed=8",
       "+test=regs +seed=9",
-      "+test=shift +seed=10"
+      "+test=shift +seed=10",
+      "+test=slow_path +seed=11",
+      "+test=routes +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

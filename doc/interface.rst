@@ -395,7 +395,9 @@ Errors and drops
 
 The length check counts the header, the payload by Length and one DW for TD. A
 TLP that is flagged still takes egress credits by its Length. Only one case
-applies to a TLP, the first in the table.
+applies to a TLP, the first in the table. A start on `rx<p>_sop` while the TLP
+in progress has not ended ends that TLP in the same beat, and it is then
+handled as a TLP whose end does not match Length and TD.
 
 Storage and credits
 ~~~~~~~~~~~~~~~~~~~

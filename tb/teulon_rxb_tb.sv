@@ -4,9 +4,9 @@ module teulon_rxb_tb;
   localparam int QUEUES = 6;
   localparam int MAX_TLPS = 12000;
   localparam int MAX_BLOCKERS = 16000;
-  localparam int MAX_ACCESSES = 400;
+  localparam int MAX_ACCESSES = 600;
   localparam int MAX_ECR = 128;
-  localparam int MAX_LATE = 16;
+  localparam int MAX_LATE = 32;
   localparam int MAX_STALLS = 8;
   localparam int MAX_ERRORS = 20;
   localparam real REG_PERIOD = 10.03;
@@ -34,6 +34,7 @@ module teulon_rxb_tb;
   // outcomes as the model writes them
   localparam int FORWARD = 0;
   localparam int FORWARD_LEN_ERROR = 1;
+  localparam int DROP_UNROUTABLE = 3;
   localparam int DROP_OVERFLOW = 4;
 
 
@@ -759,6 +760,461 @@ module teulon_rxb_tb;
     if (last_port >= 0) port_end[last_port] = tlp_count;
   endtask
 
+  // stimulus built by the bench
+
+  task automatic add_access(logic [15:0] addr, logic [31:0] wdata);
+    if (access_count >= MAX_ACCESSES) begin
+      fail("too many register accesses");
+      return;
+    end
+    access_post[access_count] = 0;
+    access_we[access_count] = 1;
+    access_addr[access_count] = addr;
+    access_wdata[access_count] = wdata;
+    access_mask[access_count] = 0;
+    access_expect[access_count] = 0;
+    access_err[access_count] = 0;
+    access_count++;
+  endtask
+
+  task automatic add_check(logic [15:0] addr, logic [31:0] mask, logic [31:0] expect_value, bit expect_err);
+    add_access(addr, 0);
+    access_we[access_count - 1] = 0;
+    access_mask[access_count - 1] = mask;
+    access_expect[access_count - 1] = expect_value;
+    access_err[access_count - 1] = expect_err;
+  endtask
+
+  task automatic add_credit(int e, int v, int c, int hdr, int data, bit inf);
+    if (ecr_count >= MAX_ECR) begin
+      fail("too many credit reports");
+      return;
+    end
+    ecr_entry_egress[ecr_count] = e;
+    ecr_entry_vc[ecr_count] = v;
+    ecr_entry_class[ecr_count] = c;
+    ecr_entry_hdr[ecr_count] = hdr;
+    ecr_entry_data[ecr_count] = data;
+    ecr_entry_inf[ecr_count] = inf;
+    ecr_count++;
+  endtask
+
+  task automatic add_late(int at, int e, int v, int c, int hdr, int data);
+    if (late_count >= MAX_LATE) begin
+      fail("too many late credits");
+      return;
+    end
+    late_cycle[late_count] = at;
+    late_egress[late_count] = e;
+    late_vc[late_count] = v;
+    late_class[late_count] = c;
+    late_hdr[late_count] = hdr;
+    late_data[late_count] = data;
+    late_sent[late_count] = 0;
+    late_count++;
+  endtask
+
+  // the ordering table of the interface, for two TLPs of one ingress port
+  function automatic bit must_not_pass(int later, int earlier);
+    bit ro;
+    bit ido;
+    logic [15:0] later_id;
+    if (tlp_dest[later] != tlp_dest[earlier] || tlp_vc[later] != tlp_vc[earlier]) return 0;
+    ro = tlp_hdr[later][0][13];
+    ido = tlp_hdr[later][0][18];
+    later_id = tlp_hdr[later][1][31:16];
+    if (tlp_class[earlier] == 0) begin
+      if (tlp_class[later] == 1) return !(ido && later_id != tlp_hdr[earlier][1][31:16]);
+      return !(ro || (ido && later_id != tlp_hdr[earlier][1][31:16]));
+    end
+    if (tlp_class[earlier] == 2 && tlp_class[later] == 2) return tlp_hdr[later][2][31:8] == tlp_hdr[earlier][2][31:8];
+    return 0;
+  endfunction
+
+  // lists the nearest earlier TLP of each kind that the new one must not pass. A posted request
+  // without RO or IDO, or a completion, stands for every earlier one of its kind behind it.
+  task automatic list_blockers(int index);
+    bit posted_done;
+    bit completion_done;
+    posted_done = 0;
+    completion_done = 0;
+    tlp_block_first[index] = blocker_count;
+    tlp_block_count[index] = 0;
+    for (int j = index - 1; j >= port_first[tlp_port[index]]; j--) begin
+      if (tlp_class[j] == 1 || (tlp_class[j] == 0 && posted_done) || (tlp_class[j] == 2 && completion_done)) continue;
+      if (!must_not_pass(index, j)) continue;
+      if (blocker_count >= MAX_BLOCKERS) begin
+        fail("too many ordering pairs");
+        return;
+      end
+      blocker_list[blocker_count] = j;
+      blocker_count++;
+      tlp_block_count[index]++;
+      if (tlp_class[j] == 0 && !tlp_hdr[j][0][13] && !tlp_hdr[j][0][18]) posted_done = 1;
+      if (tlp_class[j] == 2) completion_done = 1;
+    end
+  endtask
+
+  // TC 4 to 7 are on VC1, and DW3 is sent only with a 4 DW header
+  task automatic add_generated(int p, logic [31:0] dw0, logic [31:0] dw1, logic [31:0] dw2, int dest, int class_code,
+                               logic [31:0] dw3 = 0);
+    int index;
+    int length;
+    if (tlp_count >= MAX_TLPS) begin
+      fail("too many TLPs");
+      return;
+    end
+    index = tlp_count;
+    tlp_count++;
+    length = (dw0[9:0] == 0) ? 1024 : dw0[9:0];
+    tlp_port[index] = p;
+    tlp_gap[index] = chance(20) ? rng() % 3 : 0;
+    tlp_at[index] = 0;
+    tlp_start4[index] = chance(25);
+    tlp_force[index] = 0;
+    tlp_hdr_dw[index] = dw0[29] ? 4 : 3;
+    tlp_hdr[index][0] = dw0;
+    tlp_hdr[index][1] = dw1;
+    tlp_hdr[index][2] = dw2;
+    tlp_hdr[index][3] = dw0[29] ? dw3 : 0;
+    tlp_length[index] = tlp_hdr_dw[index] + (dw0[30] ? length : 0) + dw0[15];
+    tlp_sent[index] = tlp_length[index];
+    tlp_outcome[index] = FORWARD;
+    tlp_dest[index] = dest;
+    tlp_vc[index] = dw0[22];
+    tlp_class[index] = class_code;
+    tlp_credits[index] = dw0[30] ? (length + 3) / 4 : 0;
+    tlp_deadline[index] = 0;
+
+    // odd idle counts inside a TLP, so that framing state must hold over an idle beat
+    tlp_hold_at[index] = 0;
+    tlp_hold_len[index] = 0;
+    if (tlp_length[index] > 4 && chance(40)) begin
+      tlp_hold_at[index] = 1;
+      tlp_hold_len[index] = chance(50) ? 3 : 1;
+    end
+    list_blockers(index);
+  endtask
+
+  // Every egress port starts without posted and non-posted credit, which comes late and a few at a
+  // time, so the windows of both VCs fill behind blocked writes and later TLPs take the slow path.
+  // Each port sends to egress port A through bridge windows and bus ranges, and to its upstream
+  // port U both through a window and below 1 MB, where no window holds an address.
+  task automatic build_slow_path();
+    localparam int LATE_POSTED = 500;
+    localparam int LATE_READS = 900;
+    localparam int COUNT = 100;
+    int target;
+    int upstream;
+    int dest;
+    int kind;
+    int length;
+    logic [15:0] page;
+    logic [15:0] requester;
+    logic [15:0] completer;
+    logic [7:0] bus;
+    logic [7:0] tag;
+    logic [31:0] dw0;
+    logic [31:0] address;
+    case_seed = seed;
+    max_cycles = 20000;
+
+    // routes: A = p + 4 and U = p + 1, modulo 8
+    for (int p = 0; p < PORTS; p++) begin
+      page = 16'((p + 1) << 12);
+      target = (p + 4) % PORTS;
+      upstream = (p + 1) % PORTS;
+      add_access(page | 16'h000, 32'h2 | (upstream << 4));
+      add_access(page | 16'h004, 32'hF0);
+      add_access(page | 16'(16'h100 + 16'h40 * target), 32'h80000000);
+      add_access(page | 16'(16'h104 + 16'h40 * target), 32'h80F00000);
+      add_access(page | 16'(16'h120 + 16'h40 * target), 32'h4040 + 32'h101 * p);
+      add_access(page | 16'(16'h100 + 16'h40 * upstream), 32'h90000000);
+      add_access(page | 16'(16'h104 + 16'h40 * upstream), 32'h90F00000);
+      add_access(page | 16'(16'h120 + 16'h40 * upstream), 32'h5050 + 32'h101 * p);
+    end
+
+    // partners: completion headers infinite on VC0 and completion data infinite on VC1, so a
+    // mark of one counter as infinite that reaches another lets VC0 completions overdraw
+    for (int e = 0; e < PORTS; e++) begin
+      for (int v = 0; v < 2; v++) begin
+        add_credit(e, v, 0, 0, 0, 0);
+        add_late(LATE_POSTED + 16 * e, e, v, 0, 4, 64);
+        add_credit(e, v, 1, 0, 0, 0);
+        add_late(LATE_READS + 16 * e, e, v, 1, 4, 4);
+        if (v == 0) add_credit(e, v, 2, 0, 8, 1);
+        else add_credit(e, v, 2, 8, 0, 1);
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      target = (p + 4) % PORTS;
+      upstream = (p + 1) % PORTS;
+      requester = 16'h0100 + 16'(p);
+      completer = 16'h0300 + 16'(p);
+      for (int n = 0; n < COUNT; n++) begin
+        kind = rng() % 100;
+        dest = (kind < 55) ? target : upstream;
+        tag = 8'(n);
+        length = 1 + rng() % 32;
+        dw0 = {9'd0, 3'(rng() % 8), 20'd0};
+        if (chance(15)) dw0[15] = 1;
+        if (kind < 30 || (kind >= 55 && kind < 75)) begin
+          // posted write through a window, or below 1 MB to the upstream port
+          dw0[31:24] = 8'b010_00000;
+          dw0[9:0] = 10'(length);
+          if (chance(15)) dw0[13] = 1;
+          if (kind < 30) address = 32'h80000000 + 32'h100 * n;
+          else if (kind < 65) address = 32'h90000000 + 32'h100 * n;
+          else address = 32'h00001000 + 32'h40 * n;
+          add_generated(p, dw0, {requester, tag, (length == 1) ? 8'h0F : 8'hFF}, address, dest, 0);
+        end else if (kind < 45 || (kind >= 75 && kind < 88)) begin
+          // completion by bus number, now and then split in two or free to pass
+          bus = 8'((kind < 45) ? 16'h40 + p : 16'h50 + p);
+          dw0[31:24] = 8'b010_01010;
+          dw0[9:0] = 10'(1 + length % 16);
+          if (chance(15)) dw0[13] = 1;
+          if (chance(15)) dw0[18] = 1;
+          add_generated(p, dw0, {completer, 16'(4 * (1 + length % 16))}, {bus, 8'h00, tag, 8'h00}, dest, 2);
+          if (chance(20)) begin
+            dw0[13] = 0;
+            dw0[18] = 0;
+            add_generated(p, dw0, {completer, 16'(4 * (1 + length % 16))}, {bus, 8'h00, tag, 8'h40}, dest, 2);
+          end
+        end else begin
+          // read through a window, some with IDO from another requester
+          dw0[31:24] = 8'b000_00000;
+          dw0[9:0] = 10'(1 + length % 16);
+          if (chance(20)) dw0[18] = 1;
+          address = ((kind < 55) ? 32'h80800000 : 32'h90800000) + 32'h100 * n;
+          add_generated(p, dw0, {dw0[18] ? 16'h0200 + 16'(p) : requester, tag, (length % 16 == 0) ? 8'h0F : 8'hFF},
+                        address, dest, 1);
+        end
+      end
+      port_end[p] = tlp_count;
+    end
+  endtask
+
+  // route tables of the routes run, per ingress port and egress port
+  logic [11:0] table_mem_base [PORTS][PORTS];
+  logic [11:0] table_mem_limit [PORTS][PORTS];
+  logic [43:0] table_pref_base [PORTS][PORTS];
+  logic [43:0] table_pref_limit [PORTS][PORTS];
+  logic [19:0] table_io_base [PORTS][PORTS];
+  logic [19:0] table_io_limit [PORTS][PORTS];
+  logic [7:0]  table_bus_first [PORTS][PORTS];
+  logic [7:0]  table_bus_last [PORTS][PORTS];
+  int unroutable_count [PORTS];
+
+  // destination of a memory read, I/O read or type 0 configuration read by the routing rules
+  function automatic int route_of(int p, int upstream, logic [31:0] dw0, logic [31:0] dw2, logic [31:0] dw3);
+    logic [63:0] address;
+    for (int e = 0; e < PORTS; e++) begin
+      if (dw0[28:24] == 5'b00000) begin
+        address = dw0[29] ? {dw2, dw3} : {32'd0, dw2};
+        if (address[63:32] == 0 && address[31:20] >= table_mem_base[p][e] && address[31:20] <= table_mem_limit[p][e]) return e;
+        if (address[63:20] >= table_pref_base[p][e] && address[63:20] <= table_pref_limit[p][e]) return e;
+      end else if (dw0[28:24] == 5'b00010) begin
+        if (dw2[31:12] >= table_io_base[p][e] && dw2[31:12] <= table_io_limit[p][e]) return e;
+      end else begin
+        if (dw2[31:24] >= table_bus_first[p][e] && dw2[31:24] <= table_bus_last[p][e]) return e;
+      end
+    end
+    return upstream;
+  endfunction
+
+  task automatic add_route_write(int p, int e, int offset, logic [31:0] value);
+    add_access(16'((p + 1) << 12) | 16'(16'h100 + 16'h40 * e + offset), value);
+  endtask
+
+  // Five-DW TLPs on each side of every window edge of one ingress port. At five DWs each one ends
+  // in the other half of the beat from its start, so every probe of a copy starts on DW0, or with
+  // start4 on DW4, and meets the route compares of that half. A gap keeps the window from backing
+  // up, because a TLP that waits is routed again on the slow path, which would hide a wrong
+  // fast-path hit.
+  task automatic add_probes(int p, int upstream, int copy, bit start4, int tc, int gap);
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [63:0] address;
+    logic [43:0] granule [4];
+    logic [19:0] io_granule [4];
+    logic [7:0] bus [4];
+    logic [11:0] mem_granule [4];
+    int tag;
+    int first;
+    first = tlp_count;
+    tag = 0;
+    for (int e = 0; e < PORTS; e++) begin
+      if (e == p) continue;
+      mem_granule[0] = table_mem_base[p][e] - 1;
+      mem_granule[1] = table_mem_base[p][e];
+      mem_granule[2] = table_mem_limit[p][e];
+      mem_granule[3] = table_mem_limit[p][e] + 1;
+      granule[0] = table_pref_base[p][e] - 1;
+      granule[1] = table_pref_base[p][e];
+      granule[2] = table_pref_limit[p][e];
+      granule[3] = table_pref_limit[p][e] + 1;
+      io_granule[0] = table_io_base[p][e] - 1;
+      io_granule[1] = table_io_base[p][e];
+      io_granule[2] = table_io_limit[p][e];
+      io_granule[3] = table_io_limit[p][e] + 1;
+      bus[0] = table_bus_first[p][e] - 1;
+      bus[1] = table_bus_first[p][e];
+      bus[2] = table_bus_last[p][e];
+      bus[3] = table_bus_last[p][e] + 1;
+      for (int k = 0; k < 4; k++) begin
+        dw1 = {16'h0100 + 16'(copy), 8'(tag), 8'hFF};
+
+        // a limit holds its whole granule, so the probe inside it takes the granule's top
+        address = {32'd0, mem_granule[k], (k == 2) ? 20'hFFFF8 : 20'(rng() & 32'hFFFF8)};
+        dw0 = {3'b010, 5'b00000, 1'b0, 3'(tc), 10'd0, 10'd2};
+        add_generated(p, dw0, dw1, address[31:0], route_of(p, upstream, dw0, address[31:0], 0), 0);
+        dw1[15:8]++;
+
+        address = {granule[k], (k == 2) ? 20'hFFFF8 : 20'(rng() & 32'hFFFF8)};
+        if (address[63:32] != 0) begin
+          dw0 = {3'b011, 5'b00000, 1'b0, 3'(tc), 10'd0, 10'd1};
+          add_generated(p, dw0, dw1, address[63:32], route_of(p, upstream, dw0, address[63:32], address[31:0]), 0,
+                        address[31:0]);
+        end else begin
+          add_generated(p, dw0, dw1, address[31:0], route_of(p, upstream, dw0, address[31:0], 0), 0);
+        end
+        dw1[15:8]++;
+
+        address = {32'd0, io_granule[k], (k == 2) ? 12'hFFC : 12'(rng() & 32'hFFC)};
+        dw0 = {3'b010, 5'b00010, 1'b0, 3'(tc), 4'd0, 1'b1, 5'd0, 10'd1};
+        dw1[7:0] = 8'h0F;
+        add_generated(p, dw0, dw1, address[31:0], route_of(p, upstream, dw0, address[31:0], 0), 1);
+        dw1[15:8]++;
+
+        dw0[28:24] = 5'b00100;
+        add_generated(p, dw0, dw1, {bus[k], 5'(rng()), 3'(rng()), 16'(4 * k)}, route_of(p, upstream, dw0, {bus[k], 24'd0}, 0), 1);
+
+        dw0 = {3'b010, 5'b01010, 1'b0, 3'(tc), 10'd0, 10'd2};
+        add_generated(p, dw0, {16'h0300 + 16'(copy), 16'd8}, {bus[k], 8'(k), 8'(tag), 8'd0},
+                      route_of(p, upstream, dw0, {bus[k], 24'd0}, 0), 2);
+        tag = tag + 4;
+      end
+    end
+    for (int i = first; i < tlp_count; i++) begin
+      tlp_start4[i] = start4;
+      tlp_hold_at[i] = 0;
+      tlp_gap[i] = gap;
+      if (tlp_dest[i] == p) begin
+        tlp_outcome[i] = DROP_UNROUTABLE;
+        unroutable_count[p]++;
+      end
+    end
+  endtask
+
+  // Every ingress port has all four windows open to every other port, with edges drawn at random
+  // in separate ranges, and TLPs on both sides of each edge. A port is its own upstream port, so a
+  // TLP that no window holds is unroutable and dropped. The TLPs go through the fast path on VC0,
+  // once starting on DW0 and once on DW4, and through the slow path on VC1 behind writes that wait
+  // for posted credit until LATE_POSTED. VC0 completion credit is two data credits, below
+  // Max_Payload_Size, and a burst of completions meets it; VC1 completion data is infinite.
+  task automatic build_routes();
+    localparam int LATE_POSTED = 2500;
+    int upstream;
+    int blocked;
+    logic [11:0] mem_first;
+    logic [43:0] pref_first;
+    logic [19:0] io_first;
+    logic [7:0] bus_first;
+    case_seed = seed;
+    max_cycles = 60000;
+
+    for (int p = 0; p < PORTS; p++) begin
+      upstream = p;
+      unroutable_count[p] = 0;
+
+      // Max_Payload_Size code 3 reads back as 2, and a window offset without a register answers an error
+      add_access(16'((p + 1) << 12), 32'(upstream << 4) | 32'h3);
+      add_check(16'((p + 1) << 12), 32'hFFFFFFFF, 32'(upstream << 4) | 32'h2, 0);
+      add_access(16'((p + 1) << 12) | 16'(16'h124 + 16'h40 * upstream), 32'hFFFFFFFF);
+      access_err[access_count - 1] = 1;
+      add_check(16'((p + 1) << 12) | 16'(16'h124 + 16'h40 * upstream), 32'hFFFFFFFF, 0, 1);
+      add_access(16'((p + 1) << 12) | 16'h004, 32'hF0);
+
+      for (int e = 0; e < PORTS; e++) begin
+        table_mem_base[p][e] = 12'hFFF;
+        table_mem_limit[p][e] = 12'h000;
+        table_pref_base[p][e] = '1;
+        table_pref_limit[p][e] = '0;
+        table_io_base[p][e] = 20'hFFFFF;
+        table_io_limit[p][e] = 20'h00000;
+        table_bus_first[p][e] = 8'hFF;
+        table_bus_last[p][e] = 8'h00;
+        if (e == p) continue;
+
+        // memory windows in A[31:20] 0x100 to 0x8FF, prefetchable ones below 4 GB from 0xA00
+        mem_first = 12'(12'h100 * (e + 1) + rng() % 128);
+        table_mem_base[p][e] = mem_first;
+        table_mem_limit[p][e] = 12'(mem_first + rng() % 64);
+        if (e % 2 == 0) begin
+          pref_first = {32'd0, 12'(12'hA00 + 12'h40 * (e / 2) + rng() % 16)};
+          table_pref_limit[p][e] = pref_first + 44'(rng() % 16);
+        end else begin
+          pref_first = {32'(rng() | 32'h2), 12'(rng())};
+          table_pref_limit[p][e] = pref_first + 44'(rng() % 64);
+        end
+        table_pref_base[p][e] = pref_first;
+        io_first = 20'(20'h10000 * (e + 1) + rng() % 32768);
+        table_io_base[p][e] = io_first;
+        table_io_limit[p][e] = 20'(io_first + rng() % 64);
+        bus_first = 8'(32 * e + rng() % 16);
+        table_bus_first[p][e] = bus_first;
+        table_bus_last[p][e] = 8'(bus_first + rng() % 8);
+
+        add_route_write(p, e, 'h00, {table_mem_base[p][e], 20'd0});
+        add_route_write(p, e, 'h04, {table_mem_limit[p][e], 20'd0});
+        add_route_write(p, e, 'h08, {table_pref_base[p][e][11:0], 20'd0});
+        add_route_write(p, e, 'h0C, table_pref_base[p][e][43:12]);
+        add_route_write(p, e, 'h10, {table_pref_limit[p][e][11:0], 20'd0});
+        add_route_write(p, e, 'h14, table_pref_limit[p][e][43:12]);
+        add_route_write(p, e, 'h18, {table_io_base[p][e], 12'd0});
+        add_route_write(p, e, 'h1C, {table_io_limit[p][e], 12'd0});
+        add_route_write(p, e, 'h20, {16'd0, table_bus_last[p][e], table_bus_first[p][e]});
+      end
+    end
+
+    for (int e = 0; e < PORTS; e++) begin
+      add_credit(e, 0, 0, 128, 2048, 0);
+      add_credit(e, 0, 1, 128, 128, 0);
+      add_credit(e, 0, 2, 0, 2, 1);
+      add_credit(e, 1, 0, 0, 0, 0);
+      add_late(LATE_POSTED, e, 1, 0, 128, 2048);
+      add_credit(e, 1, 1, 128, 128, 0);
+      add_credit(e, 1, 2, 128, 0, 1);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      blocked = (p + 7) % PORTS;
+      add_probes(p, p, 0, 0, 0, 2);
+      add_probes(p, p, 1, 1, 0, 2);
+      for (int n = 0; n < 12; n++) begin
+        add_generated(p, {3'b010, 5'b01010, 14'd0, 10'd2}, 32'h03FF0008,
+                      {table_bus_first[p][(p + 4) % PORTS], 8'd0, 8'(n), 8'd0}, (p + 4) % PORTS, 2);
+      end
+
+      // the VC1 window fills with writes that wait for credit, so the TLPs behind take the slow path
+      for (int n = 0; n < 24; n++) begin
+        add_generated(p, {3'b010, 5'b00000, 1'b0, 3'd4, 10'd0, 10'd1}, {16'h01FE, 8'(n), 8'h0F},
+                      {table_mem_base[p][blocked], 20'(32'h200 + 32'h10 * n)}, blocked, 0);
+      end
+      add_probes(p, p, 2, 0, 4, 0);
+      port_end[p] = tlp_count;
+    end
+
+    // the unroutable count of each port, once the traffic has drained
+    for (int p = 0; p < PORTS; p++) begin
+      add_check(16'((p + 1) << 12) | 16'h01C, 32'hFFFF, 32'(unroutable_count[p]), 0);
+      access_post[access_count - 1] = 1;
+    end
+  endtask
+
   // bench state
 
   task automatic clear_port(int p);
@@ -1462,6 +1918,16 @@ module teulon_rxb_tb;
     end
   end
 
+  // the register side is registered on reg_clk, so its outputs move only at a rising reg_clk edge
+  realtime reg_rise_ns;
+
+  always @(posedge reg_clk) reg_rise_ns = $realtime;
+
+  always @(reg_ack or reg_rdata or reg_err) begin
+    if (!finished && !test_mode && $realtime > 2 * REG_PERIOD && $realtime != reg_rise_ns)
+      fail($sformatf("register port outputs changed at %0.3f ns, between reg_clk edges", $realtime));
+  end
+
   task automatic reg_access(bit we, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit err, output bit done);
     int wait_cycles;
@@ -1800,11 +2266,25 @@ module teulon_rxb_tb;
     end_checks(0);
   endtask
 
+  function automatic logic [299:0] port_outputs(int p);
+    return {rx_ready[p], ufc_valid[p], ufc_vc[p], ufc_class[p], ufc_hdr[p], ufc_data[p], out_valid[p], out_data[p],
+            out_sop[p], out_sop_dw4[p], out_eop[p], out_eop_dw[p], out_err[p], out_dest[p], out_vc[p]};
+  endfunction
+
+  // In the test modes partitions 2k and 2k + 1 are clocked in cycle k of the frame in shift and in
+  // cycle 0 in capture, so the outputs of partition p change only in cycle 0 or p / 2 of the frame.
+  // Cycle 0 is taken from the first change of partition 0 or 1.
   task automatic run_shift();
+    logic [299:0] last [PORTS];
+    int frame_start;
+    int residue;
+    int changes [PORTS];
     power_up();
     @(negedge clk);
     monitors_on = 0;
     test_mode = 1;
+    frame_start = -1;
+    for (int p = 0; p < PORTS; p++) changes[p] = 0;
     for (int n = 0; n < 1600; n++) begin
       @(negedge clk);
       scan_in = rng();
@@ -1813,7 +2293,20 @@ module teulon_rxb_tb;
       for (int p = 0; p < PORTS; p++) begin
         if (control_unknown(p))
           fail($sformatf("port %0d: a control output is unknown in test mode", p));
+        if (n > 8 && port_outputs(p) !== last[p]) begin
+          residue = n % 4;
+          if (frame_start < 0 && p < 2) frame_start = residue;
+          if (frame_start >= 0) begin
+            changes[p]++;
+            if (residue != frame_start && residue != (frame_start + p / 2) % 4)
+              fail($sformatf("port %0d: outputs changed in cycle %0d of the test frame", p, (residue - frame_start + 4) % 4));
+          end
+        end
+        last[p] = port_outputs(p);
       end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (changes[p] == 0) fail($sformatf("port %0d: no output changed in test mode, so its clock phase is unchecked", p));
     end
     @(negedge clk);
     test_mode = 0;
@@ -1839,7 +2332,9 @@ module teulon_rxb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 32'h1234567 ^ seed;
     if (rng_state == 0) rng_state = 1;
-    read_case(test_name);
+    if (test_name == "slow_path") build_slow_path();
+    else if (test_name == "routes") build_routes();
+    else read_case(test_name);
     for (int p = 0; p < PORTS; p++) drv_next[p] = port_first[p];
     new_epoch();
     $display("%s: %0d TLPs, %0d register accesses, seed %0d", test_name, tlp_count, access_count, seed);
@@ -1847,7 +2342,8 @@ module teulon_rxb_tb;
     else if (test_name == "resets") run_resets();
     else if (test_name == "shift") run_shift();
     else if (test_name == "workload" || test_name == "latency" || test_name == "ordering" || test_name == "credits" ||
-             test_name == "stall_burst" || test_name == "np_stream" || test_name == "malformed") run_traffic();
+             test_name == "stall_burst" || test_name == "np_stream" || test_name == "malformed" ||
+             test_name == "slow_path" || test_name == "routes") run_traffic();
     else fail({"unknown test ", test_name});
     finish_bench();
   end

@@ -1,0 +1,221 @@
+Verification
+============
+
+The design is verified at RTL by one self-checking testbench, `teulon_rxb_tb`
+(tb/teulon_rxb_tb.sv), which drives all eight ports of `teulon_rxb` through
+their die ports and register port. It is written from "Teulon-RXB
+specification" and "Teulon-RXB interface" and does not look inside the design.
+Each run is selected with `+test=NAME` and `+seed=N`. Most runs read a case
+file that the reference model writes (tests/cases, "Directed cases"). The
+`slow_path` and `routes` runs build their stimulus in the testbench and work
+out the expected destination and ordering from the interface's routing and
+ordering rules. `make bench` builds the testbench with Verilator and runs
+every run. Sign-off runs the same list, given in the `bench` part of each
+level's design file, at both levels.
+
+Checks in every run
+-------------------
+
+The following are checked in every cycle of every run:
+
+- every forwarded TLP leaves once, on the output of its own port, in the
+  ingress format and whole, with the destination and VC of that TLP on
+  `out<p>_dest` and `out<p>_vc`; a dropped TLP never leaves
+- no TLP leaves before an earlier TLP that it must not pass ("Teulon-RXB
+  interface", Ordering)
+- `out<p>_err` marks exactly the TLPs with a length error, at their end
+- once `out<p>_valid` is high it stays high, with every output stable, until
+  the beat is taken
+- no TLP leaves on credit that its egress partner has not advertised
+- the first six UpdateFC reports carry the initial credits of each queue, no
+  report returns more than was taken, and every credit is back at the end
+- from the fourth `clk` edge of a core reset to the fifth after it, `rx<p>_ready`,
+  `ufc<p>_valid`, `out<p>_valid` and `ecr<e>_ready` are low, `ecr<e>_ready`
+  rises by the eighth edge, and no control output is unknown after reset
+- `reg_ack`, `reg_rdata` and `reg_err` change only at a rising `reg_clk` edge
+- a watchdog ends a run that hangs
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - further checks and figures
+   * - `workload`
+     - every port streams posted writes of 7 to 128 DW (3 and 4 DW headers, digests, RO), offered one beat a cycle whenever credits allow
+     - FIGURE `port_beats_per_kcycle`, ingress beats per 1,000 cycles on the least port after a 300-cycle warm-up (goal at least 985); the activity for power
+   * - `latency`
+     - 32 TLPs of eight kinds, one every 40 cycles on an idle block, some on VC1 and some starting on DW4
+     - FIGURE `latency_max_cycles`, fails above 14
+   * - `ordering`
+     - bridge windows, I/O and bus ranges between ports; egress ports without VC0 posted or non-posted credit until cycles 400 and 500; split completions against scarce completion credit, so offers are rejected; outputs ready 60% of cycles
+     - writes and completions behind blocked reads leave by cycle 450
+   * - `credits`
+     - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues
+     - error counters; the ingress must run out of credit
+   * - `stall_burst`
+     - 120 short TLPs a port, every output stalled for cycles 20 to 40
+     - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950
+   * - `np_stream`
+     - 720 one-beat reads a port with ample non-posted credit, after an output stall
+     - FIGURE `np_reads_per_kcycle`
+   * - `malformed`
+     - own-port and unsupported TLPs, payload over Max_Payload_Size, long and short TLPs, digests, two ends in a beat, idles inside TLPs
+     - error counters and their clear on write
+   * - `resets`
+     - traffic on seven ports; a core reset, a register-port reset and both together, each in mid-traffic; a core reset and a register-port reset in each of eight `reg_clk` cycles of a read and of a write
+     - an access in the first cycle after each reset; acknowledged writes taken, reads correct or not acknowledged
+   * - `regs`
+     - top registers, the status of every page, every register of one partition page, unmapped addresses and pages, ignored address bits
+     - read values and `reg_err`
+   * - `shift`
+     - 1,600 cycles of test mode with random `scan_in` and `scan_en`, then a reset and traffic
+     - no unknown control output or `scan_out`; partition `p` changes its outputs only in cycle 0 or cycle p / 2 of the four-cycle frame
+   * - `slow_path`
+     - every egress port starts without posted and non-posted credit, which comes late and four at a time; completion headers are infinite on VC0 and completion data on VC1; 100 TLPs a port on both VCs to two egress ports, through windows, bus ranges and below 1 MB, with RO, IDO, split completions, digests, starts on DW4 and odd idles inside TLPs
+     - both windows fill and later TLPs take the slow path; ordering, credits and data as in every run
+   * - `routes`
+     - every port has all four windows open to every other port, with random edges; five-DW writes, I/O and configuration writes and completions on both sides of each edge, twice through the fast path (starting on DW0 and on DW4) and once through the slow path; a port is its own upstream port, so a TLP outside every window is dropped; a burst of completions against two completion data credits
+     - destination of every TLP by the routing rules; `ERR_UR` of every port; Max_Payload_Size code 3 reads as 2; a window offset without a register answers `reg_err`
+
+Mutants
+-------
+
+Sign-off draws mutants of the RTL and counts one as caught when a run fails
+or hangs. The figures below are from
+`signoff run signoff/rxb_part.toml --only mutants -j 3` and
+`signoff run signoff/teulon_rxb.toml --only mutants -j 3` with the twelve runs
+above, at the default draw. At the top level the equivalence proofs that
+would replace unreachable mutants did not finish (Yosys was stopped), so every
+survivor there counts against the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught
+     - bar
+     - result
+   * - `rxb_part`
+     - all
+     - 27 of 30 (2 more proved equivalent, 1 set aside)
+     - 26 of 30
+     - pass
+   * - `rxb_part`
+     - control
+     - 17 of 20
+     - 14 of 20
+     - pass
+   * - `teulon_rxb`
+     - all
+     - 23 of 30
+     - 26 of 30
+     - fail
+   * - `teulon_rxb`
+     - control
+     - 15 of 20
+     - 14 of 20
+     - pass
+
+At the partition level every mutant is placed in all eight partitions, so
+traffic on any port can catch it. At the top level a mutant lies in one
+instance (`u_part4`, for example), and only traffic through that port catches
+it, which is why `slow_path` and `routes` send the same kinds of traffic on
+every port.
+
+The survivors, and why no test from the specification catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - reason
+   * - `rxb_part`
+     - slow-path route decode, `fmt[1]` stuck at 1 in `with_data_only` (rxb_route_decode.sv:29)
+     - The term differs only for an AtomicOp type without data, which the ingress drops as unsupported, so no stored header reaches it.
+   * - `rxb_part`
+     - VC1 window, bit 1 of the offered destination of entry 13 stuck at 1 (rxb_window_vc.sv:327)
+     - The grant is judged and deducted on another egress port's counter. It shows only as an overdraw when both counters are short at once, which no run reaches.
+   * - `rxb_part`
+     - fast-path room threshold 55 instead of 63 data credits (rxb_queues.sv:742)
+     - No TLP within Max_Payload_Size takes more than 32 data credits, so the threshold changes no admission.
+   * - `rxb_part`
+     - VC1 offers in flight counted two high (rxb_window_vc.sv:367)
+     - The window keeps more departure-queue room than it needs. Offers wait a few cycles longer and nothing else changes.
+   * - `rxb_part`
+     - staged route age starting at 1 (rxb_queues.sv:626)
+     - A waiting TLP is routed again one cycle earlier, which is still inside the margin to a route-table write.
+   * - `rxb_part`
+     - refresh held back while another slot of the VC is refreshed (rxb_queues.sv:487)
+     - The refresh comes a cycle later, which changes only timing.
+   * - `teulon_rxb`
+     - allocator, stream 9 (partition 4, VC1) always judged against its own prepared remainder (rxb_alloc.sv:191)
+     - The offer is judged against a stale remainder, which rejects offers that fit and shifts the order of departures. An overdraw needs a stale hint onto a short counter in the cycle after an offer to another counter, which no run reaches.
+   * - `teulon_rxb`
+     - `u_part7` VC1 window, entry 16 always older than entry 17 (rxb_window_vc.sv:282)
+     - Only the choice between two eligible entries changes. The blocking matrix still holds every pair that must not pass, so the order at the port stays legal.
+   * - `teulon_rxb`
+     - `u_part2` ingress, a start on DW4 no longer cuts the TLP in progress (rxb_ingress.sv:92)
+     - The interface does not say what a start without the end of the TLP before it means, so no test is written for it.
+   * - `teulon_rxb`
+     - egress port 0, VC0 completion data marked infinite by a report on another counter (rxb_egress_credit.sv:118)
+     - `routes` has such a report and a burst of completions against two data credits, but the grants to port 0 did not get ahead of the returns far enough to overdraw. Open.
+   * - `teulon_rxb`
+     - `u_part1` window, departure-queue token stuck at VC0 (rxb_window.sv:89)
+     - Only which VC takes the last departure-queue place changes. TLPs of different VCs have no order.
+   * - `teulon_rxb`
+     - `u_part7` header SRAM enable stuck on (rxb_sram_hdr.sv:19)
+     - The SRAM reads while idle and in shift, and no output uses those reads.
+   * - `teulon_rxb`
+     - `u_part2` egress fetch, slot count of the third TLP not moved on a one-place shift (rxb_egress_fetch.sv:385)
+     - No run showed wrong data or a hang. It appears to change only how many slots are read in a cycle. Not analysed further.
+   * - `teulon_rxb`
+     - control: `u_part3` VC1 block row 11 rewritten at every admission, `u_part3` payload write ticket, `u_part2` ingress in-TLP flag stuck at 1, allocator plain header view, `u_part6` extra payload reads
+     - The control bar is met. These were not analysed beyond the runs.
+
+Coverage
+--------
+
+Sign-off counts the lines and branches of the RTL over all runs, with every
+instance of a module counted as one. The figures are from
+`signoff run signoff/rxb_part.toml --only coverage -j 3` and
+`signoff run signoff/teulon_rxb.toml --only coverage -j 3` with the twelve
+runs. No code is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - `rxb_part`
+     - 99.86% (1,439 of 1,441)
+     - 99.67% (599 of 601)
+   * - `teulon_rxb`
+     - 99.88% (1,640 of 1,642)
+     - 99.70% (671 of 673)
+
+Two places are not reached at either level:
+
+- the saturation of an error counter at 65,535 (rxb_csr.sv:161), which needs
+  65,535 errors on one port and does not fit in the run time
+- the slow-path drop of a waiting TLP that a route-table write has made
+  unroutable (rxb_queues.sv:786), which needs a register write while TLPs
+  wait, and the testbench writes registers only before and after the traffic
+
+Run time
+--------
+
+The twelve runs take about 17 seconds together on one thread (`make bench`),
+against the 40 seconds that sign-off allows. `routes` takes about 8 seconds, most of it in its 552 register accesses.
+
+Not run
+-------
+
+Gate-level runs (`gatesim`) were not run. The testbench reaches nothing inside
+the design, so it runs unchanged on netlists.
