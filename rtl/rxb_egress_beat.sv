@@ -226,12 +226,12 @@ module rxb_egress_beat
     end
   end
 
-  // advance when the output register is free or its beat is taken
-  logic load;
+  // the assembly advances into the output register or, while that is held, into the skid
+  // register, so out_ready reaches only the output register's enables and not the queue logic
+  logic skid_valid;
   logic advance;
 
-  assign load = ~out_valid | out_ready;
-  assign advance = load & beat_ready;
+  assign advance = ~skid_valid & beat_ready;
 
   // a and b after this beat, then one new TLP into the first free place
   logic             a_gone;
@@ -347,29 +347,87 @@ module rxb_egress_beat
     end
   end
 
+  // beat fields as they leave the assembly
+  logic [1:0]  beat_sop;
+  logic [1:0]  beat_eop;
+  logic [3:0]  beat_eop_dw;
+  logic [1:0]  beat_err;
+  logic [2:0]  beat_dest;
+  logic        beat_vc;
+  logic [1:0]  beat_rel;
+
+  assign beat_sop = {pack, ~a_started | pack};
+  assign beat_eop = {a_end_hi | (pack & b_one), a_end_lo};
+  assign beat_eop_dw = {a_end_hi ? a_last_dw : b_last_dw, a_last_dw};
+  assign beat_err = {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
+  assign beat_dest = (a_started && pack) ? b_dest : a_dest;
+  assign beat_vc = (a_started && pack) ? b_vc : a_vc;
+  assign beat_rel = {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
+
+  // skid register, loaded on every advance and valid while the output register is held
+  logic [255:0] skid_data;
+  logic [1:0]   skid_sop;
+  logic [1:0]   skid_eop;
+  logic [3:0]   skid_eop_dw;
+  logic [1:0]   skid_err;
+  logic [2:0]   skid_dest;
+  logic         skid_vc;
+  logic [1:0]   skid_rel;
+  logic [15:0]  skid_rel_idx;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      skid_data <= beat_data;
+      skid_sop <= beat_sop;
+      skid_eop <= beat_eop;
+      skid_eop_dw <= beat_eop_dw;
+      skid_err <= beat_err;
+      skid_dest <= beat_dest;
+      skid_vc <= beat_vc;
+      skid_rel <= beat_rel;
+      skid_rel_idx <= {b_hdr_idx, a_hdr_idx};
+    end
+  end
+
   // output register, held until taken
+  logic        load;
   logic [1:0]  out_rel;
   logic [15:0] out_rel_idx;
+
+  assign load = ~out_valid | out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= beat_ready;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        out_valid <= skid_valid | beat_ready;
+      end
+      skid_valid <= ~load & (skid_valid | advance);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load && skid_valid) begin
+      out_data <= skid_data;
+      {out_sop_dw4, out_sop} <= skid_sop;
+      out_eop <= skid_eop;
+      out_eop_dw <= skid_eop_dw;
+      out_err <= skid_err;
+      out_dest <= skid_dest;
+      out_vc <= skid_vc;
+      out_rel <= skid_rel;
+      out_rel_idx <= skid_rel_idx;
+    end else if (load) begin
       out_data <= beat_data;
-      out_sop <= ~a_started | pack;
-      out_sop_dw4 <= pack;
-      out_eop <= {a_end_hi | (pack & b_one), a_end_lo};
-      out_eop_dw <= {a_end_hi ? a_last_dw : b_last_dw, a_last_dw};
-      out_err <= {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
-      out_dest <= (a_started && pack) ? b_dest : a_dest;
-      out_vc <= (a_started && pack) ? b_vc : a_vc;
-      out_rel <= {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
+      {out_sop_dw4, out_sop} <= beat_sop;
+      out_eop <= beat_eop;
+      out_eop_dw <= beat_eop_dw;
+      out_err <= beat_err;
+      out_dest <= beat_dest;
+      out_vc <= beat_vc;
+      out_rel <= beat_rel;
       out_rel_idx <= {b_hdr_idx, a_hdr_idx};
     end
   end
