@@ -194,7 +194,12 @@ At admission the entry's rows of the age and blocking matrices are written.
 Entry `i` is blocked by an older entry `j` when both go to the same egress port
 and the ordering table of "Teulon-RXB interface" says that `i` must not pass
 `j`. The ID comparisons (Requester ID, Completer ID, Requester ID and Tag) are
-made once, at admission, against the entries present. An entry is eligible when
+made once, in the cycle after admission, from registered copies of the new
+entry's fields and against the entries present. In its first cycle the entry
+carries a safe row instead, which blocks it on every valid entry of its egress
+port that is posted, or a completion when it is a completion itself. The safe
+row only ever blocks more, so it can delay a pick by a cycle but never break
+the order. An entry is eligible when
 it is valid, not offered, its credit hint is set and no valid entry that has
 not been offered blocks it. The pick takes the oldest eligible entry with one
 AND-OR level over the age matrix and registers it as the VC's offer.

@@ -150,15 +150,44 @@ module rxb_window_vc
     end
   end
 
-  // blocking row of the new entry against every entry present
-  logic             new_relaxed;
-  logic             new_ido;
-  logic             new_cpl;
-  logic [DEPTH-1:0] new_block;
+  // The new entry's blocking row is written twice. At admission it gets a safe row, which
+  // blocks it on every valid entry of its port and of a class that could block it, and in
+  // the next cycle the exact row from registered copies of its ordering fields. The header
+  // compares then start from the window's own registers, not from the queues' admission mux.
+  logic [DEPTH-1:0] safe_block;
+  logic [DEPTH-1:0] fresh;
+  logic [2:0]       fresh_dest;
+  logic             fresh_relaxed;
+  logic             fresh_ido;
+  logic             fresh_cpl;
+  logic [ID_W-1:0]  fresh_id;
+  logic [TXN_W-1:0] fresh_txn;
+  logic [DEPTH-1:0] exact_block;
 
-  assign new_relaxed = adm_hdr[RO_BIT] & (adm_class != CLASS_NP);
-  assign new_ido = adm_hdr[IDO_BIT];
-  assign new_cpl = adm_class == CLASS_CPL;
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      logic same_dest;
+      same_dest = entry_dest[j] == adm_dest;
+      safe_block[j] = valid[j] & same_dest & ((entry_class[j] == CLASS_P) | ((entry_class[j] == CLASS_CPL) & (adm_class == CLASS_CPL)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      fresh <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_dest <= adm_dest;
+    fresh_relaxed <= adm_hdr[RO_BIT] & (adm_class != CLASS_NP);
+    fresh_ido <= adm_hdr[IDO_BIT];
+    fresh_cpl <= adm_class == CLASS_CPL;
+    fresh_id <= adm_hdr[ID_LSB +: ID_W];
+    fresh_txn <= adm_hdr[TXN_LSB +: TXN_W];
+  end
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
@@ -167,12 +196,12 @@ module rxb_window_vc
       logic same_txn;
       logic after_posted;
       logic after_cpl;
-      same_dest = entry_dest[j] == adm_dest;
-      other_id = entry_hdr[j][ID_LSB +: ID_W] != adm_hdr[ID_LSB +: ID_W];
-      same_txn = entry_hdr[j][TXN_LSB +: TXN_W] == adm_hdr[TXN_LSB +: TXN_W];
-      after_posted = (entry_class[j] == CLASS_P) & ~new_relaxed & ~(new_ido & other_id);
-      after_cpl = (entry_class[j] == CLASS_CPL) & new_cpl & same_txn;
-      new_block[j] = valid[j] & same_dest & (after_posted | after_cpl);
+      same_dest = entry_dest[j] == fresh_dest;
+      other_id = entry_hdr[j][ID_LSB +: ID_W] != fresh_id;
+      same_txn = entry_hdr[j][TXN_LSB +: TXN_W] == fresh_txn;
+      after_posted = (entry_class[j] == CLASS_P) & ~fresh_relaxed & ~(fresh_ido & other_id);
+      after_cpl = (entry_class[j] == CLASS_CPL) & fresh_cpl & same_txn;
+      exact_block[j] = valid[j] & same_dest & (after_posted | after_cpl);
     end
   end
 
@@ -285,8 +314,10 @@ module rxb_window_vc
           end
         end
         if (j != i) begin
-          if (next_free[i]) begin
-            block[i][j] <= new_block[j];
+          if (fresh[i]) begin
+            block[i][j] <= exact_block[j];
+          end else if (next_free[i]) begin
+            block[i][j] <= safe_block[j];
           end else if (next_free[j]) begin
             block[i][j] <= 1'b0;
           end
@@ -359,10 +390,17 @@ module rxb_window_vc
   // refill the np place without a gap.
   logic [2:0] flight_kept;
   logic       np_in;
+  logic       np_soon_armed;
   logic       np_soon;
+  logic [4:0] np_up;
+  logic [4:0] np_down;
 
+  // the answer pins arrive late, so they only select among counts prepared from registers
   assign np_in = adm_valid & (adm_class == CLASS_NP);
-  assign np_soon = gnt_valid & gnt_granted & stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
+  assign np_up = np_count + 5'd1;
+  assign np_down = np_count - 5'd1;
 
   assign flight_kept = flight_count - 3'(answer_live);
 
@@ -378,9 +416,9 @@ module rxb_window_vc
         free_count <= free_count + 5'd1;
       end
       if (np_in & ~np_soon) begin
-        np_count <= np_count + 5'd1;
+        np_count <= np_up;
       end else if (np_soon & ~np_in) begin
-        np_count <= np_count - 5'd1;
+        np_count <= np_down;
       end
       if (reject_now) begin
         flight_count <= '0;
@@ -396,16 +434,31 @@ module rxb_window_vc
   assign win_np = np_count;
   assign in_flight = flight_count;
 
-  // departure
+  // departure; the fields are read a cycle ahead from the entry whose answer comes next. an
+  // offered entry is valid and never the next free one, so its fields cannot change meanwhile.
   assign dep_valid = grant_now;
 
-  assign dep_hdr = entry_hdr[stage_index[STAGES-1]];
-  assign dep_class = entry_class[stage_index[STAGES-1]];
-  assign dep_dest = entry_dest[stage_index[STAGES-1]];
-  assign dep_credits = entry_credits[stage_index[STAGES-1]];
-  assign dep_hdr_idx = entry_hdr_idx[stage_index[STAGES-1]];
-  assign dep_slot_addr = entry_slot_addr[stage_index[STAGES-1]];
-  assign dep_slot_cnt = entry_slot_cnt[stage_index[STAGES-1]];
+  always_ff @(posedge clk) begin
+    dep_hdr <= entry_hdr[stage_index[STAGES-2]];
+    dep_class <= entry_class[stage_index[STAGES-2]];
+    dep_dest <= entry_dest[stage_index[STAGES-2]];
+    dep_credits <= entry_credits[stage_index[STAGES-2]];
+    dep_hdr_idx <= entry_hdr_idx[stage_index[STAGES-2]];
+    dep_slot_addr <= entry_slot_addr[stage_index[STAGES-2]];
+    dep_slot_cnt <= entry_slot_cnt[stage_index[STAGES-2]];
+  end
+
+  // the exact row never blocks more than the safe row did
+  logic [DEPTH-1:0] fresh_row;
+
+  always_comb begin
+    fresh_row = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      fresh_row = fresh_row | ({DEPTH{fresh[i]}} & block[i]);
+    end
+  end
+
+  safe_row_covers_exact: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (exact_block & ~fresh_row & ~fresh) == '0 || fresh == '0);
 
   // protocol checks, off in the test modes where the clocks of the top and the partition differ
   answer_matches_offer: assert property (@(posedge clk) disable iff (!rst_n || test_mode) gnt_valid_q == stage_valid[STAGES-1]);
