@@ -156,6 +156,20 @@ module rxb_egress
     end
   end
 
+  // own copy of the payload store's read phase, both toggling from the same reset, so that
+  // the slot buffer enables do not wait for a wire from the store
+  logic read_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_phase <= 1'b0;
+    end else begin
+      read_phase <= ~read_phase;
+    end
+  end
+
+  read_phase_matches: assert property (@(posedge clk) disable iff (!rst_n) read_phase == rd_phase);
+
   // slot buffer handshake between fetch and assembly
   logic        buf_room;
   logic [3:0]  buf_wen;
@@ -175,7 +189,7 @@ module rxb_egress
     .src_credits     (fetch_credits),
     .src_digest_slot (fetch_digest_slot),
     .src_take        (fetch_take),
-    .rd_phase        (rd_phase),
+    .rd_phase        (read_phase),
     .rd_en           (rd_en),
     .rd_row          (rd_row),
     .commit_cnt      (commit_cnt),

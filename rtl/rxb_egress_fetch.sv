@@ -215,24 +215,32 @@ module rxb_egress_fetch
 
   // request record, checked in the cycle after the read
   logic [2:0] req_valid;
-  logic [2:0] req_lanes [3];
-  logic [2:0] req_avail [3];
+  logic [2:0] req_accept [3];
+  logic [2:0] req_fin;
   logic [3:0] req_use   [3];
   logic [1:0] req_lane  [4];
   logic [1:0] req_pos   [4];
+
+  // the slots accepted in the data cycle and whether they finish the entry are settled here,
+  // since head_left of a requested entry only changes in the data cycle
+  logic [2:0] accept_req [3];
+
+  assign accept_req[0] = min3(issue ? lanes_cur : 3'd0, avail4(diff_cur));
+  assign accept_req[1] = min3(issue ? lanes_next : 3'd0, avail4(diff_next));
+  assign accept_req[2] = min3(issue ? lanes_third : 3'd0, avail4(diff_third));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= '0;
       for (int i = 0; i < 3; i++) begin
-        req_lanes[i] <= '0;
+        req_accept[i] <= '0;
         req_use[i] <= '0;
       end
     end else if (rd_phase) begin
       req_valid <= {next_ends & head_valid[2], cur_ends & head_valid[1], head_valid[0]};
-      req_lanes[0] <= issue ? lanes_cur : 3'd0;
-      req_lanes[1] <= issue ? lanes_next : 3'd0;
-      req_lanes[2] <= issue ? lanes_third : 3'd0;
+      for (int i = 0; i < 3; i++) begin
+        req_accept[i] <= accept_req[i];
+      end
       req_use[0] <= issue ? use_cur : 4'd0;
       req_use[1] <= issue ? use_next : 4'd0;
       req_use[2] <= issue ? use_third : 4'd0;
@@ -241,9 +249,9 @@ module rxb_egress_fetch
 
   always_ff @(posedge clk) begin
     if (rd_phase) begin
-      req_avail[0] <= avail4(diff_cur);
-      req_avail[1] <= avail4(diff_next);
-      req_avail[2] <= avail4(diff_third);
+      for (int i = 0; i < 3; i++) begin
+        req_fin[i] <= (head_left[i] == {3'd0, accept_req[i]});
+      end
       for (int m = 0; m < 4; m++) begin
         req_lane[m] <= lane_of[m];
         req_pos[m] <= pos_of[m];
@@ -285,11 +293,11 @@ module rxb_egress_fetch
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      accept_raw[i] = min3(req_lanes[i], req_avail[i]);
+      accept_raw[i] = req_accept[i];
     end
-    done[0] = apply & req_valid[0] & (head_left[0] == {3'd0, accept_raw[0]}) & (head_looked[0] | select[0]);
-    done[1] = done[0] & req_valid[1] & (head_left[1] == {3'd0, accept_raw[1]}) & (head_looked[1] | select[1]);
-    done[2] = done[1] & req_valid[2] & (head_left[2] == {3'd0, accept_raw[2]}) & (head_looked[2] | select[2]);
+    done[0] = apply & req_valid[0] & req_fin[0] & (head_looked[0] | select[0]);
+    done[1] = done[0] & req_valid[1] & req_fin[1] & (head_looked[1] | select[1]);
+    done[2] = done[1] & req_valid[2] & req_fin[2] & (head_looked[2] | select[2]);
     accept[0] = accept_raw[0];
     accept[1] = done[0] ? accept_raw[1] : 3'd0;
     accept[2] = done[2] ? accept_raw[2] : 3'd0;

@@ -371,7 +371,7 @@ module rxb_egress_tb;
       end
     end
     rd_data <= rdata;
-    rd_phase <= ~rd_phase;
+    rd_phase <= rst_n ? ~rd_phase : 1'b0;
 
     // error flag, noise unless the last slot was counted in an earlier cycle
     errq_flag <= entry_final[errq_idx] ? entry_err[errq_idx] : 1'($urandom);
