@@ -67,7 +67,7 @@ module rxb_queues
 
   localparam int NP_CAP = WINDOW_DEPTH / 2;
   localparam int PTR_W = 7;
-  localparam int STAGE_DEPTH = 3;
+  localparam int STAGE_DEPTH = 4;
   localparam int STAGE_W = 2;
   localparam int TAG_W = 25;
   localparam int READ_TAG_W = 12;
@@ -182,8 +182,8 @@ module rxb_queues
   logic                  fast_go;
   logic [1:0]            fast;
   logic                  to_wait;
-  logic [1:0]            staged_cnt [NUM_VC];
-  logic [1:0]            staged_np [NUM_VC];
+  logic [2:0]            staged_cnt [NUM_VC];
+  logic [2:0]            staged_np [NUM_VC];
 
   always_comb begin
     new_queue = queue_of(hdr_vc, hdr_class);
@@ -226,8 +226,9 @@ module rxb_queues
     to_wait = accept && !fast_go;
   end
 
-  // staging, per vc three routed tlps in admission order. selection to admission takes three
-  // cycles, so three places keep the slow path at one tlp a cycle.
+  // staging, per vc four routed tlps in admission order. selection to admission takes three
+  // cycles, and the fourth place lets a selection go ahead without waiting for this cycle's
+  // admission, which depends on the window's free count.
   logic [STAGE_DEPTH-1:0] st_valid [NUM_VC];
   logic [127:0]           st_hdr [NUM_VC][STAGE_DEPTH];
   logic [1:0]             st_class [NUM_VC][STAGE_DEPTH];
@@ -435,6 +436,11 @@ module rxb_queues
   // prefetch selection, the next tlp of a vc in admission order
   logic [1:0] np_first;
   logic [1:0] np_room;
+  logic [1:0] np_ready;
+  logic [1:0] pc_ready;
+  logic [7:0] np_idx [NUM_VC];
+  logic [7:0] pc_idx [NUM_VC];
+  logic [1:0] place_q;
   logic [1:0] np_go;
   logic [1:0] pc_go;
   logic [1:0] stage_room;
@@ -473,7 +479,12 @@ module rxb_queues
     return !busy && !(write && (write_idx == idx));
   endfunction
 
-  // only while the window has room, so a vc that waits for places costs the other no reads
+  // only while the window had room in the last cycle, so a vc that waits for places costs the
+  // other no reads. the window's count of this cycle would put its wire in the read path.
+  always_ff @(posedge clk) begin
+    place_q <= place;
+  end
+
   always_comb begin
     refresh_want = 1'b0;
     refresh_vc = 1'b0;
@@ -487,7 +498,7 @@ module rxb_queues
         in_flight = (rd1_valid && rd1_tag[0] && (rd1_tag[11] == 1'(v)) && (rd1_tag[10:9] == slot))
                   || (rd2_valid && rd2_tag[0] && (rd2_tag[11] == 1'(v)) && (rd2_tag[10:9] == slot))
                   || (rt_valid && rt_refresh && (rt_vc == 1'(v)) && (rt_slot == slot));
-        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE)) && place[v] && !in_flight) begin
+        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE)) && place_q[v] && !in_flight) begin
           refresh_want = 1'b1;
           refresh_vc = 1'(v);
           refresh_slot = slot;
@@ -497,21 +508,20 @@ module rxb_queues
     end
     refresh_go = refresh_want && readable(refresh_idx, hw_valid, hw_idx, held_valid, held_row);
 
+    // both candidates of a vc are checked from registers; the window's np count only chooses
     for (int v = 0; v < NUM_VC; v++) begin
       np_first[v] = np_wait[v] && np_head_clear[v];
-      np_room[v] = 6'(win_np[5*v +: 5]) + 6'(staged_np[v]) < 6'(NP_CAP);
+      np_idx[v] = entry_of(3'(3*v+1), next_sel[3*v+1]);
+      pc_idx[v] = pc_head_cpl[v] ? entry_of(3'(3*v+2), next_sel[3*v+2]) : entry_of(3'(3*v), next_sel[3*v]);
+      np_ready[v] = np_first[v] && readable(np_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      stage_room[v] = staged_cnt[v] < 3'(STAGE_DEPTH);
+      np_room[v] = win_np[5*v +: 5] < 5'(NP_CAP) - 5'(staged_np[v]);
       np_go[v] = np_first[v] && np_room[v];
       pc_go[v] = pc_wait[v] && !np_go[v];
-      stage_room[v] = (staged_cnt[v] < 2'(STAGE_DEPTH)) || take[v];
       cand_sel_class[v] = np_go[v] ? CLASS_NP : (pc_head_cpl[v] ? CLASS_CPL : CLASS_P);
-      cand_sel_idx[v] = '0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (queue_of(1'(v), cand_sel_class[v]) == 3'(q)) begin
-          cand_sel_idx[v] = entry_of(3'(q), next_sel[q]);
-        end
-      end
-      want[v] = (np_go[v] || pc_go[v]) && stage_room[v] && !refresh_go
-              && readable(cand_sel_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      cand_sel_idx[v] = np_go[v] ? np_idx[v] : pc_idx[v];
+      want[v] = (np_go[v] ? np_ready[v] : pc_ready[v]) && stage_room[v] && !refresh_go;
     end
     sel_valid = want != '0;
     sel_vc = want[1] && (!want[0] || vc_turn);
@@ -646,8 +656,8 @@ module rxb_queues
         if (stage_write[v]) begin
           st_tail[v] <= stage_after(st_tail[v], 1);
         end
-        staged_cnt[v] <= staged_cnt[v] + 2'(pick[v]) - 2'(take[v]);
-        staged_np[v] <= staged_np[v] + 2'(pop_np[v]) - 2'(take[v] && (cand_class[v] == CLASS_NP));
+        staged_cnt[v] <= staged_cnt[v] + 3'(pick[v]) - 3'(take[v]);
+        staged_np[v] <= staged_np[v] + 3'(pop_np[v]) - 3'(take[v] && (cand_class[v] == CLASS_NP));
       end
     end
 
@@ -704,9 +714,25 @@ module rxb_queues
     end
   end
 
+  // the credit record is written a cycle late from registers, which keeps its 256-way decode
+  // off the admission path; a walk reads it only after the tlp has left
+  logic       credits_write;
+  logic [7:0] credits_idx;
+  logic [5:0] credits_value;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_credits[new_idx] <= new_credits;
+    if (!rst_n) begin
+      credits_write <= 1'b0;
+    end else begin
+      credits_write <= accept;
+    end
+    credits_idx <= new_idx;
+    credits_value <= new_credits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (credits_write) begin
+      entry_credits[credits_idx] <= credits_value;
     end
   end
 
@@ -847,19 +873,27 @@ module rxb_queues
   end
 
   // credits of the walked entries, read in the next cycle before the entries can be reused
+  // and added in the cycle after
   logic       rw_valid;
   logic [2:0] rw_queue;
   logic       rw_two;
   logic [7:0] rw_first;
   logic [7:0] rw_second;
+  logic       rc_valid;
+  logic [2:0] rc_queue;
+  logic       rc_two;
+  logic [5:0] rc_first;
+  logic [5:0] rc_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rw_valid <= 1'b0;
+      rc_valid <= 1'b0;
       ret_valid <= 1'b0;
     end else begin
       rw_valid <= walk;
-      ret_valid <= rw_valid;
+      rc_valid <= rw_valid;
+      ret_valid <= rc_valid;
     end
   end
 
@@ -868,9 +902,13 @@ module rxb_queues
     rw_two <= walk_two;
     rw_first <= walk_first;
     rw_second <= walk_second;
-    ret_queue <= rw_queue;
-    ret_hdr <= rw_two ? 2'd2 : 2'd1;
-    ret_data <= 7'(entry_credits[rw_first]) + (rw_two ? 7'(entry_credits[rw_second]) : 7'd0);
+    rc_queue <= rw_queue;
+    rc_two <= rw_two;
+    rc_first <= entry_credits[rw_first];
+    rc_second <= entry_credits[rw_second];
+    ret_queue <= rc_queue;
+    ret_hdr <= rc_two ? 2'd2 : 2'd1;
+    ret_data <= 7'(rc_first) + (rc_two ? 7'(rc_second) : 7'd0);
   end
 
   // drops that return credits at once
