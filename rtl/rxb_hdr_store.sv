@@ -8,6 +8,8 @@ module rxb_hdr_store (
   input  logic         rd_valid,
   input  logic [7:0]   rd_idx,
   output logic [127:0] rd_data,
+  output logic [11:0]  rd_addr_mem,
+  output logic         rd_below_4g,
   output logic [1:0]   held_valid,
   output logic [13:0]  held_row
 );
@@ -79,12 +81,20 @@ module rxb_hdr_store (
   );
 
   // the read data is registered before the route lookup, since the sram access leaves too
-  // little of the cycle for it
-  logic rd_bank;
+  // little of the cycle for it. A[31:20] is registered as well, already chosen by the header
+  // size, because the access leaves room for that choice and the route cycle does not.
+  logic         rd_bank;
+  logic [127:0] bank_out;
+  logic         four_dw;
+
+  assign bank_out = bank_rdata[rd_bank];
+  assign four_dw = bank_out[29];
 
   always_ff @(posedge clk) begin
     rd_bank <= rd_idx[0];
-    rd_data <= bank_rdata[rd_bank];
+    rd_data <= bank_out;
+    rd_addr_mem <= four_dw ? bank_out[116 +: 12] : bank_out[84 +: 12];
+    rd_below_4g <= !four_dw || (bank_out[64 +: 32] == 32'd0);
   end
 
 endmodule

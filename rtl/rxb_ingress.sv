@@ -323,6 +323,8 @@ module rxb_ingress
     .in_valid       (head_valid),
     .in_hdr         (route_beat),
     .in_upper       (sop_dw4_q),
+    .in_addr_mem    ('0),
+    .in_below_4g    ('0),
     .in_tag         (tag),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),

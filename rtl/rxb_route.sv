@@ -3,13 +3,16 @@ module rxb_route
 #(
   parameter int TAG_W = 1,
   parameter int HALVES = 1,
-  parameter int STAGES = 1
+  parameter int STAGES = 1,
+  parameter bit ADDR_GIVEN = 0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    in_valid,
   input  logic [128*HALVES-1:0]   in_hdr,
   input  logic                    in_upper,
+  input  logic [12*HALVES-1:0]    in_addr_mem,
+  input  logic [HALVES-1:0]       in_below_4g,
   input  logic [TAG_W-1:0]        in_tag,
   input  logic [2:0]              port_id,
   input  logic [2:0]              cfg_upstream,
@@ -36,12 +39,19 @@ module rxb_route
     logic [11:0] addr_mem;
     logic        below_4g;
 
-    // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2
+    // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2. A source that registers the
+    // header can give A[31:20] already chosen, which takes the header size off this cycle.
     assign dw2 = in_hdr[128*h+64 +: 32];
     assign dw3_high = in_hdr[128*h+116 +: 12];
     assign four_dw = in_hdr[128*h+29];
-    assign addr_mem = four_dw ? dw3_high : dw2[31:20];
-    assign below_4g = !four_dw || (dw2 == 32'd0);
+
+    if (ADDR_GIVEN) begin : g_addr_given
+      assign addr_mem = in_addr_mem[12*h +: 12];
+      assign below_4g = in_below_4g[h];
+    end else begin : g_addr_here
+      assign addr_mem = four_dw ? dw3_high : dw2[31:20];
+      assign below_4g = !four_dw || (dw2 == 32'd0);
+    end
 
     for (genvar e = 0; e < NUM_PORTS; e++) begin : g_port
       rxb_route_port u_port (
