@@ -546,6 +546,8 @@ module rxb_queues
 
   // header read, registered out of the bank, then a second route lookup
   logic [127:0]       stored_hdr;
+  logic [11:0]        stored_addr_mem;
+  logic               stored_below_4g;
   logic [TAG_W-1:0]   route_tag;
 
   always_ff @(posedge clk) begin
@@ -577,13 +579,16 @@ module rxb_queues
   assign route_tag = {rd2_tag[11:1], slots_of(stored_hdr[30], stored_hdr[15], stored_hdr[8:0]), stored_credits, rd2_tag[0]};
 
   rxb_route #(
-    .TAG_W (TAG_W)
+    .TAG_W      (TAG_W),
+    .ADDR_GIVEN (1)
   ) u_route_slow (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (rd2_valid),
     .in_hdr         (stored_hdr),
     .in_upper       (1'b0),
+    .in_addr_mem    (stored_addr_mem),
+    .in_below_4g    (stored_below_4g),
     .in_tag         (route_tag),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),
@@ -971,6 +976,8 @@ module rxb_queues
     .rd_valid    (sel_valid || refresh_go),
     .rd_idx      (refresh_go ? refresh_idx : sel_idx),
     .rd_data     (stored_hdr),
+    .rd_addr_mem (stored_addr_mem),
+    .rd_below_4g (stored_below_4g),
     .held_valid  (held_valid),
     .held_row    (held_row)
   );
@@ -1054,13 +1061,29 @@ module rxb_queues
     end
   end
 
-  // length error flags
+  // length error flags. a tlp that ends with its header is flagged a cycle late from registers,
+  // which keeps the 256-way decode of its entry off the admission path; the flag is looked up
+  // only after the tlp has left the window.
+  logic       err_new_write;
+  logic [7:0] err_new_idx;
+  logic       err_new_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_new_write <= 1'b0;
+    end else begin
+      err_new_write <= end_new_valid && accept;
+    end
+    err_new_idx <= new_idx;
+    err_new_value <= end_new_err;
+  end
+
   always_ff @(posedge clk) begin
     if (end_old_valid && cur_accepted) begin
       entry_err[cur_idx] <= end_old_err;
     end
-    if (end_new_valid && accept) begin
-      entry_err[new_idx] <= end_new_err;
+    if (err_new_write) begin
+      entry_err[err_new_idx] <= err_new_value;
     end
   end
 
