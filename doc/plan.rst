@@ -199,7 +199,9 @@ entry's fields and against the entries present. In its first cycle the entry
 carries a safe row instead, which blocks it on every valid entry of its egress
 port that is posted, or a completion when it is a completion itself. The safe
 row only ever blocks more, so it can delay a pick by a cycle but never break
-the order. An entry is eligible when
+the order. For the same reason a non-posted entry uses the two-credit hint in
+its first cycle, which implies the other two, and its own hint from the next
+cycle on. An entry is eligible when
 it is valid, not offered, its credit hint is set and no valid entry that has
 not been offered blocks it. The pick takes the oldest eligible entry with one
 AND-OR level over the age matrix and registers it as the VC's offer.

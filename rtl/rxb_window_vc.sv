@@ -103,12 +103,14 @@ module rxb_window_vc
     return 3'(HINT_P);
   endfunction
 
-  // answer of the offer made GRANT_LATENCY cycles ago
+  // answer of the offer made GRANT_LATENCY cycles ago; whether that offer is still live is
+  // registered a cycle ahead, so a grant is one gate from the answer registers
+  logic answer_armed;
   logic answer_live;
   logic grant_now;
   logic reject_now;
 
-  assign answer_live = gnt_valid_q & stage_valid[STAGES-1] & ~stage_cancel[STAGES-1];
+  assign answer_live = gnt_valid_q & answer_armed;
   assign grant_now = answer_live & gnt_granted_q;
   assign reject_now = answer_live & ~gnt_granted_q;
 
@@ -140,13 +142,23 @@ module rxb_window_vc
     end
   end
 
+  // both choices are registered and the last admission selects between them, so adm_valid,
+  // which comes late from the queues, ends at a register
+  logic [DEPTH-1:0] free_if_kept;
+  logic [DEPTH-1:0] free_if_used;
+  logic             admitted;
+
+  assign next_free = admitted ? free_if_used : free_if_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_free <= DEPTH'(1);
-    end else if (adm_valid) begin
-      next_free <= lowest_used;
+      free_if_kept <= DEPTH'(1);
+      free_if_used <= DEPTH'(1);
+      admitted <= 1'b0;
     end else begin
-      next_free <= lowest_kept;
+      free_if_kept <= lowest_kept;
+      free_if_used <= lowest_used;
+      admitted <= adm_valid;
     end
   end
 
@@ -205,14 +217,15 @@ module rxb_window_vc
     end
   end
 
-  // hints
+  // hints. a new NP entry uses the two-credit hint in its first cycle, which implies the other
+  // two, so its data credits stay off the admission path; from the next cycle on it has its own.
   logic hint_new;
   logic [DEPTH-1:0] hint_stored;
 
   always_comb begin
     logic [HINTS-1:0] port_hints;
     port_hints = hint[HINTS*adm_dest +: HINTS];
-    hint_new = port_hints[hint_index(adm_class, adm_credits)];
+    hint_new = port_hints[hint_index(adm_class, 6'd2)];
     for (int i = 0; i < DEPTH; i++) begin
       port_hints = hint[HINTS*entry_dest[i] +: HINTS];
       hint_stored[i] = port_hints[hint_index(entry_class[i], entry_credits[i])];
@@ -376,6 +389,14 @@ module rxb_window_vc
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_armed <= 1'b0;
+    end else begin
+      answer_armed <= stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     stage_cancel <= {stage_cancel[STAGES-2:0], 1'b0} | {STAGES{reject_now}};
     stage_np <= {stage_np[STAGES-2:0], ofr_class == CLASS_NP};
     stage_index[0] <= ofr_index;
@@ -459,6 +480,8 @@ module rxb_window_vc
   end
 
   safe_row_covers_exact: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (exact_block & ~fresh_row & ~fresh) == '0 || fresh == '0);
+
+  answer_armed_matches: assert property (@(posedge clk) disable iff (!rst_n) answer_armed == (stage_valid[STAGES-1] & ~stage_cancel[STAGES-1]));
 
   // protocol checks, off in the test modes where the clocks of the top and the partition differ
   answer_matches_offer: assert property (@(posedge clk) disable iff (!rst_n || test_mode) gnt_valid_q == stage_valid[STAGES-1]);
