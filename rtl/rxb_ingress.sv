@@ -48,6 +48,17 @@ module rxb_ingress
     end
   end
 
+  // A[31:20] of a header at either position, chosen by its size ahead of the route's compares
+  logic [23:0]  addr_mem_q;
+  logic [1:0]   below_4g_q;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      addr_mem_q[12*h +: 12] <= rx_data[128*h+29] ? rx_data[128*h+116 +: 12] : rx_data[128*h+84 +: 12];
+      below_4g_q[h] <= !rx_data[128*h+29] || (rx_data[128*h+64 +: 32] == 32'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     data_q <= rx_data;
     sop_q <= rx_sop;
@@ -314,17 +325,18 @@ module rxb_ingress
   assign tag = {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
 
   rxb_route #(
-    .TAG_W  (TAG_W),
-    .HALVES (2),
-    .STAGES (2)
+    .TAG_W      (TAG_W),
+    .HALVES     (2),
+    .STAGES     (2),
+    .ADDR_GIVEN (1)
   ) u_route (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (head_valid),
     .in_hdr         (route_beat),
     .in_upper       (sop_dw4_q),
-    .in_addr_mem    ('0),
-    .in_below_4g    ('0),
+    .in_addr_mem    (addr_mem_q),
+    .in_below_4g    (below_4g_q),
     .in_tag         (tag),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),
