@@ -43,8 +43,10 @@ module rxb_hdr_store (
       end
     end
 
+    // the buffer takes every write, so its enable waits for no read; it is only used while
+    // hold is set
     always_ff @(posedge clk) begin
-      if (write_here && (read_here || hold)) begin
+      if (write_here) begin
         hold_row <= wr_idx[7:1];
         hold_data <= wr_data;
       end

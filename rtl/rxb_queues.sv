@@ -323,30 +323,46 @@ module rxb_queues
     end
   end
 
-  // admission, a staged tlp or the fast path, one per vc a cycle
-  logic [1:0] from_stage;
+  // admission, a staged tlp or the fast path, one per vc a cycle. the fields are chosen by
+  // one-hot selects registered from the next state of the staging ring and the route stage,
+  // so the window's entry registers see one AND-OR level after registers.
+  logic [1:0]             from_stage;
+  logic [STAGE_DEPTH-1:0] slot_sel [NUM_VC];
+  logic [1:0]             route_sel;
+  logic [1:0]             fast_sel;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
+      logic [127:0] hdr;
+      logic [1:0]   class_code;
+      logic [2:0]   dest;
+      logic [5:0]   credits;
+      logic [7:0]   idx;
       from_stage[v] = cand_staged[v] || (rt_valid && !rt_refresh && (rt_vc == 1'(v)));
-      if (from_stage[v]) begin
-        adm_valid[v] = take[v] && !drop[v];
-        adm_hdr[128*v +: 128] = cand_hdr[v];
-        adm_class[2*v +: 2] = cand_class[v];
-        adm_dest[3*v +: 3] = cand_dest[v];
-        adm_credits[6*v +: 6] = cand_credits[v];
-        adm_hdr_idx[8*v +: 8] = cand_idx[v];
-        adm_slot_addr[10*v +: 10] = slot_of(cand_queue[v], cand_cnt[v][9:0]);
-        adm_slot_cnt[11*v +: 11] = cand_cnt[v];
-      end else begin
-        adm_valid[v] = fast[v];
-        adm_hdr[128*v +: 128] = hdr_data;
-        adm_class[2*v +: 2] = hdr_class;
-        adm_dest[3*v +: 3] = hdr_dest;
-        adm_credits[6*v +: 6] = new_credits;
-        adm_hdr_idx[8*v +: 8] = new_idx;
+      hdr = ({128{route_sel[v]}} & rt_hdr) | ({128{fast_sel[v]}} & hdr_data);
+      class_code = ({2{route_sel[v]}} & rt_class) | ({2{fast_sel[v]}} & hdr_class);
+      dest = ({3{route_sel[v]}} & rt_dest) | ({3{fast_sel[v]}} & hdr_dest);
+      credits = ({6{route_sel[v]}} & rt_credits) | ({6{fast_sel[v]}} & new_credits);
+      idx = ({8{route_sel[v]}} & rt_idx) | ({8{fast_sel[v]}} & new_idx);
+      for (int k = 0; k < STAGE_DEPTH; k++) begin
+        hdr = hdr | ({128{slot_sel[v][k]}} & st_hdr[v][k]);
+        class_code = class_code | ({2{slot_sel[v][k]}} & st_class[v][k]);
+        dest = dest | ({3{slot_sel[v][k]}} & st_dest[v][k]);
+        credits = credits | ({6{slot_sel[v][k]}} & st_credits[v][k]);
+        idx = idx | ({8{slot_sel[v][k]}} & st_idx[v][k]);
+      end
+      adm_valid[v] = fast_sel[v] ? fast[v] : take[v] && !drop[v];
+      adm_hdr[128*v +: 128] = hdr;
+      adm_class[2*v +: 2] = class_code;
+      adm_dest[3*v +: 3] = dest;
+      adm_credits[6*v +: 6] = credits;
+      adm_hdr_idx[8*v +: 8] = idx;
+      if (fast_sel[v]) begin
         adm_slot_addr[10*v +: 10] = slot_of(new_queue, new_cnt[9:0]);
         adm_slot_cnt[11*v +: 11] = new_cnt;
+      end else begin
+        adm_slot_addr[10*v +: 10] = slot_of(cand_queue[v], cand_cnt[v][9:0]);
+        adm_slot_cnt[11*v +: 11] = cand_cnt[v];
       end
     end
   end
@@ -388,7 +404,24 @@ module rxb_queues
       end
     end
 
-    assign pc_head_cpl[v] = pc_cpl[pc_head];
+    // the class at the head is read a cycle ahead for both head positions that the next cycle
+    // can have, with the write of this cycle passed through, so the selection sees a register
+    logic            head_cpl;
+    logic            at_head;
+    logic            at_next;
+    logic [PC_W-1:0] head_after;
+
+    assign head_after = pc_head + PC_W'(1);
+    assign at_head = push_pc && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
+    assign at_next = push_pc && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
+
+    always_ff @(posedge clk) begin
+      head_cpl <= pop_pc[v] ? at_next : at_head;
+    end
+
+    assign pc_head_cpl[v] = head_cpl;
+
+    assert property (@(posedge clk) disable iff (!rst_n) (pc_head == pc_tail) || (head_cpl == pc_cpl[pc_head]));
 
     // a waiting np holds the count of posted requests and completions that had started to wait
     // before it. nps turn clear in arrival order, so one pointer marks the first that is not
@@ -665,6 +698,43 @@ module rxb_queues
         staged_np[v] <= staged_np[v] + 3'(pop_np[v]) - 3'(take[v] && (cand_class[v] == CLASS_NP));
       end
     end
+
+    // next state of the ring and the route stage, for the admission selects
+    logic [STAGE_DEPTH-1:0] valid_next;
+    logic [STAGE_W-1:0]     head_next;
+    logic                   route_next;
+
+    always_comb begin
+      head_next = (take[v] && cand_staged[v]) ? stage_after(st_head[v], 1) : st_head[v];
+      for (int k = 0; k < STAGE_DEPTH; k++) begin
+        if (stage_write[v] && (st_tail[v] == STAGE_W'(k))) begin
+          valid_next[k] = 1'b1;
+        end else if (take[v] && cand_staged[v] && (st_head[v] == STAGE_W'(k))) begin
+          valid_next[k] = 1'b0;
+        end else begin
+          valid_next[k] = st_valid[v][k];
+        end
+      end
+      route_next = rd2_valid && !rd2_tag[0] && (rd2_tag[11] == 1'(v));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_sel[v] <= '0;
+        route_sel[v] <= 1'b0;
+        fast_sel[v] <= 1'b1;
+      end else begin
+        for (int k = 0; k < STAGE_DEPTH; k++) begin
+          slot_sel[v][k] <= valid_next[k] && (head_next == STAGE_W'(k));
+        end
+        route_sel[v] <= !valid_next[head_next] && route_next;
+        fast_sel[v] <= !valid_next[head_next] && !route_next;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (slot_sel[v] != '0) == cand_staged[v]);
+    assert property (@(posedge clk) disable iff (!rst_n) fast_sel[v] == !from_stage[v]);
+    assert property (@(posedge clk) disable iff (!rst_n) route_sel[v] == (from_stage[v] && !cand_staged[v]));
 
     logic tail_busy;
 
