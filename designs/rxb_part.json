@@ -13,7 +13,8 @@
     "rtl/rxb_window*.sv",
     "rtl/rxb_egress.sv",
     "rtl/rxb_egress_beat.sv",
-    "rtl/rxb_egress_fetch.sv"
+    "rtl/rxb_egress_fetch.sv",
+    "rtl/rxb_egress_hold.sv"
   ],
   "inc": [],
   "clocks": [

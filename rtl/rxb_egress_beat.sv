@@ -408,29 +408,26 @@ module rxb_egress_beat
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && skid_valid) begin
-      out_data <= skid_data;
-      {out_sop_dw4, out_sop} <= skid_sop;
-      out_eop <= skid_eop;
-      out_eop_dw <= skid_eop_dw;
-      out_err <= skid_err;
-      out_dest <= skid_dest;
-      out_vc <= skid_vc;
-      out_rel <= skid_rel;
-      out_rel_idx <= skid_rel_idx;
-    end else if (load) begin
-      out_data <= beat_data;
-      {out_sop_dw4, out_sop} <= beat_sop;
-      out_eop <= beat_eop;
-      out_eop_dw <= beat_eop_dw;
-      out_err <= beat_err;
-      out_dest <= beat_dest;
-      out_vc <= beat_vc;
-      out_rel <= beat_rel;
-      out_rel_idx <= {b_hdr_idx, a_hdr_idx};
-    end
-  end
+  // The output register is a module of its own, so that synthesis keeps its load as the last
+  // gate before each flop. Inside one module it treats out_ready as early and buries it under
+  // the beat logic, although it arrives 600 ps into the cycle.
+  localparam int OUT_W = 256 + 2 + 2 + 4 + 2 + 3 + 1 + 2 + 16;
+
+  logic [OUT_W-1:0] out_next;
+  logic [OUT_W-1:0] out_held;
+
+  assign out_next = skid_valid ? {skid_data, skid_sop, skid_eop, skid_eop_dw, skid_err, skid_dest, skid_vc, skid_rel, skid_rel_idx}
+                               : {beat_data, beat_sop, beat_eop, beat_eop_dw, beat_err, beat_dest, beat_vc, beat_rel, b_hdr_idx, a_hdr_idx};
+  assign {out_data, out_sop_dw4, out_sop, out_eop, out_eop_dw, out_err, out_dest, out_vc, out_rel, out_rel_idx} = out_held;
+
+  rxb_egress_hold #(
+    .WIDTH (OUT_W)
+  ) u_out (
+    .clk      (clk),
+    .load     (load),
+    .data_in  (out_next),
+    .data_out (out_held)
+  );
 
   // release one cycle after the take, to keep out_ready off the queue logic
   always_ff @(posedge clk) begin
