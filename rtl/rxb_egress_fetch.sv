@@ -180,7 +180,6 @@ module rxb_egress_fetch
   logic [3:0] use_cur;
   logic [3:0] use_next;
   logic [3:0] use_third;
-  logic [1:0] lane_of [4];
   logic [1:0] pos_of  [4];
 
   assign issue = rd_phase & buf_room;
@@ -198,15 +197,12 @@ module rxb_egress_fetch
       use_third[m] = ({1'b0, offset_third} < lanes_third);
       rd_en[m] = issue & (use_cur[m] | use_next[m] | use_third[m]);
       if (use_cur[m]) begin
-        lane_of[m] = offset_cur;
         pos_of[m] = offset_cur;
         rd_row[8*m +: 8] = (2'(m) >= start_cur) ? row[0] : row_wrap[0];
       end else if (use_next[m]) begin
-        lane_of[m] = offset_next;
         pos_of[m] = offset_next + lanes_cur[1:0];
         rd_row[8*m +: 8] = (2'(m) >= start_next) ? row[1] : row_wrap[1];
       end else begin
-        lane_of[m] = offset_third;
         pos_of[m] = offset_third + lanes_cur[1:0] + lanes_next[1:0];
         rd_row[8*m +: 8] = (2'(m) >= start_third) ? row[2] : row_wrap[2];
       end
@@ -218,7 +214,6 @@ module rxb_egress_fetch
   logic [2:0] req_accept [3];
   logic [2:0] req_fin;
   logic [3:0] req_use   [3];
-  logic [1:0] req_lane  [4];
   logic [1:0] req_pos   [4];
 
   // the slots accepted in the data cycle and whether they finish the entry are settled here,
@@ -253,7 +248,6 @@ module rxb_egress_fetch
         req_fin[i] <= (head_left[i] == {3'd0, accept_req[i]});
       end
       for (int m = 0; m < 4; m++) begin
-        req_lane[m] <= lane_of[m];
         req_pos[m] <= pos_of[m];
       end
     end
@@ -303,11 +297,12 @@ module rxb_egress_fetch
     accept[2] = done[2] ? accept_raw[2] : 3'd0;
   end
 
+  // every requested lane is written, accepted or not. the slots after the accepted ones are
+  // free (the read needed four free slots), and they are not counted, so the slot buffer's
+  // enables wait only for registers.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      buf_wen[m] = apply & ((req_use[0][m] & ({1'b0, req_lane[m]} < accept[0])) |
-                            (req_use[1][m] & ({1'b0, req_lane[m]} < accept[1])) |
-                            (req_use[2][m] & ({1'b0, req_lane[m]} < accept[2])));
+      buf_wen[m] = apply & (req_use[0][m] | req_use[1][m] | req_use[2][m]);
       buf_pos[2*m +: 2] = req_pos[m];
     end
   end
@@ -397,7 +392,9 @@ module rxb_egress_fetch
         end
       end
     end
-    if (src_take) begin
+    // a new entry's fields load into the first free place whenever there is one, and only
+    // the valid bits wait for src_take, which follows a departure of this cycle
+    if (kept != 3'(HEADS)) begin
       head_idx[kept[1:0]] <= src_idx;
       head_queue[kept[1:0]] <= queue_of(src_hdr_idx);
       head_mask[kept[1:0]] <= slot_mask(queue_of(src_hdr_idx));
