@@ -196,10 +196,9 @@ and the ordering table of "Teulon-RXB interface" says that `i` must not pass
 `j`. The ID comparisons (Requester ID, Completer ID, Requester ID and Tag) are
 made once, in the cycle after admission, from registered copies of the new
 entry's fields and against the entries present. In its first cycle the entry
-carries a safe row instead, which blocks it on every valid entry of its egress
-port that is posted, or a completion when it is a completion itself. The safe
-row only ever blocks more, so it can delay a pick by a cycle but never break
-the order. For the same reason a non-posted entry uses the two-credit hint in
+carries a safe row instead, which blocks it on every valid posted request and
+completion of its VC. The safe row only ever blocks more, so it can delay a
+pick by a cycle but never break the order. For the same reason a non-posted entry uses the two-credit hint in
 its first cycle, which implies the other two, and its own hint from the next
 cycle on. An entry is eligible when
 it is valid, not offered, its credit hint is set and no valid entry that has

@@ -163,9 +163,9 @@ module rxb_window_vc
   end
 
   // The new entry's blocking row is written twice. At admission it gets a safe row, which
-  // blocks it on every valid entry of its port and of a class that could block it, and in
-  // the next cycle the exact row from registered copies of its ordering fields. The header
-  // compares then start from the window's own registers, not from the queues' admission mux.
+  // blocks it on every valid posted request or completion, and in the next cycle the exact
+  // row from registered copies of its ordering fields. Both come from the window's own
+  // registers, so no admission field from the queues reaches the blocking matrix.
   logic [DEPTH-1:0] safe_block;
   logic [DEPTH-1:0] fresh;
   logic [2:0]       fresh_dest;
@@ -178,9 +178,7 @@ module rxb_window_vc
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      logic same_dest;
-      same_dest = entry_dest[j] == adm_dest;
-      safe_block[j] = valid[j] & same_dest & ((entry_class[j] == CLASS_P) | ((entry_class[j] == CLASS_CPL) & (adm_class == CLASS_CPL)));
+      safe_block[j] = valid[j] & (entry_class[j] != CLASS_NP);
     end
   end
 
