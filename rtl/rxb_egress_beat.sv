@@ -408,8 +408,8 @@ module rxb_egress_beat
     end
   end
 
-  // The output register is a module of its own, so that synthesis keeps its load as the last
-  // gate before each flop. Inside one module it treats out_ready as early and buries it under
+  // the output register is a module of its own, so that synthesis keeps its load as the last
+  // gate before each flop. inside one module it takes out_ready as early and buries it under
   // the beat logic, although it arrives 600 ps into the cycle.
   localparam int OUT_W = 256 + 2 + 2 + 4 + 2 + 3 + 1 + 2 + 16;
 

@@ -162,9 +162,9 @@ module rxb_window_vc
     end
   end
 
-  // The new entry's blocking row is written twice. At admission it gets a safe row, which
+  // the new entry's blocking row is written twice. at admission it gets a safe row, which
   // blocks it on every valid posted request or completion, and in the next cycle the exact
-  // row from registered copies of its ordering fields. Both come from the window's own
+  // row from registered copies of its ordering fields. both come from the window's own
   // registers, so no admission field from the queues reaches the blocking matrix.
   logic [DEPTH-1:0] safe_block;
   logic [DEPTH-1:0] fresh;
