@@ -175,41 +175,44 @@ module rxb_alloc
 
   // Fit of every offer. When the previous decision granted on the same
   // counter, the winner's prepared remainder is compared, else the plain one.
+  // Both compares are made from registers, for every possible winner, and the
+  // previous grants only choose among their results.
   logic [STREAMS-1:0] request;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_fit
     localparam int VC = s % 2;
 
     logic [NUM_PORTS-1:0] same_counter;
+    logic [NUM_PORTS-1:0] fit_after;
     logic                 pending;
-    logic [6:0]           credit;
-    logic                 header;
+    logic [6:0]           plain_credit;
+    logic                 plain_header;
+    logic                 fit_plain;
+    logic                 fit;
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_last
       localparam int W = 2 * p + VC;
 
       assign same_counter[p] = ans_granted[W] & ((in_dest[s] & last_dest[W]) != '0) & ((in_class[s] & last_class[W]) != '0);
+      assign fit_after[p] = after_hdr[W] & (after_data[W] >= {1'b0, in_credits[s]});
     end
 
     assign pending = same_counter != '0;
 
-    // the selects are known from registers, so only the credit itself arrives late
     always_comb begin
-      credit = '0;
-      header = 1'b0;
+      plain_credit = '0;
+      plain_header = 1'b0;
       for (int e = 0; e < NUM_PORTS; e++) begin
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          credit = credit | ({7{target[s][3 * e + c] & !pending}} & plain_data[(2 * e + VC) * 3 + c]);
-          header = header | (target[s][3 * e + c] & !pending & plain_hdr[(2 * e + VC) * 3 + c]);
+          plain_credit = plain_credit | ({7{target[s][3 * e + c]}} & plain_data[(2 * e + VC) * 3 + c]);
+          plain_header = plain_header | (target[s][3 * e + c] & plain_hdr[(2 * e + VC) * 3 + c]);
         end
-      end
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        credit = credit | ({7{same_counter[p]}} & after_data[2 * p + VC]);
-        header = header | (same_counter[p] & after_hdr[2 * p + VC]);
       end
     end
 
-    assign request[s] = live[s] & header & (credit >= {1'b0, in_credits[s]});
+    assign fit_plain = plain_header & (plain_credit >= {1'b0, in_credits[s]});
+    assign fit = pending ? ((same_counter & fit_after) != '0) : fit_plain;
+    assign request[s] = live[s] & fit;
   end
 
   // Round robin per egress port, starting after the previous winner. The
