@@ -413,16 +413,9 @@ module rxb_window_vc
   logic       np_in;
   logic       np_soon;
   logic       np_leaving;
-  logic [4:0] np_kept;
-  logic [4:0] np_added;
 
   assign np_in = adm_valid & (adm_class == CLASS_NP);
   assign np_soon = gnt_valid & gnt_granted & stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
-
-  // the admission, which comes late from the queues, only selects between counts prepared
-  // from registers
-  assign np_kept = np_leaving ? np_count - 5'd1 : np_count;
-  assign np_added = np_leaving ? np_count : np_count + 5'd1;
 
   assign flight_kept = flight_count - 3'(answer_live);
 
@@ -439,7 +432,11 @@ module rxb_window_vc
         free_count <= free_count + 5'd1;
       end
       np_leaving <= np_soon;
-      np_count <= np_in ? np_added : np_kept;
+      if (np_in & ~np_leaving) begin
+        np_count <= np_count + 5'd1;
+      end else if (np_leaving & ~np_in) begin
+        np_count <= np_count - 5'd1;
+      end
       if (reject_now) begin
         flight_count <= '0;
       end else if (go) begin
