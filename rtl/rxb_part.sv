@@ -105,7 +105,6 @@ module rxb_part
   logic [21:0]  adm_slot_cnt;
   logic [9:0]   win_free;
   logic [9:0]   win_np;
-  logic [1:0]   win_np_leaving;
 
   // departures, per VC
   logic [1:0]   dep_valid;
@@ -207,7 +206,6 @@ module rxb_part
     .adm_slot_cnt     (adm_slot_cnt),
     .win_free         (win_free),
     .win_np           (win_np),
-    .win_np_leaving   (win_np_leaving),
     .rel_valid        (rel_valid),
     .rel_hdr_idx      (rel_hdr_idx),
     .rd_phase         (rd_phase),
@@ -237,7 +235,6 @@ module rxb_part
     .adm_slot_cnt  (adm_slot_cnt),
     .win_free      (win_free),
     .win_np        (win_np),
-    .win_np_leaving (win_np_leaving),
     .chint         (chint),
     .ofr0_valid    (ofr0_valid),
     .ofr0_dest     (ofr0_dest),

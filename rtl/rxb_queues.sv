@@ -46,7 +46,6 @@ module rxb_queues
   output logic [21:0]  adm_slot_cnt,
   input  logic [9:0]   win_free,
   input  logic [9:0]   win_np,
-  input  logic [1:0]   win_np_leaving,
 
   // egress
   input  logic [1:0]   rel_valid,
@@ -210,7 +209,7 @@ module rxb_queues
       pc_wait[v] = waiting[3*v] || waiting[3*v+2];
       np_wait[v] = waiting[3*v+1];
       place[v] = win_free[5*v +: 5] != '0;
-      np_under_cap[v] = 6'(win_np[5*v +: 5]) < 6'(NP_CAP) + 6'(win_np_leaving[v]);
+      np_under_cap[v] = win_np[5*v +: 5] < 5'(NP_CAP);
       idle[v] = place[v] && !pc_wait[v] && (staged_cnt[v] == '0);
       fast_np_ok[v] = idle[v] && !np_wait[v] && np_under_cap[v];
       fast_pc_ok[v] = idle[v] && (!np_wait[v] || !np_under_cap[v]);
@@ -550,7 +549,7 @@ module rxb_queues
       np_ready[v] = np_first[v] && readable(np_idx[v], hw_valid, hw_idx, held_valid, held_row);
       pc_ready[v] = pc_wait[v] && readable(pc_idx[v], hw_valid, hw_idx, held_valid, held_row);
       stage_room[v] = staged_cnt[v] < 3'(STAGE_DEPTH);
-      np_room[v] = 6'(win_np[5*v +: 5]) < 6'(NP_CAP) - 6'(staged_np[v]) + 6'(win_np_leaving[v]);
+      np_room[v] = win_np[5*v +: 5] < 5'(NP_CAP) - 5'(staged_np[v]);
       np_go[v] = np_first[v] && np_room[v];
       pc_go[v] = pc_wait[v] && !np_go[v];
       cand_sel_class[v] = np_go[v] ? CLASS_NP : (pc_head_cpl[v] ? CLASS_CPL : CLASS_P);

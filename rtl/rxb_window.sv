@@ -16,7 +16,6 @@ module rxb_window
   input  logic [21:0]  adm_slot_cnt,
   output logic [9:0]   win_free,
   output logic [9:0]   win_np,
-  output logic [1:0]   win_np_leaving,
 
   // credit hints from the top
   input  logic [CHINT_W-1:0] chint,
@@ -119,7 +118,6 @@ module rxb_window
       .adm_slot_cnt  (adm_slot_cnt[11*v +: 11]),
       .win_free      (win_free[5*v +: 5]),
       .win_np        (win_np[5*v +: 5]),
-      .win_np_leaving (win_np_leaving[v]),
       .hint          (vc_hint[v]),
       .room          (room[v]),
       .request       (request[v]),

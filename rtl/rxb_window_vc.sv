@@ -18,7 +18,6 @@ module rxb_window_vc
   input  logic [10:0]  adm_slot_cnt,
   output logic [4:0]   win_free,
   output logic [4:0]   win_np,
-  output logic         win_np_leaving,
 
   // credit hints of this VC, hint h of egress port e at [HINTS*e + h]
   input  logic [NUM_PORTS*HINTS-1:0] hint,
@@ -405,17 +404,22 @@ module rxb_window_vc
     gnt_granted_q <= gnt_granted;
   end
 
-  // counts; the new offer only selects, because go ends the pick path. an np granted in the
-  // next cycle is flagged to the queues, which see the count a cycle late, so that they can
-  // refill the np place without a gap. the flag is registered from the answer pins and the
-  // count takes it off a cycle later, so the pins, which arrive late, reach one flop only.
+  // counts; the new offer only selects, because go ends the pick path. the np count leaves out
+  // an np granted in the next cycle, so that the queues, which see the count a cycle late, can
+  // refill the np place without a gap.
   logic [2:0] flight_kept;
   logic       np_in;
+  logic       np_soon_armed;
   logic       np_soon;
-  logic       np_leaving;
+  logic [4:0] np_up;
+  logic [4:0] np_down;
 
+  // the answer pins arrive late, so they only select among counts prepared from registers
   assign np_in = adm_valid & (adm_class == CLASS_NP);
-  assign np_soon = gnt_valid & gnt_granted & stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
+  assign np_up = np_count + 5'd1;
+  assign np_down = np_count - 5'd1;
 
   assign flight_kept = flight_count - 3'(answer_live);
 
@@ -423,7 +427,6 @@ module rxb_window_vc
     if (!rst_n) begin
       free_count <= 5'(DEPTH);
       np_count <= '0;
-      np_leaving <= 1'b0;
       flight_count <= '0;
     end else begin
       if (adm_valid & ~grant_now) begin
@@ -431,11 +434,10 @@ module rxb_window_vc
       end else if (grant_now & ~adm_valid) begin
         free_count <= free_count + 5'd1;
       end
-      np_leaving <= np_soon;
-      if (np_in & ~np_leaving) begin
-        np_count <= np_count + 5'd1;
-      end else if (np_leaving & ~np_in) begin
-        np_count <= np_count - 5'd1;
+      if (np_in & ~np_soon) begin
+        np_count <= np_up;
+      end else if (np_soon & ~np_in) begin
+        np_count <= np_down;
       end
       if (reject_now) begin
         flight_count <= '0;
@@ -449,7 +451,6 @@ module rxb_window_vc
 
   assign win_free = free_count;
   assign win_np = np_count;
-  assign win_np_leaving = np_leaving;
   assign in_flight = flight_count;
 
   // departure; the fields are read a cycle ahead from the entry whose answer comes next. an

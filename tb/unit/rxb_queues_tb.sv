@@ -67,7 +67,7 @@ module rxb_queues_tb;
     .ufc_class (ufc_class), .ufc_hdr (ufc_hdr), .ufc_data (ufc_data), .adm_valid (adm_valid),
     .adm_hdr (adm_hdr), .adm_class (adm_class), .adm_dest (adm_dest), .adm_credits (adm_credits),
     .adm_hdr_idx (adm_hdr_idx), .adm_slot_addr (adm_slot_addr), .adm_slot_cnt (adm_slot_cnt),
-    .win_free (win_free), .win_np (win_np), .win_np_leaving (2'b00), .rel_valid (rel_valid), .rel_hdr_idx (rel_hdr_idx),
+    .win_free (win_free), .win_np (win_np), .rel_valid (rel_valid), .rel_hdr_idx (rel_hdr_idx),
     .rd_phase (rd_phase), .rd_en (rd_en), .rd_row (rd_row), .rd_data (rd_data),
     .commit_cnt (commit_cnt), .errq_idx (errq_idx), .errq_flag (errq_flag),
     .err_mps_inc (err_mps_inc), .err_ur_inc (err_ur_inc), .err_overflow_inc (err_overflow_inc),

@@ -23,7 +23,6 @@ module rxb_window_tb;
   logic [21:0]  adm_slot_cnt;
   logic [9:0]   win_free;
   logic [9:0]   win_np;
-  logic [1:0]   win_np_leaving;
   logic [CHINT_W-1:0] chint;
   logic [1:0]   ofr_valid;
   logic [2:0]   ofr_dest [2];
@@ -56,7 +55,6 @@ module rxb_window_tb;
     .adm_slot_cnt  (adm_slot_cnt),
     .win_free      (win_free),
     .win_np        (win_np),
-    .win_np_leaving (win_np_leaving),
     .chint         (chint),
     .ofr0_valid    (ofr_valid[0]),
     .ofr0_dest     (ofr_dest[0]),
@@ -273,10 +271,10 @@ module rxb_window_tb;
       if (int'(win_free[5*v +: 5]) != WINDOW_DEPTH - window_used[v]) begin
         fail($sformatf("vc%0d win_free %0d, expected %0d", v, win_free[5*v +: 5], WINDOW_DEPTH - window_used[v]));
       end
-      // an np granted in this cycle is flagged as leaving and no longer counted
+      // an np granted in this cycle is no longer counted
       leaving_np = expected[v].size() > 0 && expected[v][0].due == cycle && expected[v][0].cls == CLASS_NP;
-      if (int'(win_np[5*v +: 5]) - int'(win_np_leaving[v]) != window_np[v] - int'(leaving_np)) begin
-        fail($sformatf("vc%0d win_np %0d less %0d leaving, expected %0d", v, win_np[5*v +: 5], win_np_leaving[v], window_np[v] - int'(leaving_np)));
+      if (int'(win_np[5*v +: 5]) != window_np[v] - int'(leaving_np)) begin
+        fail($sformatf("vc%0d win_np %0d, expected %0d", v, win_np[5*v +: 5], window_np[v] - int'(leaving_np)));
       end
     end
 
@@ -430,7 +428,7 @@ module rxb_window_tb;
       return;
     end
     candidate = first_waiting[vc];
-    if (tlps[vc][candidate].cls == CLASS_NP && int'(win_np[5*vc +: 5]) - int'(win_np_leaving[vc]) >= NP_CAP) begin
+    if (tlps[vc][candidate].cls == CLASS_NP && int'(win_np[5*vc +: 5]) >= NP_CAP) begin
       candidate = -1;
       for (int i = first_waiting[vc]; i < tlps[vc].size(); i++) begin
         if (candidate < 0 && !tlps[vc][i].admitted && tlps[vc][i].cls != CLASS_NP) begin
