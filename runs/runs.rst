@@ -40,6 +40,36 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 179,722 cells, 24,913 flops at synthesis, 49.7% placed
      - this table; the paths are not yet recorded
+   * - RTL timing fixes, first placement (commit 66fc916)
+     - rxb_part
+     - global placement
+     - -349.8
+     - -85.6
+     - -9.4
+     - not run
+     - not run
+     - 181,868 cells, 26,085 flops at synthesis, 51% placed
+     - "Partition: RTL timing at global placement"
+   * - RTL timing fixes, NP look-ahead registered (commit f190cbe, reverted)
+     - rxb_part
+     - global placement
+     - -345.3
+     - -211.9
+     - -6.4
+     - not run
+     - not run
+     - 183,940 cells, 26,087 flops at synthesis, 51% placed
+     - "Partition: RTL timing at global placement"
+   * - RTL timing fixes, NP count from prepared values (commit f224620, reverted)
+     - rxb_part
+     - global placement
+     - -402.5
+     - -142.0
+     - -5.6
+     - not run
+     - not run
+     - 183,144 cells, 26,087 flops at synthesis, 51% placed
+     - "Partition: RTL timing at global placement"
    * - grid only, stand-in partition
      - teulon_rxb
      - grid

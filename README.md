@@ -21,9 +21,9 @@ routed. The figures below name the run that made them.
 | first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit f923ec6 |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit f923ec6 |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit f923ec6 |
-| partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 179,722 (24,913 flops) | `make rxb_part-synth`, commit f923ec6, runs/runs.rst |
+| partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,868 (26,085 flops) | `make rxb_part-synth`, commit 66fc916, runs/runs.rst |
 | top cells | 11,000 estimated | 31,750 | runs/teulon_rxb_place.rst, second run |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -522.0 ps (TNS -1,166 ns) | `make rxb_part-place`, commit f923ec6, runs/runs.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -349.8 ps (TNS -85.6 ns) | `make rxb_part-place`, commit 66fc916, runs/rxb_part_rtl_timing.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -714 ps on the top's own registers, -5,918 ps through the partition views | runs/teulon_rxb_place.rst |
 | partition utilization, routed | 54% | 49.7% placed in 126 x 524 um, 52.8 to 59.0% projected | `make rxb_part-check`, commit f923ec6 |
 | SLVT share | at most 28% of cells | 22.7% at the first synthesis | runs/rxb_part_place.rst |
@@ -65,5 +65,5 @@ modes; both levels through global placement; the top's grid-only IR run.
 
 Open:
 - Size. The partition has about seven times its estimated cells and the top twice its own, so the sign-off `size` check will fail. The storage of the window, departure queue and queue unit sets the flop count.
-- Timing at placement. The partition misses by 564 ps and the top's own logic by up to 956 ps (allocator depth), and the top's view of the partition is wrong on its scan enable and inputs, which have no buffer tree yet.
+- Timing at placement. The partition misses by 350 ps (slow-path header read) and the top's own logic by up to 714 ps (allocator depth, before its latest change, which was not placed), and the top's view of the partition is wrong on its scan enable and inputs, which have no buffer tree yet.
 - Not run: scan stitching, clock trees, routing, GDS, views for hand-off, coverage, mutants, gate-level simulation and every sign-off check after `--early`.
