@@ -194,7 +194,13 @@ At admission the entry's rows of the age and blocking matrices are written.
 Entry `i` is blocked by an older entry `j` when both go to the same egress port
 and the ordering table of "Teulon-RXB interface" says that `i` must not pass
 `j`. The ID comparisons (Requester ID, Completer ID, Requester ID and Tag) are
-made once, at admission, against the entries present. An entry is eligible when
+made once, in the cycle after admission, from registered copies of the new
+entry's fields and against the entries present. In its first cycle the entry
+carries a safe row instead, which blocks it on every valid posted request and
+completion of its VC. The safe row only ever blocks more, so it can delay a
+pick by a cycle but never break the order. For the same reason a non-posted entry uses the two-credit hint in
+its first cycle, which implies the other two, and its own hint from the next
+cycle on. An entry is eligible when
 it is valid, not offered, its credit hint is set and no valid entry that has
 not been offered blocks it. The pick takes the oldest eligible entry with one
 AND-OR level over the age matrix and registers it as the VC's offer.

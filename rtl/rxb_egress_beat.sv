@@ -226,12 +226,12 @@ module rxb_egress_beat
     end
   end
 
-  // advance when the output register is free or its beat is taken
-  logic load;
+  // the assembly advances into the output register or, while that is held, into the skid
+  // register, so out_ready reaches only the output register's enables and not the queue logic
+  logic skid_valid;
   logic advance;
 
-  assign load = ~out_valid | out_ready;
-  assign advance = load & beat_ready;
+  assign advance = ~skid_valid & beat_ready;
 
   // a and b after this beat, then one new TLP into the first free place
   logic             a_gone;
@@ -347,32 +347,87 @@ module rxb_egress_beat
     end
   end
 
+  // beat fields as they leave the assembly
+  logic [1:0]  beat_sop;
+  logic [1:0]  beat_eop;
+  logic [3:0]  beat_eop_dw;
+  logic [1:0]  beat_err;
+  logic [2:0]  beat_dest;
+  logic        beat_vc;
+  logic [1:0]  beat_rel;
+
+  assign beat_sop = {pack, ~a_started | pack};
+  assign beat_eop = {a_end_hi | (pack & b_one), a_end_lo};
+  assign beat_eop_dw = {a_end_hi ? a_last_dw : b_last_dw, a_last_dw};
+  assign beat_err = {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
+  assign beat_dest = (a_started && pack) ? b_dest : a_dest;
+  assign beat_vc = (a_started && pack) ? b_vc : a_vc;
+  assign beat_rel = {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
+
+  // skid register, loaded on every advance and valid while the output register is held
+  logic [255:0] skid_data;
+  logic [1:0]   skid_sop;
+  logic [1:0]   skid_eop;
+  logic [3:0]   skid_eop_dw;
+  logic [1:0]   skid_err;
+  logic [2:0]   skid_dest;
+  logic         skid_vc;
+  logic [1:0]   skid_rel;
+  logic [15:0]  skid_rel_idx;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      skid_data <= beat_data;
+      skid_sop <= beat_sop;
+      skid_eop <= beat_eop;
+      skid_eop_dw <= beat_eop_dw;
+      skid_err <= beat_err;
+      skid_dest <= beat_dest;
+      skid_vc <= beat_vc;
+      skid_rel <= beat_rel;
+      skid_rel_idx <= {b_hdr_idx, a_hdr_idx};
+    end
+  end
+
   // output register, held until taken
+  logic        load;
   logic [1:0]  out_rel;
   logic [15:0] out_rel_idx;
+
+  assign load = ~out_valid | out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= beat_ready;
+      skid_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        out_valid <= skid_valid | beat_ready;
+      end
+      skid_valid <= ~load & (skid_valid | advance);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= beat_data;
-      out_sop <= ~a_started | pack;
-      out_sop_dw4 <= pack;
-      out_eop <= {a_end_hi | (pack & b_one), a_end_lo};
-      out_eop_dw <= {a_end_hi ? a_last_dw : b_last_dw, a_last_dw};
-      out_err <= {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
-      out_dest <= (a_started && pack) ? b_dest : a_dest;
-      out_vc <= (a_started && pack) ? b_vc : a_vc;
-      out_rel <= {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
-      out_rel_idx <= {b_hdr_idx, a_hdr_idx};
-    end
-  end
+  // the output register is a module of its own, so that synthesis keeps its load as the last
+  // gate before each flop. inside one module it takes out_ready as early and buries it under
+  // the beat logic, although it arrives 600 ps into the cycle.
+  localparam int OUT_W = 256 + 2 + 2 + 4 + 2 + 3 + 1 + 2 + 16;
+
+  logic [OUT_W-1:0] out_next;
+  logic [OUT_W-1:0] out_held;
+
+  assign out_next = skid_valid ? {skid_data, skid_sop, skid_eop, skid_eop_dw, skid_err, skid_dest, skid_vc, skid_rel, skid_rel_idx}
+                               : {beat_data, beat_sop, beat_eop, beat_eop_dw, beat_err, beat_dest, beat_vc, beat_rel, b_hdr_idx, a_hdr_idx};
+  assign {out_data, out_sop_dw4, out_sop, out_eop, out_eop_dw, out_err, out_dest, out_vc, out_rel, out_rel_idx} = out_held;
+
+  rxb_egress_hold #(
+    .WIDTH (OUT_W)
+  ) u_out (
+    .clk      (clk),
+    .load     (load),
+    .data_in  (out_next),
+    .data_out (out_held)
+  );
 
   // release one cycle after the take, to keep out_ready off the queue logic
   always_ff @(posedge clk) begin

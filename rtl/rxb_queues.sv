@@ -67,7 +67,7 @@ module rxb_queues
 
   localparam int NP_CAP = WINDOW_DEPTH / 2;
   localparam int PTR_W = 7;
-  localparam int STAGE_DEPTH = 3;
+  localparam int STAGE_DEPTH = 4;
   localparam int STAGE_W = 2;
   localparam int TAG_W = 25;
   localparam int READ_TAG_W = 12;
@@ -182,8 +182,8 @@ module rxb_queues
   logic                  fast_go;
   logic [1:0]            fast;
   logic                  to_wait;
-  logic [1:0]            staged_cnt [NUM_VC];
-  logic [1:0]            staged_np [NUM_VC];
+  logic [2:0]            staged_cnt [NUM_VC];
+  logic [2:0]            staged_np [NUM_VC];
 
   always_comb begin
     new_queue = queue_of(hdr_vc, hdr_class);
@@ -226,8 +226,9 @@ module rxb_queues
     to_wait = accept && !fast_go;
   end
 
-  // staging, per vc three routed tlps in admission order. selection to admission takes three
-  // cycles, so three places keep the slow path at one tlp a cycle.
+  // staging, per vc four routed tlps in admission order. selection to admission takes three
+  // cycles, and the fourth place lets a selection go ahead without waiting for this cycle's
+  // admission, which depends on the window's free count.
   logic [STAGE_DEPTH-1:0] st_valid [NUM_VC];
   logic [127:0]           st_hdr [NUM_VC][STAGE_DEPTH];
   logic [1:0]             st_class [NUM_VC][STAGE_DEPTH];
@@ -322,30 +323,46 @@ module rxb_queues
     end
   end
 
-  // admission, a staged tlp or the fast path, one per vc a cycle
-  logic [1:0] from_stage;
+  // admission, a staged tlp or the fast path, one per vc a cycle. the fields are chosen by
+  // one-hot selects registered from the next state of the staging ring and the route stage,
+  // so the window's entry registers see one AND-OR level after registers.
+  logic [1:0]             from_stage;
+  logic [STAGE_DEPTH-1:0] slot_sel [NUM_VC];
+  logic [1:0]             route_sel;
+  logic [1:0]             fast_sel;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
+      logic [127:0] hdr;
+      logic [1:0]   class_code;
+      logic [2:0]   dest;
+      logic [5:0]   credits;
+      logic [7:0]   idx;
       from_stage[v] = cand_staged[v] || (rt_valid && !rt_refresh && (rt_vc == 1'(v)));
-      if (from_stage[v]) begin
-        adm_valid[v] = take[v] && !drop[v];
-        adm_hdr[128*v +: 128] = cand_hdr[v];
-        adm_class[2*v +: 2] = cand_class[v];
-        adm_dest[3*v +: 3] = cand_dest[v];
-        adm_credits[6*v +: 6] = cand_credits[v];
-        adm_hdr_idx[8*v +: 8] = cand_idx[v];
-        adm_slot_addr[10*v +: 10] = slot_of(cand_queue[v], cand_cnt[v][9:0]);
-        adm_slot_cnt[11*v +: 11] = cand_cnt[v];
-      end else begin
-        adm_valid[v] = fast[v];
-        adm_hdr[128*v +: 128] = hdr_data;
-        adm_class[2*v +: 2] = hdr_class;
-        adm_dest[3*v +: 3] = hdr_dest;
-        adm_credits[6*v +: 6] = new_credits;
-        adm_hdr_idx[8*v +: 8] = new_idx;
+      hdr = ({128{route_sel[v]}} & rt_hdr) | ({128{fast_sel[v]}} & hdr_data);
+      class_code = ({2{route_sel[v]}} & rt_class) | ({2{fast_sel[v]}} & hdr_class);
+      dest = ({3{route_sel[v]}} & rt_dest) | ({3{fast_sel[v]}} & hdr_dest);
+      credits = ({6{route_sel[v]}} & rt_credits) | ({6{fast_sel[v]}} & new_credits);
+      idx = ({8{route_sel[v]}} & rt_idx) | ({8{fast_sel[v]}} & new_idx);
+      for (int k = 0; k < STAGE_DEPTH; k++) begin
+        hdr = hdr | ({128{slot_sel[v][k]}} & st_hdr[v][k]);
+        class_code = class_code | ({2{slot_sel[v][k]}} & st_class[v][k]);
+        dest = dest | ({3{slot_sel[v][k]}} & st_dest[v][k]);
+        credits = credits | ({6{slot_sel[v][k]}} & st_credits[v][k]);
+        idx = idx | ({8{slot_sel[v][k]}} & st_idx[v][k]);
+      end
+      adm_valid[v] = fast_sel[v] ? fast[v] : take[v] && !drop[v];
+      adm_hdr[128*v +: 128] = hdr;
+      adm_class[2*v +: 2] = class_code;
+      adm_dest[3*v +: 3] = dest;
+      adm_credits[6*v +: 6] = credits;
+      adm_hdr_idx[8*v +: 8] = idx;
+      if (fast_sel[v]) begin
         adm_slot_addr[10*v +: 10] = slot_of(new_queue, new_cnt[9:0]);
         adm_slot_cnt[11*v +: 11] = new_cnt;
+      end else begin
+        adm_slot_addr[10*v +: 10] = slot_of(cand_queue[v], cand_cnt[v][9:0]);
+        adm_slot_cnt[11*v +: 11] = cand_cnt[v];
       end
     end
   end
@@ -387,7 +404,24 @@ module rxb_queues
       end
     end
 
-    assign pc_head_cpl[v] = pc_cpl[pc_head];
+    // the class at the head is read a cycle ahead for both head positions that the next cycle
+    // can have, with the write of this cycle passed through, so the selection sees a register
+    logic            head_cpl;
+    logic            at_head;
+    logic            at_next;
+    logic [PC_W-1:0] head_after;
+
+    assign head_after = pc_head + PC_W'(1);
+    assign at_head = push_pc && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
+    assign at_next = push_pc && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
+
+    always_ff @(posedge clk) begin
+      head_cpl <= pop_pc[v] ? at_next : at_head;
+    end
+
+    assign pc_head_cpl[v] = head_cpl;
+
+    assert property (@(posedge clk) disable iff (!rst_n) (pc_head == pc_tail) || (head_cpl == pc_cpl[pc_head]));
 
     // a waiting np holds the count of posted requests and completions that had started to wait
     // before it. nps turn clear in arrival order, so one pointer marks the first that is not
@@ -435,6 +469,11 @@ module rxb_queues
   // prefetch selection, the next tlp of a vc in admission order
   logic [1:0] np_first;
   logic [1:0] np_room;
+  logic [1:0] np_ready;
+  logic [1:0] pc_ready;
+  logic [7:0] np_idx [NUM_VC];
+  logic [7:0] pc_idx [NUM_VC];
+  logic [1:0] place_q;
   logic [1:0] np_go;
   logic [1:0] pc_go;
   logic [1:0] stage_room;
@@ -473,7 +512,12 @@ module rxb_queues
     return !busy && !(write && (write_idx == idx));
   endfunction
 
-  // only while the window has room, so a vc that waits for places costs the other no reads
+  // only while the window had room in the last cycle, so a vc that waits for places costs the
+  // other no reads. the window's count of this cycle would put its wire in the read path.
+  always_ff @(posedge clk) begin
+    place_q <= place;
+  end
+
   always_comb begin
     refresh_want = 1'b0;
     refresh_vc = 1'b0;
@@ -487,7 +531,7 @@ module rxb_queues
         in_flight = (rd1_valid && rd1_tag[0] && (rd1_tag[11] == 1'(v)) && (rd1_tag[10:9] == slot))
                   || (rd2_valid && rd2_tag[0] && (rd2_tag[11] == 1'(v)) && (rd2_tag[10:9] == slot))
                   || (rt_valid && rt_refresh && (rt_vc == 1'(v)) && (rt_slot == slot));
-        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE)) && place[v] && !in_flight) begin
+        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE)) && place_q[v] && !in_flight) begin
           refresh_want = 1'b1;
           refresh_vc = 1'(v);
           refresh_slot = slot;
@@ -497,21 +541,20 @@ module rxb_queues
     end
     refresh_go = refresh_want && readable(refresh_idx, hw_valid, hw_idx, held_valid, held_row);
 
+    // both candidates of a vc are checked from registers; the window's np count only chooses
     for (int v = 0; v < NUM_VC; v++) begin
       np_first[v] = np_wait[v] && np_head_clear[v];
-      np_room[v] = 6'(win_np[5*v +: 5]) + 6'(staged_np[v]) < 6'(NP_CAP);
+      np_idx[v] = entry_of(3'(3*v+1), next_sel[3*v+1]);
+      pc_idx[v] = pc_head_cpl[v] ? entry_of(3'(3*v+2), next_sel[3*v+2]) : entry_of(3'(3*v), next_sel[3*v]);
+      np_ready[v] = np_first[v] && readable(np_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      stage_room[v] = staged_cnt[v] < 3'(STAGE_DEPTH);
+      np_room[v] = win_np[5*v +: 5] < 5'(NP_CAP) - 5'(staged_np[v]);
       np_go[v] = np_first[v] && np_room[v];
       pc_go[v] = pc_wait[v] && !np_go[v];
-      stage_room[v] = (staged_cnt[v] < 2'(STAGE_DEPTH)) || take[v];
       cand_sel_class[v] = np_go[v] ? CLASS_NP : (pc_head_cpl[v] ? CLASS_CPL : CLASS_P);
-      cand_sel_idx[v] = '0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (queue_of(1'(v), cand_sel_class[v]) == 3'(q)) begin
-          cand_sel_idx[v] = entry_of(3'(q), next_sel[q]);
-        end
-      end
-      want[v] = (np_go[v] || pc_go[v]) && stage_room[v] && !refresh_go
-              && readable(cand_sel_idx[v], hw_valid, hw_idx, held_valid, held_row);
+      cand_sel_idx[v] = np_go[v] ? np_idx[v] : pc_idx[v];
+      want[v] = (np_go[v] ? np_ready[v] : pc_ready[v]) && stage_room[v] && !refresh_go;
     end
     sel_valid = want != '0;
     sel_vc = want[1] && (!want[0] || vc_turn);
@@ -536,6 +579,8 @@ module rxb_queues
 
   // header read, registered out of the bank, then a second route lookup
   logic [127:0]       stored_hdr;
+  logic [11:0]        stored_addr_mem;
+  logic               stored_below_4g;
   logic [TAG_W-1:0]   route_tag;
 
   always_ff @(posedge clk) begin
@@ -567,13 +612,16 @@ module rxb_queues
   assign route_tag = {rd2_tag[11:1], slots_of(stored_hdr[30], stored_hdr[15], stored_hdr[8:0]), stored_credits, rd2_tag[0]};
 
   rxb_route #(
-    .TAG_W (TAG_W)
+    .TAG_W      (TAG_W),
+    .ADDR_GIVEN (1)
   ) u_route_slow (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (rd2_valid),
     .in_hdr         (stored_hdr),
     .in_upper       (1'b0),
+    .in_addr_mem    (stored_addr_mem),
+    .in_below_4g    (stored_below_4g),
     .in_tag         (route_tag),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),
@@ -646,10 +694,47 @@ module rxb_queues
         if (stage_write[v]) begin
           st_tail[v] <= stage_after(st_tail[v], 1);
         end
-        staged_cnt[v] <= staged_cnt[v] + 2'(pick[v]) - 2'(take[v]);
-        staged_np[v] <= staged_np[v] + 2'(pop_np[v]) - 2'(take[v] && (cand_class[v] == CLASS_NP));
+        staged_cnt[v] <= staged_cnt[v] + 3'(pick[v]) - 3'(take[v]);
+        staged_np[v] <= staged_np[v] + 3'(pop_np[v]) - 3'(take[v] && (cand_class[v] == CLASS_NP));
       end
     end
+
+    // next state of the ring and the route stage, for the admission selects
+    logic [STAGE_DEPTH-1:0] valid_next;
+    logic [STAGE_W-1:0]     head_next;
+    logic                   route_next;
+
+    always_comb begin
+      head_next = (take[v] && cand_staged[v]) ? stage_after(st_head[v], 1) : st_head[v];
+      for (int k = 0; k < STAGE_DEPTH; k++) begin
+        if (stage_write[v] && (st_tail[v] == STAGE_W'(k))) begin
+          valid_next[k] = 1'b1;
+        end else if (take[v] && cand_staged[v] && (st_head[v] == STAGE_W'(k))) begin
+          valid_next[k] = 1'b0;
+        end else begin
+          valid_next[k] = st_valid[v][k];
+        end
+      end
+      route_next = rd2_valid && !rd2_tag[0] && (rd2_tag[11] == 1'(v));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_sel[v] <= '0;
+        route_sel[v] <= 1'b0;
+        fast_sel[v] <= 1'b1;
+      end else begin
+        for (int k = 0; k < STAGE_DEPTH; k++) begin
+          slot_sel[v][k] <= valid_next[k] && (head_next == STAGE_W'(k));
+        end
+        route_sel[v] <= !valid_next[head_next] && route_next;
+        fast_sel[v] <= !valid_next[head_next] && !route_next;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (slot_sel[v] != '0) == cand_staged[v]);
+    assert property (@(posedge clk) disable iff (!rst_n) fast_sel[v] == !from_stage[v]);
+    assert property (@(posedge clk) disable iff (!rst_n) route_sel[v] == (from_stage[v] && !cand_staged[v]));
 
     logic tail_busy;
 
@@ -704,9 +789,25 @@ module rxb_queues
     end
   end
 
+  // the credit record is written a cycle late from registers, which keeps its 256-way decode
+  // off the admission path; a walk reads it only after the tlp has left
+  logic       credits_write;
+  logic [7:0] credits_idx;
+  logic [5:0] credits_value;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_credits[new_idx] <= new_credits;
+    if (!rst_n) begin
+      credits_write <= 1'b0;
+    end else begin
+      credits_write <= accept;
+    end
+    credits_idx <= new_idx;
+    credits_value <= new_credits;
+  end
+
+  always_ff @(posedge clk) begin
+    if (credits_write) begin
+      entry_credits[credits_idx] <= credits_value;
     end
   end
 
@@ -847,19 +948,27 @@ module rxb_queues
   end
 
   // credits of the walked entries, read in the next cycle before the entries can be reused
+  // and added in the cycle after
   logic       rw_valid;
   logic [2:0] rw_queue;
   logic       rw_two;
   logic [7:0] rw_first;
   logic [7:0] rw_second;
+  logic       rc_valid;
+  logic [2:0] rc_queue;
+  logic       rc_two;
+  logic [5:0] rc_first;
+  logic [5:0] rc_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rw_valid <= 1'b0;
+      rc_valid <= 1'b0;
       ret_valid <= 1'b0;
     end else begin
       rw_valid <= walk;
-      ret_valid <= rw_valid;
+      rc_valid <= rw_valid;
+      ret_valid <= rc_valid;
     end
   end
 
@@ -868,9 +977,13 @@ module rxb_queues
     rw_two <= walk_two;
     rw_first <= walk_first;
     rw_second <= walk_second;
-    ret_queue <= rw_queue;
-    ret_hdr <= rw_two ? 2'd2 : 2'd1;
-    ret_data <= 7'(entry_credits[rw_first]) + (rw_two ? 7'(entry_credits[rw_second]) : 7'd0);
+    rc_queue <= rw_queue;
+    rc_two <= rw_two;
+    rc_first <= entry_credits[rw_first];
+    rc_second <= entry_credits[rw_second];
+    ret_queue <= rc_queue;
+    ret_hdr <= rc_two ? 2'd2 : 2'd1;
+    ret_data <= 7'(rc_first) + (rc_two ? 7'(rc_second) : 7'd0);
   end
 
   // drops that return credits at once
@@ -933,6 +1046,8 @@ module rxb_queues
     .rd_valid    (sel_valid || refresh_go),
     .rd_idx      (refresh_go ? refresh_idx : sel_idx),
     .rd_data     (stored_hdr),
+    .rd_addr_mem (stored_addr_mem),
+    .rd_below_4g (stored_below_4g),
     .held_valid  (held_valid),
     .held_row    (held_row)
   );
@@ -1016,13 +1131,29 @@ module rxb_queues
     end
   end
 
-  // length error flags
+  // length error flags. a tlp that ends with its header is flagged a cycle late from registers,
+  // which keeps the 256-way decode of its entry off the admission path; the flag is looked up
+  // only after the tlp has left the window.
+  logic       err_new_write;
+  logic [7:0] err_new_idx;
+  logic       err_new_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_new_write <= 1'b0;
+    end else begin
+      err_new_write <= end_new_valid && accept;
+    end
+    err_new_idx <= new_idx;
+    err_new_value <= end_new_err;
+  end
+
   always_ff @(posedge clk) begin
     if (end_old_valid && cur_accepted) begin
       entry_err[cur_idx] <= end_old_err;
     end
-    if (end_new_valid && accept) begin
-      entry_err[new_idx] <= end_new_err;
+    if (err_new_write) begin
+      entry_err[err_new_idx] <= err_new_value;
     end
   end
 

@@ -103,12 +103,14 @@ module rxb_window_vc
     return 3'(HINT_P);
   endfunction
 
-  // answer of the offer made GRANT_LATENCY cycles ago
+  // answer of the offer made GRANT_LATENCY cycles ago; whether that offer is still live is
+  // registered a cycle ahead, so a grant is one gate from the answer registers
+  logic answer_armed;
   logic answer_live;
   logic grant_now;
   logic reject_now;
 
-  assign answer_live = gnt_valid_q & stage_valid[STAGES-1] & ~stage_cancel[STAGES-1];
+  assign answer_live = gnt_valid_q & answer_armed;
   assign grant_now = answer_live & gnt_granted_q;
   assign reject_now = answer_live & ~gnt_granted_q;
 
@@ -140,25 +142,62 @@ module rxb_window_vc
     end
   end
 
+  // both choices are registered and the last admission selects between them, so adm_valid,
+  // which comes late from the queues, ends at a register
+  logic [DEPTH-1:0] free_if_kept;
+  logic [DEPTH-1:0] free_if_used;
+  logic             admitted;
+
+  assign next_free = admitted ? free_if_used : free_if_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_free <= DEPTH'(1);
-    end else if (adm_valid) begin
-      next_free <= lowest_used;
+      free_if_kept <= DEPTH'(1);
+      free_if_used <= DEPTH'(1);
+      admitted <= 1'b0;
     end else begin
-      next_free <= lowest_kept;
+      free_if_kept <= lowest_kept;
+      free_if_used <= lowest_used;
+      admitted <= adm_valid;
     end
   end
 
-  // blocking row of the new entry against every entry present
-  logic             new_relaxed;
-  logic             new_ido;
-  logic             new_cpl;
-  logic [DEPTH-1:0] new_block;
+  // the new entry's blocking row is written twice. at admission it gets a safe row, which
+  // blocks it on every valid posted request or completion, and in the next cycle the exact
+  // row from registered copies of its ordering fields. both come from the window's own
+  // registers, so no admission field from the queues reaches the blocking matrix.
+  logic [DEPTH-1:0] safe_block;
+  logic [DEPTH-1:0] fresh;
+  logic [2:0]       fresh_dest;
+  logic             fresh_relaxed;
+  logic             fresh_ido;
+  logic             fresh_cpl;
+  logic [ID_W-1:0]  fresh_id;
+  logic [TXN_W-1:0] fresh_txn;
+  logic [DEPTH-1:0] exact_block;
 
-  assign new_relaxed = adm_hdr[RO_BIT] & (adm_class != CLASS_NP);
-  assign new_ido = adm_hdr[IDO_BIT];
-  assign new_cpl = adm_class == CLASS_CPL;
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      safe_block[j] = valid[j] & (entry_class[j] != CLASS_NP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      fresh <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_dest <= adm_dest;
+    fresh_relaxed <= adm_hdr[RO_BIT] & (adm_class != CLASS_NP);
+    fresh_ido <= adm_hdr[IDO_BIT];
+    fresh_cpl <= adm_class == CLASS_CPL;
+    fresh_id <= adm_hdr[ID_LSB +: ID_W];
+    fresh_txn <= adm_hdr[TXN_LSB +: TXN_W];
+  end
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
@@ -167,23 +206,24 @@ module rxb_window_vc
       logic same_txn;
       logic after_posted;
       logic after_cpl;
-      same_dest = entry_dest[j] == adm_dest;
-      other_id = entry_hdr[j][ID_LSB +: ID_W] != adm_hdr[ID_LSB +: ID_W];
-      same_txn = entry_hdr[j][TXN_LSB +: TXN_W] == adm_hdr[TXN_LSB +: TXN_W];
-      after_posted = (entry_class[j] == CLASS_P) & ~new_relaxed & ~(new_ido & other_id);
-      after_cpl = (entry_class[j] == CLASS_CPL) & new_cpl & same_txn;
-      new_block[j] = valid[j] & same_dest & (after_posted | after_cpl);
+      same_dest = entry_dest[j] == fresh_dest;
+      other_id = entry_hdr[j][ID_LSB +: ID_W] != fresh_id;
+      same_txn = entry_hdr[j][TXN_LSB +: TXN_W] == fresh_txn;
+      after_posted = (entry_class[j] == CLASS_P) & ~fresh_relaxed & ~(fresh_ido & other_id);
+      after_cpl = (entry_class[j] == CLASS_CPL) & fresh_cpl & same_txn;
+      exact_block[j] = valid[j] & same_dest & (after_posted | after_cpl);
     end
   end
 
-  // hints
+  // hints. a new NP entry uses the two-credit hint in its first cycle, which implies the other
+  // two, so its data credits stay off the admission path; from the next cycle on it has its own.
   logic hint_new;
   logic [DEPTH-1:0] hint_stored;
 
   always_comb begin
     logic [HINTS-1:0] port_hints;
     port_hints = hint[HINTS*adm_dest +: HINTS];
-    hint_new = port_hints[hint_index(adm_class, adm_credits)];
+    hint_new = port_hints[hint_index(adm_class, 6'd2)];
     for (int i = 0; i < DEPTH; i++) begin
       port_hints = hint[HINTS*entry_dest[i] +: HINTS];
       hint_stored[i] = port_hints[hint_index(entry_class[i], entry_credits[i])];
@@ -285,8 +325,10 @@ module rxb_window_vc
           end
         end
         if (j != i) begin
-          if (next_free[i]) begin
-            block[i][j] <= new_block[j];
+          if (fresh[i]) begin
+            block[i][j] <= exact_block[j];
+          end else if (next_free[i]) begin
+            block[i][j] <= safe_block[j];
           end else if (next_free[j]) begin
             block[i][j] <= 1'b0;
           end
@@ -345,6 +387,14 @@ module rxb_window_vc
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_armed <= 1'b0;
+    end else begin
+      answer_armed <= stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     stage_cancel <= {stage_cancel[STAGES-2:0], 1'b0} | {STAGES{reject_now}};
     stage_np <= {stage_np[STAGES-2:0], ofr_class == CLASS_NP};
     stage_index[0] <= ofr_index;
@@ -359,10 +409,17 @@ module rxb_window_vc
   // refill the np place without a gap.
   logic [2:0] flight_kept;
   logic       np_in;
+  logic       np_soon_armed;
   logic       np_soon;
+  logic [4:0] np_up;
+  logic [4:0] np_down;
 
+  // the answer pins arrive late, so they only select among counts prepared from registers
   assign np_in = adm_valid & (adm_class == CLASS_NP);
-  assign np_soon = gnt_valid & gnt_granted & stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
+  assign np_up = np_count + 5'd1;
+  assign np_down = np_count - 5'd1;
 
   assign flight_kept = flight_count - 3'(answer_live);
 
@@ -378,9 +435,9 @@ module rxb_window_vc
         free_count <= free_count + 5'd1;
       end
       if (np_in & ~np_soon) begin
-        np_count <= np_count + 5'd1;
+        np_count <= np_up;
       end else if (np_soon & ~np_in) begin
-        np_count <= np_count - 5'd1;
+        np_count <= np_down;
       end
       if (reject_now) begin
         flight_count <= '0;
@@ -396,16 +453,33 @@ module rxb_window_vc
   assign win_np = np_count;
   assign in_flight = flight_count;
 
-  // departure
+  // departure; the fields are read a cycle ahead from the entry whose answer comes next. an
+  // offered entry is valid and never the next free one, so its fields cannot change meanwhile.
   assign dep_valid = grant_now;
 
-  assign dep_hdr = entry_hdr[stage_index[STAGES-1]];
-  assign dep_class = entry_class[stage_index[STAGES-1]];
-  assign dep_dest = entry_dest[stage_index[STAGES-1]];
-  assign dep_credits = entry_credits[stage_index[STAGES-1]];
-  assign dep_hdr_idx = entry_hdr_idx[stage_index[STAGES-1]];
-  assign dep_slot_addr = entry_slot_addr[stage_index[STAGES-1]];
-  assign dep_slot_cnt = entry_slot_cnt[stage_index[STAGES-1]];
+  always_ff @(posedge clk) begin
+    dep_hdr <= entry_hdr[stage_index[STAGES-2]];
+    dep_class <= entry_class[stage_index[STAGES-2]];
+    dep_dest <= entry_dest[stage_index[STAGES-2]];
+    dep_credits <= entry_credits[stage_index[STAGES-2]];
+    dep_hdr_idx <= entry_hdr_idx[stage_index[STAGES-2]];
+    dep_slot_addr <= entry_slot_addr[stage_index[STAGES-2]];
+    dep_slot_cnt <= entry_slot_cnt[stage_index[STAGES-2]];
+  end
+
+  // the exact row never blocks more than the safe row did
+  logic [DEPTH-1:0] fresh_row;
+
+  always_comb begin
+    fresh_row = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      fresh_row = fresh_row | ({DEPTH{fresh[i]}} & block[i]);
+    end
+  end
+
+  safe_row_covers_exact: assert property (@(posedge clk) disable iff (!rst_n || test_mode) (exact_block & ~fresh_row & ~fresh) == '0 || fresh == '0);
+
+  answer_armed_matches: assert property (@(posedge clk) disable iff (!rst_n) answer_armed == (stage_valid[STAGES-1] & ~stage_cancel[STAGES-1]));
 
   // protocol checks, off in the test modes where the clocks of the top and the partition differ
   answer_matches_offer: assert property (@(posedge clk) disable iff (!rst_n || test_mode) gnt_valid_q == stage_valid[STAGES-1]);
