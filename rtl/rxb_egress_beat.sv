@@ -359,7 +359,8 @@ module rxb_egress_beat
   assign beat_sop = {pack, ~a_started | pack};
   assign beat_eop = {a_end_hi | (pack & b_one), a_end_lo};
   assign beat_eop_dw = {a_end_hi ? a_last_dw : b_last_dw, a_last_dw};
-  assign beat_err = {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
+  // gated so that out_err is known from reset on, before any beat has been assembled
+  assign beat_err = {2{beat_ready}} & {a_end_hi ? a_err : (pack & b_one & b_err), a_end_lo & a_err};
   assign beat_dest = (a_started && pack) ? b_dest : a_dest;
   assign beat_vc = (a_started && pack) ? b_vc : a_vc;
   assign beat_rel = {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
