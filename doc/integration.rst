@@ -57,5 +57,15 @@ Test
 
 The tester drives `clk` at 1.0 GHz in both test modes and changes `scan_en`
 only at a four-cycle frame boundary. The block leaves one frame without clock
-pulses at every change between shift and capture. The chain list (scan-in,
-scan-out, order of flops and lockup latches) is delivered with the netlist.
+pulses at every change between shift and capture. The chain list is
+delivered with the netlist as `scan_chains.json`, written by the stitch step of
+each level. Each chain has its scan-in and scan-out port, its clock, its cells
+in shift order (the first nearest `scan_in`, lockup latches among them where a
+chain changes clock net), its final lockup latch and the number of inverting
+stages. Every scan flop of ASAP7 drives its next scan input from QN, so a chain
+inverts once for each flop. At the top each chain also lists its segments in
+order: partitions 6, 7, 4, 5, 2, 3, 0 and 1, then the top's own cells.
+
+The clock controller's flops and the two reset synchronizers are not on any
+chain. The synchronizers' flops have an asynchronous reset, which no ASAP7 scan
+flop has.
