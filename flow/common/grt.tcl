@@ -10,7 +10,9 @@ source $platform/setRC.tcl
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -verbose -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion.rpt
 

@@ -30,13 +30,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A root buffer at the clock pin drives the trunk to the tree's centre, which
+# the pin's own driver would take about 160 ps to do.
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_pin]
+set pin_net [odb::dbNet_create $block clk_pin]
+set clock_pin [$block findBTerm clk]
+$clock_pin disconnect
+$clock_pin connect $pin_net
+[$root_buffer findITerm A] connect $pin_net
+[$root_buffer findITerm Y] connect $clock_net
+$pin_net setSigType CLOCK
+lassign [$clock_pin getFirstPinLocation] found x y
+$root_buffer setLocation $x [expr {$y - round(3.0 * [$block getDbUnitsPerMicron])}]
+$root_buffer setPlacementStatus PLACED
+
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
-# Each SRAM gets a clock buffer of its own beside its pin, fed from the
-# net that drives the nearest leaf buffer's parent. Its clock then arrives
-# about one buffer ahead of the registers around it, and the pin's load and
-# wire stay off the register tree.
+# Each SRAM gets a clock buffer of its own beside its pin, fed two levels
+# above the nearest leaf buffer, since one level left the SRAMs up to 22 ps
+# after their registers. The pin's load and wire stay off the register tree.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -61,10 +74,12 @@ foreach sram $srams {
       set best_distance $distance
     }
   }
-  set parent {}
-  foreach iterm [[[$best findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [$iterm getInst]
+  set parent $best
+  for {set level 0} {$level < 2} {incr level} {
+    foreach iterm [[[$parent findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
     }
   }
   set name [$sram getName]

@@ -31,6 +31,10 @@ set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M6
 set supply_pin_layer M6
+
+# Global-route capacity taken off each layer. The first detailed route left
+# most of its violations on M2 (pin access) and hardly used M6.
+set layer_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.10}
 set keepouts {}
 
 # scan
