@@ -70,6 +70,36 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 183,144 cells, 26,087 flops at synthesis, 51% placed
      - "Partition: RTL timing at global placement"
+   * - scan stitched, clock tree, hold repair (RTL of commit bf93b09, propagated clocks)
+     - rxb_part
+     - clock tree
+     - -610.2
+     - -2,257
+     - +10.0
+     - not run
+     - not run
+     - 31,219 um2, 52%, 5,037 hold buffers
+     - "Partition: scan, clock tree and first routing attempt"
+   * - the same, global route
+     - rxb_part
+     - global route
+     - -628.3
+     - -2,526
+     - +2.8
+     - none reported
+     - not run
+     - 31,219 um2, 52%
+     - "Partition: scan, clock tree and first routing attempt"
+   * - the same, detailed route
+     - rxb_part
+     - detailed route, stopped in its second iteration
+     - not read
+     - not read
+     - not read
+     - none reported
+     - 64,291 after the first iteration, 46,065 of them on M2
+     - 47.3 GB peak
+     - "Partition: scan, clock tree and first routing attempt"
    * - grid only, stand-in partition
      - teulon_rxb
      - grid

@@ -8,28 +8,38 @@ classes, and offers them in an order that the PCIe ordering rules allow. The
 top level (`teulon_rxb`) grants the offers against the credits of the egress
 ports and holds the register port and the clock and reset control.
 
-The design is not signed off. Both levels are globally placed; nothing is
-routed. The figures below name the run that made them.
+The design is not signed off. Both levels are placed and have clock trees;
+the partition is globally routed, and its detailed routing has not finished.
+No level has a GDS, so `signoff` has run only up to `--early`. The figures
+below name the run that made them.
 
-![globally placed partition](runs/rxb_part_place.png)
+![partition after global route](runs/rxb_part_grt.png)
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit f923ec6 |
-| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit f923ec6 |
-| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit f923ec6 |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit f923ec6 |
+| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit 40a1622 |
+| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit 40a1622 |
+| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit 40a1622 |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit 40a1622 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 17, top 23 (open) and 15 | `signoff run --only mutants`, doc/verification.rst |
+| coverage | 90% of lines and branches | partition 99.86% and 99.67%, top 99.88% and 99.70% | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,868 (26,085 flops) | `make rxb_part-synth`, commit 66fc916, runs/runs.rst |
 | top cells | 11,000 estimated | 31,750 | runs/teulon_rxb_place.rst, second run |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -349.8 ps (TNS -85.6 ns) | `make rxb_part-place`, commit 66fc916, runs/rxb_part_rtl_timing.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -714 ps on the top's own registers, -5,918 ps through the partition views | runs/teulon_rxb_place.rst |
-| partition utilization, routed | 54% | 49.7% placed in 126 x 524 um, 52.8 to 59.0% projected | `make rxb_part-check`, commit f923ec6 |
-| SLVT share | at most 28% of cells | 22.7% at the first synthesis | runs/rxb_part_place.rst |
-| top static IR, grid only | 1.8% of the 2.4% budget | 0.60% VDD, 0.62% VSS | runs/teulon_rxb_grid_ir.rst, run 4 |
+| setup at SS, placed, top | WNS no worse than -50 ps | -714 ps on the top's own registers, before the allocator change of commit b930de2 | runs/teulon_rxb_place.rst |
+| partition skew | at most 80 ps | 65.0 ps at SS, estimated wires | `checks/clock_tree.tcl` on the clock tree stage, runs/rxb_part_route.rst |
+| partition insertion delay | about 300 ps of the 595 ps | 480 to 545 ps | the same |
+| SRAM clock ahead of its registers | about 40 ps | -22.4 to +2.3 ps (open) | the same |
+| hold buffers | under 10% of cell area | 1.53% (5,037 buffers) in the partition | `checks/layout_targets.py` on the clock tree stage |
+| SLVT share | at most 28% of cells | 20.9% in the partition | the same |
+| partition utilization, routed | 54% | 52% after the clock tree and hold repair, not routed | runs/rxb_part_route.rst |
+| top static IR, grid only | 1.8% of the 2.4% budget | 0.60% VDD, 0.62% VSS | `make teulon_rxb-grid-ir` on the 1,108 x 554 um die |
 
-Timing, clock, hold, IR and layout targets after placement are not run yet.
+The clock and layout figures come from the partition of commit bf93b09's RTL,
+the last one taken past placement. Setup, hold, slew, IR and layout checks on
+routed databases are not run, since neither level has been routed.
 
 ## Documents
 
@@ -37,6 +47,8 @@ Timing, clock, hold, IR and layout targets after placement are not run yet.
 - doc/interface.rst: ports, registers and behaviour at both levels
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/integration.rst: notes for chip integration
+- doc/verification.rst: testbench runs, mutants and coverage
+- checks/README.rst and dft/README.rst: the own layout, clock and test scripts
 - model/murphi/README.rst: the ordering protocol models, their cuts and counterexamples
 - runs/runs.rst: the table of runs, with a record of each beside it
 
@@ -44,26 +56,37 @@ Timing, clock, hold, IR and layout targets after placement are not run yet.
 
 The flow needs the installed tools of the ASAP7 machine: `signoff` (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-KLayout and Python 3. `make model` also needs the Debian package `rumur`.
+Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package `rumur`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases unchanged, signoff `lock,design,bench` at both levels, partition synthesis to global placement with its floorplan and placement checks, partition views, top synthesis, signoff `--early` on both levels |
+| `make ci` | the test command: model tests, generated cases unchanged, signoff `lock,design,bench,mutants` at both levels, partition synthesis to global placement and scan stitching with the floorplan, placement and chain checks, partition views, top synthesis, signoff `--early` on both levels |
 | `make bench` | the top-level testbench on the RTL, every run |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make rxb_part-place` | partition synthesis, floorplan, pins, macros, grid, scan flops, global placement |
+| `make rxb_part-scan`, `make rxb_part-cts` | partition scan chains and chain list, clock tree and hold repair |
 | `make teulon_rxb-place` | partition views, top synthesis, floorplan, grid and global placement |
+| `make rxb_part-final`, `make teulon_rxb-final` | each level through global and detailed route, fill, extraction, GDS and views |
+| `make signoff` | every level to GDS, `signoff` on both levels with the `full` and `shift` workloads, then `make checks` and `make dft` |
+| `make checks`, `make dft` | the own clock, layout, IR and flat-timing scripts; the scan shift and four-state reset simulations |
 
 ## Status
 
 Closed: the specification, interface and review table; the reference model and
 the two protocol models; the full RTL of both levels; the self-checking
-testbench, whose ten runs pass at RTL; the constraints of both levels in three
-modes; both levels through global placement; the top's grid-only IR run.
+testbench, whose twelve runs pass at RTL; mutants in CI, with the partition
+meeting both bars; coverage above 99% at both levels; the constraints of both
+levels in three modes; both levels through global placement; scan stitching
+at both levels with the hand-off chain list; the partition's clock tree and
+hold repair and its global route; the top's clock tree; the own check scripts
+and gate-level simulations.
 
 Open:
-- Size. The partition has about seven times its estimated cells and the top twice its own, so the sign-off `size` check will fail. The storage of the window, departure queue and queue unit sets the flop count.
-- Timing at placement. The partition misses by 350 ps (slow-path header read) and the top's own logic by up to 714 ps (allocator depth, before its latest change, which was not placed), and the top's view of the partition is wrong on its scan enable and inputs, which have no buffer tree yet.
-- Not run: scan stitching, clock trees, routing, GDS, views for hand-off, coverage, mutants, gate-level simulation and every sign-off check after `--early`.
+- Size. The partition has about seven times its estimated cells and the top three times its own. The stored headers of the window and departure queue and the queue unit's records and write queues set the flop count.
+- Routing. The partition's detailed routing left 64,291 violations after its first iteration, most on M2, and needs 47 GB; it was stopped. Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
+- Timing at placement. The partition misses by 350 ps (the slow-path header read), the top's own logic by up to 714 ps before the allocator change, which was not placed.
+- Clock tree. The partition's insertion delay is 480 to 545 ps against about 300 ps, and the SRAMs are not clocked ahead of their registers. A root buffer at the clock pin and SRAM buffers a level higher are in the flow but not yet run.
+- Top mutants: 23 of 30 caught against 26; the survivors are listed in doc/verification.rst.
+- The top's hold repair after its clock tree needed 9,580 buffers, mostly for die outputs and the partition register bus, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
