@@ -19,6 +19,8 @@ arrival of several nanoseconds. The stitch step removed them and built a tree
 of 1,365 BUFx4 cells, at most 24 flops or four buffers a buffer. The
 placement check (``RXB_SCAN_STITCHED=1 check_floorplan.py``) passes on
 ``7_scan.odb``: "8 chains of 2913 to 2914 flops, 0 scan flops on no chain".
+On a copy with one scan input disconnected it failed: "chain 0 from
+scan_in[0] ends at None".
 The gate-level shift simulation (``dft/shift_sim``) passed all eight chains of
 ``7_scan.v``, and the four-state reset simulation (``dft/reset_4state``) found
 ``out_err`` unknown after reset. The RTL fix was made after this run.
