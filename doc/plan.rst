@@ -426,7 +426,7 @@ bands of equal count, and each band is walked in strips of 2.16 um, east and
 west by turns. The lockup latch of each chain stands at the chain's scan-out
 pin, so that the long wire back to the pins lies ahead of the latch, where the
 path has a whole cycle. The scan enable gets a tree of its own, each buffer
-driving at most four buffers or 24 flops. At the top the 3,374 scan flops
+driving at most four buffers or 32 flops. At the top the 3,374 scan flops
 follow partition 1, cut into eight bands from west to east; a chain that
 passes from the top's registers to the register port's gets a lockup latch at
 that change. The clock controller and the reset synchronizers, whose flops

@@ -130,6 +130,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 1,035.9 x 518.1 um, 23,443 top cells at synthesis
      - "Top: first global placement"
+   * - scan, clock tree, hold repair (RTL of commit bf93b09, propagated clocks)
+     - teulon_rxb
+     - clock tree
+     - -1,527.9
+     - not read
+     - -24.0
+     - not run
+     - not run
+     - 9,580 hold buffers
+     - "Top: scan and clock tree"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

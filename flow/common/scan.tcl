@@ -103,6 +103,14 @@ proc tree_level {block master points leaf_size prefix} {
   if {[llength $points] <= $leaf_size} {
     return [list [tree_buffer $block $master $points $prefix]]
   }
+  # two ways where four would leave groups under half the leaf size
+  if {[llength $points] <= 2 * $leaf_size} {
+    set by_x [lsort -integer -index 1 $points]
+    set half [expr {[llength $by_x] / 2}]
+    set children [tree_level $block $master [lrange $by_x 0 [expr {$half - 1}]] $leaf_size $prefix]
+    lappend children {*}[tree_level $block $master [lrange $by_x $half end] $leaf_size $prefix]
+    return [list [tree_buffer $block $master $children $prefix]]
+  }
   set children {}
   set by_x [lsort -integer -index 1 $points]
   set half [expr {[llength $by_x] / 2}]

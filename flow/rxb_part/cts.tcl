@@ -75,7 +75,7 @@ foreach sram $srams {
     }
   }
   set parent $best
-  for {set level 0} {$level < 2} {incr level} {
+  for {set step 0} {$step < 2} {incr step} {
     foreach iterm [[[$parent findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set parent [$iterm getInst]

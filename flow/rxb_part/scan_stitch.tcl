@@ -30,7 +30,7 @@ set root {}
 foreach iterm [$port_net getITerms] {
   set root [[[$iterm getInst] findITerm Y] getNet]
 }
-lassign [rebuild_fanout_tree $block $root BUFx4_ASAP7_75t_L 24 scan_en_tree] removed loads buffers
+lassign [rebuild_fanout_tree $block $root BUFx4_ASAP7_75t_L 32 scan_en_tree] removed loads buffers
 puts "scan enable: $removed buffers removed, $loads loads on $buffers tree buffers"
 
 # chains by location, on the partition clock

@@ -62,7 +62,7 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # scan enable tree, then the chains by location, west to east
-lassign [rebuild_fanout_tree $block $scan_enable BUFx4_ASAP7_75t_L 24 scan_en_tree] removed loads buffers
+lassign [rebuild_fanout_tree $block $scan_enable BUFx4_ASAP7_75t_L 32 scan_en_tree] removed loads buffers
 puts "scan enable: $removed buffers removed, $loads loads on $buffers tree buffers"
 
 set flops {}
