@@ -134,7 +134,7 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - teulon_rxb
      - clock tree
      - -1,527.9
-     - not read
+     - -1,182
      - -24.0
      - not run
      - not run
