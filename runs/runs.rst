@@ -100,6 +100,36 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - 64,291 after the first iteration, 46,065 of them on M2
      - 47.3 GB peak
      - "Partition: scan, clock tree and first routing attempt"
+   * - timing RTL with the out_err fix (commit 40a1622), layer adjustments by layer
+     - rxb_part
+     - global placement
+     - -347.8
+     - -106.5
+     - -8.6
+     - not run
+     - not run
+     - 181,852 cells, 26,086 flops at synthesis, 51% placed
+     - "Partition: timing RTL, clock root buffer and layer adjustments to global route"
+   * - the same, clock root buffer at the pin, clock tree and hold repair
+     - rxb_part
+     - clock tree
+     - -417.9
+     - -198.5
+     - +10.0
+     - not run
+     - not run
+     - 33,829 um2, 52%, 4,595 hold buffers
+     - "Partition: timing RTL, clock root buffer and layer adjustments to global route"
+   * - the same, global route
+     - rxb_part
+     - global route
+     - -431.6
+     - -247.1
+     - -6.2
+     - none left
+     - not run
+     - 33,851 um2, 52%
+     - "Partition: timing RTL, clock root buffer and layer adjustments to global route"
    * - grid only, stand-in partition
      - teulon_rxb
      - grid
@@ -140,6 +170,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 9,580 hold buffers
      - "Top: scan and clock tree"
+   * - allocator from registered remainders (commit b930de2 in 40a1622), partition views of the same commit
+     - teulon_rxb
+     - global placement
+     - -548.5 on the top's own registers
+     - not read
+     - -14.2
+     - not run
+     - not run
+     - 35,527 top cells
+     - this table
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

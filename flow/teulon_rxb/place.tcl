@@ -218,7 +218,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
-# Global placement must leave the monitor's keep-out empty.
+# Global placement can leave a few cells on the keep-out's edge, so the
+# cells are legalized here, and the keep-out must then be empty.
+detailed_placement
+
 set intruders {}
 foreach blockage [$block getBlockages] {
   set keepout [$blockage getBBox]

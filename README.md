@@ -25,21 +25,22 @@ below name the run that made them.
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit 40a1622 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 17, top 23 (open) and 15 | `signoff run --only mutants`, doc/verification.rst |
 | coverage | 90% of lines and branches | partition 99.86% and 99.67%, top 99.88% and 99.70% | `signoff run --only coverage`, doc/verification.rst |
-| partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,868 (26,085 flops) | `make rxb_part-synth`, commit 66fc916, runs/runs.rst |
-| top cells | 11,000 estimated | 31,750 | runs/teulon_rxb_place.rst, second run |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -349.8 ps (TNS -85.6 ns) | `make rxb_part-place`, commit 66fc916, runs/rxb_part_rtl_timing.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -714 ps on the top's own registers, before the allocator change of commit b930de2 | runs/teulon_rxb_place.rst |
-| partition skew | at most 80 ps | 65.0 ps at SS, estimated wires | `checks/clock_tree.tcl` on the clock tree stage, runs/rxb_part_route.rst |
-| partition insertion delay | about 300 ps of the 595 ps | 480 to 545 ps | the same |
-| SRAM clock ahead of its registers | about 40 ps | -22.4 to +2.3 ps (open) | the same |
-| hold buffers | under 10% of cell area | 1.53% (5,037 buffers) in the partition | `checks/layout_targets.py` on the clock tree stage |
-| SLVT share | at most 28% of cells | 20.9% in the partition | the same |
+| partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,852 (26,086 flops) | `make rxb_part-synth`, commit 40a1622, runs/runs.rst |
+| top cells | 11,000 estimated | 35,527 after placement repair (31,749 at synthesis) | `make teulon_rxb-place`, commit 40a1622, runs/runs.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -347.8 ps (TNS -106.5 ns) | `make rxb_part-place`, commit 40a1622, runs/rxb_part_clock_root.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -548.5 ps on the top's own registers (allocator -349 ps); the partitions' scan enable pins read -5.7 ns through the placement-stage views | `make teulon_rxb-place`, commit 40a1622, runs/runs.rst |
+| partition skew | at most 80 ps | 81.8 ps at SS, estimated wires (65.0 ps with the bf93b09 RTL) | `checks/clock_tree.tcl` on the clock tree stage, runs/rxb_part_clock_root.rst |
+| partition insertion delay | about 300 ps of the 595 ps | 500 to 582 ps | the same |
+| SRAM clock ahead of its registers | about 40 ps | -11.3 to +34.9 ps (open) | the same |
+| hold buffers | under 10% of cell area | 1.53% (5,037 buffers) in the partition, bf93b09 RTL | `checks/layout_targets.py` on the clock tree stage, runs/rxb_part_route.rst |
+| SLVT share | at most 28% of cells | 20.9% in the partition, bf93b09 RTL | the same |
 | partition utilization, routed | 54% | 52% after the clock tree and hold repair, not routed | runs/rxb_part_route.rst |
 | top static IR, grid only | 1.8% of the 2.4% budget | 0.60% VDD, 0.62% VSS | `make teulon_rxb-grid-ir` on the 1,108 x 554 um die |
 
-The clock and layout figures come from the partition of commit bf93b09's RTL,
-the last one taken past placement. Setup, hold, slew, IR and layout checks on
-routed databases are not run, since neither level has been routed.
+The partition of commit 40a1622 was taken to global route; the detailed
+routing attempt, the hold-buffer and SLVT figures come from the RTL of commit
+bf93b09. Setup, hold, slew, IR and layout checks on routed databases are not
+run, since neither level has been routed.
 
 ## Documents
 
@@ -86,7 +87,7 @@ and gate-level simulations.
 Open:
 - Size. The partition has about seven times its estimated cells and the top three times its own. The stored headers of the window and departure queue and the queue unit's records and write queues set the flop count.
 - Routing. The partition's detailed routing left 64,291 violations after its first iteration, most on M2, and needs 47 GB; it was stopped. Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
-- Timing at placement. The partition misses by 350 ps (the slow-path header read), the top's own logic by up to 714 ps before the allocator change, which was not placed.
-- Clock tree. The partition's insertion delay is 480 to 545 ps against about 300 ps, and the SRAMs are not clocked ahead of their registers. A root buffer at the clock pin and SRAM buffers a level higher are in the flow but not yet run.
+- Timing at placement. The partition misses by 348 ps (the slow-path header read) and the top's own logic by 549 ps (partition status into the spine) and 349 ps (allocator).
+- Clock tree. The partition's insertion delay is 500 to 582 ps against about 300 ps, its skew 81.8 ps against 80, and the SRAMs are not clocked 40 ps ahead of their registers. The tree's root stands at the centre of the sinks, 260 um from the clock pin, on an unbuffered trunk.
 - Top mutants: 23 of 30 caught against 26; the survivors are listed in doc/verification.rst.
 - The top's hold repair after its clock tree needed 9,580 buffers, mostly for die outputs and the partition register bus, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
