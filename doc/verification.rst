@@ -178,6 +178,36 @@ The survivors, and why no test from the specification catches them:
      - control: `u_part3` VC1 block row 11 rewritten at every admission, `u_part3` payload write ticket, `u_part2` ingress in-TLP flag stuck at 1, allocator plain header view, `u_part6` extra payload reads
      - The control bar is met. These were not analysed beyond the runs.
 
+After the timing changes of the RTL (commit 40a1622), the same top-level run
+in CI caught 23 of 30 and 13 of 20, so the control bar fails too, and the
+partition still met both bars. The draw moved with the changed expressions.
+The survivors of that run that the list above does not hold are these, not
+yet answered by a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+   * - all
+     - `u_part1` queues, bit 0 of the write index inverted in the NP ready compare (rxb_queues.sv:511)
+   * - all
+     - allocator stream 9, `same_counter[4]` stuck at 1 (rxb_alloc.sv:196)
+   * - control
+     - `u_part3` payload store, loop constant bit 0 inverted in the ticket (rxb_pld_store.sv:228)
+   * - control
+     - allocator stream 5, fit against a previous winner inverted (rxb_alloc.sv:214)
+   * - control
+     - `u_part2` ingress, `in_tlp` stuck at 1 (rxb_ingress.sv:205)
+   * - control
+     - allocator, plain header view ignores the taken offer (rxb_alloc.sv:123)
+   * - control
+     - `u_part6` egress fetch, read enable for the current and next entry stuck on (rxb_egress_fetch.sv:198)
+   * - control
+     - `u_part4` window VC1, fresh bit inverted in the exact blocking row (rxb_window_vc.sv:329)
+   * - control
+     - `u_part3` window VC1, safe blocking row constant inverted (rxb_window_vc.sv:331)
+
 Coverage
 --------
 
