@@ -23,7 +23,7 @@ below name the run that made them.
 | first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit 40a1622 |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit 40a1622 |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit 40a1622 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 27 and 17, top 23 (open) and 15 | `signoff run --only mutants`, doc/verification.rst |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition meets both; top 23 of 30 and 13 of 20 (open) | `signoff run --only mutants` in CI, commit 40a1622, doc/verification.rst |
 | coverage | 90% of lines and branches | partition 99.86% and 99.67%, top 99.88% and 99.70% | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,852 (26,086 flops) | `make rxb_part-synth`, commit 40a1622, runs/runs.rst |
 | top cells | 11,000 estimated | 35,527 after placement repair (31,749 at synthesis) | `make teulon_rxb-place`, commit 40a1622, runs/runs.rst |
@@ -89,5 +89,5 @@ Open:
 - Routing. The partition's detailed routing left 64,291 violations after its first iteration, most on M2, and needs 47 GB; it was stopped. Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
 - Timing at placement. The partition misses by 348 ps (the slow-path header read) and the top's own logic by 549 ps (partition status into the spine) and 349 ps (allocator).
 - Clock tree. The partition's insertion delay is 500 to 582 ps against about 300 ps, its skew 81.8 ps against 80, and the SRAMs are not clocked 40 ps ahead of their registers. The tree's root stands at the centre of the sinks, 260 um from the clock pin, on an unbuffered trunk.
-- Top mutants: 23 of 30 caught against 26; the survivors are listed in doc/verification.rst.
+- Top mutants: 23 of 30 caught against 26 and 13 of 20 against 14; the survivors are listed in doc/verification.rst.
 - The top's hold repair after its clock tree needed 9,580 buffers, mostly for die outputs and the partition register bus, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
