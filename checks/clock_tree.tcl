@@ -4,27 +4,7 @@ set lines {}
 set failed 0
 set prefix clock_tree
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    error "$name is not set"
-  }
-  return $default
-}
-
-proc figure {name value limit verdict {note ""}} {
-  set shown [expr {$value eq "" ? "-" : [format %.1f $value]}]
-  set line "$::prefix.$name $shown $limit $verdict"
-  if {$note ne ""} {
-    append line "  # $note"
-  }
-  lappend ::lines $line
-  if {$verdict ne "PASS" && $verdict ne "INFO"} {
-    set ::failed 1
-  }
-}
+source $root/checks/report.tcl
 
 proc at_most {name value limit {note ""}} {
   figure $name $value $limit [expr {$value ne "" && $value <= $limit ? "PASS" : "FAIL"}] $note
