@@ -433,9 +433,10 @@ that change. The clock controller and the reset synchronizers, whose flops
 have an asynchronous reset that no scan flop has, stay off the chains. The
 stitch step writes the chain list (`scan_chains.json`) that goes to the tester.
 
-The partition's clock tree is built with the SRAMs' clock pins disconnected.
-Each SRAM then gets a buffer of its own beside its pin, fed from the net
-above the nearest leaf buffer, so that its load stays off the register tree.
+The partition's clock tree is built with the SRAMs' clock pins disconnected,
+from a root buffer at the clock pin. Each SRAM then gets a buffer of its own
+beside its pin, fed two levels above the nearest leaf buffer, so that it is
+clocked ahead of its registers and its load stays off the register tree.
 Hold is repaired with the test pins free, so that shift paths get their
 buffers, and on the scan-in branch only, since the repair buffers the failing
 loads of a net.
