@@ -361,7 +361,12 @@ def main():
     print(f"{level}: {database}")
 
     check_settings(settings, limits)
-    check_utilization(block, settings)
+    # The growth allowance starts from the placed cells, so a later stage's
+    # cells (scan enable tree, latches) would count twice.
+    if os.environ.get("RXB_SCAN_STITCHED") == "1":
+        print("SKIP utilization: judged on the placed database only")
+    else:
+        check_utilization(block, settings)
     check_pins(block, tech, settings, limits)
     macros = check_macros(block, settings)
     check_hold_room(block, settings, macros)
