@@ -34,7 +34,9 @@ rxb_part-image: $(RXB_PART_BUILD)/6_gplace.odb
 	IMAGE_ODB=$< IMAGE_PNG=$(RXB_ROOT)/runs/rxb_part_place.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init $(RXB_ROOT)/flow/common/layout_image.tcl
 
-$(RXB_PART_BUILD)/synth.v: $(RXB_PART_RTL) $(RXB_PART_FLOW)/config.mk
+# ORFS judges its synthesis by file dates alone, so it is cleaned first
+$(RXB_PART_BUILD)/synth.v: $(RXB_PART_RTL) $(RXB_PART_FLOW)/config.mk $(RXB_ROOT)/flow/common/synth.tcl
+	$(RXB_PART_ORFS) clean_synth
 	$(RXB_PART_ORFS) synth
 	cp $(RXB_PART_BUILD)/orfs/results/asap7/rxb_part/base/1_2_yosys.v $@
 	cp $(RXB_PART_BUILD)/orfs/reports/asap7/rxb_part/base/synth_stat.txt $(RXB_PART_BUILD)/synth_stat.txt

@@ -55,6 +55,7 @@ TEULON_RXB_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TEULON_RXB_FLOW)/confi
 
 $(TEULON_RXB_BUILD)/synth.v: $(TEULON_RXB_RTL) $(TEULON_RXB_FLOW)/config.mk $(RXB_PART_PLACED_VIEWS)/rxb_part.lef $(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib
 	mkdir -p $(TEULON_RXB_BUILD)
+	$(TEULON_RXB_ORFS) clean_synth
 	$(TEULON_RXB_ORFS) synth
 	cp $(TEULON_RXB_BUILD)/orfs/results/asap7/teulon_rxb/base/1_2_yosys.v $@
 	cp $(TEULON_RXB_BUILD)/orfs/reports/asap7/teulon_rxb/base/synth_stat.txt $(TEULON_RXB_BUILD)/synth_stat.txt
