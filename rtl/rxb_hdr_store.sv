@@ -2,16 +2,16 @@ module rxb_hdr_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         sram_enable,
-  input  logic         wr_valid,
-  input  logic [7:0]   wr_idx,
+  input  logic [1:0]   wr_valid,
+  input  logic [6:0]   wr_row,
   input  logic [127:0] wr_data,
-  input  logic         rd_valid,
-  input  logic [7:0]   rd_idx,
+  input  logic [1:0]   rd_valid,
+  input  logic [6:0]   rd_row,
   output logic [127:0] rd_data,
   output logic [11:0]  rd_addr_mem,
   output logic         rd_below_4g,
-  output logic [1:0]   held_valid,
-  output logic [13:0]  held_row
+  output logic [1:0]   next_held,
+  output logic [6:0]   next_held_row
 );
 
   logic [1:0]   bank_ce;
@@ -20,48 +20,48 @@ module rxb_hdr_store (
   logic [127:0] bank_wdata [2];
   logic [127:0] bank_rdata [2];
 
-  // a read takes the bank and a write to it waits in a one-entry buffer. the reader keeps off
-  // a bank whose buffer is full while another write comes, and off an entry that is not yet in
-  // the sram, so the buffer never overflows and a read never returns an old header.
+  // a read takes its bank, and a write that finds its bank busy waits in one buffer shared by
+  // both banks. one read and one write a cycle never fill the buffer for both banks at once.
+  // the reader keeps off a bank whose buffer is full while another write comes to it, and off
+  // an entry that is not yet in the sram, so the buffer never overflows and a read never
+  // returns an old header.
+  logic [1:0]   hold;
+  logic [6:0]   hold_row;
+  logic [127:0] hold_data;
+  logic [1:0]   keep;
+  logic [1:0]   park;
+
+  assign keep = hold & rd_valid;
+  assign park = wr_valid & (rd_valid | hold);
+  assign next_held = keep | park;
+  assign next_held_row = (park != '0) ? wr_row : hold_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= next_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park != '0) begin
+      hold_row <= wr_row;
+      hold_data <= wr_data;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(rd_valid[0] && rd_valid[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid[0] && wr_valid[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) (keep == '0) || (park == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !((hold & rd_valid) != '0 && (hold_row == rd_row)));
+
+  // sram pins from registers through one mux level, the address through two
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic         read_here;
-    logic         write_here;
-    logic         hold;
-    logic [6:0]   hold_row;
-    logic [127:0] hold_data;
-
-    assign read_here = rd_valid && (rd_idx[0] == 1'(b));
-    assign write_here = wr_valid && (wr_idx[0] == 1'(b));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hold <= 1'b0;
-      end else if (read_here) begin
-        hold <= hold || write_here;
-      end else begin
-        hold <= hold && write_here;
-      end
-    end
-
-    // the buffer takes every write, so its enable waits for no read; it is only used while
-    // hold is set
-    always_ff @(posedge clk) begin
-      if (write_here) begin
-        hold_row <= wr_idx[7:1];
-        hold_data <= wr_data;
-      end
-    end
-
-    assign bank_ce[b] = sram_enable && (read_here || hold || write_here);
-    assign bank_we[b] = !read_here;
-    assign bank_addr[b] = read_here ? rd_idx[7:1] : (hold ? hold_row : wr_idx[7:1]);
-    assign bank_wdata[b] = hold ? hold_data : wr_data;
-    assign held_valid[b] = hold;
-    assign held_row[7*b +: 7] = hold_row;
-
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && hold && write_here));
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && hold && (hold_row == rd_idx[7:1])));
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_here && write_here && (wr_idx == rd_idx)));
+    assign bank_ce[b] = sram_enable && (rd_valid[b] || hold[b] || wr_valid[b]);
+    assign bank_we[b] = !rd_valid[b];
+    assign bank_addr[b] = rd_valid[b] ? rd_row : (hold[b] ? hold_row : wr_row);
+    assign bank_wdata[b] = hold[b] ? hold_data : wr_data;
   end
 
   rxb_sram_hdr u_bank0 (
@@ -93,7 +93,7 @@ module rxb_hdr_store (
   assign four_dw = bank_out[29];
 
   always_ff @(posedge clk) begin
-    rd_bank <= rd_idx[0];
+    rd_bank <= rd_valid[1];
     rd_data <= bank_out;
     rd_addr_mem <= four_dw ? bank_out[116 +: 12] : bank_out[84 +: 12];
     rd_below_4g <= !four_dw || (bank_out[64 +: 32] == 32'd0);

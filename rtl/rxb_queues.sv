@@ -241,7 +241,10 @@ module rxb_queues
   logic [STAGE_W-1:0]     st_head [NUM_VC];
   logic [STAGE_W-1:0]     st_tail [NUM_VC];
 
-  // header read, read register and route stage
+  // header read command, read data and route stage
+  logic               rd0_valid;
+  logic [1:0]         rd0_bank;
+  logic [READ_TAG_W-1:0] rd0_tag;
   logic               rd1_valid;
   logic [READ_TAG_W-1:0] rd1_tag;
   logic               rd2_valid;
@@ -372,6 +375,7 @@ module rxb_queues
   logic [1:0] np_head_clear;
   logic [1:0] pop_pc;
   logic [1:0] pop_np;
+  logic [PTR_W-1:0] np_clear_ptr [NUM_VC];
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_order
     localparam int PC_DEPTH = Q_HDR_SIZE[3*v] + Q_HDR_SIZE[3*v+2];
@@ -458,6 +462,7 @@ module rxb_queues
     end
 
     assign np_head_clear[v] = next_sel[3*v+1] != clear_ptr;
+    assign np_clear_ptr[v] = clear_ptr;
 
     logic lagging;
 
@@ -473,7 +478,6 @@ module rxb_queues
   logic [1:0] pc_ready;
   logic [7:0] np_idx [NUM_VC];
   logic [7:0] pc_idx [NUM_VC];
-  logic [1:0] place_q;
   logic [1:0] np_go;
   logic [1:0] pc_go;
   logic [1:0] stage_room;
@@ -497,27 +501,25 @@ module rxb_queues
   logic [7:0] refresh_idx;
 
   // header store write, one cycle after the decision
-  logic         hw_valid;
-  logic [7:0]   hw_idx;
+  logic [1:0]   hw_bank;
+  logic [6:0]   hw_row;
   logic [127:0] hw_data;
-  logic [1:0]   held_valid;
-  logic [13:0]  held_row;
+  logic [1:0]   next_held;
+  logic [6:0]   next_held_row;
+  logic [1:0]   write_next;
 
-  // an entry can be read when it is in the sram, and its bank when no write would find the
-  // bank's buffer full
-  function automatic logic readable(logic [7:0] idx, logic write, logic [7:0] write_idx,
-                                    logic [1:0] held, logic [13:0] rows);
-    logic busy;
-    busy = held[idx[0]] && (write && (write_idx[0] == idx[0]) || (rows[7*idx[0] +: 7] == idx[7:1]));
-    return !busy && !(write && (write_idx == idx));
+  // the read is decided a cycle ahead, so it is judged against the write buffer as it will be
+  // in the cycle of the read. an entry can be read when it will be in the sram, and its bank
+  // when no write would find the bank's buffer full. the write of the next cycle is taken for
+  // every header of this cycle, accepted or not.
+  function automatic logic readable(logic [7:0] idx, logic [1:0] write, logic [1:0] held,
+                                    logic [6:0] held_row);
+    return !(held[idx[0]] && (write[idx[0]] || (held_row == idx[7:1])));
   endfunction
 
-  // only while the window had room in the last cycle, so a vc that waits for places costs the
-  // other no reads. the window's count of this cycle would put its wire in the read path.
-  always_ff @(posedge clk) begin
-    place_q <= place;
-  end
-
+  // a staged route is read again a cycle before it turns stale, since the read is decided a
+  // cycle ahead, and only while the window has room, so a vc that waits for places costs the
+  // other no reads
   always_comb begin
     refresh_want = 1'b0;
     refresh_vc = 1'b0;
@@ -528,10 +530,11 @@ module rxb_queues
         logic [STAGE_W-1:0] slot;
         logic in_flight;
         slot = stage_after(st_head[v], k);
-        in_flight = (rd1_valid && rd1_tag[0] && (rd1_tag[11] == 1'(v)) && (rd1_tag[10:9] == slot))
+        in_flight = (rd0_valid && rd0_tag[0] && (rd0_tag[11] == 1'(v)) && (rd0_tag[10:9] == slot))
+                  || (rd1_valid && rd1_tag[0] && (rd1_tag[11] == 1'(v)) && (rd1_tag[10:9] == slot))
                   || (rd2_valid && rd2_tag[0] && (rd2_tag[11] == 1'(v)) && (rd2_tag[10:9] == slot))
                   || (rt_valid && rt_refresh && (rt_vc == 1'(v)) && (rt_slot == slot));
-        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE)) && place_q[v] && !in_flight) begin
+        if (st_valid[v][slot] && (st_age[v][slot] >= 3'(STALE_AGE - 1)) && place[v] && !in_flight) begin
           refresh_want = 1'b1;
           refresh_vc = 1'(v);
           refresh_slot = slot;
@@ -539,17 +542,26 @@ module rxb_queues
         end
       end
     end
-    refresh_go = refresh_want && readable(refresh_idx, hw_valid, hw_idx, held_valid, held_row);
+    refresh_go = refresh_want && readable(refresh_idx, write_next, next_held, next_held_row);
 
-    // both candidates of a vc are checked from registers; the window's np count only chooses
+    // both candidates of a vc are checked from registers; the window's np count only chooses.
+    // an np read in this cycle is taken only now, so the np candidate is the one after it when
+    // it is taken and the same one when it is not.
     for (int v = 0; v < NUM_VC; v++) begin
-      np_first[v] = np_wait[v] && np_head_clear[v];
-      np_idx[v] = entry_of(3'(3*v+1), next_sel[3*v+1]);
+      logic [PTR_W-1:0] np_after;
+      np_after = ptr_after(3'(3*v+1), next_sel[3*v+1]);
+      if (np_taken[v]) begin
+        np_first[v] = (np_after != tail[3*v+1]) && (np_after != np_clear_ptr[v]);
+        np_idx[v] = entry_of(3'(3*v+1), np_after);
+      end else begin
+        np_first[v] = np_wait[v] && np_head_clear[v];
+        np_idx[v] = entry_of(3'(3*v+1), next_sel[3*v+1]);
+      end
       pc_idx[v] = pc_head_cpl[v] ? entry_of(3'(3*v+2), next_sel[3*v+2]) : entry_of(3'(3*v), next_sel[3*v]);
-      np_ready[v] = np_first[v] && readable(np_idx[v], hw_valid, hw_idx, held_valid, held_row);
-      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], hw_valid, hw_idx, held_valid, held_row);
-      stage_room[v] = staged_cnt[v] < 3'(STAGE_DEPTH);
-      np_room[v] = win_np[5*v +: 5] < 5'(NP_CAP) - 5'(staged_np[v]);
+      np_ready[v] = np_first[v] && readable(np_idx[v], write_next, next_held, next_held_row);
+      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], write_next, next_held, next_held_row);
+      stage_room[v] = 4'(staged_cnt[v]) + 4'(np_taken[v]) < 4'(STAGE_DEPTH) + 4'(take[v]);
+      np_room[v] = 6'(win_np[5*v +: 5]) + 6'(staged_np[v]) + 6'(np_taken[v]) < 6'(NP_CAP) + 6'(np_left[v] || np_streak[v]);
       np_go[v] = np_first[v] && np_room[v];
       pc_go[v] = pc_wait[v] && !np_go[v];
       cand_sel_class[v] = np_go[v] ? CLASS_NP : (pc_head_cpl[v] ? CLASS_CPL : CLASS_P);
@@ -565,8 +577,52 @@ module rxb_queues
     for (int v = 0; v < NUM_VC; v++) begin
       pick[v] = sel_valid && (sel_vc == 1'(v));
       pop_pc[v] = pick[v] && !sel_np;
-      pop_np[v] = pick[v] && sel_np;
+      pop_np[v] = np_taken[v];
     end
+  end
+
+  // an np read is chosen a cycle ahead on the guess that the window's np count falls by one, and
+  // is taken in the cycle of the read against the count of that cycle. a read that is not taken
+  // is dropped after the sram and the np is chosen again. the guess is made only while the
+  // count fell in the last cycle or the last np read of the vc was taken, so that nps held by
+  // the cap leave the reads to posted requests and completions.
+  logic       rd0_np;
+  logic [1:0] np_streak;
+  logic       np_take;
+  logic [1:0] np_taken;
+  logic [1:0] np_left;
+  logic [9:0] win_np_q;
+  logic [1:0] np_in_q;
+
+  always_comb begin
+    logic v;
+    v = rd0_tag[11];
+    np_take = rd0_valid && rd0_np
+            && (win_np[5*v +: 5] < 5'(NP_CAP) - 5'(staged_np[v]))
+            && ((staged_cnt[v] < 3'(STAGE_DEPTH)) || take[v]);
+    for (int k = 0; k < NUM_VC; k++) begin
+      np_taken[k] = np_take && (v == 1'(k));
+      np_left[k] = win_np_q[5*k +: 5] + 5'(np_in_q[k]) != win_np[5*k +: 5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd0_np <= 1'b0;
+      np_in_q <= '0;
+      np_streak <= '0;
+    end else begin
+      for (int k = 0; k < NUM_VC; k++) begin
+        if (rd0_valid && rd0_np && (rd0_tag[11] == 1'(k))) begin
+          np_streak[k] <= np_take;
+        end
+      end
+      rd0_np <= sel_valid && sel_np && !refresh_go;
+      for (int k = 0; k < NUM_VC; k++) begin
+        np_in_q[k] <= adm_valid[k] && (adm_class[2*k +: 2] == CLASS_NP);
+      end
+    end
+    win_np_q <= win_np;
   end
 
   always_ff @(posedge clk) begin
@@ -585,24 +641,34 @@ module rxb_queues
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rd0_bank <= '0;
       rd1_valid <= 1'b0;
       rd2_valid <= 1'b0;
     end else begin
-      rd1_valid <= sel_valid || refresh_go;
+      rd0_bank <= {read_go && read_idx[0], read_go && !read_idx[0]};
+      rd1_valid <= rd0_valid && (!rd0_np || np_take);
       rd2_valid <= rd1_valid;
     end
   end
 
+  logic       read_go;
+  logic [7:0] read_idx;
+
+  assign read_go = sel_valid || refresh_go;
+  assign rd0_valid = rd0_bank != '0;
+  assign read_idx = refresh_go ? refresh_idx : sel_idx;
+
   always_ff @(posedge clk) begin
+    rd1_tag <= rd0_tag;
     rd2_tag <= rd1_tag;
   end
 
-  // a refresh carries its slot where a selection carries its credits
+  // a refresh carries its slot where a selection carries its class
   always_ff @(posedge clk) begin
     if (refresh_go) begin
-      rd1_tag <= {refresh_vc, refresh_slot, refresh_idx, 1'b1};
+      rd0_tag <= {refresh_vc, refresh_slot, refresh_idx, 1'b1};
     end else begin
-      rd1_tag <= {sel_vc, sel_class, sel_idx, 1'b0};
+      rd0_tag <= {sel_vc, sel_class, sel_idx, 1'b0};
     end
   end
 
@@ -694,7 +760,7 @@ module rxb_queues
         if (stage_write[v]) begin
           st_tail[v] <= stage_after(st_tail[v], 1);
         end
-        staged_cnt[v] <= staged_cnt[v] + 3'(pick[v]) - 3'(take[v]);
+        staged_cnt[v] <= staged_cnt[v] + 3'(pop_pc[v]) + 3'(pop_np[v]) - 3'(take[v]);
         staged_np[v] <= staged_np[v] + 3'(pop_np[v]) - 3'(take[v] && (cand_class[v] == CLASS_NP));
       end
     end
@@ -745,6 +811,14 @@ module rxb_queues
   end
 
   // queue pointers and free counts
+  logic [NUM_QUEUES-1:0] popped;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      popped[q] = (sel_valid && !sel_np && (sel_queue == 3'(q))) || (np_take && (q == 3 * int'(rd0_tag[11]) + 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -777,7 +851,7 @@ module rxb_queues
         end
         hdr_free[q] <= hdr_free[q] + (returned ? 7'(ret_hdr) : 7'd0) - 7'(alloc);
         data_free[q] <= data_free[q] + (returned ? 8'(ret_data) : 8'd0) - (alloc ? 8'(new_credits) : 8'd0);
-        if ((sel_valid && (sel_queue == 3'(q))) || (alloc && fast_go)) begin
+        if (popped[q] || (alloc && fast_go)) begin
           next_sel[q] <= ptr_after(3'(q), next_sel[q]);
         end
         if (alloc && fast_go) begin
@@ -834,7 +908,7 @@ module rxb_queues
         data_used = data_kept - 9'(new_credits);
         if (alloc && !fast_go) begin
           waiting[q] <= 1'b1;
-        end else if (sel_valid && (sel_queue == 3'(q)) && last) begin
+        end else if (popped[q] && last) begin
           waiting[q] <= 1'b0;
         end
         if (alloc) begin
@@ -1025,31 +1099,34 @@ module rxb_queues
   // header store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hw_valid <= 1'b0;
+      hw_bank <= '0;
     end else begin
-      hw_valid <= accept;
+      hw_bank <= {accept && new_idx[0], accept && !new_idx[0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    hw_idx <= new_idx;
+    hw_row <= new_idx[7:1];
     hw_data <= hdr_data;
   end
+
+  assign write_next = {hdr_valid && new_idx[0], hdr_valid && !new_idx[0]};
+
 
   rxb_hdr_store u_hdr_store (
     .clk         (clk),
     .rst_n       (rst_n),
     .sram_enable (sram_enable),
-    .wr_valid    (hw_valid),
-    .wr_idx      (hw_idx),
-    .wr_data     (hw_data),
-    .rd_valid    (sel_valid || refresh_go),
-    .rd_idx      (refresh_go ? refresh_idx : sel_idx),
-    .rd_data     (stored_hdr),
-    .rd_addr_mem (stored_addr_mem),
-    .rd_below_4g (stored_below_4g),
-    .held_valid  (held_valid),
-    .held_row    (held_row)
+    .wr_valid      (hw_bank),
+    .wr_row        (hw_row),
+    .wr_data       (hw_data),
+    .rd_valid      (rd0_bank),
+    .rd_row        (rd0_tag[8:2]),
+    .rd_data       (stored_hdr),
+    .rd_addr_mem   (stored_addr_mem),
+    .rd_below_4g   (stored_below_4g),
+    .next_held     (next_held),
+    .next_held_row (next_held_row)
   );
 
   // tlp in progress on the payload lanes
