@@ -933,22 +933,20 @@ module rxb_queues
   assert property (@(posedge clk) disable iff (!rst_n) waiting == waiting_found);
   assert property (@(posedge clk) disable iff (!rst_n) roomy == roomy_found);
 
-  // in-order release. one walk a cycle covers up to two entries of one queue, enough for the
-  // two departures a cycle that the egress can report.
+  // in-order release, one entry a cycle. the ingress takes at most one tlp a cycle, so one
+  // walk a cycle keeps up, and entries that two departures of one cycle leave behind are
+  // walked in the next.
   logic [255:0]          departed;
   logic [255:0]          dep_set;
   logic [255:0]          dep_clear;
   logic [PTR_W-1:0]      head [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] first_gone;
-  logic [NUM_QUEUES-1:0] second_gone;
   logic [NUM_QUEUES-1:0] walk_upper;
   logic [NUM_QUEUES-1:0] walk_pick;
   logic [2:0]            walk_next;
   logic                  walk;
   logic [2:0]            walk_queue;
-  logic                  walk_two;
   logic [7:0]            walk_first;
-  logic [7:0]            walk_second;
 
   always_comb begin
     dep_set = '0;
@@ -965,7 +963,6 @@ module rxb_queues
 
     for (int q = 0; q < NUM_QUEUES; q++) begin
       first_gone[q] = departed[entry_of(3'(q), head[q])];
-      second_gone[q] = departed[entry_of(3'(q), ptr_after(3'(q), head[q]))];
       walk_upper[q] = first_gone[q] && (3'(q) >= walk_next);
     end
     walk_pick = '0;
@@ -985,18 +982,12 @@ module rxb_queues
       end
     end
     walk = first_gone != '0;
-    walk_two = (walk_pick & second_gone) != '0;
     walk_first = '0;
-    walk_second = '0;
     dep_clear = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (walk_pick[q]) begin
         walk_first = entry_of(3'(q), head[q]);
-        walk_second = entry_of(3'(q), ptr_after(3'(q), head[q]));
         dep_clear[walk_first] = 1'b1;
-        if (second_gone[q]) begin
-          dep_clear[walk_second] = 1'b1;
-        end
       end
     end
   end
@@ -1015,24 +1006,20 @@ module rxb_queues
       end
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (walk_pick[q]) begin
-          head[q] <= second_gone[q] ? ptr_after(3'(q), ptr_after(3'(q), head[q])) : ptr_after(3'(q), head[q]);
+          head[q] <= ptr_after(3'(q), head[q]);
         end
       end
     end
   end
 
-  // credits of the walked entries, read in the next cycle before the entries can be reused
-  // and added in the cycle after
+  // credits of the walked entry, read in the next cycle before the entry can be reused and
+  // passed on in the cycle after
   logic       rw_valid;
   logic [2:0] rw_queue;
-  logic       rw_two;
   logic [7:0] rw_first;
-  logic [7:0] rw_second;
   logic       rc_valid;
   logic [2:0] rc_queue;
-  logic       rc_two;
   logic [5:0] rc_first;
-  logic [5:0] rc_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1048,17 +1035,14 @@ module rxb_queues
 
   always_ff @(posedge clk) begin
     rw_queue <= walk_queue;
-    rw_two <= walk_two;
     rw_first <= walk_first;
-    rw_second <= walk_second;
     rc_queue <= rw_queue;
-    rc_two <= rw_two;
     rc_first <= entry_credits[rw_first];
-    rc_second <= entry_credits[rw_second];
     ret_queue <= rc_queue;
-    ret_hdr <= rc_two ? 2'd2 : 2'd1;
-    ret_data <= 7'(rc_first) + (rc_two ? 7'(rc_second) : 7'd0);
+    ret_data <= 7'(rc_first);
   end
+
+  assign ret_hdr = 2'd1;
 
   // drops that return credits at once
   logic       drop_valid;
