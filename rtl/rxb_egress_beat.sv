@@ -49,43 +49,73 @@ module rxb_egress_beat
   // twelve slots hold a full read cycle (four slots) on top of the three that a
   // beat reads and the two that it takes in the cycle before the data returns
   localparam int SLOTS_BUF = 12;
+  localparam int ROWS = SLOTS_BUF / 4;
 
-  function automatic logic [SLOTS_BUF-1:0] rotate(logic [SLOTS_BUF-1:0] value, int step);
-    return (value << step) | (value >> (SLOTS_BUF - step));
+  function automatic logic [ROWS-1:0] row_step(logic [ROWS-1:0] row);
+    return {row[ROWS-2:0], row[ROWS-1]};
   endfunction
 
-  // slot buffer, head and tail as one-hot rings
-  logic [127:0]         slot_data [SLOTS_BUF];
-  logic [SLOTS_BUF-1:0] head;
-  logic [SLOTS_BUF-1:0] tail;
-  logic [3:0]           fill;
+  // slot buffer in four banks by position mod 4, so that the four slots of a read land in
+  // four banks and each bank needs one lane mux. head and tail are a bank number and a
+  // one-hot row.
+  logic [127:0]   slot_data [4][ROWS];
+  logic [1:0]     head_bank;
+  logic [ROWS-1:0] head_row;
+  logic [1:0]     tail_bank;
+  logic [ROWS-1:0] tail_row;
+  logic [3:0]     fill;
 
   assign buf_room = (fill <= 4'(SLOTS_BUF - 4));
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < SLOTS_BUF; e++) begin
+  // bank writes, lane m goes to the bank at its position past the tail
+  logic [3:0]   bank_wen;
+  logic [127:0] bank_in [4];
+  logic [ROWS-1:0] bank_wrow [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] offset;
+      offset = 2'(j) - tail_bank;
+      bank_wen[j] = 1'b0;
+      bank_in[j] = '0;
       for (int m = 0; m < 4; m++) begin
-        if (buf_wen[m] && rotate(tail, int'(buf_pos[2*m +: 2]))[e]) begin
-          slot_data[e] <= rd_data[128*m +: 128];
+        if (buf_wen[m] && buf_pos[2*m +: 2] == offset) begin
+          bank_wen[j] = 1'b1;
+          bank_in[j] = bank_in[j] | rd_data[128*m +: 128];
+        end
+      end
+      bank_wrow[j] = (2'(j) >= tail_bank) ? tail_row : row_step(tail_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (bank_wen[j] && bank_wrow[j][r]) begin
+          slot_data[j][r] <= bank_in[j];
         end
       end
     end
   end
 
-  // the three slots a beat can see
+  // the three slots a beat can see lie in three different banks
+  logic [127:0] bank_out [4];
   logic [127:0] slot0;
   logic [127:0] slot1;
   logic [31:0]  slot2;
 
   always_comb begin
-    slot0 = '0;
-    slot1 = '0;
-    slot2 = '0;
-    for (int e = 0; e < SLOTS_BUF; e++) begin
-      slot0 = slot0 | (head[e] ? slot_data[e] : 128'd0);
-      slot1 = slot1 | (rotate(head, 1)[e] ? slot_data[e] : 128'd0);
-      slot2 = slot2 | (rotate(head, 2)[e] ? slot_data[e][31:0] : 32'd0);
+    for (int j = 0; j < 4; j++) begin
+      logic [ROWS-1:0] row;
+      row = (2'(j) >= head_bank) ? head_row : row_step(head_row);
+      bank_out[j] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        bank_out[j] = bank_out[j] | (row[r] ? slot_data[j][r] : 128'd0);
+      end
     end
+    slot0 = bank_out[head_bank];
+    slot1 = bank_out[head_bank + 2'd1];
+    slot2 = bank_out[head_bank + 2'd2][31:0];
   end
 
   logic have1;
@@ -306,34 +336,29 @@ module rxb_egress_beat
   end
 
   // slot buffer pointers
-  logic [SLOTS_BUF-1:0] head_taken;
-  logic [SLOTS_BUF-1:0] tail_next;
+  logic [2:0] head_sum;
+  logic [2:0] tail_sum;
 
-  always_comb begin
-    case (take)
-      2'd0: head_taken = head;
-      2'd1: head_taken = rotate(head, 1);
-      2'd2: head_taken = rotate(head, 2);
-      default: head_taken = rotate(head, 3);
-    endcase
-    case (buf_count)
-      3'd1: tail_next = rotate(tail, 1);
-      3'd2: tail_next = rotate(tail, 2);
-      3'd3: tail_next = rotate(tail, 3);
-      3'd4: tail_next = rotate(tail, 4);
-      default: tail_next = tail;
-    endcase
-  end
+  assign head_sum = {1'b0, head_bank} + {1'b0, take};
+  assign tail_sum = {1'b0, tail_bank} + buf_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= SLOTS_BUF'(1);
-      tail <= SLOTS_BUF'(1);
+      head_bank <= '0;
+      head_row <= ROWS'(1);
+      tail_bank <= '0;
+      tail_row <= ROWS'(1);
       fill <= '0;
     end else begin
-      tail <= tail_next;
+      tail_bank <= tail_sum[1:0];
+      if (tail_sum[2]) begin
+        tail_row <= row_step(tail_row);
+      end
       if (advance) begin
-        head <= head_taken;
+        head_bank <= head_sum[1:0];
+        if (head_sum[2]) begin
+          head_row <= row_step(head_row);
+        end
         fill <= fill + 4'(buf_count) - 4'(take);
       end else begin
         fill <= fill + 4'(buf_count);
