@@ -54,7 +54,6 @@ module rxb_egress
   logic [2:0]        dq_dest      [DEPTH];
   logic              dq_vc        [DEPTH];
   logic [7:0]        dq_hdr_idx   [DEPTH];
-  logic [9:0]        dq_slot_addr [DEPTH];
   logic [10:0]       dq_slot_cnt  [DEPTH];
   logic [5:0]        dq_credits   [DEPTH];
   logic [DEPTH-1:0]  err_known;
@@ -76,16 +75,36 @@ module rxb_egress
   assign wr_idx1 = dep_valid[0] ? wrap_inc(wr_ptr) : wr_ptr;
   assign push = {1'b0, dep_valid[0]} + {1'b0, dep_valid[1]};
 
+  // entries of even and odd index take turns, so that each parity is written from one of
+  // the two lanes through one mux. the first departure goes to wr_ptr, a second one (always
+  // VC1) to the entry after it. DEPTH must stay even, so that parity survives the wrap.
+  logic [1:0]   lane_of;
+  logic [127:0] par_hdr      [2];
+  logic [2:0]   par_dest     [2];
+  logic [7:0]   par_hdr_idx  [2];
+  logic [10:0]  par_slot_cnt [2];
+  logic [5:0]   par_credits  [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      lane_of[p] = (wr_ptr[0] == 1'(p)) ? ~dep_valid[0] : 1'b1;
+      par_hdr[p] = dep_hdr[128*lane_of[p] +: 128];
+      par_dest[p] = dep_dest[3*lane_of[p] +: 3];
+      par_hdr_idx[p] = dep_hdr_idx[8*lane_of[p] +: 8];
+      par_slot_cnt[p] = dep_slot_cnt[11*lane_of[p] +: 11];
+      par_credits[p] = dep_credits[6*lane_of[p] +: 6];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int v = 0; v < 2; v++) begin
-      if (dep_valid[v]) begin
-        dq_hdr[v == 0 ? wr_idx0 : wr_idx1] <= dep_hdr[128*v +: 128];
-        dq_dest[v == 0 ? wr_idx0 : wr_idx1] <= dep_dest[3*v +: 3];
-        dq_vc[v == 0 ? wr_idx0 : wr_idx1] <= 1'(v);
-        dq_hdr_idx[v == 0 ? wr_idx0 : wr_idx1] <= dep_hdr_idx[8*v +: 8];
-        dq_slot_addr[v == 0 ? wr_idx0 : wr_idx1] <= dep_slot_addr[10*v +: 10];
-        dq_slot_cnt[v == 0 ? wr_idx0 : wr_idx1] <= dep_slot_cnt[11*v +: 11];
-        dq_credits[v == 0 ? wr_idx0 : wr_idx1] <= dep_credits[6*v +: 6];
+    for (int e = 0; e < DEPTH; e++) begin
+      if ((|dep_valid && wr_idx0 == IDX_W'(e)) || (&dep_valid && wr_idx1 == IDX_W'(e))) begin
+        dq_hdr[e] <= par_hdr[e % 2];
+        dq_dest[e] <= par_dest[e % 2];
+        dq_vc[e] <= lane_of[e % 2];
+        dq_hdr_idx[e] <= par_hdr_idx[e % 2];
+        dq_slot_cnt[e] <= par_slot_cnt[e % 2];
+        dq_credits[e] <= par_credits[e % 2];
       end
     end
   end
@@ -96,7 +115,6 @@ module rxb_egress
   logic [IDX_W-1:0]  fetch_idx;
   logic [3:0]        fetch_fields;
   logic [7:0]        fetch_hdr_idx;
-  logic [9:0]        fetch_slot_addr;
   logic [10:0]       fetch_slot_cnt;
   logic [5:0]        fetch_credits;
   logic              fetch_take;
@@ -111,7 +129,6 @@ module rxb_egress
   assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : dq_hdr[fetch_ptr][15];
   assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : dq_hdr[fetch_ptr][30];
   assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : dq_hdr_idx[fetch_ptr];
-  assign fetch_slot_addr = fetch_bypass ? dep_slot_addr[10*bypass_lane +: 10] : dq_slot_addr[fetch_ptr];
   assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : dq_slot_cnt[fetch_ptr];
   assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : dq_credits[fetch_ptr];
 
@@ -184,7 +201,6 @@ module rxb_egress
     .src_valid       (fetch_valid),
     .src_idx         (fetch_idx),
     .src_hdr_idx     (fetch_hdr_idx),
-    .src_slot_addr   (fetch_slot_addr),
     .src_slot_cnt    (fetch_slot_cnt),
     .src_credits     (fetch_credits),
     .src_digest_slot (fetch_digest_slot),
@@ -301,9 +317,22 @@ module rxb_egress
       end
     end
 
+    // the fetch finds the first slot from the slot count, so the address is not kept
+    logic [9:0] slot_addr;
+
+    always_comb begin
+      slot_addr = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (queue == 3'(q)) begin
+          slot_addr = 10'(Q_SLOT_BASE[q]) | (dep_slot_cnt[11*v +: 10] & 10'(Q_SLOT_SIZE[q] - 1));
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n && dep_valid[v]) begin
         assert (queue == 3'(3 * v) + {1'b0, dep_class[2*v +: 2]});
+        assert (slot_addr == dep_slot_addr[10*v +: 10]);
         assert (!dep_hdr[128*v + 30] || (dep_hdr[128*v +: 10] != 10'd0 && dep_hdr[128*v +: 10] <= 10'd128));
       end
     end

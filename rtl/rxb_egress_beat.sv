@@ -129,7 +129,6 @@ module rxb_egress_beat
   // TLP in the lower half (a) and the one after it (b)
   logic             a_valid;
   logic [IDX_W-1:0] a_idx;
-  logic [127:0]     a_hdr;
   logic [2:0]       a_dest;
   logic             a_vc;
   logic [7:0]       a_hdr_idx;
@@ -141,7 +140,6 @@ module rxb_egress_beat
 
   logic             b_valid;
   logic [IDX_W-1:0] b_idx;
-  logic [127:0]     b_hdr;
   logic [2:0]       b_dest;
   logic             b_vc;
   logic [7:0]       b_hdr_idx;
@@ -149,6 +147,11 @@ module rxb_egress_beat
   logic             b_tail;
   logic [1:0]       b_last_dw;
   logic [5:0]       b_quads;
+
+  // a beat shows at most one header, that of a when it starts on DW0 or that of b when it
+  // packs behind a, so one register holds the header of the first TLP that has not started.
+  // b is taken only once a has started, which keeps that header in place.
+  logic [127:0]     hdr;
 
   // quads of a new TLP; with a 3 DW header the payload sits one DW off the
   // slot boundary, and the last quad takes lane 0 of a further slot only
@@ -232,7 +235,7 @@ module rxb_egress_beat
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (!a_started) begin
-        beat_data[32*i +: 32] = (a_h4 || i < 3) ? a_hdr[32*i +: 32] : slot0[31:0];
+        beat_data[32*i +: 32] = (a_h4 || i < 3) ? hdr[32*i +: 32] : slot0[31:0];
       end else if (a_h4) begin
         beat_data[32*i +: 32] = slot0[32*i +: 32];
       end else begin
@@ -242,7 +245,7 @@ module rxb_egress_beat
     for (int i = 0; i < 4; i++) begin
       if (a_end_lo) begin
         if (b_h4 || i < 3) begin
-          beat_data[128 + 32*i +: 32] = b_hdr[32*i +: 32];
+          beat_data[128 + 32*i +: 32] = hdr[32*i +: 32];
         end else begin
           beat_data[128 + 32*i +: 32] = take_lo[1] ? slot2 : slot1[31:0];
         end
@@ -272,7 +275,10 @@ module rxb_egress_beat
   assign shift_b = a_gone & ~(pack & b_one);
   assign pop = a_gone ? 2'd1 + {1'b0, pack & b_one} : 2'd0;
   assign kept = a_gone ? {1'b0, b_valid & ~(pack & b_one)} : {1'b0, a_valid} + {1'b0, b_valid};
-  assign src_take = src_valid & (kept != 2'd2);
+  logic             next_started;
+
+  assign next_started = a_gone ? pack : (a_started | advance);
+  assign src_take = src_valid & ((kept == 2'd0) | ((kept == 2'd1) & next_started));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,7 +306,6 @@ module rxb_egress_beat
   always_ff @(posedge clk) begin
     if (shift_b) begin
       a_idx <= b_idx;
-      a_hdr <= b_hdr;
       a_dest <= b_dest;
       a_vc <= b_vc;
       a_hdr_idx <= b_hdr_idx;
@@ -313,7 +318,6 @@ module rxb_egress_beat
     end
     if (src_take && kept == 2'd0) begin
       a_idx <= src_idx;
-      a_hdr <= src_hdr;
       a_dest <= src_dest;
       a_vc <= src_vc;
       a_hdr_idx <= src_hdr_idx;
@@ -322,9 +326,11 @@ module rxb_egress_beat
       a_last_dw <= src_last_dw;
       a_quads <= src_quads;
     end
+    if (src_take) begin
+      hdr <= src_hdr;
+    end
     if (src_take && kept == 2'd1) begin
       b_idx <= src_idx;
-      b_hdr <= src_hdr;
       b_dest <= src_dest;
       b_vc <= src_vc;
       b_hdr_idx <= src_hdr_idx;

@@ -11,7 +11,6 @@ module rxb_egress_fetch
   input  logic             src_valid,
   input  logic [IDX_W-1:0] src_idx,
   input  logic [7:0]       src_hdr_idx,
-  input  logic [9:0]       src_slot_addr,
   input  logic [10:0]      src_slot_cnt,
   input  logic [5:0]       src_credits,
   input  logic             src_digest_slot,
@@ -48,6 +47,16 @@ module rxb_egress_fetch
       mask = mask | (queue[q] ? 10'(Q_SLOT_SIZE[q] - 1) : 10'd0);
     end
     return mask;
+  endfunction
+
+  // the first slot follows from the slot count, since every queue's slots are aligned to its size
+  function automatic logic [9:0] slot_of(logic [5:0] queue, logic [10:0] count);
+    logic [9:0] addr;
+    addr = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      addr = addr | (queue[q] ? 10'(Q_SLOT_BASE[q]) | (count[9:0] & 10'(Q_SLOT_SIZE[q] - 1)) : 10'd0);
+    end
+    return addr;
   endfunction
 
   // slot addresses wrap inside the queue's aligned range
@@ -398,7 +407,7 @@ module rxb_egress_fetch
       head_idx[kept[1:0]] <= src_idx;
       head_queue[kept[1:0]] <= queue_of(src_hdr_idx);
       head_mask[kept[1:0]] <= slot_mask(queue_of(src_hdr_idx));
-      head_addr[kept[1:0]] <= src_slot_addr;
+      head_addr[kept[1:0]] <= slot_of(queue_of(src_hdr_idx), src_slot_cnt);
       head_cnt[kept[1:0]] <= src_slot_cnt;
       head_left[kept[1:0]] <= src_credits + {5'd0, src_digest_slot};
       head_lanes[kept[1:0]] <= lanes_of(src_credits + {5'd0, src_digest_slot});
