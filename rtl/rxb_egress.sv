@@ -218,6 +218,27 @@ module rxb_egress
     .buf_count       (buf_count)
   );
 
+  // entry at the assembly pointer as an and-or of decoded selects
+  logic [127:0] asm_hdr;
+  logic [2:0]   asm_dest;
+  logic         asm_vc;
+  logic [7:0]   asm_hdr_idx;
+
+  always_comb begin
+    asm_hdr = '0;
+    asm_dest = '0;
+    asm_vc = 1'b0;
+    asm_hdr_idx = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (asm_ptr == IDX_W'(e)) begin
+        asm_hdr = asm_hdr | dq_hdr[e];
+        asm_dest = asm_dest | dq_dest[e];
+        asm_vc = asm_vc | dq_vc[e];
+        asm_hdr_idx = asm_hdr_idx | dq_hdr_idx[e];
+      end
+    end
+  end
+
   // assembly source
   logic        asm_valid;
   logic        asm_take;
@@ -233,10 +254,10 @@ module rxb_egress
     .rst_n       (rst_n),
     .src_valid   (asm_valid),
     .src_idx     (asm_ptr),
-    .src_hdr     (dq_hdr[asm_ptr]),
-    .src_dest    (dq_dest[asm_ptr]),
-    .src_vc      (dq_vc[asm_ptr]),
-    .src_hdr_idx (dq_hdr_idx[asm_ptr]),
+    .src_hdr     (asm_hdr),
+    .src_dest    (asm_dest),
+    .src_vc      (asm_vc),
+    .src_hdr_idx (asm_hdr_idx),
     .src_take    (asm_take),
     .pop         (pop),
     .err_known   (err_known),
