@@ -110,7 +110,7 @@ module rxb_egress_fetch
   logic [5:0]       head_left    [HEADS];
   logic [2:0]       head_lanes   [HEADS];
   logic [HEADS-1:0] head_short;
-  logic [10:0]      head_fin_cnt [HEADS];
+  logic [HEADS-1:0] head_empty;
   logic [7:0]       head_hdr_idx [HEADS];
   logic [HEADS-1:0] head_final;
   logic [HEADS-1:0] head_looked;
@@ -125,7 +125,7 @@ module rxb_egress_fetch
       for (int q = 0; q < NUM_QUEUES; q++) begin
         commit_sel[i] = commit_sel[i] | (head_queue[i][q] ? commit_cnt[11*q +: 11] : 11'd0);
       end
-      final_now[i] = ~behind(commit_sel[i], head_fin_cnt[i]);
+      final_now[i] = ~behind(commit_sel[i] - head_cnt[i], 11'(head_left[i]) + 11'(head_empty[i]));
     end
   end
 
@@ -384,7 +384,7 @@ module rxb_egress_fetch
       head_idx[0] <= head_idx[shift];
       head_queue[0] <= head_queue[shift];
       head_mask[0] <= head_mask[shift];
-      head_fin_cnt[0] <= head_fin_cnt[shift];
+      head_empty[0] <= head_empty[shift];
       head_hdr_idx[0] <= head_hdr_idx[shift];
       for (int i = 1; i < HEADS; i++) begin
         if (shift != 2'd0 && i + int'(shift) < HEADS) begin
@@ -396,7 +396,7 @@ module rxb_egress_fetch
           head_left[i] <= head_left[i + int'(shift)];
           head_lanes[i] <= head_lanes[i + int'(shift)];
           head_short[i] <= head_short[i + int'(shift)];
-          head_fin_cnt[i] <= head_fin_cnt[i + int'(shift)];
+          head_empty[i] <= head_empty[i + int'(shift)];
           head_hdr_idx[i] <= head_hdr_idx[i + int'(shift)];
         end
       end
@@ -412,7 +412,7 @@ module rxb_egress_fetch
       head_left[kept[1:0]] <= src_credits + {5'd0, src_digest_slot};
       head_lanes[kept[1:0]] <= lanes_of(src_credits + {5'd0, src_digest_slot});
       head_short[kept[1:0]] <= (src_credits + {5'd0, src_digest_slot} <= 6'd4);
-      head_fin_cnt[kept[1:0]] <= src_slot_cnt + {5'd0, src_credits} + {10'd0, src_digest_slot | (src_credits == 6'd0)};
+      head_empty[kept[1:0]] <= (src_credits == 6'd0) & ~src_digest_slot;
       head_hdr_idx[kept[1:0]] <= src_hdr_idx;
     end
   end
