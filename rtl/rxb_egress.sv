@@ -124,13 +124,33 @@ module rxb_egress
   assign fetch_bypass = (fetch_left == 5'd0);
   assign fetch_valid = fetch_bypass ? |dep_valid : 1'b1;
   assign fetch_idx = fetch_bypass ? wr_ptr : fetch_ptr;
-  assign fetch_fields[0] = fetch_bypass ? dep_hdr[128*bypass_lane + 0] : dq_hdr[fetch_ptr][0];
-  assign fetch_fields[1] = fetch_bypass ? dep_hdr[128*bypass_lane + 1] : dq_hdr[fetch_ptr][1];
-  assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : dq_hdr[fetch_ptr][15];
-  assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : dq_hdr[fetch_ptr][30];
-  assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : dq_hdr_idx[fetch_ptr];
-  assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : dq_slot_cnt[fetch_ptr];
-  assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : dq_credits[fetch_ptr];
+  logic [3:0]        queued_fields;
+  logic [7:0]        queued_hdr_idx;
+  logic [10:0]       queued_slot_cnt;
+  logic [5:0]        queued_credits;
+
+  always_comb begin
+    queued_fields = '0;
+    queued_hdr_idx = '0;
+    queued_slot_cnt = '0;
+    queued_credits = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (fetch_ptr == IDX_W'(e)) begin
+        queued_fields = queued_fields | {dq_hdr[e][30], dq_hdr[e][15], dq_hdr[e][1:0]};
+        queued_hdr_idx = queued_hdr_idx | dq_hdr_idx[e];
+        queued_slot_cnt = queued_slot_cnt | dq_slot_cnt[e];
+        queued_credits = queued_credits | dq_credits[e];
+      end
+    end
+  end
+
+  assign fetch_fields[0] = fetch_bypass ? dep_hdr[128*bypass_lane + 0] : queued_fields[0];
+  assign fetch_fields[1] = fetch_bypass ? dep_hdr[128*bypass_lane + 1] : queued_fields[1];
+  assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : queued_fields[2];
+  assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : queued_fields[3];
+  assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : queued_hdr_idx;
+  assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : queued_slot_cnt;
+  assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : queued_credits;
 
   // the digest takes a slot of its own when the payload fills its last slot
   // (fields: Length[1:0], TD, Fmt with data)

@@ -71,6 +71,7 @@ module rxb_egress_beat
   logic [3:0]   bank_wen;
   logic [127:0] bank_in [4];
   logic [ROWS-1:0] bank_wrow [4];
+  logic [2:0]   bank_hits [4];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -78,13 +79,24 @@ module rxb_egress_beat
       offset = 2'(j) - tail_bank;
       bank_wen[j] = 1'b0;
       bank_in[j] = '0;
+      bank_hits[j] = '0;
       for (int m = 0; m < 4; m++) begin
         if (buf_wen[m] && buf_pos[2*m +: 2] == offset) begin
           bank_wen[j] = 1'b1;
           bank_in[j] = bank_in[j] | rd_data[128*m +: 128];
+          bank_hits[j] = bank_hits[j] + 3'd1;
         end
       end
       bank_wrow[j] = (2'(j) >= tail_bank) ? tail_row : row_step(tail_row);
+    end
+  end
+
+  // the lanes of one read lie at different positions, so a bank takes at most one
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int j = 0; j < 4; j++) begin
+        assert (bank_hits[j] <= 3'd1);
+      end
     end
   end
 
