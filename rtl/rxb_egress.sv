@@ -54,7 +54,6 @@ module rxb_egress
   logic [2:0]        dq_dest      [DEPTH];
   logic              dq_vc        [DEPTH];
   logic [7:0]        dq_hdr_idx   [DEPTH];
-  logic [9:0]        dq_slot_addr [DEPTH];
   logic [10:0]       dq_slot_cnt  [DEPTH];
   logic [5:0]        dq_credits   [DEPTH];
   logic [DEPTH-1:0]  err_known;
@@ -76,16 +75,36 @@ module rxb_egress
   assign wr_idx1 = dep_valid[0] ? wrap_inc(wr_ptr) : wr_ptr;
   assign push = {1'b0, dep_valid[0]} + {1'b0, dep_valid[1]};
 
+  // entries of even and odd index take turns, so that each parity is written from one of
+  // the two lanes through one mux. the first departure goes to wr_ptr, a second one (always
+  // VC1) to the entry after it. DEPTH must stay even, so that parity survives the wrap.
+  logic [1:0]   lane_of;
+  logic [127:0] par_hdr      [2];
+  logic [2:0]   par_dest     [2];
+  logic [7:0]   par_hdr_idx  [2];
+  logic [10:0]  par_slot_cnt [2];
+  logic [5:0]   par_credits  [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      lane_of[p] = (wr_ptr[0] == 1'(p)) ? ~dep_valid[0] : 1'b1;
+      par_hdr[p] = dep_hdr[128*lane_of[p] +: 128];
+      par_dest[p] = dep_dest[3*lane_of[p] +: 3];
+      par_hdr_idx[p] = dep_hdr_idx[8*lane_of[p] +: 8];
+      par_slot_cnt[p] = dep_slot_cnt[11*lane_of[p] +: 11];
+      par_credits[p] = dep_credits[6*lane_of[p] +: 6];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int v = 0; v < 2; v++) begin
-      if (dep_valid[v]) begin
-        dq_hdr[v == 0 ? wr_idx0 : wr_idx1] <= dep_hdr[128*v +: 128];
-        dq_dest[v == 0 ? wr_idx0 : wr_idx1] <= dep_dest[3*v +: 3];
-        dq_vc[v == 0 ? wr_idx0 : wr_idx1] <= 1'(v);
-        dq_hdr_idx[v == 0 ? wr_idx0 : wr_idx1] <= dep_hdr_idx[8*v +: 8];
-        dq_slot_addr[v == 0 ? wr_idx0 : wr_idx1] <= dep_slot_addr[10*v +: 10];
-        dq_slot_cnt[v == 0 ? wr_idx0 : wr_idx1] <= dep_slot_cnt[11*v +: 11];
-        dq_credits[v == 0 ? wr_idx0 : wr_idx1] <= dep_credits[6*v +: 6];
+    for (int e = 0; e < DEPTH; e++) begin
+      if ((|dep_valid && wr_idx0 == IDX_W'(e)) || (&dep_valid && wr_idx1 == IDX_W'(e))) begin
+        dq_hdr[e] <= par_hdr[e % 2];
+        dq_dest[e] <= par_dest[e % 2];
+        dq_vc[e] <= lane_of[e % 2];
+        dq_hdr_idx[e] <= par_hdr_idx[e % 2];
+        dq_slot_cnt[e] <= par_slot_cnt[e % 2];
+        dq_credits[e] <= par_credits[e % 2];
       end
     end
   end
@@ -96,7 +115,6 @@ module rxb_egress
   logic [IDX_W-1:0]  fetch_idx;
   logic [3:0]        fetch_fields;
   logic [7:0]        fetch_hdr_idx;
-  logic [9:0]        fetch_slot_addr;
   logic [10:0]       fetch_slot_cnt;
   logic [5:0]        fetch_credits;
   logic              fetch_take;
@@ -106,14 +124,33 @@ module rxb_egress
   assign fetch_bypass = (fetch_left == 5'd0);
   assign fetch_valid = fetch_bypass ? |dep_valid : 1'b1;
   assign fetch_idx = fetch_bypass ? wr_ptr : fetch_ptr;
-  assign fetch_fields[0] = fetch_bypass ? dep_hdr[128*bypass_lane + 0] : dq_hdr[fetch_ptr][0];
-  assign fetch_fields[1] = fetch_bypass ? dep_hdr[128*bypass_lane + 1] : dq_hdr[fetch_ptr][1];
-  assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : dq_hdr[fetch_ptr][15];
-  assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : dq_hdr[fetch_ptr][30];
-  assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : dq_hdr_idx[fetch_ptr];
-  assign fetch_slot_addr = fetch_bypass ? dep_slot_addr[10*bypass_lane +: 10] : dq_slot_addr[fetch_ptr];
-  assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : dq_slot_cnt[fetch_ptr];
-  assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : dq_credits[fetch_ptr];
+  logic [3:0]        queued_fields;
+  logic [7:0]        queued_hdr_idx;
+  logic [10:0]       queued_slot_cnt;
+  logic [5:0]        queued_credits;
+
+  always_comb begin
+    queued_fields = '0;
+    queued_hdr_idx = '0;
+    queued_slot_cnt = '0;
+    queued_credits = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (fetch_ptr == IDX_W'(e)) begin
+        queued_fields = queued_fields | {dq_hdr[e][30], dq_hdr[e][15], dq_hdr[e][1:0]};
+        queued_hdr_idx = queued_hdr_idx | dq_hdr_idx[e];
+        queued_slot_cnt = queued_slot_cnt | dq_slot_cnt[e];
+        queued_credits = queued_credits | dq_credits[e];
+      end
+    end
+  end
+
+  assign fetch_fields[0] = fetch_bypass ? dep_hdr[128*bypass_lane + 0] : queued_fields[0];
+  assign fetch_fields[1] = fetch_bypass ? dep_hdr[128*bypass_lane + 1] : queued_fields[1];
+  assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : queued_fields[2];
+  assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : queued_fields[3];
+  assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : queued_hdr_idx;
+  assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : queued_slot_cnt;
+  assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : queued_credits;
 
   // the digest takes a slot of its own when the payload fills its last slot
   // (fields: Length[1:0], TD, Fmt with data)
@@ -184,7 +221,6 @@ module rxb_egress
     .src_valid       (fetch_valid),
     .src_idx         (fetch_idx),
     .src_hdr_idx     (fetch_hdr_idx),
-    .src_slot_addr   (fetch_slot_addr),
     .src_slot_cnt    (fetch_slot_cnt),
     .src_credits     (fetch_credits),
     .src_digest_slot (fetch_digest_slot),
@@ -202,6 +238,27 @@ module rxb_egress
     .buf_count       (buf_count)
   );
 
+  // entry at the assembly pointer as an and-or of decoded selects
+  logic [127:0] asm_hdr;
+  logic [2:0]   asm_dest;
+  logic         asm_vc;
+  logic [7:0]   asm_hdr_idx;
+
+  always_comb begin
+    asm_hdr = '0;
+    asm_dest = '0;
+    asm_vc = 1'b0;
+    asm_hdr_idx = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (asm_ptr == IDX_W'(e)) begin
+        asm_hdr = asm_hdr | dq_hdr[e];
+        asm_dest = asm_dest | dq_dest[e];
+        asm_vc = asm_vc | dq_vc[e];
+        asm_hdr_idx = asm_hdr_idx | dq_hdr_idx[e];
+      end
+    end
+  end
+
   // assembly source
   logic        asm_valid;
   logic        asm_take;
@@ -217,10 +274,10 @@ module rxb_egress
     .rst_n       (rst_n),
     .src_valid   (asm_valid),
     .src_idx     (asm_ptr),
-    .src_hdr     (dq_hdr[asm_ptr]),
-    .src_dest    (dq_dest[asm_ptr]),
-    .src_vc      (dq_vc[asm_ptr]),
-    .src_hdr_idx (dq_hdr_idx[asm_ptr]),
+    .src_hdr     (asm_hdr),
+    .src_dest    (asm_dest),
+    .src_vc      (asm_vc),
+    .src_hdr_idx (asm_hdr_idx),
     .src_take    (asm_take),
     .pop         (pop),
     .err_known   (err_known),
@@ -301,9 +358,22 @@ module rxb_egress
       end
     end
 
+    // the fetch finds the first slot from the slot count, so the address is not kept
+    logic [9:0] slot_addr;
+
+    always_comb begin
+      slot_addr = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (queue == 3'(q)) begin
+          slot_addr = 10'(Q_SLOT_BASE[q]) | (dep_slot_cnt[11*v +: 10] & 10'(Q_SLOT_SIZE[q] - 1));
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n && dep_valid[v]) begin
         assert (queue == 3'(3 * v) + {1'b0, dep_class[2*v +: 2]});
+        assert (slot_addr == dep_slot_addr[10*v +: 10]);
         assert (!dep_hdr[128*v + 30] || (dep_hdr[128*v +: 10] != 10'd0 && dep_hdr[128*v +: 10] <= 10'd128));
       end
     end

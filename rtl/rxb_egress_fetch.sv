@@ -11,7 +11,6 @@ module rxb_egress_fetch
   input  logic             src_valid,
   input  logic [IDX_W-1:0] src_idx,
   input  logic [7:0]       src_hdr_idx,
-  input  logic [9:0]       src_slot_addr,
   input  logic [10:0]      src_slot_cnt,
   input  logic [5:0]       src_credits,
   input  logic             src_digest_slot,
@@ -48,6 +47,16 @@ module rxb_egress_fetch
       mask = mask | (queue[q] ? 10'(Q_SLOT_SIZE[q] - 1) : 10'd0);
     end
     return mask;
+  endfunction
+
+  // the first slot follows from the slot count, since every queue's slots are aligned to its size
+  function automatic logic [9:0] slot_of(logic [5:0] queue, logic [10:0] count);
+    logic [9:0] addr;
+    addr = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      addr = addr | (queue[q] ? 10'(Q_SLOT_BASE[q]) | (count[9:0] & 10'(Q_SLOT_SIZE[q] - 1)) : 10'd0);
+    end
+    return addr;
   endfunction
 
   // slot addresses wrap inside the queue's aligned range
@@ -101,7 +110,7 @@ module rxb_egress_fetch
   logic [5:0]       head_left    [HEADS];
   logic [2:0]       head_lanes   [HEADS];
   logic [HEADS-1:0] head_short;
-  logic [10:0]      head_fin_cnt [HEADS];
+  logic [HEADS-1:0] head_empty;
   logic [7:0]       head_hdr_idx [HEADS];
   logic [HEADS-1:0] head_final;
   logic [HEADS-1:0] head_looked;
@@ -116,7 +125,7 @@ module rxb_egress_fetch
       for (int q = 0; q < NUM_QUEUES; q++) begin
         commit_sel[i] = commit_sel[i] | (head_queue[i][q] ? commit_cnt[11*q +: 11] : 11'd0);
       end
-      final_now[i] = ~behind(commit_sel[i], head_fin_cnt[i]);
+      final_now[i] = ~behind(commit_sel[i] - head_cnt[i], 11'(head_left[i]) + 11'(head_empty[i]));
     end
   end
 
@@ -375,7 +384,7 @@ module rxb_egress_fetch
       head_idx[0] <= head_idx[shift];
       head_queue[0] <= head_queue[shift];
       head_mask[0] <= head_mask[shift];
-      head_fin_cnt[0] <= head_fin_cnt[shift];
+      head_empty[0] <= head_empty[shift];
       head_hdr_idx[0] <= head_hdr_idx[shift];
       for (int i = 1; i < HEADS; i++) begin
         if (shift != 2'd0 && i + int'(shift) < HEADS) begin
@@ -387,7 +396,7 @@ module rxb_egress_fetch
           head_left[i] <= head_left[i + int'(shift)];
           head_lanes[i] <= head_lanes[i + int'(shift)];
           head_short[i] <= head_short[i + int'(shift)];
-          head_fin_cnt[i] <= head_fin_cnt[i + int'(shift)];
+          head_empty[i] <= head_empty[i + int'(shift)];
           head_hdr_idx[i] <= head_hdr_idx[i + int'(shift)];
         end
       end
@@ -398,12 +407,12 @@ module rxb_egress_fetch
       head_idx[kept[1:0]] <= src_idx;
       head_queue[kept[1:0]] <= queue_of(src_hdr_idx);
       head_mask[kept[1:0]] <= slot_mask(queue_of(src_hdr_idx));
-      head_addr[kept[1:0]] <= src_slot_addr;
+      head_addr[kept[1:0]] <= slot_of(queue_of(src_hdr_idx), src_slot_cnt);
       head_cnt[kept[1:0]] <= src_slot_cnt;
       head_left[kept[1:0]] <= src_credits + {5'd0, src_digest_slot};
       head_lanes[kept[1:0]] <= lanes_of(src_credits + {5'd0, src_digest_slot});
       head_short[kept[1:0]] <= (src_credits + {5'd0, src_digest_slot} <= 6'd4);
-      head_fin_cnt[kept[1:0]] <= src_slot_cnt + {5'd0, src_credits} + {10'd0, src_digest_slot | (src_credits == 6'd0)};
+      head_empty[kept[1:0]] <= (src_credits == 6'd0) & ~src_digest_slot;
       head_hdr_idx[kept[1:0]] <= src_hdr_idx;
     end
   end
