@@ -104,7 +104,9 @@ module rxb_window
   assign gnt_granted = {gnt1_granted, gnt0_granted};
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
-    rxb_window_vc u_vc (
+    rxb_window_vc #(
+      .VC (v)
+    ) u_vc (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),

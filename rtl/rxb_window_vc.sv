@@ -1,7 +1,8 @@
 module rxb_window_vc
   import rxb_pkg::*;
 #(
-  parameter int DEPTH = WINDOW_DEPTH
+  parameter int DEPTH = WINDOW_DEPTH,
+  parameter int VC = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,6 +57,43 @@ module rxb_window_vc
   localparam int TXN_LSB = 72;
   localparam int TXN_W = 24;
 
+  // header entries are stored by their offset in the queue; the queue follows from vc and class
+  function automatic int hdr_offset_width();
+    int size;
+    size = 1;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (Q_HDR_SIZE[NUM_CLASSES*VC + c] > size) begin
+        size = Q_HDR_SIZE[NUM_CLASSES*VC + c];
+      end
+    end
+    return $clog2(size);
+  endfunction
+
+  localparam int OFFSET_W = hdr_offset_width();
+
+  function automatic logic [HDR_IDX_W-1:0] hdr_idx_of(logic [1:0] class_code, logic [OFFSET_W-1:0] offset);
+    logic [HDR_IDX_W-1:0] idx;
+    idx = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (class_code == 2'(c)) begin
+        idx = HDR_IDX_W'(Q_HDR_BASE[NUM_CLASSES*VC + c]) | (HDR_IDX_W'(offset) & HDR_IDX_W'(Q_HDR_SIZE[NUM_CLASSES*VC + c] - 1));
+      end
+    end
+    return idx;
+  endfunction
+
+  // the first slot of a tlp follows from its queue's running slot count
+  function automatic logic [SLOT_ADDR_W-1:0] slot_of(logic [1:0] class_code, logic [SLOT_CNT_W-1:0] count);
+    logic [SLOT_ADDR_W-1:0] addr;
+    addr = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (class_code == 2'(c)) begin
+        addr = SLOT_ADDR_W'(Q_SLOT_BASE[NUM_CLASSES*VC + c]) | (SLOT_ADDR_W'(count) & SLOT_ADDR_W'(Q_SLOT_SIZE[NUM_CLASSES*VC + c] - 1));
+      end
+    end
+    return addr;
+  endfunction
+
   // entries
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] pending;
@@ -64,20 +102,25 @@ module rxb_window_vc
   logic [1:0]       entry_class [DEPTH];
   logic [2:0]       entry_dest [DEPTH];
   logic [5:0]       entry_credits [DEPTH];
-  logic [7:0]       entry_hdr_idx [DEPTH];
-  logic [9:0]       entry_slot_addr [DEPTH];
+  logic [OFFSET_W-1:0] entry_hdr_offset [DEPTH];
   logic [10:0]      entry_slot_cnt [DEPTH];
 
-  // older[i][j] for i < j is set when j was admitted before i; the lower half is its complement
+  // older[i][j] for i < j is set when j was admitted before i; the lower half is its complement.
+  // tied[i][j] for i < j is set when the younger of the two must not pass the older, so only
+  // the upper halves are stored.
   logic [DEPTH-1:0] older [DEPTH];
+  logic [DEPTH-1:0] tied [DEPTH];
+  logic [DEPTH-1:0] row_older [DEPTH];
   logic [DEPTH-1:0] block [DEPTH];
 
   // offer register and in-flight record, one stage a cycle until the answer
   logic [INDEX_W-1:0] ofr_index;
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_cancel;
-  logic [STAGES-1:0] stage_np;
   logic [INDEX_W-1:0] stage_index [STAGES];
+  logic [2:0]       stage_dest [STAGES];
+  logic [1:0]       stage_class [STAGES];
+  logic [5:0]       stage_credits [STAGES];
   logic             first_pending;
   logic             gnt_valid_q;
   logic             gnt_granted_q;
@@ -162,6 +205,24 @@ module rxb_window_vc
     end
   end
 
+  // full rows of both matrices from their stored upper halves
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j > i) begin
+          row_older[i][j] = older[i][j];
+          block[i][j] = tied[i][j] & older[i][j];
+        end else if (j < i) begin
+          row_older[i][j] = ~older[j][i];
+          block[i][j] = tied[j][i] & ~older[j][i];
+        end else begin
+          row_older[i][j] = 1'b0;
+          block[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // the new entry's blocking row is written twice. at admission it gets a safe row, which
   // blocks it on every valid posted request or completion, and in the next cycle the exact
   // row from registered copies of its ordering fields. both come from the window's own
@@ -222,11 +283,16 @@ module rxb_window_vc
 
   always_comb begin
     logic [HINTS-1:0] port_hints;
+    logic [HINTS-1:0] kind;
+    logic [NUM_PORTS-1:0] per_port;
     port_hints = hint[HINTS*adm_dest +: HINTS];
     hint_new = port_hints[hint_index(adm_class, 6'd2)];
     for (int i = 0; i < DEPTH; i++) begin
-      port_hints = hint[HINTS*entry_dest[i] +: HINTS];
-      hint_stored[i] = port_hints[hint_index(entry_class[i], entry_credits[i])];
+      kind = HINTS'(1) << hint_index(entry_class[i], entry_credits[i]);
+      for (int e = 0; e < NUM_PORTS; e++) begin
+        per_port[e] = |(kind & hint[HINTS*e +: HINTS]);
+      end
+      hint_stored[i] = per_port[entry_dest[i]];
     end
   end
 
@@ -244,17 +310,7 @@ module rxb_window_vc
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [DEPTH-1:0] row;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j > i) begin
-          row[j] = older[i][j];
-        end else if (j < i) begin
-          row[j] = ~older[j][i];
-        end else begin
-          row[j] = 1'b0;
-        end
-      end
-      older_eligible[i] = |(eligible & row);
+      older_eligible[i] = |(eligible & row_older[i]);
     end
   end
 
@@ -306,32 +362,30 @@ module rxb_window_vc
         entry_class[i] <= adm_class;
         entry_dest[i] <= adm_dest;
         entry_credits[i] <= adm_credits;
-        entry_hdr_idx[i] <= adm_hdr_idx;
-        entry_slot_addr[i] <= adm_slot_addr;
+        entry_hdr_offset[i] <= adm_hdr_idx[OFFSET_W-1:0];
         entry_slot_cnt[i] <= adm_slot_cnt;
       end
     end
   end
 
-  // matrix rows of the new entry; its column is cleared, since it blocks nothing older
+  // matrix bits of the new entry, then the exact row of the last one. a pair with the new
+  // entry takes its safe bit, since the last entry's exact bit against a free place is zero.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j > i) begin
-          if (next_free[i]) begin
-            older[i][j] <= 1'b1;
-          end else if (next_free[j]) begin
-            older[i][j] <= 1'b0;
-          end
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (next_free[i]) begin
+          older[i][j] <= 1'b1;
+        end else if (next_free[j]) begin
+          older[i][j] <= 1'b0;
         end
-        if (j != i) begin
-          if (fresh[i]) begin
-            block[i][j] <= exact_block[j];
-          end else if (next_free[i]) begin
-            block[i][j] <= safe_block[j];
-          end else if (next_free[j]) begin
-            block[i][j] <= 1'b0;
-          end
+        if (next_free[i]) begin
+          tied[i][j] <= safe_block[j];
+        end else if (next_free[j]) begin
+          tied[i][j] <= safe_block[i];
+        end else if (fresh[i]) begin
+          tied[i][j] <= exact_block[j];
+        end else if (fresh[j]) begin
+          tied[i][j] <= exact_block[i];
         end
       end
     end
@@ -396,10 +450,15 @@ module rxb_window_vc
 
   always_ff @(posedge clk) begin
     stage_cancel <= {stage_cancel[STAGES-2:0], 1'b0} | {STAGES{reject_now}};
-    stage_np <= {stage_np[STAGES-2:0], ofr_class == CLASS_NP};
     stage_index[0] <= ofr_index;
+    stage_dest[0] <= ofr_dest;
+    stage_class[0] <= ofr_class;
+    stage_credits[0] <= ofr_credits;
     for (int k = 1; k < STAGES; k++) begin
       stage_index[k] <= stage_index[k-1];
+      stage_dest[k] <= stage_dest[k-1];
+      stage_class[k] <= stage_class[k-1];
+      stage_credits[k] <= stage_credits[k-1];
     end
     gnt_granted_q <= gnt_granted;
   end
@@ -416,7 +475,7 @@ module rxb_window_vc
 
   // the answer pins arrive late, so they only select among counts prepared from registers
   assign np_in = adm_valid & (adm_class == CLASS_NP);
-  assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & stage_np[STAGES-2];
+  assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & (stage_class[STAGES-2] == CLASS_NP);
   assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
   assign np_up = np_count + 5'd1;
   assign np_down = np_count - 5'd1;
@@ -453,18 +512,40 @@ module rxb_window_vc
   assign win_np = np_count;
   assign in_flight = flight_count;
 
-  // departure; the fields are read a cycle ahead from the entry whose answer comes next. an
-  // offered entry is valid and never the next free one, so its fields cannot change meanwhile.
+  // departure; the stored fields are read a cycle ahead from the entry whose answer comes
+  // next. an offered entry is valid and never the next free one, so its fields cannot change
+  // meanwhile. the offered fields come down the in-flight record.
+  logic [1:0]  next_class;
+  logic [10:0] next_slot_cnt;
+
   assign dep_valid = grant_now;
+  assign dep_class = stage_class[STAGES-1];
+  assign dep_dest = stage_dest[STAGES-1];
+  assign dep_credits = stage_credits[STAGES-1];
+  assign next_class = stage_class[STAGES-2];
+
+  // one-hot read, since an indexed read of the entries maps to a wide shifter
+  logic [127:0]        next_hdr;
+  logic [OFFSET_W-1:0] next_offset;
+
+  always_comb begin
+    next_hdr = '0;
+    next_offset = '0;
+    next_slot_cnt = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stage_index[STAGES-2] == INDEX_W'(i)) begin
+        next_hdr = next_hdr | entry_hdr[i];
+        next_offset = next_offset | entry_hdr_offset[i];
+        next_slot_cnt = next_slot_cnt | entry_slot_cnt[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    dep_hdr <= entry_hdr[stage_index[STAGES-2]];
-    dep_class <= entry_class[stage_index[STAGES-2]];
-    dep_dest <= entry_dest[stage_index[STAGES-2]];
-    dep_credits <= entry_credits[stage_index[STAGES-2]];
-    dep_hdr_idx <= entry_hdr_idx[stage_index[STAGES-2]];
-    dep_slot_addr <= entry_slot_addr[stage_index[STAGES-2]];
-    dep_slot_cnt <= entry_slot_cnt[stage_index[STAGES-2]];
+    dep_hdr <= next_hdr;
+    dep_hdr_idx <= hdr_idx_of(next_class, next_offset);
+    dep_slot_addr <= slot_of(next_class, next_slot_cnt);
+    dep_slot_cnt <= next_slot_cnt;
   end
 
   // the exact row never blocks more than the safe row did
@@ -485,6 +566,8 @@ module rxb_window_vc
   answer_matches_offer: assert property (@(posedge clk) disable iff (!rst_n || test_mode) gnt_valid_q == stage_valid[STAGES-1]);
   no_grant_when_cancelled: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(gnt_valid_q & gnt_granted_q & stage_valid[STAGES-1] & stage_cancel[STAGES-1]));
   admission_has_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(adm_valid & (next_free == '0)));
+  // the queues hand over entries and slots of the queue that belongs to the vc and class
+  admission_in_queue: assert property (@(posedge clk) disable iff (!rst_n || test_mode) adm_valid |-> adm_hdr_idx == hdr_idx_of(adm_class, adm_hdr_idx[OFFSET_W-1:0]) && adm_slot_addr == slot_of(adm_class, adm_slot_cnt));
   next_free_is_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) ((next_free & valid) == '0) && ((next_free & (next_free - 1'b1)) == '0) && ((next_free == '0) == (&valid)));
 
 endmodule

@@ -208,7 +208,16 @@ module rxb_window_tb;
     return t;
   endfunction
 
+  // the tag in DW3 carries a header entry and first slot of the tlp's own queue, as the
+  // queues hand them over, above the arrival number
   function automatic void arrive(int vc, tlp_t t);
+    int q;
+    int entry;
+    int slot;
+    q = 3 * vc + int'(t.cls);
+    entry = Q_HDR_BASE[q] + int'(t.hdr[127:96]) % Q_HDR_SIZE[q];
+    slot = Q_SLOT_BASE[q] + int'(t.slot_cnt) % Q_SLOT_SIZE[q];
+    t.hdr[127:96] = {14'(t.hdr[127:96]), 10'(slot), 8'(entry)};
     index_of[int'(t.hdr[127:96])] = tlps[vc].size();
     tlps[vc].push_back(t);
     arrivals++;
@@ -608,6 +617,41 @@ module rxb_window_tb;
     wait_drained(100, "early pick");
     if (errors > 0) begin
       $display("early pick offers:%s", offer_trace(0, o));
+    end
+
+    // hint filter: port 5 has no posted header credit and one non-posted data credit, port 4
+    // no non-posted data credit. the posted write to port 5, the two-credit read to port 5 and
+    // the one-credit read to port 4 are never offered, the other four leave.
+    hdr_credit[5][0][CLASS_P] = 0;
+    data_credit[5][0][CLASS_NP] = 1;
+    data_credit[4][0][CLASS_NP] = 0;
+    step(4);
+    start = cycle + 1;
+    arrive(0, make_tlp(CLASS_NP, 3'd5, 6'd2, 1'b0, 1'b0, 16'h0100, 24'h0));
+    arrive(0, make_tlp(CLASS_NP, 3'd5, 6'd1, 1'b0, 1'b0, 16'h0100, 24'h0));
+    arrive(0, make_tlp(CLASS_NP, 3'd4, 6'd1, 1'b0, 1'b0, 16'h0100, 24'h0));
+    arrive(0, make_tlp(CLASS_NP, 3'd4, 6'd0, 1'b0, 1'b0, 16'h0100, 24'h0));
+    arrive(0, make_tlp(CLASS_P, 3'd5, 6'd1, 1'b0, 1'b0, 16'h0100, 24'h0));
+    arrive(0, make_tlp(CLASS_CPL, 3'd5, 6'd1, 1'b1, 1'b0, 16'h0100, 24'h010000));
+    arrive(0, make_tlp(CLASS_P, 3'd6, 6'd1, 1'b0, 1'b0, 16'h0100, 24'h0));
+    step(40);
+    foreach (offers[0][i]) begin
+      if (offers[0][i].cycle >= start
+          && ((offers[0][i].dest == 3'd5 && (offers[0][i].cls == CLASS_P || (offers[0][i].cls == CLASS_NP && offers[0][i].credits == 6'd2)))
+              || (offers[0][i].dest == 3'd4 && offers[0][i].cls == CLASS_NP && offers[0][i].credits == 6'd1))) begin
+        fail($sformatf("hint filter: offer of class %0d with %0d credits to port %0d without its hint",
+                       offers[0][i].cls, offers[0][i].credits, offers[0][i].dest));
+      end
+    end
+    if (departures != arrivals - 3) begin
+      fail($sformatf("hint filter: %0d of 4 TLPs with credit left", departures - (arrivals - 7)));
+    end
+    hdr_credit[5][0][CLASS_P] = 64;
+    data_credit[5][0][CLASS_NP] = 64;
+    data_credit[4][0][CLASS_NP] = 64;
+    wait_drained(100, "hint filter");
+    if (errors > 0) begin
+      $display("hint filter offers:%s", offer_trace(0, start));
     end
 
     // random traffic with tight credits, stale hints and random rejects
