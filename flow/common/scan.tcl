@@ -194,32 +194,12 @@ proc chain_order {block flops chain_count strip_height {axis y}} {
   return $orders
 }
 
-# Clock net of a flop for the lockup rule. With through_gates set, a net
-# behind a clock gate counts as the gate's own clock, since the tree balances
-# gated and free branches of one clock.
-proc scan_clock {inst through_gates} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$through_gates} {
-    set gate {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICGx* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq {}} {
-      break
-    }
-    set net [[$gate findITerm CLK] getNet]
-  }
-  return $net
-}
-
 # Stitch each chain in the order given: scan_in to SI, QN to the next SI. A
 # lockup latch on the last flop's clock ends each chain, since the next
 # segment may be clocked later, and one stands wherever a chain changes from
-# one clock to another. Returns the chains: cells in shift order with the
+# one clock net to another. Returns the chains: cells in shift order with the
 # latches among them, the chain's last latch at the end.
-proc stitch_chains {block orders scan_in_nets scan_out_nets prefix {through_gates 0}} {
+proc stitch_chains {block orders scan_in_nets scan_out_nets prefix} {
   set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
   set chains {}
   set k 0
@@ -230,7 +210,7 @@ proc stitch_chains {block orders scan_in_nets scan_out_nets prefix {through_gate
     set chain {}
     set latches 0
     foreach inst $order {
-      set clock [scan_clock $inst $through_gates]
+      set clock [[$inst findITerm CLK] getNet]
       if {$previous_clock ne "" && $clock ne $previous_clock} {
         set latch [odb::dbInst_create $block $latch_master ${prefix}_lockup${k}_[incr latches]]
         set net [odb::dbNet_create $block ${prefix}_lockup${k}_[set latches]_q]

@@ -25,9 +25,6 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# own script: the stock one with clock gates ahead of flop mapping
-export SYNTH_SCRIPT = $(RXB_ROOT)/flow/common/synth.tcl
-
 # cells keep their module names, which the timing reports use
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -44,35 +44,15 @@ lassign [$clock_pin getFirstPinLocation] found x y
 $root_buffer setLocation $x [expr {$y - round(3.0 * [$block getDbUnitsPerMicron])}]
 $root_buffer setPlacementStatus PLACED
 
-# the registers' clock gates hang under the tree, so their branches are
-# balanced by level against the free ones
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # Each SRAM gets a clock buffer of its own beside its pin, fed two levels
 # above the nearest leaf buffer, since one level left the SRAMs up to 22 ps
 # after their registers. The pin's load and wire stay off the register tree.
-# Only leaves of the free tree serve: the registers' clock gates sit between
-# the root and many leaves, and an SRAM must never follow a gate.
-proc free_leaf {inst clock_net} {
-  while {[[$inst findITerm A] getNet] ne $clock_net} {
-    set driver {}
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
-      return 0
-    }
-    set inst $driver
-  }
-  return 1
-}
-
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || ![free_leaf $inst $clock_net]} continue
+  if {![string match clkbuf* [$inst getName]]} continue
   set out [[$inst findITerm Y] getNet]
   foreach iterm [$out getITerms] {
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {

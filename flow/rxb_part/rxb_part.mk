@@ -35,7 +35,7 @@ rxb_part-image: $(RXB_PART_BUILD)/6_gplace.odb
 	openroad -exit -no_init $(RXB_ROOT)/flow/common/layout_image.tcl
 
 # ORFS judges its synthesis by file dates alone, so it is cleaned first
-$(RXB_PART_BUILD)/synth.v: $(RXB_PART_RTL) $(RXB_PART_FLOW)/config.mk $(RXB_ROOT)/flow/common/synth.tcl
+$(RXB_PART_BUILD)/synth.v: $(RXB_PART_RTL) $(RXB_PART_FLOW)/config.mk
 	$(RXB_PART_ORFS) clean_synth
 	$(RXB_PART_ORFS) synth
 	cp $(RXB_PART_BUILD)/orfs/results/asap7/rxb_part/base/1_2_yosys.v $@

@@ -33,7 +33,7 @@ foreach iterm [$port_net getITerms] {
 lassign [rebuild_fanout_tree $block $root BUFx4_ASAP7_75t_L 32 scan_en_tree] removed loads buffers
 puts "scan enable: $removed buffers removed, $loads loads on $buffers tree buffers"
 
-# chains by location, on the partition clock and its gated branches
+# chains by location, on the partition clock
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 set orders [chain_order $block $flops $scan_chains 2.16]
-set chains [stitch_chains $block $orders $scan_in_nets $scan_out_nets scan 1]
+set chains [stitch_chains $block $orders $scan_in_nets $scan_out_nets scan]
 set lengths {}
 foreach chain $chains {
   lappend lengths [expr {[llength $chain] - 1}]
