@@ -48,17 +48,6 @@ module rxb_ingress
     end
   end
 
-  // A[31:20] of a header at either position, chosen by its size ahead of the route's compares
-  logic [23:0]  addr_mem_q;
-  logic [1:0]   below_4g_q;
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      addr_mem_q[12*h +: 12] <= rx_data[128*h+29] ? rx_data[128*h+116 +: 12] : rx_data[128*h+84 +: 12];
-      below_4g_q[h] <= !rx_data[128*h+29] || (rx_data[128*h+64 +: 32] == 32'd0);
-    end
-  end
-
   always_ff @(posedge clk) begin
     data_q <= rx_data;
     sop_q <= rx_sop;
@@ -71,7 +60,6 @@ module rxb_ingress
   logic        in_tlp;
   logic        shifted;
   logic        residue_valid;
-  logic [31:0] residue;
   logic [10:0] left_dw;
 
   // DW0 of the TLP that starts in the beat
@@ -208,7 +196,6 @@ module rxb_ingress
 
   always_ff @(posedge clk) begin
     if (beat_q) begin
-      residue <= data_q[255:224];
       if (sop_q) begin
         shifted <= !four_dw;
         left_dw <= new_left_next;
@@ -231,10 +218,11 @@ module rxb_ingress
   assign lane_z = beat_q && (old_z || new_z);
   assign y_shifted = start_dw0 ? !four_dw : shifted;
 
-  // framing register
-  logic [127:0] slot_x_s2;
-  logic [127:0] slot_y_s2;
-  logic [31:0]  last_dw_s2;
+  // framing register, which holds the whole beat
+  logic [255:0] beat_s2;
+  logic [31:0]  residue_s2;
+  logic         x_shifted_s2;
+  logic         y_shifted_s2;
   logic [2:0]   lane_valid_s2;
   logic [2:0]   lane_new_s2;
   logic         lane0_x_s2;
@@ -259,10 +247,17 @@ module rxb_ingress
     end
   end
 
+  // the residue is DW7 of the beat taken before the one in beat_s2
   always_ff @(posedge clk) begin
-    slot_x_s2 <= shifted ? {data_q[95:0], residue} : data_q[127:0];
-    slot_y_s2 <= y_shifted ? data_q[223:96] : data_q[255:128];
-    last_dw_s2 <= data_q[255:224];
+    if (beat_q) begin
+      beat_s2 <= data_q;
+      residue_s2 <= beat_s2[255:224];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_shifted_s2 <= shifted;
+    y_shifted_s2 <= y_shifted;
     lane_new_s2[0] <= !lane_x && (lane_y ? new_y : new_z);
     lane_new_s2[1] <= (lane_x && lane_y) ? new_y : new_z;
     lane_new_s2[2] <= new_z;
@@ -306,38 +301,59 @@ module rxb_ingress
   assign mps_dw = cfg_mps[1] ? 11'd128 : (cfg_mps[0] ? 11'd64 : 11'd32);
   assign over_mps = (payload_dw > mps_dw);
 
-  // route lookup in two stages: the window compares run on both header positions of the
-  // beat in the framing cycle, and the position, kind and lowest port are chosen in the next
+  // route inputs, chosen by the header position and size a cycle ahead of the compares
   localparam int TAG_W = 13;
 
-  logic             head_valid;
-  logic [255:0]     route_beat;
-  logic [TAG_W-1:0] tag;
+  logic [31:0]      head_dw2;
+  logic [31:0]      head_dw3;
+  logic             head_valid_s2;
+  logic             upper_s2;
+  logic [31:0]      dw2_s2;
+  logic [11:0]      addr_mem_s2;
+  logic             below_4g_s2;
+  logic [TAG_W-1:0] tag_s2;
+
+  assign head_dw2 = sop_dw4_q ? data_q[223:192] : data_q[95:64];
+  assign head_dw3 = sop_dw4_q ? data_q[255:224] : data_q[127:96];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_s2 <= 1'b0;
+    end else begin
+      head_valid_s2 <= beat_q && sop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_s2 <= sop_dw4_q;
+    dw2_s2 <= head_dw2;
+    addr_mem_s2 <= four_dw ? head_dw3[31:20] : head_dw2[31:20];
+    below_4g_s2 <= !four_dw || (head_dw2 == 32'd0);
+    tag_s2 <= {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
+  end
+
+  // header out of the framing register. DW2 comes from its own register so that the
+  // window compares start at a flop, and DW3 of a 3 DW header is cleared.
+  logic [127:0]     head_s2;
+  logic [127:0]     route_hdr;
   logic [TAG_W-1:0] tag_s3;
   logic             unroutable;
 
-  // DW3 of a 3 DW header is cleared here, where it only feeds compares of 4 DW headers
-  assign head_valid = beat_q && sop_q;
-  assign route_beat[95:0] = data_q[95:0];
-  assign route_beat[127:96] = data_q[29] ? data_q[127:96] : 32'd0;
-  assign route_beat[223:128] = data_q[223:128];
-  assign route_beat[255:224] = data_q[157] ? data_q[255:224] : 32'd0;
-  assign tag = {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
+  assign head_s2 = upper_s2 ? beat_s2[255:128] : beat_s2[127:0];
+  assign route_hdr = {head_s2[29] ? head_s2[127:96] : 32'd0, dw2_s2, head_s2[63:0]};
 
   rxb_route #(
     .TAG_W      (TAG_W),
-    .HALVES     (2),
-    .STAGES     (2),
     .ADDR_GIVEN (1)
   ) u_route (
     .clk            (clk),
     .rst_n          (rst_n),
-    .in_valid       (head_valid),
-    .in_hdr         (route_beat),
-    .in_upper       (sop_dw4_q),
-    .in_addr_mem    (addr_mem_q),
-    .in_below_4g    (below_4g_q),
-    .in_tag         (tag),
+    .in_valid       (head_valid_s2),
+    .in_hdr         (route_hdr),
+    .in_upper       (1'b0),
+    .in_addr_mem    (addr_mem_s2),
+    .in_below_4g    (below_4g_s2),
+    .in_tag         (tag_s2),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),
     .cfg_route      (cfg_route),
@@ -354,11 +370,18 @@ module rxb_ingress
   assign hdr_drop_mps = tag_s3[0];
   assign hdr_drop_ur = unroutable && !tag_s3[0];
 
-  // lane register, lanes of the TLP in progress first
+  // slots cut from the beat
+  logic [127:0] slot_x;
+  logic [127:0] slot_y;
+  logic [31:0]  last_dw;
   logic [127:0] slot_z;
 
-  assign slot_z = {slot_y_s2[127:32], last_dw_s2};
+  assign slot_x = x_shifted_s2 ? {beat_s2[95:0], residue_s2} : beat_s2[127:0];
+  assign slot_y = y_shifted_s2 ? beat_s2[223:96] : beat_s2[255:128];
+  assign last_dw = beat_s2[255:224];
+  assign slot_z = {slot_y[127:32], last_dw};
 
+  // lane register, lanes of the TLP in progress first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pld_valid <= 3'd0;
@@ -373,9 +396,9 @@ module rxb_ingress
 
   // the z slot carries DW7 only, so lane 2 leaves its upper DWs at zero
   always_ff @(posedge clk) begin
-    pld_data[127:0] <= lane0_x_s2 ? slot_x_s2 : (lane0_y_s2 ? slot_y_s2 : slot_z);
-    pld_data[255:128] <= lane1_y_s2 ? slot_y_s2 : slot_z;
-    pld_data[383:256] <= {96'd0, last_dw_s2};
+    pld_data[127:0] <= lane0_x_s2 ? slot_x : (lane0_y_s2 ? slot_y : slot_z);
+    pld_data[255:128] <= lane1_y_s2 ? slot_y : slot_z;
+    pld_data[383:256] <= {96'd0, last_dw};
     pld_new <= lane_new_s2;
     end_old_err <= end_old_err_s2;
     end_new_err <= end_new_err_s2;

@@ -24,69 +24,71 @@ module rxb_route
   output logic                    out_unroutable
 );
 
-  // window compares for every header position; the kind and header size of the TLP are
-  // chosen after the match register, so each egress port gives every kind of match
-  logic [HALVES*NUM_PORTS-1:0] mem_hit;
-  logic [HALVES*NUM_PORTS-1:0] pref_3dw_hit;
-  logic [HALVES*NUM_PORTS-1:0] pref_4dw_hit;
-  logic [HALVES*NUM_PORTS-1:0] io_hit;
-  logic [HALVES*NUM_PORTS-1:0] bus_hit;
+  // header position, chosen ahead of the window compares
+  logic [127:0]      head;
+  logic [11:0]       addr_mem;
+  logic              below_4g;
+  logic [11:0]       half_addr_mem [HALVES];
+  logic              half_below_4g [HALVES];
 
+  // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2. A source that registers the
+  // header can give A[31:20] already chosen, which takes the header size off this cycle.
   for (genvar h = 0; h < HALVES; h++) begin : g_half
-    logic [31:0] dw2;
-    logic [11:0] dw3_high;
-    logic        four_dw;
-    logic [11:0] addr_mem;
-    logic        below_4g;
-
-    // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2. A source that registers the
-    // header can give A[31:20] already chosen, which takes the header size off this cycle.
-    assign dw2 = in_hdr[128*h+64 +: 32];
-    assign dw3_high = in_hdr[128*h+116 +: 12];
-    assign four_dw = in_hdr[128*h+29];
-
     if (ADDR_GIVEN) begin : g_addr_given
-      assign addr_mem = in_addr_mem[12*h +: 12];
-      assign below_4g = in_below_4g[h];
+      assign half_addr_mem[h] = in_addr_mem[12*h +: 12];
+      assign half_below_4g[h] = in_below_4g[h];
     end else begin : g_addr_here
-      assign addr_mem = four_dw ? dw3_high : dw2[31:20];
-      assign below_4g = !four_dw || (dw2 == 32'd0);
-    end
+      logic four_dw;
 
-    for (genvar e = 0; e < NUM_PORTS; e++) begin : g_port
-      rxb_route_port u_port (
-        .addr_high    (dw2),
-        .addr_mem     (addr_mem),
-        .below_4g     (below_4g),
-        .addr_io      (dw2[31:12]),
-        .bus          (dw2[31:24]),
-        .window       (cfg_route[e*ROUTE_PORT_W +: ROUTE_PORT_W]),
-        .mem_hit      (mem_hit[h*NUM_PORTS+e]),
-        .pref_hit_3dw (pref_3dw_hit[h*NUM_PORTS+e]),
-        .pref_hit_4dw (pref_4dw_hit[h*NUM_PORTS+e]),
-        .io_hit       (io_hit[h*NUM_PORTS+e]),
-        .bus_hit      (bus_hit[h*NUM_PORTS+e])
-      );
+      assign four_dw = in_hdr[128*h+29];
+      assign half_addr_mem[h] = four_dw ? in_hdr[128*h+116 +: 12] : in_hdr[128*h+84 +: 12];
+      assign half_below_4g[h] = !four_dw || (in_hdr[128*h+64 +: 32] == 32'd0);
     end
   end
-
-  logic [127:0] head;
 
   if (HALVES == 2) begin : g_head_select
     assign head = in_upper ? in_hdr[255:128] : in_hdr[127:0];
+    assign addr_mem = in_upper ? half_addr_mem[1] : half_addr_mem[0];
+    assign below_4g = in_upper ? half_below_4g[1] : half_below_4g[0];
   end else begin : g_head_only
     assign head = in_hdr[127:0];
+    assign addr_mem = half_addr_mem[0];
+    assign below_4g = half_below_4g[0];
+  end
+
+  // inverted keys for the port compares, A[63:32] cleared below 4 GB
+  logic [43:0] addr_n;
+  logic [19:0] addr_io_n;
+
+  assign addr_n = ~{head[95:64] & {32{!below_4g}}, addr_mem};
+  assign addr_io_n = ~head[95:76];
+
+  logic [NUM_PORTS-1:0] mem_hit;
+  logic [NUM_PORTS-1:0] pref_hit;
+  logic [NUM_PORTS-1:0] io_hit;
+  logic [NUM_PORTS-1:0] bus_hit;
+
+  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_port
+    rxb_route_port u_port (
+      .addr_n    (addr_n),
+      .below_4g  (below_4g),
+      .addr_io_n (addr_io_n),
+      .window    (cfg_route[e*ROUTE_PORT_W +: ROUTE_PORT_W]),
+      .mem_hit   (mem_hit[e]),
+      .pref_hit  (pref_hit[e]),
+      .io_hit    (io_hit[e]),
+      .bus_hit   (bus_hit[e])
+    );
   end
 
   // match register, which moves the compares a cycle ahead of the priority encode
-  logic                        mid_valid;
-  logic [127:0]                mid_hdr;
-  logic [TAG_W-1:0]            mid_tag;
-  logic [HALVES*NUM_PORTS-1:0] mid_mem_hit;
-  logic [HALVES*NUM_PORTS-1:0] mid_pref_3dw_hit;
-  logic [HALVES*NUM_PORTS-1:0] mid_pref_4dw_hit;
-  logic [HALVES*NUM_PORTS-1:0] mid_io_hit;
-  logic [HALVES*NUM_PORTS-1:0] mid_bus_hit;
+  logic                 mid_valid;
+  logic [127:0]         mid_hdr;
+  logic [TAG_W-1:0]     mid_tag;
+  logic [NUM_PORTS-1:0] mid_mem_hit;
+  logic [NUM_PORTS-1:0] mid_pref_hit;
+  logic [NUM_PORTS-1:0] mid_io_hit;
+  logic [NUM_PORTS-1:0] mid_bus_hit;
 
   if (STAGES == 2) begin : g_match_reg
     always_ff @(posedge clk) begin
@@ -101,8 +103,7 @@ module rxb_route
       mid_hdr <= head;
       mid_tag <= in_tag;
       mid_mem_hit <= mem_hit;
-      mid_pref_3dw_hit <= pref_3dw_hit;
-      mid_pref_4dw_hit <= pref_4dw_hit;
+      mid_pref_hit <= pref_hit;
       mid_io_hit <= io_hit;
       mid_bus_hit <= bus_hit;
     end
@@ -111,8 +112,7 @@ module rxb_route
     assign mid_hdr = head;
     assign mid_tag = in_tag;
     assign mid_mem_hit = mem_hit;
-    assign mid_pref_3dw_hit = pref_3dw_hit;
-    assign mid_pref_4dw_hit = pref_4dw_hit;
+    assign mid_pref_hit = pref_hit;
     assign mid_io_hit = io_hit;
     assign mid_bus_hit = bus_hit;
   end
@@ -132,42 +132,10 @@ module rxb_route
     .supported  (supported)
   );
 
-  // matches of the header position that holds the TLP
-  logic [NUM_PORTS-1:0] mem_sel;
-  logic [NUM_PORTS-1:0] pref_3dw_sel;
-  logic [NUM_PORTS-1:0] pref_4dw_sel;
-  logic [NUM_PORTS-1:0] io_sel;
-  logic [NUM_PORTS-1:0] bus_sel;
-
-  if (HALVES == 2) begin : g_match_select
-    logic mid_upper;
-
-    if (STAGES == 2) begin : g_upper_reg
-      always_ff @(posedge clk) begin
-        mid_upper <= in_upper;
-      end
-    end else begin : g_upper_wire
-      assign mid_upper = in_upper;
-    end
-
-    assign mem_sel = mid_upper ? mid_mem_hit[2*NUM_PORTS-1:NUM_PORTS] : mid_mem_hit[NUM_PORTS-1:0];
-    assign pref_3dw_sel = mid_upper ? mid_pref_3dw_hit[2*NUM_PORTS-1:NUM_PORTS] : mid_pref_3dw_hit[NUM_PORTS-1:0];
-    assign pref_4dw_sel = mid_upper ? mid_pref_4dw_hit[2*NUM_PORTS-1:NUM_PORTS] : mid_pref_4dw_hit[NUM_PORTS-1:0];
-    assign io_sel = mid_upper ? mid_io_hit[2*NUM_PORTS-1:NUM_PORTS] : mid_io_hit[NUM_PORTS-1:0];
-    assign bus_sel = mid_upper ? mid_bus_hit[2*NUM_PORTS-1:NUM_PORTS] : mid_bus_hit[NUM_PORTS-1:0];
-  end else begin : g_match_only
-    assign mem_sel = mid_mem_hit;
-    assign pref_3dw_sel = mid_pref_3dw_hit;
-    assign pref_4dw_sel = mid_pref_4dw_hit;
-    assign io_sel = mid_io_hit;
-    assign bus_sel = mid_bus_hit;
-  end
-
-  logic [NUM_PORTS-1:0] addr_sel;
   logic [NUM_PORTS-1:0] hit;
 
-  assign addr_sel = mem_sel | (mid_hdr[29] ? pref_4dw_sel : pref_3dw_sel);
-  assign hit = ({NUM_PORTS{by_address}} & addr_sel) | ({NUM_PORTS{by_io}} & io_sel) | ({NUM_PORTS{by_id}} & bus_sel);
+  assign hit = ({NUM_PORTS{by_address}} & (mid_mem_hit | mid_pref_hit)) | ({NUM_PORTS{by_io}} & mid_io_hit) |
+               ({NUM_PORTS{by_id}} & mid_bus_hit);
 
   // static masks from the port number and the upstream port
   logic [NUM_PORTS-1:0] self_port;

@@ -18,12 +18,15 @@ module rxb_route_tb;
   logic [2:0]       cfg_upstream;
   logic [8*168-1:0] cfg_route;
 
-  // one lookup stage as in the slow path, two stages on a header or on a beat as in the fast path
-  logic             out_valid [3];
-  logic [127:0]     out_hdr [3];
-  logic [TAG_W-1:0] out_tag [3];
-  logic [2:0]       out_dest [3];
-  logic             out_unroutable [3];
+  // one lookup stage, two stages on a header or on a beat, and one stage with A[31:20] and the
+  // 4 GB flag given by the source, as both instances in the partition use it
+  logic             out_valid [4];
+  logic [127:0]     out_hdr [4];
+  logic [TAG_W-1:0] out_tag [4];
+  logic [2:0]       out_dest [4];
+  logic             out_unroutable [4];
+  logic [11:0]      in_addr_mem;
+  logic             in_below_4g;
 
   rxb_route #(
     .TAG_W  (TAG_W),
@@ -88,6 +91,31 @@ module rxb_route_tb;
     .out_unroutable (out_unroutable[2])
   );
 
+  rxb_route #(
+    .TAG_W      (TAG_W),
+    .ADDR_GIVEN (1)
+  ) dut_given (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_hdr         (in_hdr),
+    .in_upper       (1'b0),
+    .in_addr_mem    (in_addr_mem),
+    .in_below_4g    (in_below_4g),
+    .in_tag         (in_tag),
+    .port_id        (port_id),
+    .cfg_upstream   (cfg_upstream),
+    .cfg_route      (cfg_route),
+    .out_valid      (out_valid[3]),
+    .out_hdr        (out_hdr[3]),
+    .out_tag        (out_tag[3]),
+    .out_dest       (out_dest[3]),
+    .out_unroutable (out_unroutable[3])
+  );
+
+  assign in_addr_mem = in_hdr[29] ? in_hdr[127:116] : in_hdr[95:84];
+  assign in_below_4g = !in_hdr[29] || (in_hdr[95:64] == 32'd0);
+
   initial begin
     clk = 1'b0;
     forever #0.5 clk = ~clk;
@@ -149,7 +177,7 @@ module rxb_route_tb;
     repeat (4) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
-    for (int d = 0; d < 3; d++) begin
+    for (int d = 0; d < 4; d++) begin
       if (out_valid[d] !== 1'b0) begin
         errors++;
         $display("ERROR dut %0d: out_valid not clear after reset", d);
@@ -190,9 +218,10 @@ module rxb_route_tb;
       // results of the header one cycle ago (one stage) and two cycles ago (two stages)
       if (expected[2].valid) begin
         check(0, c, expected[2]);
-      end else if (out_valid[0] !== 1'b0) begin
+        check(3, c, expected[2]);
+      end else if (out_valid[0] !== 1'b0 || out_valid[3] !== 1'b0) begin
         errors++;
-        $display("ERROR cycle %0d dut 0: out_valid without a request", c);
+        $display("ERROR cycle %0d: out_valid without a request", c);
       end
       if (expected[1].valid) begin
         check(1, c, expected[1]);
