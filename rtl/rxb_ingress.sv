@@ -218,16 +218,16 @@ module rxb_ingress
   assign lane_z = beat_q && (old_z || new_z);
   assign y_shifted = start_dw0 ? !four_dw : shifted;
 
-  // framing register, which holds the whole beat
+  // framing register, which holds the whole beat. The beat and the lane register are kept
+  // inverted because the flops have only an inverting output, and no logic lies between
+  // them and the input register or the pins that would take the inversion.
+  logic [255:0] beat_s2_n;
   logic [255:0] beat_s2;
   logic [31:0]  residue_s2;
-  logic         x_shifted_s2;
-  logic         y_shifted_s2;
+  logic [4:0]   lane0_sel_s2;
+  logic [2:0]   lane1_sel_s2;
   logic [2:0]   lane_valid_s2;
   logic [2:0]   lane_new_s2;
-  logic         lane0_x_s2;
-  logic         lane0_y_s2;
-  logic         lane1_y_s2;
   logic         end_old_valid_s2;
   logic         end_old_err_s2;
   logic         end_new_valid_s2;
@@ -250,20 +250,26 @@ module rxb_ingress
   // the residue is DW7 of the beat taken before the one in beat_s2
   always_ff @(posedge clk) begin
     if (beat_q) begin
-      beat_s2 <= data_q;
+      beat_s2_n <= ~data_q;
       residue_s2 <= beat_s2[255:224];
     end
   end
 
+  assign beat_s2 = ~beat_s2_n;
+
+  // one-hot lane selects: unshifted x, shifted x, unshifted y, shifted y, z
   always_ff @(posedge clk) begin
-    x_shifted_s2 <= shifted;
-    y_shifted_s2 <= y_shifted;
+    lane0_sel_s2[0] <= lane_x && !shifted;
+    lane0_sel_s2[1] <= lane_x && shifted;
+    lane0_sel_s2[2] <= !lane_x && lane_y && !y_shifted;
+    lane0_sel_s2[3] <= !lane_x && lane_y && y_shifted;
+    lane0_sel_s2[4] <= !lane_x && !lane_y;
+    lane1_sel_s2[0] <= lane_x && lane_y && !y_shifted;
+    lane1_sel_s2[1] <= lane_x && lane_y && y_shifted;
+    lane1_sel_s2[2] <= !(lane_x && lane_y);
     lane_new_s2[0] <= !lane_x && (lane_y ? new_y : new_z);
     lane_new_s2[1] <= (lane_x && lane_y) ? new_y : new_z;
     lane_new_s2[2] <= new_z;
-    lane0_x_s2 <= lane_x;
-    lane0_y_s2 <= !lane_x && lane_y;
-    lane1_y_s2 <= lane_x && lane_y;
     end_old_err_s2 <= old_err;
     end_new_err_s2 <= new_err;
   end
@@ -308,6 +314,7 @@ module rxb_ingress
   logic [31:0]      head_dw3;
   logic             head_valid_s2;
   logic             upper_s2;
+  logic [31:0]      dw0_s2;
   logic [31:0]      dw2_s2;
   logic [11:0]      addr_mem_s2;
   logic             below_4g_s2;
@@ -326,21 +333,24 @@ module rxb_ingress
 
   always_ff @(posedge clk) begin
     upper_s2 <= sop_dw4_q;
+    dw0_s2 <= head;
     dw2_s2 <= head_dw2;
     addr_mem_s2 <= four_dw ? head_dw3[31:20] : head_dw2[31:20];
     below_4g_s2 <= !four_dw || (head_dw2 == 32'd0);
     tag_s2 <= {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
   end
 
-  // header out of the framing register. DW2 comes from its own register so that the
-  // window compares start at a flop, and DW3 of a 3 DW header is cleared.
-  logic [127:0]     head_s2;
+  // header out of the framing register. DW0 and DW2 come from registers of their own so that
+  // the decode and the window compares start at flops, and DW3 of a 3 DW header is cleared.
+  logic [31:0]      dw1_s2;
+  logic [31:0]      dw3_s2;
   logic [127:0]     route_hdr;
   logic [TAG_W-1:0] tag_s3;
   logic             unroutable;
 
-  assign head_s2 = upper_s2 ? beat_s2[255:128] : beat_s2[127:0];
-  assign route_hdr = {head_s2[29] ? head_s2[127:96] : 32'd0, dw2_s2, head_s2[63:0]};
+  assign dw1_s2 = upper_s2 ? beat_s2[191:160] : beat_s2[63:32];
+  assign dw3_s2 = upper_s2 ? beat_s2[255:224] : beat_s2[127:96];
+  assign route_hdr = {dw0_s2[29] ? dw3_s2 : 32'd0, dw2_s2, dw1_s2, dw0_s2};
 
   rxb_route #(
     .TAG_W      (TAG_W),
@@ -370,16 +380,17 @@ module rxb_ingress
   assign hdr_drop_mps = tag_s3[0];
   assign hdr_drop_ur = unroutable && !tag_s3[0];
 
-  // slots cut from the beat
-  logic [127:0] slot_x;
-  logic [127:0] slot_y;
+  // lanes cut from the beat, a z lane with DW7 alone and its upper DWs at zero
+  logic [127:0] lane0;
+  logic [127:0] lane1;
   logic [31:0]  last_dw;
-  logic [127:0] slot_z;
 
-  assign slot_x = x_shifted_s2 ? {beat_s2[95:0], residue_s2} : beat_s2[127:0];
-  assign slot_y = y_shifted_s2 ? beat_s2[223:96] : beat_s2[255:128];
   assign last_dw = beat_s2[255:224];
-  assign slot_z = {slot_y[127:32], last_dw};
+  assign lane0 = ({128{lane0_sel_s2[0]}} & beat_s2[127:0]) | ({128{lane0_sel_s2[1]}} & {beat_s2[95:0], residue_s2}) |
+                 ({128{lane0_sel_s2[2]}} & beat_s2[255:128]) | ({128{lane0_sel_s2[3]}} & beat_s2[223:96]) |
+                 ({128{lane0_sel_s2[4]}} & {96'd0, last_dw});
+  assign lane1 = ({128{lane1_sel_s2[0]}} & beat_s2[255:128]) | ({128{lane1_sel_s2[1]}} & beat_s2[223:96]) |
+                 ({128{lane1_sel_s2[2]}} & {96'd0, last_dw});
 
   // lane register, lanes of the TLP in progress first
   always_ff @(posedge clk) begin
@@ -394,14 +405,17 @@ module rxb_ingress
     end
   end
 
-  // the z slot carries DW7 only, so lane 2 leaves its upper DWs at zero
+  logic [287:0] pld_data_n;
+
   always_ff @(posedge clk) begin
-    pld_data[127:0] <= lane0_x_s2 ? slot_x : (lane0_y_s2 ? slot_y : slot_z);
-    pld_data[255:128] <= lane1_y_s2 ? slot_y : slot_z;
-    pld_data[383:256] <= {96'd0, last_dw};
+    pld_data_n[127:0] <= ~lane0;
+    pld_data_n[255:128] <= ~lane1;
+    pld_data_n[287:256] <= ~last_dw;
     pld_new <= lane_new_s2;
     end_old_err <= end_old_err_s2;
     end_new_err <= end_new_err_s2;
   end
+
+  assign pld_data = {96'd0, ~pld_data_n};
 
 endmodule
