@@ -311,7 +311,7 @@ module rxb_ingress
   localparam int TAG_W = 13;
 
   logic [31:0]      head_dw2;
-  logic [31:0]      head_dw3;
+  logic [11:0]      head_dw3_high;
   logic             head_valid_s2;
   logic             upper_s2;
   logic [31:0]      dw0_s2;
@@ -321,7 +321,7 @@ module rxb_ingress
   logic [TAG_W-1:0] tag_s2;
 
   assign head_dw2 = sop_dw4_q ? data_q[223:192] : data_q[95:64];
-  assign head_dw3 = sop_dw4_q ? data_q[255:224] : data_q[127:96];
+  assign head_dw3_high = sop_dw4_q ? data_q[255:244] : data_q[127:116];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +335,7 @@ module rxb_ingress
     upper_s2 <= sop_dw4_q;
     dw0_s2 <= head;
     dw2_s2 <= head_dw2;
-    addr_mem_s2 <= four_dw ? head_dw3[31:20] : head_dw2[31:20];
+    addr_mem_s2 <= four_dw ? head_dw3_high : head_dw2[31:20];
     below_4g_s2 <= !four_dw || (head_dw2 == 32'd0);
     tag_s2 <= {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
   end
