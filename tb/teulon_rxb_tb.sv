@@ -17,6 +17,9 @@ module teulon_rxb_tb;
   localparam int REG_RESET_ENTRY = 3;
   localparam int ECR_READY_CYCLES = 8;
 
+  // first beat out on an idle port
+  localparam int LATENCY_LIMIT = 14;
+
   // TLP states
   localparam int PENDING = 0;
   localparam int SENDING = 1;
@@ -380,6 +383,8 @@ module teulon_rxb_tb;
   int tlp_hold_len [MAX_TLPS];
   bit tlp_start4 [MAX_TLPS];
   bit tlp_force [MAX_TLPS];
+  bit tlp_cut [MAX_TLPS];
+  int tlp_bound [MAX_TLPS];
   int tlp_hdr_dw [MAX_TLPS];
   logic [31:0] tlp_hdr [MAX_TLPS][4];
   int tlp_sent [MAX_TLPS];
@@ -487,6 +492,19 @@ module teulon_rxb_tb;
   int used_data [PORTS][2][3];
   int pending_hdr [PORTS][2][3];
   int pending_data [PORTS][2][3];
+
+  // returns that the partners hold back for return_delay cycles after the TLP has left
+  typedef struct {
+    longint due;
+    int egress;
+    int vc;
+    int class_code;
+    int hdr;
+    int data;
+  } held_return_t;
+
+  int return_delay;
+  held_return_t held_returns [$];
 
   // reset tracking
   bit core_low;
@@ -605,6 +623,8 @@ module teulon_rxb_tb;
     tlp_hold_len[index] = tlp_hold_len[from];
     tlp_start4[index] = tlp_start4[from];
     tlp_force[index] = tlp_force[from];
+    tlp_cut[index] = tlp_cut[from];
+    tlp_bound[index] = tlp_bound[from];
     tlp_hdr_dw[index] = tlp_hdr_dw[from];
     for (int k = 0; k < 4; k++) tlp_hdr[index][k] = tlp_hdr[from][k];
     tlp_hdr[index][dw] = tlp_hdr[from][dw] + step;
@@ -722,6 +742,8 @@ module teulon_rxb_tb;
         tlp_hold_len[tlp_count] = a[4];
         tlp_start4[tlp_count] = a[5][0];
         tlp_force[tlp_count] = a[6][0];
+        tlp_cut[tlp_count] = 0;
+        tlp_bound[tlp_count] = 0;
         tlp_hdr_dw[tlp_count] = a[7];
         for (int k = 0; k < 4; k++) tlp_hdr[tlp_count][k] = h[k];
         tlp_sent[tlp_count] = a[8];
@@ -872,6 +894,8 @@ module teulon_rxb_tb;
     tlp_at[index] = 0;
     tlp_start4[index] = chance(25);
     tlp_force[index] = 0;
+    tlp_cut[index] = 0;
+    tlp_bound[index] = 0;
     tlp_hdr_dw[index] = dw0[29] ? 4 : 3;
     tlp_hdr[index][0] = dw0;
     tlp_hdr[index][1] = dw1;
@@ -1215,6 +1239,163 @@ module teulon_rxb_tb;
     end
   endtask
 
+  // second parts of the credits and malformed runs, after a core reset
+
+  // TC 4 to 7 on VC1, the upstream port p + 1, and a memory window and bus range to the target p + 4
+  task automatic add_target_routes();
+    int target;
+    int upstream;
+    logic [15:0] page;
+    for (int p = 0; p < PORTS; p++) begin
+      page = 16'((p + 1) << 12);
+      target = (p + 4) % PORTS;
+      upstream = (p + 1) % PORTS;
+      add_access(page | 16'h000, 32'(upstream << 4));
+      add_access(page | 16'h004, 32'hF0);
+      add_access(page | 16'(16'h100 + 16'h40 * target), 32'h80000000);
+      add_access(page | 16'(16'h104 + 16'h40 * target), 32'h80F00000);
+      add_access(page | 16'(16'h120 + 16'h40 * target), 32'h4040 + 32'h101 * p);
+    end
+  endtask
+
+  // Every partner advertises one header credit for each VC and class and returns it 16 cycles
+  // after its TLP has left, so every grant meets a counter at one header, and an offer made
+  // behind it on the stale hint must be refused. Each egress port takes all six classes from
+  // one ingress port, in pairs, so that a VC offers twice in a row against one counter. The
+  // first TLP of a port is a completion on an idle block, held to the latency bound. VC1
+  // completion data is infinite, and VC0 completion data is two credits, against which a burst
+  // of completions meets eight more headers from cycle 200.
+  task automatic build_one_header();
+    localparam int LATE_HEADERS = 200;
+    int target;
+    int length;
+    int tag;
+    logic [15:0] requester;
+    logic [15:0] completer;
+    logic [7:0] bus;
+    logic [2:0] tc;
+    logic [31:0] dw0;
+    return_delay = 16;
+    add_target_routes();
+    for (int e = 0; e < PORTS; e++) begin
+      for (int v = 0; v < 2; v++) begin
+        add_credit(e, v, 0, 1, 32, 0);
+        add_credit(e, v, 1, 1, 2, 0);
+        if (v == 0) add_credit(e, v, 2, 1, 2, 0);
+        else add_credit(e, v, 2, 1, 0, 1);
+      end
+      add_late(LATE_HEADERS, e, 0, 2, 8, 0);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      target = (p + 4) % PORTS;
+      requester = 16'h0100 + 16'(p);
+      completer = 16'h0300 + 16'(p);
+      bus = 8'(8'h40 + p);
+      tag = 0;
+
+      // one beat on an idle block
+      add_generated(p, {3'b010, 5'b01010, 14'd0, 10'd1}, {completer, 16'd4}, {bus, 8'h00, 8'(tag), 8'h00}, target, 2);
+      tlp_gap[tlp_count - 1] = 0;
+      tlp_start4[tlp_count - 1] = 0;
+      tlp_bound[tlp_count - 1] = LATENCY_LIMIT;
+      tag++;
+
+      for (int round = 0; round < 4; round++) begin
+        for (int v = 0; v < 2; v++) begin
+          tc = (v == 0) ? 3'd0 : 3'd4;
+
+          // two writes, a read and a configuration write, two completions
+          for (int n = 0; n < 2; n++) begin
+            length = 1 + rng() % 8;
+            dw0 = {3'b010, 5'b00000, 1'b0, tc, 10'd0, 10'(length)};
+            add_generated(p, dw0, {requester, 8'(tag), (length == 1) ? 8'h0F : 8'hFF}, 32'h80000000 + 32'h100 * tag, target, 0);
+            tag++;
+          end
+          length = 1 + rng() % 16;
+          dw0 = {3'b000, 5'b00000, 1'b0, tc, 10'd0, 10'(length)};
+          add_generated(p, dw0, {requester, 8'(tag), (length == 1) ? 8'h0F : 8'hFF}, 32'h80400000 + 32'h100 * tag, target, 1);
+          tag++;
+          dw0 = {3'b010, 5'b00100, 1'b0, tc, 10'd0, 10'd1};
+          add_generated(p, dw0, {requester, 8'(tag), 8'h0F}, {bus, 8'h00, 16'(4 * tag)}, target, 1);
+          tag++;
+          for (int n = 0; n < 2; n++) begin
+            length = 1 + rng() % 8;
+            dw0 = {3'b010, 5'b01010, 1'b0, tc, 10'd0, 10'(length)};
+            add_generated(p, dw0, {completer, 16'(4 * length)}, {bus, 8'h00, 8'(tag), 8'h00}, target, 2);
+            tag++;
+          end
+        end
+      end
+
+      // completions of two data credits each
+      for (int n = 0; n < 6; n++) begin
+        add_generated(p, {3'b010, 5'b01010, 14'd0, 10'd8}, {completer, 16'd32}, {bus, 8'h00, 8'(tag), 8'h00}, target, 2);
+        tag++;
+      end
+      port_end[p] = tlp_count;
+    end
+  endtask
+
+  // Writes on every port, some of them ended by the next start instead of an end: with every DW
+  // sent, ending in DW3 before a start on DW4 of the same beat or in DW7 before a start on DW0
+  // of the next beat, and with seven DWs missing. Each is forwarded with its Length, flagged at
+  // its end and counted in ERR_LEN.
+  task automatic build_cut_starts();
+    int target;
+    int index;
+    int length;
+    int tag;
+    int cuts;
+    logic [31:0] dw0;
+    add_target_routes();
+    for (int e = 0; e < PORTS; e++) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int c = 0; c < 3; c++) add_credit(e, v, c, 64, (c == 1) ? 64 : 1024, 0);
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      target = (p + 4) % PORTS;
+      tag = 0;
+      cuts = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          // the cut TLP starts on DW0 after an idle beat, so its last DW sent falls in DW3 or DW7
+          length = (kind == 0) ? 9 : (kind == 1) ? 13 : 16;
+          dw0 = {3'b010, 5'b00000, 1'b0, 3'(rng() % 8), 10'd0, 10'(length)};
+          add_generated(p, dw0, {16'h0100 + 16'(p), 8'(tag), 8'hFF}, 32'h80000000 + 32'h100 * tag, target, 0);
+          index = tlp_count - 1;
+          tlp_cut[index] = 1;
+          tlp_outcome[index] = FORWARD_LEN_ERROR;
+          tlp_gap[index] = 1;
+          tlp_start4[index] = 0;
+          if (kind == 2) tlp_sent[index] = 12;
+          cuts++;
+          tag++;
+
+          // the start that ends it, then a write as it comes
+          for (int n = 0; n < 2; n++) begin
+            length = 1 + rng() % 16;
+            dw0 = {3'b010, 5'b00000, 1'b0, 3'(rng() % 8), 10'd0, 10'(length)};
+            add_generated(p, dw0, {16'h0100 + 16'(p), 8'(tag), (length == 1) ? 8'h0F : 8'hFF}, 32'h80000000 + 32'h100 * tag,
+                          target, 0);
+            if (n == 0) begin
+              tlp_gap[tlp_count - 1] = 0;
+              tlp_start4[tlp_count - 1] = 0;
+            end
+            tag++;
+          end
+        end
+      end
+      port_end[p] = tlp_count;
+      add_check(16'((p + 1) << 12) | 16'h018, 32'hFFFF, 32'(cuts), 0);
+      access_post[access_count - 1] = 1;
+    end
+  endtask
+
   // bench state
 
   task automatic clear_port(int p);
@@ -1264,6 +1445,7 @@ module teulon_rxb_tb;
       if (tlp_state[i] == SENDING || tlp_state[i] == SENT || tlp_state[i] == LEAVING) tlp_state[i] = ABANDONED;
     end
     open_tlps = 0;
+    held_returns.delete();
     for (int p = 0; p < PORTS; p++) clear_port(p);
   endtask
 
@@ -1288,6 +1470,7 @@ module teulon_rxb_tb;
     default_ready = 100;
     require_double_end = 0;
     require_credit_wait = 0;
+    return_delay = 0;
     double_ends_in = 0;
     double_ends_out = 0;
     credit_waits = 0;
@@ -1520,6 +1703,9 @@ module teulon_rxb_tb;
     end
 
     if (cycle - tlp_arrive[index] > latency_max) latency_max = cycle - tlp_arrive[index];
+    if (tlp_bound[index] != 0 && cycle - tlp_arrive[index] > tlp_bound[index])
+      fail($sformatf("out%0d: TLP %0d left %0d cycles after it arrived, bound %0d", p, index, cycle - tlp_arrive[index],
+                     tlp_bound[index]));
     if (tlp_deadline[index] != 0 && relative() > tlp_deadline[index])
       fail($sformatf("out%0d: TLP %0d left at cycle %0d, after %0d", p, index, relative(), tlp_deadline[index]));
 
@@ -1542,6 +1728,7 @@ module teulon_rxb_tb;
     int e;
     int v;
     int c;
+    held_return_t held;
     tlp_state[index] = DELIVERED;
     tlp_done[index] = cycle;
     last_out[p] = cycle;
@@ -1549,8 +1736,13 @@ module teulon_rxb_tb;
     e = tlp_dest[index];
     v = tlp_vc[index];
     c = tlp_class[index];
-    if (!infinite_hdr[e][v][c]) pending_hdr[e][v][c] += 1;
-    if (!infinite_data[e][v][c]) pending_data[e][v][c] += tlp_credits[index];
+    held.due = cycle + return_delay;
+    held.egress = e;
+    held.vc = v;
+    held.class_code = c;
+    held.hdr = infinite_hdr[e][v][c] ? 0 : 1;
+    held.data = infinite_data[e][v][c] ? 0 : tlp_credits[index];
+    held_returns.push_back(held);
   endtask
 
   // takes the DWs of the TLP in progress from position start and gives the next free position
@@ -1680,6 +1872,16 @@ module teulon_rxb_tb;
     if (inf && data == 0) infinite_data[e][v][c] = 1;
   endtask
 
+  // the delay is the same for every return, so the held ones fall due in order
+  task automatic release_returns();
+    held_return_t held;
+    while (held_returns.size() > 0 && held_returns[0].due <= cycle) begin
+      held = held_returns.pop_front();
+      pending_hdr[held.egress][held.vc][held.class_code] += held.hdr;
+      pending_data[held.egress][held.vc][held.class_code] += held.data;
+    end
+  endtask
+
   task automatic credit_return(int e);
     int v;
     int c;
@@ -1767,12 +1969,16 @@ module teulon_rxb_tb;
     next = 8;
     if (drv_dw[p] == tlp_sent[index]) begin
       last = start + count - 1;
-      if (last <= 3) begin
-        rx_eop[p][0] = 1;
-        rx_eop_dw[p][1:0] = last[1:0];
-      end else begin
-        rx_eop[p][1] = 1;
-        rx_eop_dw[p][3:2] = last[1:0];
+
+      // a cut TLP is sent without its end, and the next start ends it
+      if (!tlp_cut[index]) begin
+        if (last <= 3) begin
+          rx_eop[p][0] = 1;
+          rx_eop_dw[p][1:0] = last[1:0];
+        end else begin
+          rx_eop[p][1] = 1;
+          rx_eop_dw[p][3:2] = last[1:0];
+        end
       end
       if (tlp_state[index] == SENDING) tlp_state[index] = SENT;
       drv_cur[p] = -1;
@@ -1895,6 +2101,7 @@ module teulon_rxb_tb;
       check_outputs();
       for (int p = 0; p < PORTS; p++) collect_ufc(p);
       for (int p = 0; p < PORTS; p++) sink(p);
+      release_returns();
       for (int e = 0; e < PORTS; e++) credit_return(e);
       for (int p = 0; p < PORTS; p++) ingress(p);
       measure();
@@ -2147,6 +2354,36 @@ module teulon_rxb_tb;
       $display("FIGURE stall_burst_tlps_per_kcycle %0d", worst);
       if (worst < burst_min_rate) fail($sformatf("backlog left at %0d TLPs per 1,000 cycles, bound %0d", worst, burst_min_rate));
     end
+
+    if (test_name == "credits" || test_name == "malformed") run_second_part();
+  endtask
+
+  // a core reset, then stimulus built by the bench on fresh credit counters and registers
+  task automatic run_second_part();
+    traffic_on = 0;
+    access_count = 0;
+    ecr_count = 0;
+    late_count = 0;
+    stall_count = 0;
+    deadline_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      sink_percent[p] = -1;
+      for (int q = 0; q < QUEUES; q++) ufc_expect_given[p][q] = 0;
+    end
+    if (test_name == "credits") build_one_header();
+    else build_cut_starts();
+    for (int p = 0; p < PORTS; p++) drv_next[p] = port_first[p];
+    max_cycles = cycle + 4000;
+    $display("%s, second part: %0d TLPs in all, %0d register accesses", test_name, tlp_count, access_count);
+
+    random_phase();
+    pulse_reset(1, 0);
+    wait_ready();
+    run_accesses(0);
+    start_traffic();
+    wait_drained(1);
+    run_accesses(1);
+    end_checks(0);
   endtask
 
   task automatic run_regs();
