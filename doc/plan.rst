@@ -40,7 +40,7 @@ on `ufc_`.
    * - `rxb_queues`
      - six circular queues, credit check, fast and slow path admission, arrival-order record, in-order release, UpdateFC
    * - `rxb_hdr_store`
-     - two header banks of 128 entries, write buffer for bank collisions
+     - two header banks of 128 entries, one write buffer shared by both banks for bank collisions
    * - `rxb_pld_store`
      - four payload SRAMs, per-SRAM write queues, commit counters for cut-through
    * - `rxb_window`
@@ -156,8 +156,9 @@ pointer wraps by dropping its upper bits. Integration may move the split in
 
 A TLP can leave its queue out of order, so storage is released in order. Each
 header entry has a departed flag, its data credits and a length-error flag. A
-queue's head advances over consecutive departed entries and returns one header
-credit and the entry's data credits each. `ufc_` reports the credits freed
+queue's head advances over one departed entry a cycle and returns one header
+credit and the entry's data credits. The ingress takes at most one TLP a cycle,
+so the walk keeps up. `ufc_` reports the credits freed
 since the last report of a VC and class, one report a cycle, the pairs with
 something to report taking turns.
 
@@ -191,6 +192,9 @@ treated as younger, which the ordering rules allow. Window age is admission
 order.
 
 At admission the entry's rows of the age and blocking matrices are written.
+Only the upper half of each matrix is stored. For a pair of entries the age bit
+tells which is older, and the blocking bit that the younger must not pass the
+older.
 Entry `i` is blocked by an older entry `j` when both go to the same egress port
 and the ordering table of "Teulon-RXB interface" says that `i` must not pass
 `j`. The ID comparisons (Requester ID, Completer ID, Requester ID and Tag) are
@@ -217,6 +221,10 @@ near its cell estimate (see Size), so the depth follows the throughput.
 Each entry keeps its 128-bit header, so the output never reads the header
 banks. The banks carry ingress writes and slow-path reads only, and a one-beat
 TLP a cycle needs exactly one of each.
+An entry also keeps the destination, class, data credits, slot count and the
+offset of its header entry in its queue. The first slot follows from the slot
+count and the queue, as the slot base plus the count modulo the queue's slot
+size.
 
 Offers and answers
 ~~~~~~~~~~~~~~~~~~

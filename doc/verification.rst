@@ -54,8 +54,8 @@ Runs
      - bridge windows, I/O and bus ranges between ports; egress ports without VC0 posted or non-posted credit until cycles 400 and 500; split completions against scarce completion credit, so offers are rejected; outputs ready 60% of cycles
      - writes and completions behind blocked reads leave by cycle 450
    * - `credits`
-     - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues
-     - error counters; the ingress must run out of credit
+     - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues; then, after a core reset, every egress counter at one header credit returned 16 cycles after its TLP leaves, pairs of each VC and class from one port to each egress port, VC1 completion data infinite and VC0 completion data at two credits against a burst
+     - error counters; the ingress must run out of credit; no grant beyond the advertised egress credits; the first TLP of each port out within 14 cycles
    * - `stall_burst`
      - 120 short TLPs a port, every output stalled for cycles 20 to 40
      - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950
@@ -63,8 +63,8 @@ Runs
      - 720 one-beat reads a port with ample non-posted credit, after an output stall
      - FIGURE `np_reads_per_kcycle`
    * - `malformed`
-     - own-port and unsupported TLPs, payload over Max_Payload_Size, long and short TLPs, digests, two ends in a beat, idles inside TLPs
-     - error counters and their clear on write
+     - own-port and unsupported TLPs, payload over Max_Payload_Size, long and short TLPs, digests, two ends in a beat, idles inside TLPs; then, after a core reset, writes ended by the next start instead of an end, with every DW sent or with DWs missing
+     - error counters and their clear on write; a TLP ended by a start leaves with its Length and `out<p>_err` on its last beat; `ERR_LEN` of every port
    * - `resets`
      - traffic on seven ports; a core reset, a register-port reset and both together, each in mid-traffic; a core reset and a register-port reset in each of eight `reg_clk` cycles of a read and of a write
      - an access in the first cycle after each reset; acknowledged writes taken, reads correct or not acknowledged
