@@ -1,7 +1,7 @@
 module rxb_pld_store
   import rxb_pkg::*;
 #(
-  parameter int QUEUE_PTR_W = 3
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,8 +17,7 @@ module rxb_pld_store
   output logic [NUM_QUEUES*SLOT_CNT_W-1:0] commit_cnt
 );
 
-  localparam int PTR_W = QUEUE_PTR_W;
-  localparam int QUEUE_DEPTH = 1 << QUEUE_PTR_W;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   // lane register
   logic [2:0]   l_valid;
@@ -56,85 +55,123 @@ module rxb_pld_store
     end
   end
 
+  // lanes by sram
+  logic [2:0]   hit [4];
+  logic [2:0]   first [4];
+  logic [2:0]   second [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        hit[k][i] = l_valid[i] && (l_slot[i][1:0] == 2'(k));
+      end
+      first[k] = hit[k] & ~(hit[k] << 1) & ~(hit[k] << 2);
+      second[k] = hit[k] & ~first[k];
+    end
+  end
+
   // per-sram write queues
-  // every queue writes its slots to the four srams in turn, so in any stretch of w cycles one sram
-  // takes at most a quarter of each queue's writes plus one. with at most 2w + 1 lanes (three in a
-  // cycle where two tlps of different queues meet) over six queues that is w/2 + 5 writes against
-  // (w - 1)/2 drains, so up to six wait and eight entries are kept.
+  // every queue writes the srams in turn, so one sram falls behind only where tlps of several
+  // queues meet within a few beats. a search over all sequences of well-formed tlps (one start a
+  // beat, any header, body and gap) leaves at most five waiting, and a tlp that ends short of its
+  // length can add one, so six are kept. pushes alternate between two banks, which gives every
+  // entry a single source. a lane that finds its queue full is dropped and its slot still counts.
+  logic [1:0]   push_count [4];
+  logic [3:0]   drain;
   logic [4:0]   push_total [4];
   logic [4:0]   drain_total [4];
-  logic [1:0]   push_count [4];
   logic [3:0]   sram_ce;
   logic [7:0]   sram_addr [4];
   logic [127:0] sram_wdata [4];
   logic [127:0] sram_rdata [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
-    logic [7:0]   row [QUEUE_DEPTH];
     logic [127:0] data [QUEUE_DEPTH];
-    logic [PTR_W-1:0] wr_ptr;
-    logic [PTR_W-1:0] rd_ptr;
-    logic [PTR_W:0]   count;
-    logic [2:0]   hit;
-    logic         first_valid;
-    logic         second_valid;
-    logic [7:0]   first_row;
-    logic [7:0]   second_row;
-    logic [127:0] first_data;
-    logic [127:0] second_data;
-    logic         drain;
+    logic [7:0]   row [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] wr_at;
+    logic [QUEUE_DEPTH-1:0] rd_at;
+    logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] space;
+    logic         wr_bank;
+    logic [1:0]   wanted;
+    logic         take_first;
+    logic         take_second;
+    logic [2:0]   bank_lane [2];
+    logic [127:0] bank_data [2];
+    logic [7:0]   bank_row [2];
+    logic [127:0] head_data;
+    logic [7:0]   head_row;
+
+    assign drain[k] = !rd_phase && (count != '0);
+    assign space = COUNT_W'(QUEUE_DEPTH) - count + COUNT_W'(drain[k]);
+    assign wr_bank = |(wr_at & QUEUE_DEPTH'({(QUEUE_DEPTH / 2){2'b10}}));
 
     always_comb begin
-      for (int i = 0; i < 3; i++) begin
-        hit[i] = l_valid[i] && (l_slot[i][1:0] == 2'(k));
+      wanted = 2'(hit[k] != '0) + 2'(second[k] != '0);
+      take_first = (hit[k] != '0) && (space != '0);
+      take_second = (second[k] != '0) && (space >= COUNT_W'(2));
+      push_count[k] = 2'(take_first) + 2'(take_second);
+      for (int b = 0; b < 2; b++) begin
+        bank_lane[b] = (wr_bank == 1'(b)) ? (take_first ? first[k] : 3'b000) : (take_second ? second[k] : 3'b000);
+        bank_data[b] = '0;
+        bank_row[b] = '0;
+        for (int i = 0; i < 3; i++) begin
+          bank_data[b] = bank_data[b] | (bank_lane[b][i] ? l_data[i] : 128'd0);
+          bank_row[b] = bank_row[b] | (bank_lane[b][i] ? l_slot[i][9:2] : 8'd0);
+        end
       end
     end
 
-    // two lanes can meet in one sram where a tlp ends and one of another queue starts
-    assign first_valid = hit != '0;
-    assign second_valid = (hit[0] && hit[1]) || (hit[0] && hit[2]) || (hit[1] && hit[2]);
-    assign first_row = hit[0] ? l_slot[0][9:2] : (hit[1] ? l_slot[1][9:2] : l_slot[2][9:2]);
-    assign first_data = hit[0] ? l_data[0] : (hit[1] ? l_data[1] : l_data[2]);
-    assign second_row = (hit[0] && hit[1]) ? l_slot[1][9:2] : l_slot[2][9:2];
-    assign second_data = (hit[0] && hit[1]) ? l_data[1] : l_data[2];
-    assign push_count[k] = 2'(first_valid) + 2'(second_valid);
-    assign drain = !rd_phase && (count != '0);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wr_ptr <= '0;
-        rd_ptr <= '0;
+        wr_at <= QUEUE_DEPTH'(1);
+        rd_at <= QUEUE_DEPTH'(1);
         count <= '0;
         push_total[k] <= '0;
         drain_total[k] <= '0;
       end else begin
-        wr_ptr <= wr_ptr + PTR_W'(push_count[k]);
-        rd_ptr <= rd_ptr + PTR_W'(drain);
-        count <= count + (PTR_W+1)'(push_count[k]) - (PTR_W+1)'(drain);
+        if (push_count[k] == 2'd1) begin
+          wr_at <= {wr_at[QUEUE_DEPTH-2:0], wr_at[QUEUE_DEPTH-1]};
+        end
+        if (push_count[k] == 2'd2) begin
+          wr_at <= {wr_at[QUEUE_DEPTH-3:0], wr_at[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+        end
+        if (drain[k]) begin
+          rd_at <= {rd_at[QUEUE_DEPTH-2:0], rd_at[QUEUE_DEPTH-1]};
+        end
+        count <= count + COUNT_W'(push_count[k]) - COUNT_W'(drain[k]);
         push_total[k] <= push_total[k] + 5'(push_count[k]);
-        drain_total[k] <= drain_total[k] + 5'(drain);
+        drain_total[k] <= drain_total[k] + 5'(drain[k]);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (first_valid) begin
-        row[wr_ptr] <= first_row;
-        data[wr_ptr] <= first_data;
-      end
-      if (second_valid) begin
-        row[wr_ptr + PTR_W'(1)] <= second_row;
-        data[wr_ptr + PTR_W'(1)] <= second_data;
+    // even positions are bank 0, odd positions bank 1
+    for (genvar p = 0; p < QUEUE_DEPTH; p++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if ((bank_lane[p % 2] != '0) && (wr_at[p] || (take_second && wr_at[(p + QUEUE_DEPTH - 1) % QUEUE_DEPTH]))) begin
+          data[p] <= bank_data[p % 2];
+          row[p] <= bank_row[p % 2];
+        end
       end
     end
 
     // sram port, reads from the egress on odd cycles
+    always_comb begin
+      head_data = '0;
+      head_row = '0;
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        head_data = head_data | (rd_at[p] ? data[p] : 128'd0);
+        head_row = head_row | (rd_at[p] ? row[p] : 8'd0);
+      end
+    end
+
     assign sram_ce[k] = sram_enable && (rd_phase ? rd_en[k] : (count != '0));
-    assign sram_addr[k] = rd_phase ? rd_row[8*k +: 8] : row[rd_ptr];
-    assign sram_wdata[k] = data[rd_ptr];
+    assign sram_addr[k] = rd_phase ? rd_row[8*k +: 8] : head_row;
+    assign sram_wdata[k] = head_data;
     assign rd_data[128*k +: 128] = sram_rdata[k];
 
-    assert property (@(posedge clk) disable iff (!rst_n) int'(count) + int'(push_count[k]) - int'(drain) <= QUEUE_DEPTH);
-    assert property (@(posedge clk) disable iff (!rst_n) !(hit[0] && hit[1] && hit[2]));
+    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) push_count[k] == wanted);
+    assert property (@(posedge clk) disable iff (!rst_n) hit[k] != 3'b111);
   end
 
   rxb_sram_pld u_sram0 (
