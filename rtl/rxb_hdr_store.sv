@@ -10,8 +10,8 @@ module rxb_hdr_store (
   output logic [127:0] rd_data,
   output logic [11:0]  rd_addr_mem,
   output logic         rd_below_4g,
-  output logic [1:0]   next_held,
-  output logic [6:0]   next_held_row
+  output logic [1:0]   held,
+  output logic [6:0]   held_row
 );
 
   logic [1:0]   bank_ce;
@@ -33,14 +33,14 @@ module rxb_hdr_store (
 
   assign keep = hold & rd_valid;
   assign park = wr_valid & (rd_valid | hold);
-  assign next_held = keep | park;
-  assign next_held_row = (park != '0) ? wr_row : hold_row;
+  assign held = hold;
+  assign held_row = hold_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= '0;
     end else begin
-      hold <= next_held;
+      hold <= keep | park;
     end
   end
 
@@ -85,15 +85,19 @@ module rxb_hdr_store (
   // the read data is registered before the route lookup, since the sram access leaves too
   // little of the cycle for it. A[31:20] is registered as well, already chosen by the header
   // size, because the access leaves room for that choice and the route cycle does not.
+  // a read that meets the write of its own row parks that write, so its data is taken from
+  // the buffer in the next cycle.
   logic         rd_bank;
+  logic         rd_parked;
   logic [127:0] bank_out;
   logic         four_dw;
 
-  assign bank_out = bank_rdata[rd_bank];
+  assign bank_out = rd_parked ? hold_data : bank_rdata[rd_bank];
   assign four_dw = bank_out[29];
 
   always_ff @(posedge clk) begin
     rd_bank <= rd_valid[1];
+    rd_parked <= ((rd_valid & wr_valid) != '0) && (wr_row == rd_row);
     rd_data <= bank_out;
     rd_addr_mem <= four_dw ? bank_out[116 +: 12] : bank_out[84 +: 12];
     rd_below_4g <= !four_dw || (bank_out[64 +: 32] == 32'd0);

@@ -178,7 +178,7 @@ module rxb_queues
   logic [1:0]            idle;
   logic [1:0]            fast_np_ok;
   logic [1:0]            fast_pc_ok;
-  logic                  fast_ok;
+  logic [NUM_QUEUES-1:0] fast_room;
   logic                  fast_go;
   logic [1:0]            fast;
   logic                  to_wait;
@@ -214,12 +214,15 @@ module rxb_queues
       fast_np_ok[v] = idle[v] && !np_wait[v] && np_under_cap[v];
       fast_pc_ok[v] = idle[v] && (!np_wait[v] || !np_under_cap[v]);
     end
-    fast_ok = is_np ? fast_np_ok[hdr_vc] : fast_pc_ok[hdr_vc];
 
     // a queue with room for any tlp takes it without the credit compare, which keeps the
-    // admission out of the path to the window's entry registers
+    // admission out of the path to the window's entry registers. the queue state is combined
+    // first, so the header's own fields only select.
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      fast_room[q] = roomy[q] && ((q % 3 == 1) ? fast_np_ok[q / 3] : fast_pc_ok[q / 3]);
+    end
     fast_go = hdr_valid && !hdr_drop_mps && !hdr_drop_ur && (hdr_credits[8:6] == '0)
-            && ((new_onehot & roomy) != '0) && fast_ok;
+            && ((new_onehot & fast_room) != '0);
     for (int v = 0; v < NUM_VC; v++) begin
       fast[v] = fast_go && (hdr_vc == 1'(v));
     end
@@ -397,7 +400,9 @@ module rxb_queues
         pc_head <= '0;
         pc_tail <= '0;
       end else begin
-        pc_head <= pc_head + PC_W'(pop_pc[v]);
+        if (pop_pc[v]) begin
+          pc_head <= pc_head + PC_W'(1);
+        end
         pc_tail <= pc_tail + PC_W'(push_pc);
       end
     end
@@ -448,7 +453,9 @@ module rxb_queues
         clear_ptr <= '0;
       end else begin
         pc_pushes <= pc_pushes + 8'(push_pc);
-        pc_pops <= pc_pops + 8'(pop_pc[v]);
+        if (pop_pc[v]) begin
+          pc_pops <= pc_pops + 8'd1;
+        end
         if (advance || fast[v] && is_np) begin
           clear_ptr <= ptr_after(3'(3*v+1), clear_ptr);
         end
@@ -472,9 +479,6 @@ module rxb_queues
   end
 
   // prefetch selection, the next tlp of a vc in admission order
-  logic [1:0] np_first;
-  logic [1:0] np_room;
-  logic [1:0] np_ready;
   logic [1:0] pc_ready;
   logic [7:0] np_idx [NUM_VC];
   logic [7:0] pc_idx [NUM_VC];
@@ -489,32 +493,45 @@ module rxb_queues
   logic       sel_vc;
   logic       sel_np;
   logic [1:0] sel_class;
-  logic [2:0] sel_queue;
   logic [7:0] sel_idx;
   logic [1:0] pick;
 
   // refresh of a staged route
   logic       refresh_want;
+  logic       refresh_ready;
   logic       refresh_go;
   logic       refresh_vc;
   logic [STAGE_W-1:0] refresh_slot;
   logic [7:0] refresh_idx;
 
-  // header store write, one cycle after the decision
+  // header store write, two cycles after the header, so that the write in the cycle of a read
+  // is known from registers when the read is decided
+  logic [1:0]   hp_bank;
+  logic [6:0]   hp_row;
+  logic [127:0] hp_data;
   logic [1:0]   hw_bank;
   logic [6:0]   hw_row;
   logic [127:0] hw_data;
-  logic [1:0]   next_held;
-  logic [6:0]   next_held_row;
-  logic [1:0]   write_next;
+  logic [1:0]   held;
+  logic [6:0]   held_row;
+  logic [1:0]   keep;
+  logic [1:0]   park;
 
   // the read is decided a cycle ahead, so it is judged against the write buffer as it will be
-  // in the cycle of the read. an entry can be read when it will be in the sram, and its bank
-  // when no write would find the bank's buffer full. the write of the next cycle is taken for
-  // every header of this cycle, accepted or not.
-  function automatic logic readable(logic [7:0] idx, logic [1:0] write, logic [1:0] held,
-                                    logic [6:0] held_row);
-    return !(held[idx[0]] && (write[idx[0]] || (held_row == idx[7:1])));
+  // in the cycle of the read: kept (held, and this cycle's read took its bank) or parked (this
+  // cycle's write found its bank busy). an entry can be read when it will not be in the buffer,
+  // and its bank when no write would find the bank's buffer full. a read in the cycle of its
+  // own entry's write gets the data from the buffer. every term is taken from registers, so no
+  // row passes a mux before its compare.
+  assign keep = held & rd0_bank;
+  assign park = hw_bank & (rd0_bank | held);
+
+  function automatic logic readable(logic [7:0] idx, logic [1:0] kept, logic [1:0] parked,
+                                    logic [6:0] kept_row, logic [6:0] parked_row, logic [1:0] write);
+    logic b;
+    b = idx[0];
+    return !(((kept[b] || parked[b]) && write[b]) || (kept[b] && (kept_row == idx[7:1]))
+             || (parked[b] && (parked_row == idx[7:1])));
   endfunction
 
   // a staged route is read again a cycle before it turns stale, since the read is decided a
@@ -522,6 +539,7 @@ module rxb_queues
   // other no reads
   always_comb begin
     refresh_want = 1'b0;
+    refresh_ready = 1'b0;
     refresh_vc = 1'b0;
     refresh_slot = '0;
     refresh_idx = '0;
@@ -529,7 +547,9 @@ module rxb_queues
       for (int k = STAGE_DEPTH - 1; k >= 0; k--) begin
         logic [STAGE_W-1:0] slot;
         logic in_flight;
+        logic slot_ready;
         slot = stage_after(st_head[v], k);
+        slot_ready = readable(st_idx[v][slot], keep, park, held_row, hw_row, hp_bank);
         in_flight = (rd0_valid && rd0_tag[0] && (rd0_tag[11] == 1'(v)) && (rd0_tag[10:9] == slot))
                   || (rd1_valid && rd1_tag[0] && (rd1_tag[11] == 1'(v)) && (rd1_tag[10:9] == slot))
                   || (rd2_valid && rd2_tag[0] && (rd2_tag[11] == 1'(v)) && (rd2_tag[10:9] == slot))
@@ -539,40 +559,55 @@ module rxb_queues
           refresh_vc = 1'(v);
           refresh_slot = slot;
           refresh_idx = st_idx[v][slot];
+          refresh_ready = slot_ready;
         end
       end
     end
-    refresh_go = refresh_want && readable(refresh_idx, write_next, next_held, next_held_row);
+    refresh_go = refresh_want && refresh_ready;
 
     // both candidates of a vc are checked from registers; the window's np count only chooses.
     // an np read in this cycle is taken only now, so the np candidate is the one after it when
-    // it is taken and the same one when it is not.
+    // it is taken and the same one when it is not. both outcomes are prepared and the take
+    // selects between them.
     for (int v = 0; v < NUM_VC; v++) begin
       logic [PTR_W-1:0] np_after;
+      logic [1:0]       first_if;
+      logic [7:0]       idx_if [2];
+      logic [1:0]       ready_if;
+      logic [1:0]       room_if;
+      logic [1:0]       stage_if;
+      logic [1:0]       go_if;
+      logic [1:0]       want_if;
+      logic [5:0]       np_held;
+      logic [5:0]       np_limit;
       np_after = ptr_after(3'(3*v+1), next_sel[3*v+1]);
-      if (np_taken[v]) begin
-        np_first[v] = (np_after != tail[3*v+1]) && (np_after != np_clear_ptr[v]);
-        np_idx[v] = entry_of(3'(3*v+1), np_after);
-      end else begin
-        np_first[v] = np_wait[v] && np_head_clear[v];
-        np_idx[v] = entry_of(3'(3*v+1), next_sel[3*v+1]);
-      end
+      first_if[0] = np_wait[v] && np_head_clear[v];
+      first_if[1] = (np_after != tail[3*v+1]) && (np_after != np_clear_ptr[v]);
+      idx_if[0] = entry_of(3'(3*v+1), next_sel[3*v+1]);
+      idx_if[1] = entry_of(3'(3*v+1), np_after);
       pc_idx[v] = pc_head_cpl[v] ? entry_of(3'(3*v+2), next_sel[3*v+2]) : entry_of(3'(3*v), next_sel[3*v]);
-      np_ready[v] = np_first[v] && readable(np_idx[v], write_next, next_held, next_held_row);
-      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], write_next, next_held, next_held_row);
-      stage_room[v] = 4'(staged_cnt[v]) + 4'(np_taken[v]) < 4'(STAGE_DEPTH) + 4'(take[v]);
-      np_room[v] = 6'(win_np[5*v +: 5]) + 6'(staged_np[v]) + 6'(np_taken[v]) < 6'(NP_CAP) + 6'(np_left[v] || np_streak[v]);
-      np_go[v] = np_first[v] && np_room[v];
+      pc_ready[v] = pc_wait[v] && readable(pc_idx[v], keep, park, held_row, hw_row, hp_bank);
+      np_held = 6'(win_np[5*v +: 5]) + 6'(staged_np[v]);
+      np_limit = 6'(NP_CAP) + 6'(np_left[v] || np_streak[v]);
+      for (int t = 0; t < 2; t++) begin
+        ready_if[t] = first_if[t] && readable(idx_if[t], keep, park, held_row, hw_row, hp_bank);
+        room_if[t] = np_held + 6'(t) < np_limit;
+        stage_if[t] = 4'(staged_cnt[v]) + 4'(t) < 4'(STAGE_DEPTH) + 4'(take[v]);
+        go_if[t] = first_if[t] && room_if[t];
+        want_if[t] = (go_if[t] ? ready_if[t] : pc_ready[v]) && stage_if[t] && !refresh_go;
+      end
+      np_idx[v] = np_taken[v] ? idx_if[1] : idx_if[0];
+      stage_room[v] = np_taken[v] ? stage_if[1] : stage_if[0];
+      np_go[v] = np_taken[v] ? go_if[1] : go_if[0];
+      want[v] = np_taken[v] ? want_if[1] : want_if[0];
       pc_go[v] = pc_wait[v] && !np_go[v];
       cand_sel_class[v] = np_go[v] ? CLASS_NP : (pc_head_cpl[v] ? CLASS_CPL : CLASS_P);
       cand_sel_idx[v] = np_go[v] ? np_idx[v] : pc_idx[v];
-      want[v] = (np_go[v] ? np_ready[v] : pc_ready[v]) && stage_room[v] && !refresh_go;
     end
     sel_valid = want != '0;
     sel_vc = want[1] && (!want[0] || vc_turn);
     sel_np = np_go[sel_vc];
     sel_class = cand_sel_class[sel_vc];
-    sel_queue = queue_of(sel_vc, sel_class);
     sel_idx = cand_sel_idx[sel_vc];
     for (int v = 0; v < NUM_VC; v++) begin
       pick[v] = sel_valid && (sel_vc == 1'(v));
@@ -701,10 +736,12 @@ module rxb_queues
 
   // staging registers
   logic [1:0] stage_write;
+  logic [2:0] staged_base [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       stage_write[v] = rt_valid && !rt_refresh && (rt_vc == 1'(v)) && !(!cand_staged[v] && take[v]);
+      staged_base[v] = staged_cnt[v] + 3'(pop_np[v]) - 3'(take[v]);
     end
   end
 
@@ -760,7 +797,7 @@ module rxb_queues
         if (stage_write[v]) begin
           st_tail[v] <= stage_after(st_tail[v], 1);
         end
-        staged_cnt[v] <= staged_cnt[v] + 3'(pop_pc[v]) + 3'(pop_np[v]) - 3'(take[v]);
+        staged_cnt[v] <= pop_pc[v] ? staged_base[v] + 3'd1 : staged_base[v];
         staged_np[v] <= staged_np[v] + 3'(pop_np[v]) - 3'(take[v] && (cand_class[v] == CLASS_NP));
       end
     end
@@ -815,7 +852,11 @@ module rxb_queues
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      popped[q] = (sel_valid && !sel_np && (sel_queue == 3'(q))) || (np_take && (q == 3 * int'(rd0_tag[11]) + 1));
+      if (q % 3 == 1) begin
+        popped[q] = np_taken[q / 3];
+      end else begin
+        popped[q] = pop_pc[q / 3] && (pc_head_cpl[q / 3] == (q % 3 == 2));
+      end
     end
   end
 
@@ -1083,19 +1124,20 @@ module rxb_queues
   // header store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hp_bank <= '0;
       hw_bank <= '0;
     end else begin
-      hw_bank <= {accept && new_idx[0], accept && !new_idx[0]};
+      hp_bank <= {accept && new_idx[0], accept && !new_idx[0]};
+      hw_bank <= hp_bank;
     end
   end
 
   always_ff @(posedge clk) begin
-    hw_row <= new_idx[7:1];
-    hw_data <= hdr_data;
+    hp_row <= new_idx[7:1];
+    hp_data <= hdr_data;
+    hw_row <= hp_row;
+    hw_data <= hp_data;
   end
-
-  assign write_next = {hdr_valid && new_idx[0], hdr_valid && !new_idx[0]};
-
 
   rxb_hdr_store u_hdr_store (
     .clk         (clk),
@@ -1109,8 +1151,8 @@ module rxb_queues
     .rd_data       (stored_hdr),
     .rd_addr_mem   (stored_addr_mem),
     .rd_below_4g   (stored_below_4g),
-    .next_held     (next_held),
-    .next_held_row (next_held_row)
+    .held          (held),
+    .held_row      (held_row)
   );
 
   // tlp in progress on the payload lanes
@@ -1131,6 +1173,16 @@ module rxb_queues
   logic [2:0]  lane_valid;
   logic [29:0] lane_slot;
   logic [NUM_QUEUES*7-1:0] lane_commit;
+  logic [9:0]  first_slots [NUM_QUEUES][3];
+
+  // the slots of a new tlp's first three lanes in every queue, from the allocation counts alone
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int d = 0; d < 3; d++) begin
+        first_slots[q][d] = slot_of(3'(q), alloc_cnt[q][9:0] + 10'(d));
+      end
+    end
+  end
 
   always_comb begin
     old_lanes = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
@@ -1139,7 +1191,14 @@ module rxb_queues
     for (int i = 0; i < 3; i++) begin
       if (pld_new[i]) begin
         lane_valid[i] = pld_valid[i] && accept;
-        lane_slot[10*i +: 10] = slot_of(new_queue, new_cnt[9:0] + 10'(i) - 10'(old_lanes));
+        lane_slot[10*i +: 10] = '0;
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          for (int d = 0; d <= i; d++) begin
+            if (new_onehot[q] && (2'(i - d) == old_lanes)) begin
+              lane_slot[10*i +: 10] = lane_slot[10*i +: 10] | first_slots[q][d];
+            end
+          end
+        end
       end else begin
         lane_valid[i] = pld_valid[i] && cur_accepted;
         lane_slot[10*i +: 10] = slot_of(cur_queue, cur_pos[9:0] + 10'(i));

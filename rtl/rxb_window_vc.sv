@@ -94,9 +94,13 @@ module rxb_window_vc
     return addr;
   endfunction
 
-  // entries
+  // entries. the place written at the last edge joins valid and pending from its own register,
+  // so adm_valid, which comes late from the queues, ends at a few flops instead of every entry.
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] pending;
+  logic [DEPTH-1:0] valid_kept;
+  logic [DEPTH-1:0] pending_kept;
+  logic [DEPTH-1:0] placed;
   logic [DEPTH-1:0] hint_ok;
   logic [127:0]     entry_hdr [DEPTH];
   logic [1:0]       entry_class [DEPTH];
@@ -161,14 +165,12 @@ module rxb_window_vc
   // or not a tlp is admitted, because a free entry is read by nobody, so only valid and pending
   // wait for adm_valid.
   logic [DEPTH-1:0] next_free;
-  logic [DEPTH-1:0] write;
   logic [DEPTH-1:0] depart;
   logic [DEPTH-1:0] free_kept;
   logic [DEPTH-1:0] free_used;
   logic [DEPTH-1:0] lowest_kept;
   logic [DEPTH-1:0] lowest_used;
 
-  assign write = {DEPTH{adm_valid}} & next_free;
   assign free_kept = ~valid | depart;
   assign free_used = free_kept & ~next_free;
 
@@ -245,11 +247,13 @@ module rxb_window_vc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fresh <= '0;
+      placed <= '0;
     end else begin
-      fresh <= write;
+      placed <= next_free;
     end
   end
+
+  assign fresh = {DEPTH{admitted}} & placed;
 
   always_ff @(posedge clk) begin
     fresh_dest <= adm_dest;
@@ -333,17 +337,20 @@ module rxb_window_vc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
-      pending <= '0;
+      valid_kept <= '0;
+      pending_kept <= '0;
     end else begin
-      valid <= (valid & ~depart) | write;
+      valid_kept <= valid & ~depart;
       if (reject_now) begin
-        pending <= valid | write;
+        pending_kept <= valid;
       end else begin
-        pending <= (pending & ~take) | write;
+        pending_kept <= pending & ~take;
       end
     end
   end
+
+  assign valid = valid_kept | fresh;
+  assign pending = pending_kept | fresh;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin

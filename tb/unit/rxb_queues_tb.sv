@@ -198,6 +198,7 @@ module rxb_queues_tb;
   int n_two_rel = 0;
   int n_bank_wait = 0;
   int n_refresh = 0;
+  int n_parked_read = 0;
   int n_new_table = 0;
   int max_wq = 0;
   int n_wide_beats = 0;
@@ -723,6 +724,10 @@ module rxb_queues_tb;
       if (dut.refresh_go) begin
         n_refresh++;
       end
+      // a header read in the cycle of its own entry's write, served from the write buffer
+      if (dut.rd1_valid && dut.u_hdr_store.rd_parked) begin
+        n_parked_read++;
+      end
       if (int'(dut.u_pld_store.g_queue[0].count) > max_wq) begin
         max_wq = int'(dut.u_pld_store.g_queue[0].count);
       end
@@ -883,10 +888,10 @@ module rxb_queues_tb;
       fail($sformatf("error counts mps %0d/%0d ur %0d/%0d overflow %0d/%0d len %0d/%0d", got_mps, exp_mps,
         got_ur, exp_ur, got_overflow, exp_overflow, got_len, exp_len));
     end
-    $display("tlps %0d fast %0d slow %0d bypass %0d double releases %0d bank waits %0d refreshes %0d new table %0d wide beats %0d write queue max %0d",
-      tlps.size(), n_fast, n_slow, n_bypass, n_two_rel, n_bank_wait, n_refresh, n_new_table, n_wide_beats, max_wq);
+    $display("tlps %0d fast %0d slow %0d bypass %0d double releases %0d bank waits %0d refreshes %0d parked reads %0d new table %0d wide beats %0d write queue max %0d",
+      tlps.size(), n_fast, n_slow, n_bypass, n_two_rel, n_bank_wait, n_refresh, n_parked_read, n_new_table, n_wide_beats, max_wq);
     $display("errors mps %0d ur %0d overflow %0d len %0d", got_mps, got_ur, got_overflow, got_len);
-    if (n_fast == 0 || n_slow == 0 || n_bypass == 0 || n_two_rel == 0 || n_bank_wait == 0 || n_refresh == 0 || n_new_table == 0
+    if (n_fast == 0 || n_slow == 0 || n_bypass == 0 || n_two_rel == 0 || n_bank_wait == 0 || n_refresh == 0 || n_parked_read == 0 || n_new_table == 0
         || n_wide_beats == 0 || exp_overflow == 0) begin
       fail("a case was not reached");
     end
