@@ -111,11 +111,22 @@ Consecutive slots of a queue lie in consecutive SRAMs, and a TLP takes only
 the slots that it fills, so a stream of one queue writes all four SRAMs evenly
 whatever its TLP lengths. (Reserving a digest slot for every TLP would leave one
 SRAM unwritten by a stream of TLPs of 3 mod 4 data credits, and overload the
-other three.) Where a TLP of one queue
-ends and one of another queue starts, two slots can fall in the same SRAM, and a
-short write queue in front of each SRAM absorbs that. Up to three slots complete
-in one beat (three DW carried from the previous beat and eight new ones), so the
-write queues take three slots a cycle.
+other three.) Where TLPs of different queues meet within a few beats, one SRAM can receive
+more slots than its write cycles take. A write queue in front of each SRAM
+holds six slots in two banks of three, and pushes and writes alternate between
+the banks. Well-formed TLPs leave at most five slots waiting for one SRAM, and
+a TLP that ends short of its Length can add one. A lane that finds its queue
+full is dropped and its slot still counts, which only a run of short TLPs can
+cause. Up to three slots complete in one beat (three DW carried from the
+previous beat and eight new ones), and at most two of them fall in one SRAM.
+
+Note that a run of short TLPs to one queue can fill a write queue: a TLP that
+ends short of its Length keeps its unwritten slots in the queue's turn, so one
+DW a beat to one queue puts a lane a cycle on one SRAM, which takes one every
+two cycles. After about a dozen such TLPs, lanes of well-formed TLPs to that
+SRAM are lost and their slots are read with stale data until the run ends. The
+port recovers by itself. Dropping a TLP as an overflow while a write queue
+holds more than three slots would close this, and is not yet built.
 
 A TLP takes one header credit and one data credit for every 16 bytes of
 payload by Length. It occupies one header entry and the slots that its payload
@@ -190,6 +201,16 @@ cap, so that non-posted requests that wait for credit never stop the others. A
 non-posted request admitted after a younger posted request or completion is
 treated as younger, which the ordering rules allow. Window age is admission
 order.
+
+Waiting TLPs are read ahead into four staging places a VC, four cycles from
+the read decision to admission, so a freed place is refilled in the next
+cycle. The read of a header bank is decided a cycle before it is made, so the
+SRAM pins come from registers. The header store writes an arriving header a
+cycle after it is decided, and a read that meets the write of its own entry
+takes the header from the write buffer. A non-posted read is chosen a cycle
+ahead on the expectation that the window's non-posted count falls, and is
+taken in its read cycle only if the count of that cycle leaves room; otherwise
+the read is dropped after the SRAM and chosen again.
 
 At admission the entry's rows of the age and blocking matrices are written.
 Only the upper half of each matrix is stored. For a pair of entries the age bit
