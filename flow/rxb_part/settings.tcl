@@ -1,14 +1,14 @@
 set level rxb_part
 set sram_masters {fakeram_256x128 fakeram7_128x64}
 
-# Outline from the synthesis at a window depth of 18: 23,763 um2 of scan
-# netlist cells after placement repair. With 8 to 24% growth to routing, the
-# SRAMs' 7,063 um2 and the taps, a routed 54% lies inside that range on a core
-# of about 64,600 um2, which leaves room for the two-position route. The die
-# stays near 2:1 when the partition height is four widths plus 20 um (eight
-# partitions, the west column and the spine), which gives 126 x 524 um.
-set die_width 126.0
-set die_height 524.0
+# Outline from the synthesis of commit 2bbb656: 24,770 um2 with the SRAMs,
+# about 20,500 um2 of scan netlist cells after placement repair. With 8 to 24%
+# growth to routing, the SRAMs' 7,063 um2 and the taps, a routed 54% lies
+# inside that range on a core of about 57,500 um2. The die stays near 2:1 when
+# the partition height is four widths plus 20 um (eight partitions, the west
+# column and the spine), which gives 119 x 496 um.
+set die_width 119.0
+set die_height 496.0
 set core_margin 1.08
 set target_utilization 54.0
 set growth_range {8 24}
