@@ -395,24 +395,24 @@ Floorplan
    * - item
      - size or place
    * - die
-     - 1,108 x 554 um
+     - 1,052 x 526 um
    * - west column
      - x 0 to 50 um: register port, clock control, reset synchronizer
    * - keep-out
      - x 5 to 45 um, y 40 to 80 um, no placement and no routing on M1 to M7
    * - partitions
-     - 126 x 524 um each, from x = 54 um with 6 um channels, y 4 to 528 um
+     - 119 x 496 um each, from x = 54 um with 6 um channels, y 4 to 500 um
    * - spine
-     - y 532 to 554 um: allocator and credit counters between partitions 3 and 4, `ecr` input registers and answer registers above each partition, clock trunk and gates
+     - y 504 to 526 um: allocator and credit counters between partitions 3 and 4, `ecr` input registers and answer registers above each partition, clock trunk and gates
 
-The width is 50 + 4 + 8 x 126 + 7 x 6 + 4 = 1,108 um and the height 4 + 524 +
-4 + 22 = 554 um, 2:1. The partition height is four partition widths plus 20 um,
+The width is 50 + 4 + 8 x 119 + 7 x 6 + 4 = 1,052 um and the height 4 + 496 +
+4 + 22 = 526 um, 2:1. The partition height is four partition widths plus 20 um,
 which keeps the die at 2:1 whatever the partition's size. Each port's stream enters on the south edge right
 below its partition and leaves on the north edge right above it, and the die
 pins of port `p` lie over partition `p` in the partition's pin order, so the
 top joins them with straight vertical wires. The south edge holds 290 pins a
 port (265 ingress inputs, `rx_ready` and 24 UpdateFC outputs), 2,320 in all, placed
-at a pitch of 0.24 um over the 126 um of each partition. The north edge holds 298 a port
+at a pitch of 0.24 um over the 119 um of each partition. The north edge holds 298 a port
 (272 TLP output pins and 26 egress credit pins), 2,384 in all. The west edge
 holds the 106 pins of the register port, clocks, resets and test.
 
@@ -422,8 +422,8 @@ against the east and west edges, the west column mirrored so that all pins
 face a centre channel of about 30 um, and the header SRAMs (16.72 x 21.6 um)
 above them in the same arrangement. The window and egress logic fill the
 north part and meet the spine. The SRAM stack is 2 x 84 + 2 x 21.6 = 211 um
-of the 524 um height, from y = 40 um, and the channel between the columns is
-about 90 um wide. The macros take 7,063 um2 of the partition's 66,024 um2.
+of the 496 um height, from y = 40 um, and the channel between the columns is
+about 90 um wide. The macros take 7,063 um2 of the partition's 59,024 um2.
 
 The partition is sized so that the routed partition is at 54% utilization
 (cells, taps and macros over the core), allowing 8 to 24% of growth in cell
@@ -432,19 +432,27 @@ gave 20,159 um2 of cells and 23,309 flops. Scan flops add 0.073 um2 a flop, so
 the scan netlist has 21,860 um2, and with 16% growth, the SRAMs and the taps a
 routed 54% needs a core of about 60,400 um2, hence 122 x 508 um at first.
 At a window depth of 18 the placed cells grew to 23,763 um2, and the outline
-became 126 x 524 um so that a routed 54% lies within 8 to 24% of growth. The
-planned 74 x 314 um could not hold the cells.
+became 126 x 524 um so that a routed 54% lies within 8 to 24% of growth. After
+the size reduction of commit 2bbb656 the synthesized partition has 24,770 um2
+with its SRAMs and places at 20,554 um2 of cells, so the outline is 119 x 496
+um (48.2% placed, 51.1 to 56.8% routed after 8 to 24% of growth). The planned
+74 x 314 um could not hold the cells.
 
 Size
 ~~~~
 
-The requirements estimate 24,000 cells a partition and the plan 29,500. The
-first synthesis has 166,618 cells, of which about 14,500 are buffers from the
-speed mapping, and 23,309 flops: the stored headers of the window and the
-departure queue, the per-entry records and payload write queues of the queue
-unit, and the route table. The size is open. The flops set a floor that no
-window depth removes, and the reduction is work on the queue, egress and
-window storage (clock-gated entry registers, shallower write queues).
+The requirements estimate 24,000 cells a partition and the plan 29,500, and
+sign-off allows 1.5 times the planned 48,000. The first synthesis had 181,852
+cells and 26,085 flops at a window depth of 18. Cheaper read and write
+structures in the payload store, the egress, the window, the route decode and
+the queue unit brought it to 134,734 cells and 23,839 flops at commit 2bbb656,
+with every testbench figure unchanged. The size is still open, at 1.87 times
+the bar. The window's 128-bit headers (4,608 flops), the payload write
+queues, the departure queue and the slot buffer hold most of the flops, and
+each of them is needed by the throughput targets. A flop costs about three
+cells here, because the kit's flops have only an inverted output and no
+enable. Clock gates from synthesis took 18% off the cells but left the tree
+with 412 ps of skew, so they are not used.
 
 Scan and clock trees in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
