@@ -8,6 +8,7 @@ module rxb_hdr_store (
   input  logic [1:0]   rd_valid,
   input  logic [6:0]   rd_row,
   output logic [127:0] rd_data,
+  output logic [31:0]  rd_addr_high,
   output logic [11:0]  rd_addr_mem,
   output logic         rd_below_4g,
   output logic [1:0]   held,
@@ -83,8 +84,9 @@ module rxb_hdr_store (
   );
 
   // the read data is registered before the route lookup, since the sram access leaves too
-  // little of the cycle for it. A[31:20] is registered as well, already chosen by the header
-  // size, because the access leaves room for that choice and the route cycle does not.
+  // little of the cycle for it. A[63:32] and A[31:20] are registered as well, already chosen
+  // by the header size, because the access leaves room for that choice and the route cycle
+  // does not.
   // a read that meets the write of its own row parks that write, so its data is taken from
   // the buffer in the next cycle.
   logic         rd_bank;
@@ -99,6 +101,7 @@ module rxb_hdr_store (
     rd_bank <= rd_valid[1];
     rd_parked <= ((rd_valid & wr_valid) != '0) && (wr_row == rd_row);
     rd_data <= bank_out;
+    rd_addr_high <= four_dw ? bank_out[64 +: 32] : 32'd0;
     rd_addr_mem <= four_dw ? bank_out[116 +: 12] : bank_out[84 +: 12];
     rd_below_4g <= !four_dw || (bank_out[64 +: 32] == 32'd0);
   end

@@ -307,21 +307,28 @@ module rxb_ingress
   assign mps_dw = cfg_mps[1] ? 11'd128 : (cfg_mps[0] ? 11'd64 : 11'd32);
   assign over_mps = (payload_dw > mps_dw);
 
-  // route inputs, chosen by the header position and size a cycle ahead of the compares
+  // route keys, chosen by the header position and size in the framing cycle. the window
+  // compares run in this cycle too, and only their match bits are registered, because the
+  // keys fan out to all eight port decoders and a register of the keys leaves too little of
+  // the route cycle for that wire.
   localparam int TAG_W = 13;
 
   logic [31:0]      head_dw2;
   logic [11:0]      head_dw3_high;
+  logic [31:0]      key_high;
+  logic [11:0]      key_mem;
+  logic             key_below_4g;
   logic             head_valid_s2;
   logic             upper_s2;
   logic [31:0]      dw0_s2;
   logic [31:0]      dw2_s2;
-  logic [11:0]      addr_mem_s2;
-  logic             below_4g_s2;
   logic [TAG_W-1:0] tag_s2;
 
   assign head_dw2 = sop_dw4_q ? data_q[223:192] : data_q[95:64];
   assign head_dw3_high = sop_dw4_q ? data_q[255:244] : data_q[127:116];
+  assign key_high = four_dw ? head_dw2 : 32'd0;
+  assign key_mem = four_dw ? head_dw3_high : head_dw2[31:20];
+  assign key_below_4g = !four_dw || (head_dw2 == 32'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,13 +342,11 @@ module rxb_ingress
     upper_s2 <= sop_dw4_q;
     dw0_s2 <= head;
     dw2_s2 <= head_dw2;
-    addr_mem_s2 <= four_dw ? head_dw3_high : head_dw2[31:20];
-    below_4g_s2 <= !four_dw || (head_dw2 == 32'd0);
     tag_s2 <= {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
   end
 
   // header out of the framing register. DW0 and DW2 come from registers of their own so that
-  // the decode and the window compares start at flops, and DW3 of a 3 DW header is cleared.
+  // the decode starts at flops, and DW3 of a 3 DW header is cleared.
   logic [31:0]      dw1_s2;
   logic [31:0]      dw3_s2;
   logic [127:0]     route_hdr;
@@ -353,16 +358,19 @@ module rxb_ingress
   assign route_hdr = {dw0_s2[29] ? dw3_s2 : 32'd0, dw2_s2, dw1_s2, dw0_s2};
 
   rxb_route #(
-    .TAG_W      (TAG_W),
-    .ADDR_GIVEN (1)
+    .TAG_W       (TAG_W),
+    .ADDR_GIVEN  (1),
+    .MATCH_AHEAD (1)
   ) u_route (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (head_valid_s2),
     .in_hdr         (route_hdr),
     .in_upper       (1'b0),
-    .in_addr_mem    (addr_mem_s2),
-    .in_below_4g    (below_4g_s2),
+    .in_addr_high   (key_high),
+    .in_addr_mem    (key_mem),
+    .in_addr_io     (head_dw2[31:12]),
+    .in_below_4g    (key_below_4g),
     .in_tag         (tag_s2),
     .port_id        (port_id),
     .cfg_upstream   (cfg_upstream),

@@ -462,11 +462,20 @@ module rxb_queues
       end
     end
 
+    // the entry at the tail takes the stamp in every cycle, so the late push only moves the
+    // tail. the tail entry belongs to a waiting np only when every entry does, and then the
+    // queue is full and takes no push.
+    logic tail_live;
+
+    assign tail_live = (tail[3*v+1] ^ clear_ptr) == PTR_W'(NP_DEPTH);
+
     always_ff @(posedge clk) begin
-      if (push_np) begin
+      if (!tail_live) begin
         np_stamp[tail[3*v+1][$clog2(NP_DEPTH)-1:0]] <= pc_pushes;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_np && tail_live));
 
     assign np_head_clear[v] = next_sel[3*v+1] != clear_ptr;
     assign np_clear_ptr[v] = clear_ptr;
@@ -670,6 +679,7 @@ module rxb_queues
 
   // header read, registered out of the bank, then a second route lookup
   logic [127:0]       stored_hdr;
+  logic [31:0]        stored_addr_high;
   logic [11:0]        stored_addr_mem;
   logic               stored_below_4g;
   logic [TAG_W-1:0]   route_tag;
@@ -721,7 +731,9 @@ module rxb_queues
     .in_valid       (rd2_valid),
     .in_hdr         (stored_hdr),
     .in_upper       (1'b0),
+    .in_addr_high   (stored_addr_high),
     .in_addr_mem    (stored_addr_mem),
+    .in_addr_io     (stored_hdr[95:76]),
     .in_below_4g    (stored_below_4g),
     .in_tag         (route_tag),
     .port_id        (port_id),
@@ -1149,6 +1161,7 @@ module rxb_queues
     .rd_valid      (rd0_bank),
     .rd_row        (rd0_tag[8:2]),
     .rd_data       (stored_hdr),
+    .rd_addr_high  (stored_addr_high),
     .rd_addr_mem   (stored_addr_mem),
     .rd_below_4g   (stored_below_4g),
     .held          (held),

@@ -4,14 +4,17 @@ module rxb_route
   parameter int TAG_W = 1,
   parameter int HALVES = 1,
   parameter int STAGES = 1,
-  parameter bit ADDR_GIVEN = 0
+  parameter bit ADDR_GIVEN = 0,
+  parameter bit MATCH_AHEAD = 0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    in_valid,
   input  logic [128*HALVES-1:0]   in_hdr,
   input  logic                    in_upper,
+  input  logic [32*HALVES-1:0]    in_addr_high,
   input  logic [12*HALVES-1:0]    in_addr_mem,
+  input  logic [20*HALVES-1:0]    in_addr_io,
   input  logic [HALVES-1:0]       in_below_4g,
   input  logic [TAG_W-1:0]        in_tag,
   input  logic [2:0]              port_id,
@@ -26,42 +29,56 @@ module rxb_route
 
   // header position, chosen ahead of the window compares
   logic [127:0]      head;
+  logic [31:0]       addr_high;
   logic [11:0]       addr_mem;
+  logic [19:0]       addr_io;
   logic              below_4g;
+  logic [31:0]       half_addr_high [HALVES];
   logic [11:0]       half_addr_mem [HALVES];
+  logic [19:0]       half_addr_io [HALVES];
   logic              half_below_4g [HALVES];
 
-  // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2. A source that registers the
-  // header can give A[31:20] already chosen, which takes the header size off this cycle.
+  // A[63:32] in DW2 of a 4 DW header, A[31:20] in DW3 or DW2, the I/O address and bus number
+  // in DW2. A source that registers the header can give these already chosen by the header
+  // size, which takes the size off the compare path.
   for (genvar h = 0; h < HALVES; h++) begin : g_half
     if (ADDR_GIVEN) begin : g_addr_given
+      assign half_addr_high[h] = in_addr_high[32*h +: 32];
       assign half_addr_mem[h] = in_addr_mem[12*h +: 12];
+      assign half_addr_io[h] = in_addr_io[20*h +: 20];
       assign half_below_4g[h] = in_below_4g[h];
     end else begin : g_addr_here
       logic four_dw;
 
       assign four_dw = in_hdr[128*h+29];
+      assign half_addr_high[h] = four_dw ? in_hdr[128*h+64 +: 32] : 32'd0;
       assign half_addr_mem[h] = four_dw ? in_hdr[128*h+116 +: 12] : in_hdr[128*h+84 +: 12];
+      assign half_addr_io[h] = in_hdr[128*h+76 +: 20];
       assign half_below_4g[h] = !four_dw || (in_hdr[128*h+64 +: 32] == 32'd0);
     end
   end
 
   if (HALVES == 2) begin : g_head_select
     assign head = in_upper ? in_hdr[255:128] : in_hdr[127:0];
+    assign addr_high = in_upper ? half_addr_high[1] : half_addr_high[0];
     assign addr_mem = in_upper ? half_addr_mem[1] : half_addr_mem[0];
+    assign addr_io = in_upper ? half_addr_io[1] : half_addr_io[0];
     assign below_4g = in_upper ? half_below_4g[1] : half_below_4g[0];
   end else begin : g_head_only
     assign head = in_hdr[127:0];
+    assign addr_high = half_addr_high[0];
     assign addr_mem = half_addr_mem[0];
+    assign addr_io = half_addr_io[0];
     assign below_4g = half_below_4g[0];
   end
 
-  // inverted keys for the port compares, A[63:32] cleared below 4 GB
+  // inverted keys for the port compares. A[63:32] of a 4 DW header below 4 GB is zero, the
+  // same key as a 3 DW header, so below_4g is needed only by the 32-bit window.
   logic [43:0] addr_n;
   logic [19:0] addr_io_n;
 
-  assign addr_n = ~{head[95:64] & {32{!below_4g}}, addr_mem};
-  assign addr_io_n = ~head[95:76];
+  assign addr_n = ~{addr_high, addr_mem};
+  assign addr_io_n = ~addr_io;
 
   logic [NUM_PORTS-1:0] mem_hit;
   logic [NUM_PORTS-1:0] pref_hit;
@@ -81,7 +98,9 @@ module rxb_route
     );
   end
 
-  // match register, which moves the compares a cycle ahead of the priority encode
+  // match register, which moves the compares a cycle ahead of the priority encode. With
+  // MATCH_AHEAD the address keys come a cycle ahead of the header, tag and valid, and only
+  // the compares are registered.
   logic                 mid_valid;
   logic [127:0]         mid_hdr;
   logic [TAG_W-1:0]     mid_tag;
@@ -102,6 +121,17 @@ module rxb_route
     always_ff @(posedge clk) begin
       mid_hdr <= head;
       mid_tag <= in_tag;
+      mid_mem_hit <= mem_hit;
+      mid_pref_hit <= pref_hit;
+      mid_io_hit <= io_hit;
+      mid_bus_hit <= bus_hit;
+    end
+  end else if (MATCH_AHEAD) begin : g_match_ahead
+    assign mid_valid = in_valid;
+    assign mid_hdr = head;
+    assign mid_tag = in_tag;
+
+    always_ff @(posedge clk) begin
       mid_mem_hit <= mem_hit;
       mid_pref_hit <= pref_hit;
       mid_io_hit <= io_hit;

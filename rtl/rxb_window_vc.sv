@@ -477,33 +477,40 @@ module rxb_window_vc
   logic       np_in;
   logic       np_soon_armed;
   logic       np_soon;
-  logic [4:0] np_up;
-  logic [4:0] np_down;
+  logic [4:0] np_if_soon;
+  logic [4:0] np_if_not;
 
-  // the answer pins arrive late, so they only select among counts prepared from registers
+  // The answer pins arrive late, so they only select between counts prepared from registers.
+  // The select and its register are a module of their own because synthesis keeps the
+  // hierarchy, which stops it from folding the pins back into the count adder.
   assign np_in = adm_valid & (adm_class == CLASS_NP);
   assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & (stage_class[STAGES-2] == CLASS_NP);
   assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
-  assign np_up = np_count + 5'd1;
-  assign np_down = np_count - 5'd1;
+  assign np_if_soon = np_in ? np_count : np_count - 5'd1;
+  assign np_if_not = np_in ? np_count + 5'd1 : np_count;
+
+  rxb_late_count #(
+    .WIDTH (5)
+  ) u_np_count (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .late_select   (np_soon),
+    .when_selected (np_if_soon),
+    .otherwise     (np_if_not),
+    .count         (np_count)
+  );
 
   assign flight_kept = flight_count - 3'(answer_live);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 5'(DEPTH);
-      np_count <= '0;
       flight_count <= '0;
     end else begin
       if (adm_valid & ~grant_now) begin
         free_count <= free_count - 5'd1;
       end else if (grant_now & ~adm_valid) begin
         free_count <= free_count + 5'd1;
-      end
-      if (np_in & ~np_soon) begin
-        np_count <= np_up;
-      end else if (np_soon & ~np_in) begin
-        np_count <= np_down;
       end
       if (reject_now) begin
         flight_count <= '0;

@@ -18,15 +18,21 @@ module rxb_route_tb;
   logic [2:0]       cfg_upstream;
   logic [8*168-1:0] cfg_route;
 
-  // one lookup stage, two stages on a header or on a beat, and one stage with A[31:20] and the
-  // 4 GB flag given by the source, as both instances in the partition use it
-  logic             out_valid [4];
-  logic [127:0]     out_hdr [4];
-  logic [TAG_W-1:0] out_tag [4];
-  logic [2:0]       out_dest [4];
-  logic             out_unroutable [4];
+  // one lookup stage, two stages on a header or on a beat, one stage with the address keys
+  // given by the source as the slow path uses it, and the keys given a cycle ahead of the
+  // header as the ingress uses it
+  logic             out_valid [5];
+  logic [127:0]     out_hdr [5];
+  logic [TAG_W-1:0] out_tag [5];
+  logic [2:0]       out_dest [5];
+  logic             out_unroutable [5];
+  logic [31:0]      in_addr_high;
   logic [11:0]      in_addr_mem;
+  logic [19:0]      in_addr_io;
   logic             in_below_4g;
+  logic             ahead_valid;
+  logic [127:0]     ahead_hdr;
+  logic [TAG_W-1:0] ahead_tag;
 
   rxb_route #(
     .TAG_W  (TAG_W),
@@ -100,7 +106,9 @@ module rxb_route_tb;
     .in_valid       (in_valid),
     .in_hdr         (in_hdr),
     .in_upper       (1'b0),
+    .in_addr_high   (in_addr_high),
     .in_addr_mem    (in_addr_mem),
+    .in_addr_io     (in_addr_io),
     .in_below_4g    (in_below_4g),
     .in_tag         (in_tag),
     .port_id        (port_id),
@@ -113,8 +121,49 @@ module rxb_route_tb;
     .out_unroutable (out_unroutable[3])
   );
 
+  rxb_route #(
+    .TAG_W       (TAG_W),
+    .ADDR_GIVEN  (1),
+    .MATCH_AHEAD (1)
+  ) dut_ahead (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (ahead_valid),
+    .in_hdr         (ahead_hdr),
+    .in_upper       (1'b0),
+    .in_addr_high   (in_addr_high),
+    .in_addr_mem    (in_addr_mem),
+    .in_addr_io     (in_addr_io),
+    .in_below_4g    (in_below_4g),
+    .in_tag         (ahead_tag),
+    .port_id        (port_id),
+    .cfg_upstream   (cfg_upstream),
+    .cfg_route      (cfg_route),
+    .out_valid      (out_valid[4]),
+    .out_hdr        (out_hdr[4]),
+    .out_tag        (out_tag[4]),
+    .out_dest       (out_dest[4]),
+    .out_unroutable (out_unroutable[4])
+  );
+
   assign in_addr_mem = in_hdr[29] ? in_hdr[127:116] : in_hdr[95:84];
   assign in_below_4g = !in_hdr[29] || (in_hdr[95:64] == 32'd0);
+  assign in_addr_high = in_hdr[29] ? in_hdr[95:64] : 32'd0;
+  assign in_addr_io = in_hdr[95:76];
+
+  // header, tag and valid a cycle behind the keys
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_hdr <= in_hdr;
+    ahead_tag <= in_tag;
+  end
 
   initial begin
     clk = 1'b0;
@@ -177,7 +226,7 @@ module rxb_route_tb;
     repeat (4) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
-    for (int d = 0; d < 4; d++) begin
+    for (int d = 0; d < 5; d++) begin
       if (out_valid[d] !== 1'b0) begin
         errors++;
         $display("ERROR dut %0d: out_valid not clear after reset", d);
@@ -226,7 +275,8 @@ module rxb_route_tb;
       if (expected[1].valid) begin
         check(1, c, expected[1]);
         check(2, c, expected[1]);
-      end else if (out_valid[1] !== 1'b0 || out_valid[2] !== 1'b0) begin
+        check(4, c, expected[1]);
+      end else if (out_valid[1] !== 1'b0 || out_valid[2] !== 1'b0 || out_valid[4] !== 1'b0) begin
         errors++;
         $display("ERROR cycle %0d: out_valid without a request", c);
       end
