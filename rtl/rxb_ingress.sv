@@ -56,6 +56,26 @@ module rxb_ingress
     eop_dw_q <= rx_eop_dw;
   end
 
+  // Route keys are chosen by the header position and size ahead of the input register,
+  // where the pins leave time for two mux levels. The framing cycle then has only the wire
+  // to the route table and the window compares.
+  logic        pin_four_dw;
+  logic [31:0] pin_dw2;
+  logic [11:0] pin_dw3_high;
+  logic [31:0] key_high_q;
+  logic [11:0] key_mem_q;
+  logic [19:0] key_io_q;
+
+  assign pin_four_dw = rx_sop_dw4 ? rx_data[157] : rx_data[29];
+  assign pin_dw2 = rx_sop_dw4 ? rx_data[223:192] : rx_data[95:64];
+  assign pin_dw3_high = rx_sop_dw4 ? rx_data[255:244] : rx_data[127:116];
+
+  always_ff @(posedge clk) begin
+    key_high_q <= pin_four_dw ? pin_dw2 : 32'd0;
+    key_mem_q <= pin_four_dw ? pin_dw3_high : pin_dw2[31:20];
+    key_io_q <= pin_dw2[31:12];
+  end
+
   // framing state of the TLP in progress
   logic        in_tlp;
   logic        shifted;
@@ -307,28 +327,22 @@ module rxb_ingress
   assign mps_dw = cfg_mps[1] ? 11'd128 : (cfg_mps[0] ? 11'd64 : 11'd32);
   assign over_mps = (payload_dw > mps_dw);
 
-  // route keys, chosen by the header position and size in the framing cycle. the window
-  // compares run in this cycle too, and only their match bits are registered, because the
-  // keys fan out to all eight port decoders and a register of the keys leaves too little of
-  // the route cycle for that wire.
-  localparam int TAG_W = 13;
+  // The window compares run in the framing cycle and only their match bits are registered,
+  // because the keys fan out to all eight port decoders next to the route table. A[63:32] is
+  // zero below 4 GB and for a 3 DW header alike, which gives the 4 GB flag.
+  localparam int TAG_W = 12;
 
   logic [31:0]      head_dw2;
-  logic [11:0]      head_dw3_high;
-  logic [31:0]      key_high;
-  logic [11:0]      key_mem;
   logic             key_below_4g;
   logic             head_valid_s2;
   logic             upper_s2;
   logic [31:0]      dw0_s2;
   logic [31:0]      dw2_s2;
+  logic [2:0]       tc_s2;
   logic [TAG_W-1:0] tag_s2;
 
   assign head_dw2 = sop_dw4_q ? data_q[223:192] : data_q[95:64];
-  assign head_dw3_high = sop_dw4_q ? data_q[255:244] : data_q[127:116];
-  assign key_high = four_dw ? head_dw2 : 32'd0;
-  assign key_mem = four_dw ? head_dw3_high : head_dw2[31:20];
-  assign key_below_4g = !four_dw || (head_dw2 == 32'd0);
+  assign key_below_4g = (key_high_q == 32'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,7 +356,8 @@ module rxb_ingress
     upper_s2 <= sop_dw4_q;
     dw0_s2 <= head;
     dw2_s2 <= head_dw2;
-    tag_s2 <= {cfg_tc_vc[head[22:20]], tlp_class, credits, over_mps};
+    tc_s2 <= head[22:20];
+    tag_s2 <= {tlp_class, credits, over_mps};
   end
 
   // header out of the framing register. DW0 and DW2 come from registers of their own so that
@@ -351,6 +366,7 @@ module rxb_ingress
   logic [31:0]      dw3_s2;
   logic [127:0]     route_hdr;
   logic [TAG_W-1:0] tag_s3;
+  logic             vc_s3;
   logic             unroutable;
 
   assign dw1_s2 = upper_s2 ? beat_s2[191:160] : beat_s2[63:32];
@@ -367,9 +383,9 @@ module rxb_ingress
     .in_valid       (head_valid_s2),
     .in_hdr         (route_hdr),
     .in_upper       (1'b0),
-    .in_addr_high   (key_high),
-    .in_addr_mem    (key_mem),
-    .in_addr_io     (head_dw2[31:12]),
+    .in_addr_high   (key_high_q),
+    .in_addr_mem    (key_mem_q),
+    .in_addr_io     (key_io_q),
     .in_below_4g    (key_below_4g),
     .in_tag         (tag_s2),
     .port_id        (port_id),
@@ -382,7 +398,13 @@ module rxb_ingress
     .out_unroutable (unroutable)
   );
 
-  assign hdr_vc = tag_s3[12];
+  // the vc is looked up in the route cycle, which has the time for the wire to the register
+  // block
+  always_ff @(posedge clk) begin
+    vc_s3 <= cfg_tc_vc[tc_s2];
+  end
+
+  assign hdr_vc = vc_s3;
   assign hdr_class = tag_s3[11:10];
   assign hdr_credits = tag_s3[9:1];
   assign hdr_drop_mps = tag_s3[0];

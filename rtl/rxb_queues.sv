@@ -407,11 +407,19 @@ module rxb_queues
       end
     end
 
+    // the tail entry takes the class in every cycle, so the late push only moves the tail. it
+    // belongs to a waiting tlp only when both queues are full, and then neither takes a push.
+    logic pc_write;
+
+    assign pc_write = (hdr_free[3*v] != '0) || (hdr_free[3*v+2] != '0);
+
     always_ff @(posedge clk) begin
-      if (push_pc) begin
+      if (pc_write) begin
         pc_cpl[pc_tail] <= hdr_class == CLASS_CPL;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_pc && !pc_write));
 
     // the class at the head is read a cycle ahead for both head positions that the next cycle
     // can have, with the write of this cycle passed through, so the selection sees a register
@@ -421,8 +429,8 @@ module rxb_queues
     logic [PC_W-1:0] head_after;
 
     assign head_after = pc_head + PC_W'(1);
-    assign at_head = push_pc && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
-    assign at_next = push_pc && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
+    assign at_head = pc_write && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
+    assign at_next = pc_write && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
 
     always_ff @(posedge clk) begin
       head_cpl <= pop_pc[v] ? at_next : at_head;

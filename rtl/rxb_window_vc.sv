@@ -477,41 +477,56 @@ module rxb_window_vc
   logic       np_in;
   logic       np_soon_armed;
   logic       np_soon;
-  logic [4:0] np_if_soon;
-  logic [4:0] np_if_not;
+  logic [4:0] np_up;
+  logic [4:0] np_down;
 
-  // The answer pins arrive late, so they only select between counts prepared from registers.
-  // The select and its register are a module of their own because synthesis keeps the
-  // hierarchy, which stops it from folding the pins back into the count adder.
+  // The admission and the answer pins arrive late, so they only select between counts
+  // prepared from the register. The select and its register are a module of their own
+  // because synthesis keeps the hierarchy, which stops it from folding the late steps back
+  // into the count adder.
   assign np_in = adm_valid & (adm_class == CLASS_NP);
   assign np_soon_armed = stage_valid[STAGES-2] & ~stage_cancel[STAGES-2] & ~reject_now & (stage_class[STAGES-2] == CLASS_NP);
   assign np_soon = gnt_valid & gnt_granted & np_soon_armed;
-  assign np_if_soon = np_in ? np_count : np_count - 5'd1;
-  assign np_if_not = np_in ? np_count + 5'd1 : np_count;
+  assign np_up = np_count + 5'd1;
+  assign np_down = np_count - 5'd1;
 
   rxb_late_count #(
     .WIDTH (5)
   ) u_np_count (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .late_select   (np_soon),
-    .when_selected (np_if_soon),
-    .otherwise     (np_if_not),
-    .count         (np_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .step_up    (np_in),
+    .step_down  (np_soon),
+    .count_up   (np_up),
+    .count_down (np_down),
+    .count      (np_count)
+  );
+
+  logic [4:0] free_up;
+  logic [4:0] free_down;
+
+  assign free_up = free_count + 5'd1;
+  assign free_down = free_count - 5'd1;
+
+  rxb_late_count #(
+    .WIDTH       (5),
+    .RESET_COUNT (5'(DEPTH))
+  ) u_free_count (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .step_up    (grant_now),
+    .step_down  (adm_valid),
+    .count_up   (free_up),
+    .count_down (free_down),
+    .count      (free_count)
   );
 
   assign flight_kept = flight_count - 3'(answer_live);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 5'(DEPTH);
       flight_count <= '0;
     end else begin
-      if (adm_valid & ~grant_now) begin
-        free_count <= free_count - 5'd1;
-      end else if (grant_now & ~adm_valid) begin
-        free_count <= free_count + 5'd1;
-      end
       if (reject_now) begin
         flight_count <= '0;
       end else if (go) begin
