@@ -407,11 +407,19 @@ module rxb_queues
       end
     end
 
+    // the tail entry takes the class in every cycle, so the late push only moves the tail. it
+    // belongs to a waiting tlp only when both queues are full, and then neither takes a push.
+    logic pc_write;
+
+    assign pc_write = (hdr_free[3*v] != '0) || (hdr_free[3*v+2] != '0);
+
     always_ff @(posedge clk) begin
-      if (push_pc) begin
+      if (pc_write) begin
         pc_cpl[pc_tail] <= hdr_class == CLASS_CPL;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_pc && !pc_write));
 
     // the class at the head is read a cycle ahead for both head positions that the next cycle
     // can have, with the write of this cycle passed through, so the selection sees a register
@@ -421,8 +429,8 @@ module rxb_queues
     logic [PC_W-1:0] head_after;
 
     assign head_after = pc_head + PC_W'(1);
-    assign at_head = push_pc && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
-    assign at_next = push_pc && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
+    assign at_head = pc_write && (pc_tail == pc_head) ? (hdr_class == CLASS_CPL) : pc_cpl[pc_head];
+    assign at_next = pc_write && (pc_tail == head_after) ? (hdr_class == CLASS_CPL) : pc_cpl[head_after];
 
     always_ff @(posedge clk) begin
       head_cpl <= pop_pc[v] ? at_next : at_head;
@@ -462,11 +470,20 @@ module rxb_queues
       end
     end
 
+    // the entry at the tail takes the stamp in every cycle, so the late push only moves the
+    // tail. the tail entry belongs to a waiting np only when every entry does, and then the
+    // queue is full and takes no push.
+    logic tail_live;
+
+    assign tail_live = (tail[3*v+1] ^ clear_ptr) == PTR_W'(NP_DEPTH);
+
     always_ff @(posedge clk) begin
-      if (push_np) begin
+      if (!tail_live) begin
         np_stamp[tail[3*v+1][$clog2(NP_DEPTH)-1:0]] <= pc_pushes;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(push_np && tail_live));
 
     assign np_head_clear[v] = next_sel[3*v+1] != clear_ptr;
     assign np_clear_ptr[v] = clear_ptr;
@@ -670,6 +687,7 @@ module rxb_queues
 
   // header read, registered out of the bank, then a second route lookup
   logic [127:0]       stored_hdr;
+  logic [31:0]        stored_addr_high;
   logic [11:0]        stored_addr_mem;
   logic               stored_below_4g;
   logic [TAG_W-1:0]   route_tag;
@@ -721,7 +739,9 @@ module rxb_queues
     .in_valid       (rd2_valid),
     .in_hdr         (stored_hdr),
     .in_upper       (1'b0),
+    .in_addr_high   (stored_addr_high),
     .in_addr_mem    (stored_addr_mem),
+    .in_addr_io     (stored_hdr[95:76]),
     .in_below_4g    (stored_below_4g),
     .in_tag         (route_tag),
     .port_id        (port_id),
@@ -1149,6 +1169,7 @@ module rxb_queues
     .rd_valid      (rd0_bank),
     .rd_row        (rd0_tag[8:2]),
     .rd_data       (stored_hdr),
+    .rd_addr_high  (stored_addr_high),
     .rd_addr_mem   (stored_addr_mem),
     .rd_below_4g   (stored_below_4g),
     .held          (held),
