@@ -6,7 +6,7 @@ module teulon_rxb_tb;
   localparam int MAX_BLOCKERS = 16000;
   localparam int MAX_ACCESSES = 600;
   localparam int MAX_ECR = 128;
-  localparam int MAX_LATE = 32;
+  localparam int MAX_LATE = 64;
   localparam int MAX_STALLS = 8;
   localparam int MAX_ERRORS = 20;
   localparam real REG_PERIOD = 10.03;
@@ -390,6 +390,8 @@ module teulon_rxb_tb;
   int tlp_sent [MAX_TLPS];
   int tlp_outcome [MAX_TLPS];
   int tlp_dest [MAX_TLPS];
+  int tlp_alt_dest [MAX_TLPS];
+  bit tlp_after_write [MAX_TLPS];
   int tlp_vc [MAX_TLPS];
   int tlp_class [MAX_TLPS];
   int tlp_credits [MAX_TLPS];
@@ -415,6 +417,7 @@ module teulon_rxb_tb;
   // register accesses of the case, before traffic (pre) and after it (post)
   int access_count;
   bit access_post [MAX_ACCESSES];
+  bit access_mid [MAX_ACCESSES];
   bit access_we [MAX_ACCESSES];
   logic [15:0] access_addr [MAX_ACCESSES];
   logic [31:0] access_wdata [MAX_ACCESSES];
@@ -677,6 +680,7 @@ module teulon_rxb_tb;
         fields = $sscanf(line, "%s %d %h %h %h %h %d", key, a[0], h[0], h[1], h[2], h[3], a[1]);
         if (fields != 7 || access_count >= MAX_ACCESSES) fail({"bad line: ", line});
         access_post[access_count] = (kind == "chk");
+        access_mid[access_count] = 0;
         access_we[access_count] = a[0][0];
         access_addr[access_count] = h[0][15:0];
         access_wdata[access_count] = h[1];
@@ -790,6 +794,7 @@ module teulon_rxb_tb;
       return;
     end
     access_post[access_count] = 0;
+    access_mid[access_count] = 0;
     access_we[access_count] = 1;
     access_addr[access_count] = addr;
     access_wdata[access_count] = wdata;
@@ -1031,6 +1036,10 @@ module teulon_rxb_tb;
   logic [7:0]  table_bus_last [PORTS][PORTS];
   int unroutable_count [PORTS];
 
+  // register writes made while traffic waits, from cycle mid_from of the traffic
+  int mid_from;
+  longint route_acked [PORTS];
+
   // destination of a memory read, I/O read or type 0 configuration read by the routing rules
   function automatic int route_of(int p, int upstream, logic [31:0] dw0, logic [31:0] dw2, logic [31:0] dw3);
     logic [63:0] address;
@@ -1050,6 +1059,149 @@ module teulon_rxb_tb;
 
   task automatic add_route_write(int p, int e, int offset, logic [31:0] value);
     add_access(16'((p + 1) << 12) | 16'(16'h100 + 16'h40 * e + offset), value);
+  endtask
+
+  // After the reset every port fills its VC0 window with writes to egress port A behind withheld
+  // credit, and the TLPs behind them wait in staging and in the queue. The prefetchable window
+  // that routes them to A is then closed through the register port, so that every TLP admitted
+  // after the write goes to the upstream port U. Nothing of VC0 leaves before the write is
+  // acknowledged, so at most the first WINDOW_DEPTH (18) were admitted before it and may take
+  // either table. The credit is then given one header at a time at first, so that a staged TLP
+  // that has waited is routed again with a freed place and no read behind it.
+  // VC1 meanwhile checks the blocking rows, all posted credit withheld until LATE_POSTED, so a
+  // partner's returns cannot let a write go early. On odd ports posted writes to U fill entries
+  // 0 to 12, a write to A takes entry 13 and reads to A take 14 to 17. On even ports completions
+  // to A take entries 0 to 4 and leave, a write to A takes entry 5, and reads to A refill 0 to 4.
+  // Each read must wait for the write before it.
+  task automatic build_route_change();
+    localparam int DEPTH = 18;
+    localparam int LATE_POSTED = 400;
+    localparam int READS_FROM = 100;
+    int target;
+    int upstream;
+    int count;
+    int index;
+    logic [15:0] page;
+    logic [15:0] requester;
+    logic [15:0] completer;
+    logic [7:0] bus;
+    logic [7:0] tag;
+    logic [31:0] dw0;
+    logic [31:0] posted;
+    logic [31:0] read;
+    mid_from = 150;
+    for (int p = 0; p < PORTS; p++) route_acked[p] = 0;
+
+    // routes: A = p + 4 by a memory window, a prefetchable window above 4 GB and a bus range, U = p + 1
+    for (int p = 0; p < PORTS; p++) begin
+      page = 16'((p + 1) << 12);
+      target = (p + 4) % PORTS;
+      upstream = (p + 1) % PORTS;
+      add_access(page | 16'h000, 32'h2 | (upstream << 4));
+      add_access(page | 16'h004, 32'hF0);
+      add_route_write(p, target, 16'h00, 32'h80000000);
+      add_route_write(p, target, 16'h04, 32'h80F00000);
+      add_route_write(p, target, 16'h08, 32'h00000000);
+      add_route_write(p, target, 16'h0C, 32'h00000001);
+      add_route_write(p, target, 16'h10, 32'h00F00000);
+      add_route_write(p, target, 16'h14, 32'h00000001);
+      add_route_write(p, target, 16'h20, 32'h4040 + 32'h101 * p);
+    end
+
+    // the write under traffic: prefetchable limit below its base
+    for (int p = 0; p < PORTS; p++) begin
+      add_route_write(p, (p + 4) % PORTS, 16'h14, 32'h00000000);
+      access_mid[access_count - 1] = 1;
+    end
+
+    // partners: posted credit withheld, on VC0 until the write is acknowledged, on VC1 until LATE_POSTED
+    for (int e = 0; e < PORTS; e++) begin
+      add_credit(e, 0, 0, 0, 0, 0);
+      add_credit(e, 0, 1, 16, 64, 0);
+      add_credit(e, 0, 2, 0, 0, 1);
+      add_credit(e, 1, 0, 0, 0, 0);
+      add_credit(e, 1, 1, 32, 32, 0);
+      add_credit(e, 1, 2, 0, 0, 1);
+      add_late(-20, e, 0, 0, 1, 1);
+      add_late(-120, e, 0, 0, 1, 1);
+      add_late(-220, e, 0, 0, 64, 64);
+      add_late(LATE_POSTED, e, 1, 0, 64, 64);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      target = (p + 4) % PORTS;
+      upstream = (p + 1) % PORTS;
+      requester = 16'h0100 + 16'(p);
+      completer = 16'h0300 + 16'(p);
+      bus = 8'(8'h40 + p);
+      tag = 0;
+
+      // VC0: one TLP staged on even ports, four staged and four queued on odd ones
+      count = (p % 2 == 0) ? DEPTH + 1 : DEPTH + 8;
+      for (int n = 0; n < count; n++) begin
+        dw0 = {3'b011, 5'b00000, 1'b0, 3'd0, 10'd0, 10'd1};
+        add_generated(p, dw0, {requester, tag, 8'h0F}, 32'h00000001, (n < DEPTH) ? target : upstream, 0, 32'h100 * n);
+        index = tlp_count - 1;
+        tlp_gap[index] = 0;
+        if (n < DEPTH) tlp_alt_dest[index] = upstream;
+        else tlp_after_write[index] = 1;
+        tag++;
+      end
+
+      // VC1, full window on odd ports, low entries on even ones
+      posted = {3'b010, 5'b00000, 1'b0, 3'd4, 10'd0, 10'd1};
+      read = {3'b000, 5'b00000, 1'b0, 3'd4, 10'd0, 10'd1};
+      if (p % 2 == 1) begin
+        for (int n = 0; n < 13; n++) begin
+          add_generated(p, posted, {requester, tag, 8'h0F}, 32'h00001000 + 32'h40 * n, upstream, 0);
+          tag++;
+        end
+        add_generated(p, posted, {requester, tag, 8'h0F}, 32'h80000000, target, 0);
+        tag++;
+        for (int n = 0; n < 4; n++) begin
+          add_generated(p, read, {requester, tag, 8'h0F}, 32'h80800000 + 32'h100 * n, target, 1);
+          tag++;
+        end
+      end else begin
+        for (int n = 0; n < 5; n++) begin
+          add_generated(p, {3'b010, 5'b01010, 1'b0, 3'd4, 10'd0, 10'd1}, {completer, 16'd4}, {bus, 8'h00, tag, 8'h00},
+                        target, 2);
+          tag++;
+        end
+        add_generated(p, posted, {requester, tag, 8'h0F}, 32'h80001000, target, 0);
+        tag++;
+        for (int n = 0; n < 5; n++) begin
+          add_generated(p, read, {requester, tag, 8'h0F}, 32'h80801000 + 32'h100 * n, target, 1);
+          if (n == 0) tlp_at[tlp_count - 1] = READS_FROM;
+          tag++;
+        end
+      end
+      for (int i = port_first[p] + count; i < tlp_count; i++) tlp_gap[i] = 0;
+      port_end[p] = tlp_count;
+    end
+  endtask
+
+  task automatic run_mid_accesses();
+    int p;
+    bit any;
+    any = 0;
+    for (int n = 0; n < access_count; n++) begin
+      if (!access_mid[n]) continue;
+      while (relative() < mid_from) @(negedge clk);
+      reg_check(access_we[n], access_addr[n], access_wdata[n], access_mask[n], access_expect[n], access_err[n]);
+      p = int'(access_addr[n][15:12]) - 1;
+      if (p >= 0 && p < PORTS) route_acked[p] = cycle;
+      any = 1;
+    end
+
+    // credit held for the writes is counted from the last acknowledge
+    if (any) begin
+      $display("route writes acknowledged by cycle %0d of the traffic", relative());
+      for (int n = 0; n < late_count; n++) begin
+        if (late_cycle[n] < 0) late_cycle[n] = int'(relative()) - late_cycle[n];
+      end
+    end
   endtask
 
   // Five-DW TLPs on each side of every window edge of one ingress port. At five DWs each one ends
@@ -1471,6 +1623,12 @@ module teulon_rxb_tb;
     require_double_end = 0;
     require_credit_wait = 0;
     return_delay = 0;
+    mid_from = 0;
+    for (int i = 0; i < MAX_TLPS; i++) begin
+      tlp_alt_dest[i] = -1;
+      tlp_after_write[i] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) route_acked[p] = 0;
     double_ends_in = 0;
     double_ends_out = 0;
     credit_waits = 0;
@@ -1644,6 +1802,7 @@ module teulon_rxb_tb;
   endfunction
 
   task automatic check_route(int p, int index, string where);
+    if (tlp_alt_dest[index] >= 0 && out_dest[p] == tlp_alt_dest[index][2:0]) tlp_dest[index] = tlp_alt_dest[index];
     if (out_dest[p] != tlp_dest[index][2:0] || out_vc[p] != tlp_vc[index][0])
       fail($sformatf("out%0d: TLP %0d (%s) has dest %0d vc %0d, expected dest %0d vc %0d",
                      p, index, where, out_dest[p], out_vc[p], tlp_dest[index], tlp_vc[index]));
@@ -1693,6 +1852,8 @@ module teulon_rxb_tb;
     tlp_state[index] = LEAVING;
     tlp_first_out[index] = cycle;
     check_route(p, index, "start");
+    if ((tlp_alt_dest[index] >= 0 || tlp_after_write[index]) && route_acked[p] == 0)
+      fail($sformatf("out%0d: TLP %0d left before the route write was acknowledged", p, index));
     if (scan_from[p] < index && (tlp_state[scan_from[p]] == SENT || tlp_state[scan_from[p]] == SENDING)) passed_older++;
 
     // ordering
@@ -1917,7 +2078,7 @@ module teulon_rxb_tb;
     end
     if (traffic_on) begin
       for (int n = 0; n < late_count; n++) begin
-        if (!late_sent[n] && late_egress[n] == e && relative() >= late_cycle[n]) begin
+        if (!late_sent[n] && late_egress[n] == e && late_cycle[n] >= 0 && relative() >= late_cycle[n]) begin
           late_sent[n] = 1;
           send_report(e, late_vc[n], late_class[n], late_hdr[n], late_data[n], 0);
           return;
@@ -2083,6 +2244,18 @@ module teulon_rxb_tb;
     end
   endtask
 
+  task automatic list_open();
+    int shown;
+    shown = 0;
+    for (int i = 0; i < tlp_count && shown < 8; i++) begin
+      if (tlp_epoch[i] == epoch && (tlp_state[i] == SENDING || tlp_state[i] == SENT || tlp_state[i] == LEAVING)) begin
+        $display("open: TLP %0d of port %0d, state %0d, class %0d, vc %0d, dest %0d", i, tlp_port[i], tlp_state[i],
+                 tlp_class[i], tlp_vc[i], tlp_dest[i]);
+        shown++;
+      end
+    end
+  endtask
+
   task automatic check_deadlines();
     int index;
     for (int n = 0; n < deadline_count; n++) begin
@@ -2107,6 +2280,7 @@ module teulon_rxb_tb;
       measure();
       check_deadlines();
       if (cycle > max_cycles) begin
+        list_open();
         $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
         $error("watchdog");
         $finish;
@@ -2199,7 +2373,7 @@ module teulon_rxb_tb;
 
   task automatic run_accesses(bit post);
     for (int n = 0; n < access_count; n++) begin
-      if (access_post[n] == post)
+      if (access_post[n] == post && !access_mid[n])
         reg_check(access_we[n], access_addr[n], access_wdata[n], access_mask[n], access_expect[n], access_err[n]);
     end
   endtask
@@ -2355,7 +2529,7 @@ module teulon_rxb_tb;
       if (worst < burst_min_rate) fail($sformatf("backlog left at %0d TLPs per 1,000 cycles, bound %0d", worst, burst_min_rate));
     end
 
-    if (test_name == "credits" || test_name == "malformed") run_second_part();
+    if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path") run_second_part();
   endtask
 
   // a core reset, then stimulus built by the bench on fresh credit counters and registers
@@ -2371,9 +2545,10 @@ module teulon_rxb_tb;
       for (int q = 0; q < QUEUES; q++) ufc_expect_given[p][q] = 0;
     end
     if (test_name == "credits") build_one_header();
+    else if (test_name == "slow_path") build_route_change();
     else build_cut_starts();
     for (int p = 0; p < PORTS; p++) drv_next[p] = port_first[p];
-    max_cycles = cycle + 4000;
+    max_cycles = cycle + 4000 + 100 * access_count;
     $display("%s, second part: %0d TLPs in all, %0d register accesses", test_name, tlp_count, access_count);
 
     random_phase();
@@ -2381,7 +2556,10 @@ module teulon_rxb_tb;
     wait_ready();
     run_accesses(0);
     start_traffic();
-    wait_drained(1);
+    fork
+      wait_drained(1);
+      run_mid_accesses();
+    join
     run_accesses(1);
     end_checks(0);
   endtask
