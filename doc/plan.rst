@@ -64,11 +64,11 @@ which it starts. The stages are:
    * - 0
      - beat on the `rx_` pins
    * - 1
-     - ingress input register
+     - ingress input register, with the route address keys chosen by header position and size at the pins
    * - 2
-     - framing, class and VC register
+     - framing and class register; window compares of the fast-path route, match bits registered
    * - 3
-     - route register; queue decision and window entry written at the end of the cycle
+     - route register with the priority decision and the TC-to-VC lookup; queue decision and window entry written at the end of the cycle
    * - 4
      - oldest-eligible pick, offer register
    * - 5

@@ -75,8 +75,8 @@ Runs
      - 1,600 cycles of test mode with random `scan_in` and `scan_en`, then a reset and traffic
      - no unknown control output or `scan_out`; partition `p` changes its outputs only in cycle 0 or cycle p / 2 of the four-cycle frame
    * - `slow_path`
-     - every egress port starts without posted and non-posted credit, which comes late and four at a time; completion headers are infinite on VC0 and completion data on VC1; 100 TLPs a port on both VCs to two egress ports, through windows, bus ranges and below 1 MB, with RO, IDO, split completions, digests, starts on DW4 and odd idles inside TLPs
-     - both windows fill and later TLPs take the slow path; ordering, credits and data as in every run
+     - every egress port starts without posted and non-posted credit, which comes late and four at a time; completion headers are infinite on VC0 and completion data on VC1; 100 TLPs a port on both VCs to two egress ports, through windows, bus ranges and below 1 MB, with RO, IDO, split completions, digests, starts on DW4 and odd idles inside TLPs; then, after a core reset, VC0 writes fill each window behind withheld credit with one or eight more waiting, and the window that routes them is closed through the register port; on VC1, a write in entry 13 with reads behind it in a full window, or in entry 5 with younger reads in entries 0 to 4
+     - both windows fill and later TLPs take the slow path; ordering, credits and data as in every run; every VC0 TLP beyond the window's 18 goes to the upstream port after the route write is acknowledged, the first 18 to either; the VC1 reads leave only after the write
    * - `routes`
      - every port has all four windows open to every other port, with random edges; five-DW writes, I/O and configuration writes and completions on both sides of each edge, twice through the fast path (starting on DW0 and on DW4) and once through the slow path; a port is its own upstream port, so a TLP outside every window is dropped; a burst of completions against two completion data credits
      - destination of every TLP by the routing rules; `ERR_UR` of every port; Max_Payload_Size code 3 reads as 2; a window offset without a register answers `reg_err`
