@@ -73,3 +73,22 @@ global routing.
      - WNS -475.6 ps, TNS -150.8 ns, hold +10.0 ps, 4,268 hold buffers, 50%
    * - clock check at SS, estimated wires
      - register skew 74.6 ps, pin to register 486.4 to 560.9 ps, SRAM lead -3.4 to +28.9 ps
+   * - global route
+     - no overflow (31.6% of the capacity used), WNS -496.7 ps, TNS -168.8 ns, hold -0.4 ps
+   * - detailed route, first iteration, six threads
+     - stopped at 80% after 17 min 50 s, 25,639 violations, 41.9 GB
+
+The detailed route was a probe of its memory and speed and was stopped so
+that the mutant runs could have the memory. At 157,098 instances and 150,245
+nets its guide processing alone reached 39.6 GB, before the first iteration
+started, against 47.3 GB for the 182,000-cell partition of commit bf93b09.
+The first iteration reached 80% in 17 min 50 s at six threads, against 32 minutes for the whole first iteration of the larger partition at eight threads. The memory
+is far above what the design's size would suggest, and its cause (the power
+grid's shapes, the guides or pin access) has not been found. A complete
+detailed route needs the machine to itself for two hours or more, so
+nothing is routed, and there is still no GDS.
+
+The clock trunk from the root buffer at the pin to the tree's centre is
+buffered only by repair (BUFx12f wire buffers 123 um apart), with a slew of
+164.8 ps at the input of one of them. The registers' clock pins are not
+affected, since the tree starts below that trunk.
