@@ -180,6 +180,56 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 35,527 top cells
      - this table
+   * - clock gates from synthesis on groups of 4 and more (commit ad1c09c)
+     - rxb_part
+     - global route
+     - -514.3
+     - -406
+     - -81.1
+     - 0
+     - not run
+     - 149,311 cells at synthesis, clock skew 412.7 ps
+     - "Partition: clock gates from synthesis"
+   * - smaller window, egress and queue unit (commit 182f933 with the window)
+     - rxb_part
+     - global placement
+     - -408.3
+     - -330
+     - -5.4
+     - not run
+     - not run
+     - 156,896 cells at synthesis
+     - "Partition: size reduction and the 119 x 496 um outline"
+   * - size reduction of every unit, outline 119 x 496 um (commit 2bbb656)
+     - rxb_part
+     - detailed route, stopped in its first iteration
+     - -496.7 at global route
+     - -169
+     - -0.4
+     - 0
+     - 25,639 at 80% of the first iteration
+     - 134,734 cells at synthesis, 48.2% placed, 4,268 hold buffers
+     - "Partition: size reduction and the 119 x 496 um outline"
+   * - route compares in the framing cycle, late-select window counts (commit d7cb204)
+     - rxb_part
+     - global placement
+     - -231.2
+     - -41.5
+     - not read
+     - not run
+     - not run
+     - 137,065 cells at synthesis, 49% placed
+     - this table
+   * - top on the placed views of commit 2bbb656
+     - teulon_rxb
+     - global placement
+     - -5,173.5 (partition scan enable pins through the placed views)
+     - -527
+     - -14.2
+     - not run
+     - not run
+     - 1,051.9 x 526.0 um, 31,749 top cells at synthesis, grid-only drop 0.53% VDD and 0.55% VSS
+     - this table
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".
