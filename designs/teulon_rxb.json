@@ -11,6 +11,7 @@
     "rtl/rxb_pld_store.sv",
     "rtl/rxb_sram_*.sv",
     "rtl/rxb_window*.sv",
+    "rtl/rxb_late_count.sv",
     "rtl/rxb_egress.sv",
     "rtl/rxb_egress_beat.sv",
     "rtl/rxb_egress_fetch.sv",

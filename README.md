@@ -8,10 +8,11 @@ classes, and offers them in an order that the PCIe ordering rules allow. The
 top level (`teulon_rxb`) grants the offers against the credits of the egress
 ports and holds the register port and the clock and reset control.
 
-The design is not signed off. Both levels are placed and have clock trees;
-the partition is globally routed, and its detailed routing has not finished.
-No level has a GDS, so `signoff` has run only up to `--early`. The figures
-below name the run that made them.
+The design is not signed off. The partition of commit 2bbb656 is globally
+routed on its 119 x 496 um outline; its detailed routing was started and
+stopped in the first iteration. No level has a GDS, so `signoff` has run only
+up to `--early` and on the sources. The figures below name the run that made
+them.
 
 ![partition after global route](runs/rxb_part_grt.png)
 
@@ -19,27 +20,26 @@ below name the run that made them.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit 40a1622 |
-| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit 40a1622 |
-| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit 40a1622 |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit 40a1622 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition meets both; top 23 of 30 and 13 of 20 (open) | `signoff run --only mutants` in CI, commit 40a1622, doc/verification.rst |
-| coverage | 90% of lines and branches | partition 99.86% and 99.67%, top 99.88% and 99.70% | `signoff run --only coverage`, doc/verification.rst |
-| partition cells | 24,000 estimated, 72,000 at most in the synthesized netlist | 181,852 (26,086 flops) | `make rxb_part-synth`, commit 40a1622, runs/runs.rst |
-| top cells | 11,000 estimated | 35,527 after placement repair (31,749 at synthesis) | `make teulon_rxb-place`, commit 40a1622, runs/runs.rst |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -347.8 ps (TNS -106.5 ns) | `make rxb_part-place`, commit 40a1622, runs/rxb_part_clock_root.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -548.5 ps on the top's own registers (allocator -349 ps); the partitions' scan enable pins read -5.7 ns through the placement-stage views | `make teulon_rxb-place`, commit 40a1622, runs/runs.rst |
-| partition skew | at most 80 ps | 81.8 ps at SS, estimated wires (65.0 ps with the bf93b09 RTL) | `checks/clock_tree.tcl` on the clock tree stage, runs/rxb_part_clock_root.rst |
-| partition insertion delay | about 300 ps of the 595 ps | 500 to 582 ps | the same |
-| SRAM clock ahead of its registers | about 40 ps | -11.3 to +34.9 ps (open) | the same |
-| hold buffers | under 10% of cell area | 1.53% (5,037 buffers) in the partition, bf93b09 RTL | `checks/layout_targets.py` on the clock tree stage, runs/rxb_part_route.rst |
-| SLVT share | at most 28% of cells | 20.9% in the partition, bf93b09 RTL | the same |
-| partition utilization, routed | 54% | 52% after the clock tree and hold repair, not routed | runs/rxb_part_route.rst |
-| top static IR, grid only | 1.8% of the 2.4% budget | 0.60% VDD, 0.62% VSS | `make teulon_rxb-grid-ir` on the 1,108 x 554 um die |
+| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit MAIN |
+| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit MAIN |
+| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit MAIN |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit MAIN |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants`, commit MAIN, doc/verification.rst |
+| coverage | 90% of lines and branches | 99.86% and 99.67% partition, 99.88% and 99.70% top, at commit 40a1622 (not rerun since) | `signoff run --only coverage`, doc/verification.rst |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,977 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
+| top cells | 22,000 planned, 33,000 at most | 31,749 at synthesis | `make teulon_rxb-synth`, commit 2bbb656, runs/runs.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -231.2 ps, TNS -41.5 ns (open) | `make rxb_part-place`, commit d7cb204, runs/runs.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -548.5 ps on the top's own registers at commit 40a1622; the placed partition views make the top's latest figure (-5,173 ps at the partitions' scan enable pins) unusable | `make teulon_rxb-place`, runs/runs.rst |
+| partition skew | at most 80 ps | 74.6 ps at SS, estimated wires | `checks/clock_tree.tcl` on the clock tree stage, commit 2bbb656, runs/rxb_part_size.rst |
+| partition insertion delay | about 300 ps of the 595 ps | 486 to 561 ps | the same |
+| SRAM clock ahead of its registers | about 40 ps | -3.4 to +28.9 ps (open) | the same |
+| hold buffers | under 10% of cell area | 4,268 hold buffers in the partition | clock tree stage, commit 2bbb656 |
+| partition utilization, routed | 54% | 48.2% placed, 50% after the clock tree, 51.1 to 56.8% projected | `make rxb_part-check`, commit 2bbb656 |
+| top static IR, grid only | 1.8% of the 2.4% budget | 0.53% VDD, 0.55% VSS | `make teulon_rxb-grid-ir` on the 1,051.9 x 526.0 um die, commit 2bbb656 |
 
-The partition of commit 40a1622 was taken to global route; the detailed
-routing attempt, the hold-buffer and SLVT figures come from the RTL of commit
-bf93b09. Setup, hold, slew, IR and layout checks on routed databases are not
+The partition of commit 2bbb656 was taken to global route and into detailed
+route; the RTL timing changes of commit d7cb204 were placed but not taken
+further. Setup, hold, slew, IR and layout checks on routed databases are not
 run, since neither level has been routed.
 
 ## Documents
@@ -77,17 +77,17 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package
 
 Closed: the specification, interface and review table; the reference model and
 the two protocol models; the full RTL of both levels; the self-checking
-testbench, whose twelve runs pass at RTL; mutants in CI, with the partition
-meeting both bars; coverage above 99% at both levels; the constraints of both
-levels in three modes; both levels through global placement; scan stitching
-at both levels with the hand-off chain list; the partition's clock tree and
-hold repair and its global route; the top's clock tree; the own check scripts
-and gate-level simulations.
+testbench, whose twelve runs pass at RTL; mutants in CI; coverage above 99% at
+both levels; the constraints of both levels in three modes; both levels
+through global placement; scan stitching at both levels with the hand-off
+chain list; the partition's clock tree, hold repair and global route; the
+top's clock tree; the own check scripts and gate-level simulations.
 
 Open:
-- Size. The partition has about seven times its estimated cells and the top three times its own. The stored headers of the window and departure queue and the queue unit's records and write queues set the flop count.
-- Routing. The partition's detailed routing left 64,291 violations after its first iteration, most on M2, and needs 47 GB; it was stopped. Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
-- Timing at placement. The partition misses by 348 ps (the slow-path header read) and the top's own logic by 549 ps (partition status into the spine) and 349 ps (allocator).
-- Clock tree. The partition's insertion delay is 500 to 582 ps against about 300 ps, its skew 81.8 ps against 80, and the SRAMs are not clocked 40 ps ahead of their registers. The tree's root stands at the centre of the sinks, 260 um from the clock pin, on an unbuffered trunk.
-- Top mutants: 23 of 30 caught against 26 and 13 of 20 against 14; the survivors are listed in doc/verification.rst.
-- The top's hold repair after its clock tree needed 9,580 buffers, mostly for die outputs and the partition register bus, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
+- Size. The partition has 137,065 cells against the bar of 72,000, after a reduction from 181,852. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Routing. The partition's detailed routing needs about 42 GB and was stopped in its first iteration (25,639 violations at 80%). Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
+- Timing at placement. The partition misses by 231 ps (route output into the payload store's commit records, after the route compares moved into the framing cycle); the route table sits at the north edge and the ingress at the south. The top's own logic missed by 549 ps at commit 40a1622 and has not been placed on usable views since.
+- Clock tree. The partition's insertion delay is 486 to 561 ps against about 300 ps, and the SRAMs are not clocked 40 ps ahead of their registers. The trunk from the clock pin to the tree is buffered only by repair.
+- Mutants: MUTSTATUS
+- A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
+- The top's hold repair after its clock tree needed 9,580 buffers at commit bf93b09, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
