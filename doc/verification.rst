@@ -87,10 +87,8 @@ Mutants
 Sign-off draws mutants of the RTL and counts one as caught when a run fails
 or hangs. The figures below are from
 `signoff run signoff/rxb_part.toml --only mutants -j 3` and
-`signoff run signoff/teulon_rxb.toml --only mutants -j 3` with the twelve runs
-above, at the default draw. At the top level the equivalence proofs that
-would replace unreachable mutants did not finish (Yosys was stopped), so every
-survivor there counts against the bar.
+`signoff run signoff/teulon_rxb.toml --only mutants -j 2` with the twelve runs
+above, at the default draw, on the RTL and testbench of commit 72d10f0.
 
 .. list-table::
    :header-rows: 1
@@ -102,24 +100,15 @@ survivor there counts against the bar.
      - result
    * - `rxb_part`
      - all
-     - 27 of 30 (2 more proved equivalent, 1 set aside)
+     - 28 of 30 (4 more proved equivalent, 14 set aside and redrawn)
      - 26 of 30
      - pass
    * - `rxb_part`
      - control
-     - 17 of 20
+     - 12 of 20 (1 more proved equivalent)
      - 14 of 20
-     - pass
-   * - `teulon_rxb`
-     - all
-     - 23 of 30
-     - 26 of 30
      - fail
-   * - `teulon_rxb`
-     - control
-     - 15 of 20
-     - 14 of 20
-     - pass
+TOPROWS
 
 At the partition level every mutant is placed in all eight partitions, so
 traffic on any port can catch it. At the top level a mutant lies in one
@@ -127,86 +116,34 @@ instance (`u_part4`, for example), and only traffic through that port catches
 it, which is why `slow_path` and `routes` send the same kinds of traffic on
 every port.
 
-The survivors, and why no test from the specification catches them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - mutant
-     - reason
-   * - `rxb_part`
-     - slow-path route decode, `fmt[1]` stuck at 1 in `with_data_only` (rxb_route_decode.sv:29)
-     - The term differs only for an AtomicOp type without data, which the ingress drops as unsupported, so no stored header reaches it.
-   * - `rxb_part`
-     - VC1 window, bit 1 of the offered destination of entry 13 stuck at 1 (rxb_window_vc.sv:327)
-     - The grant is judged and deducted on another egress port's counter. It shows only as an overdraw when both counters are short at once, which no run reaches.
-   * - `rxb_part`
-     - fast-path room threshold 55 instead of 63 data credits (rxb_queues.sv:742)
-     - No TLP within Max_Payload_Size takes more than 32 data credits, so the threshold changes no admission.
-   * - `rxb_part`
-     - VC1 offers in flight counted two high (rxb_window_vc.sv:367)
-     - The window keeps more departure-queue room than it needs. Offers wait a few cycles longer and nothing else changes.
-   * - `rxb_part`
-     - staged route age starting at 1 (rxb_queues.sv:626)
-     - A waiting TLP is routed again one cycle earlier, which is still inside the margin to a route-table write.
-   * - `rxb_part`
-     - refresh held back while another slot of the VC is refreshed (rxb_queues.sv:487)
-     - The refresh comes a cycle later, which changes only timing.
-   * - `teulon_rxb`
-     - allocator, stream 9 (partition 4, VC1) always judged against its own prepared remainder (rxb_alloc.sv:191)
-     - The offer is judged against a stale remainder, which rejects offers that fit and shifts the order of departures. An overdraw needs a stale hint onto a short counter in the cycle after an offer to another counter, which no run reaches.
-   * - `teulon_rxb`
-     - `u_part7` VC1 window, entry 16 always older than entry 17 (rxb_window_vc.sv:282)
-     - Only the choice between two eligible entries changes. The blocking matrix still holds every pair that must not pass, so the order at the port stays legal.
-   * - `teulon_rxb`
-     - `u_part2` ingress, a start on DW4 no longer cuts the TLP in progress (rxb_ingress.sv:92)
-     - The interface does not say what a start without the end of the TLP before it means, so no test is written for it.
-   * - `teulon_rxb`
-     - egress port 0, VC0 completion data marked infinite by a report on another counter (rxb_egress_credit.sv:118)
-     - `routes` has such a report and a burst of completions against two data credits, but the grants to port 0 did not get ahead of the returns far enough to overdraw. Open.
-   * - `teulon_rxb`
-     - `u_part1` window, departure-queue token stuck at VC0 (rxb_window.sv:89)
-     - Only which VC takes the last departure-queue place changes. TLPs of different VCs have no order.
-   * - `teulon_rxb`
-     - `u_part7` header SRAM enable stuck on (rxb_sram_hdr.sv:19)
-     - The SRAM reads while idle and in shift, and no output uses those reads.
-   * - `teulon_rxb`
-     - `u_part2` egress fetch, slot count of the third TLP not moved on a one-place shift (rxb_egress_fetch.sv:385)
-     - No run showed wrong data or a hang. It appears to change only how many slots are read in a cycle. Not analysed further.
-   * - `teulon_rxb`
-     - control: `u_part3` VC1 block row 11 rewritten at every admission, `u_part3` payload write ticket, `u_part2` ingress in-TLP flag stuck at 1, allocator plain header view, `u_part6` extra payload reads
-     - The control bar is met. These were not analysed beyond the runs.
-
-After the timing changes of the RTL (commit 40a1622), the same top-level run
-in CI caught 23 of 30 and 13 of 20, so the control bar fails too, and the
-partition still met both bars. The draw moved with the changed expressions.
-The survivors of that run that the list above does not hold are these, not
-yet answered by a test:
+The survivors at the partition level, and what is known of each:
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - mutant
+     - reason
    * - all
-     - `u_part1` queues, bit 0 of the write index inverted in the NP ready compare (rxb_queues.sv:511)
+     - slow-path route decode, `fmt[1]` stuck at 1 in `with_data_only` (rxb_route_decode.sv:29)
+     - The term differs only for an AtomicOp type without data, which the ingress drops as unsupported, so no stored header reaches it.
    * - all
-     - allocator stream 9, `same_counter[4]` stuck at 1 (rxb_alloc.sv:196)
+     - VC0 window, class read of the safe blocking row with an address bit inverted (rxb_window_vc.sv:244)
+     - The safe row is replaced by the exact row a cycle later, so a wrong safe row changes only whether a pick waits a cycle.
    * - control
-     - `u_part3` payload store, loop constant bit 0 inverted in the ticket (rxb_pld_store.sv:228)
+     - refresh of staged routes: the in-flight read test inverted in the refresh index (rxb_queues.sv:570), the age test stuck at 1 (rxb_queues.sv:574), the slot compare of the second read stage stuck at 1 (rxb_queues.sv:571), and the age counter's load condition (rxb_queues.sv:797)
+     - A refresh that comes early, late or twice routes a waiting TLP again with the same table. The `slow_path` run now rewrites a window while TLPs wait and checks where they go, and a hand-made copy of the first mutant with the whole condition inverted fails it, but the drawn mutant, which changes only the chosen index, still passes.
    * - control
-     - allocator stream 5, fit against a previous winner inverted (rxb_alloc.sv:214)
+     - VC1 window, blocking row of entry 13 rewritten from the exact row every cycle (rxb_window_vc.sv:393), and the safe-row write of entry 5 inverted (rxb_window_vc.sv:391)
+     - Hand-made copies of both fail the second part of `slow_path`, the drawn ones do not. Not analysed further.
    * - control
-     - `u_part2` ingress, `in_tlp` stuck at 1 (rxb_ingress.sv:205)
+     - VC1 offers in flight with bit 1 stuck at 1 (rxb_window_vc.sv:524)
+     - The window keeps more departure-queue room than it needs, so offers wait a few cycles longer and nothing else changes.
    * - control
-     - allocator, plain header view ignores the taken offer (rxb_alloc.sv:123)
-   * - control
-     - `u_part6` egress fetch, read enable for the current and next entry stuck on (rxb_egress_fetch.sv:198)
-   * - control
-     - `u_part4` window VC1, fresh bit inverted in the exact blocking row (rxb_window_vc.sv:329)
-   * - control
-     - `u_part3` window VC1, safe blocking row constant inverted (rxb_window_vc.sv:331)
+     - staging select cleared on reset stuck (rxb_queues.sv:846)
+     - It shows only in the first cycle after a reset, when no input is taken.
+
+TOPSURVIVORS
 
 Coverage
 --------
@@ -215,7 +152,9 @@ Sign-off counts the lines and branches of the RTL over all runs, with every
 instance of a module counted as one. The figures are from
 `signoff run signoff/rxb_part.toml --only coverage -j 3` and
 `signoff run signoff/teulon_rxb.toml --only coverage -j 3` with the twelve
-runs. No code is excluded.
+runs, at commit 40a1622. They were not run again after the size reduction
+and timing changes of later commits, so the line numbers below are those of
+that commit. No code is excluded.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ them.
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit MAIN |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants`, commit MAIN, doc/verification.rst |
 | coverage | 90% of lines and branches | 99.86% and 99.67% partition, 99.88% and 99.70% top, at commit 40a1622 (not rerun since) | `signoff run --only coverage`, doc/verification.rst |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,977 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 31,749 at synthesis | `make teulon_rxb-synth`, commit 2bbb656, runs/runs.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -231.2 ps, TNS -41.5 ns (open) | `make rxb_part-place`, commit d7cb204, runs/runs.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -548.5 ps on the top's own registers at commit 40a1622; the placed partition views make the top's latest figure (-5,173 ps at the partitions' scan enable pins) unusable | `make teulon_rxb-place`, runs/runs.rst |
