@@ -108,7 +108,16 @@ above, at the default draw, on the RTL and testbench of commit 72d10f0.
      - 12 of 20 (1 more proved equivalent)
      - 14 of 20
      - fail
-TOPROWS
+   * - `teulon_rxb`
+     - all
+     - 25 of 30 (the proofs that would replace unreachable mutants were not tried, the design being too large for them)
+     - 26 of 30
+     - fail
+   * - `teulon_rxb`
+     - control
+     - 15 of 20
+     - 14 of 20
+     - pass
 
 At the partition level every mutant is placed in all eight partitions, so
 traffic on any port can catch it. At the top level a mutant lies in one
@@ -143,7 +152,35 @@ The survivors at the partition level, and what is known of each:
      - staging select cleared on reset stuck (rxb_queues.sv:846)
      - It shows only in the first cycle after a reset, when no input is taken.
 
-TOPSURVIVORS
+The survivors at the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - reason
+   * - all
+     - `u_part7` VC1 window, entry 16 always older than entry 17 (rxb_window_vc.sv:384)
+     - Only the choice between two eligible entries changes. The blocking matrix still holds every pair that must not pass, so the order at the port stays legal.
+   * - all
+     - `u_part1` and `u_part4` slow-path route, one bit of an I/O window compare and of the bus compare (rxb_route_port.sv:30 and 32)
+     - Not analysed. The `routes` run sends I/O and configuration TLPs on both sides of every edge, but through the slow path only once a port.
+   * - all
+     - `u_part1` window, departure-queue token stuck at VC0 (rxb_window.sv:89)
+     - Only which VC takes the last departure-queue place changes. TLPs of different VCs have no order.
+   * - all
+     - `u_part7` header SRAM enable stuck on (rxb_sram_hdr.sv:19)
+     - The SRAM reads while idle and in shift, and no output uses those reads. At this size sign-off does not try such survivors for unused differences.
+   * - control
+     - `u_part3` payload write ticket loop constant, `u_part7` second lane taken with no second lane, `u_part7` write-bank select stuck on (rxb_pld_store.sv:265, 112, 151)
+     - Not analysed.
+   * - control
+     - `u_part2` ingress, `in_tlp` stuck at 1 (rxb_ingress.sv:213)
+     - Extra ends and lanes are ignored downstream because no TLP is open. It differs only on a valid beat with no TLP in progress and no start, which the interface does not define.
+   * - control
+     - `u_part6` egress fetch, read enable for the current and next entry stuck on (rxb_egress_fetch.sv:207)
+     - Extra payload reads that no output uses.
 
 Coverage
 --------

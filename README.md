@@ -20,11 +20,11 @@ them.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit MAIN |
-| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit MAIN |
-| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit MAIN |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit MAIN |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants`, commit MAIN, doc/verification.rst |
+| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, commit 72d10f0 |
+| first beat out, uncontended | at most 14 cycles | 14 | testbench `latency` at RTL, commit 72d10f0 |
+| one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream` at RTL, commit 72d10f0 |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst` at RTL, commit 72d10f0 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 12 of 20 (control open), top 25 of 30 (open) and 15 of 20 | `signoff run --only mutants`, commit 72d10f0, doc/verification.rst |
 | coverage | 90% of lines and branches | 99.86% and 99.67% partition, 99.88% and 99.70% top, at commit 40a1622 (not rerun since) | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 31,749 at synthesis | `make teulon_rxb-synth`, commit 2bbb656, runs/runs.rst |
@@ -88,6 +88,6 @@ Open:
 - Routing. The partition's detailed routing needs about 42 GB and was stopped in its first iteration (25,639 violations at 80%). Nothing has a GDS, so every sign-off check after `--early`, the own layout scripts on routed databases, flat timing and the final views are not run. RTL freeze is not declared.
 - Timing at placement. The partition misses by 231 ps (route output into the payload store's commit records, after the route compares moved into the framing cycle); the route table sits at the north edge and the ingress at the south. The top's own logic missed by 549 ps at commit 40a1622 and has not been placed on usable views since.
 - Clock tree. The partition's insertion delay is 486 to 561 ps against about 300 ps, and the SRAMs are not clocked 40 ps ahead of their registers. The trunk from the clock pin to the tree is buffered only by repair.
-- Mutants: MUTSTATUS
+- Mutants: the partition catches 12 of 20 control mutants against 14 and the top 25 of 30 against 26 (signoff/pending); the survivors are listed in doc/verification.rst. The top's mutant run takes over an hour with its 24 GB proofs, so CI runs it at two jobs.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - The top's hold repair after its clock tree needed 9,580 buffers at commit bf93b09, because the top's registers sit about 1 ns into the clock tree to match the partitions'.
