@@ -397,7 +397,7 @@ Floorplan
    * - item
      - size or place
    * - die
-     - 1,052 x 526 um
+     - 1,052 x 552 um
    * - west column
      - x 0 to 50 um: register port, clock control, reset synchronizer
    * - keep-out
@@ -405,11 +405,16 @@ Floorplan
    * - partitions
      - 119 x 496 um each, from x = 54 um with 6 um channels, y 4 to 500 um
    * - spine
-     - y 504 to 526 um: allocator and credit counters between partitions 3 and 4, `ecr` input registers and answer registers above each partition, clock trunk and gates
+     - y 504 to 552 um: allocator and credit counters between partitions 3 and 4, `ecr` input registers and answer registers above each partition, clock trunk and gates
 
 The width is 50 + 4 + 8 x 119 + 7 x 6 + 4 = 1,052 um and the height 4 + 496 +
-4 + 22 = 526 um, 2:1. The partition height is four partition widths plus 20 um,
-which keeps the die at 2:1 whatever the partition's size. Each port's stream enters on the south edge right
+4 + 48 = 552 um, 1.9:1. The partition height is four partition widths plus 20
+um. The spine was planned at 22 um, from about 400 wires along it against 700
+tracks and 11,000 cells at the top. The top synthesized to 33,000 cells, most
+of them in the allocator and credit counters, and at 22 um its first global
+route overflowed in the middle 400 um of the spine (539,346 overflow, see the
+run records). At 48 um the spine holds twice the tracks and lets the
+allocator sit in a block about as tall as it is wide. Each port's stream enters on the south edge right
 below its partition and leaves on the north edge right above it, and the die
 pins of port `p` lie over partition `p` in the partition's pin order, so the
 top joins them with straight vertical wires. The south edge holds 290 pins a

@@ -25,17 +25,6 @@ module rxb_egress_credit
 
   localparam int COUNTERS = NUM_VC * NUM_CLASSES;
 
-  // Max_Payload_Size in data credits, from a local copy of the register
-  // because the register port sits in the west column
-  logic [1:0] mps_q;
-  logic [5:0] mps_credits;
-
-  always_ff @(posedge clk) begin
-    mps_q <= mps;
-  end
-
-  assign mps_credits = 6'd8 << mps_q;
-
   // Hints are registered by the counters and again on their way to the
   // partitions, since every partition takes all of them.
   logic [CHINT_W-1:0] hint;
@@ -52,6 +41,18 @@ module rxb_egress_credit
   end
 
   for (genvar e = 0; e < NUM_PORTS; e++) begin : g_egress
+    // Max_Payload_Size in data credits, from a copy of the register for each
+    // port. One copy for all eight missed setup by 549 ps at the placement of
+    // commit fd6204c, because the ports' counters lie across the spine.
+    logic [1:0] mps_q;
+    logic [5:0] mps_credits;
+
+    (* keep *) always_ff @(posedge clk) begin
+      mps_q <= mps;
+    end
+
+    assign mps_credits = 6'd8 << mps_q;
+
     logic [7:0]  return_hdr;
     logic [11:0] return_data;
     logic [5:0]  take_amount;

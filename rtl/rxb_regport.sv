@@ -148,6 +148,18 @@ module rxb_regport (
     end
   end
 
+  // The ready levels come from spine stages up to 900 um east, so they take a
+  // register of their own ahead of the read decode. Placement of commit
+  // fd6204c missed setup by 504 ps from the far partition's rx_ready without
+  // it.
+  logic [7:0] ecr_ready_q;
+  logic [7:0] rx_ready_q;
+
+  always_ff @(posedge clk) begin
+    ecr_ready_q <= ecr_ready;
+    rx_ready_q <= rx_ready;
+  end
+
   // top registers
   logic [31:0] scratch;
   logic        top_hit;
@@ -161,7 +173,7 @@ module rxb_regport (
     case (offset[1:0])
       2'd0: top_rdata = 32'h5258_4201;
       2'd1: top_rdata = {30'd0, mps};
-      2'd2: top_rdata = {16'd0, rx_ready, ecr_ready};
+      2'd2: top_rdata = {16'd0, rx_ready_q, ecr_ready_q};
       default: top_rdata = scratch;
     endcase
   end

@@ -93,7 +93,16 @@ module rxb_spine (
     bus_ack <= csr_ack;
     bus_rdata <= csr_rdata;
     bus_err <= csr_err;
-    status_rx_ready <= rx_ready;
+  end
+
+  // The ready level leaves the partition on its south edge and the register
+  // port reads it in the west column's north end, up to 1,400 um away. Two
+  // stages here and one in the register port carry it there.
+  logic rx_ready_south;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rx_ready_south <= rx_ready;
+    status_rx_ready <= rx_ready_south;
   end
 
 endmodule

@@ -131,4 +131,8 @@ estimate_parasitics -placement
 
 write_db $build/cts_tree.odb
 
+# setup on the built tree, ahead of the hold passes
+repair_timing -setup -setup_margin 10 -max_buffer_percent 20
+detailed_placement
+
 source $root/flow/common/cts_repair.tcl

@@ -33,7 +33,11 @@ set column 50.0
 set gap 4.0
 set channel 6.0
 set margin 4.0
-set spine 22.0
+# The spine is twice the planned 22 um. At 22 um the global route of
+# commit 964625f was left with 539,346 overflow, all of it in the spine's
+# middle 400 um, where the allocator and credit counters sat at 60% density,
+# and in the band over the partitions next to it.
+set spine 48.0
 set ports 8
 set part_y [snap $margin $y_grid]
 set part_x {}

@@ -173,11 +173,48 @@ set middle [lrange $spine_rows [expr {[llength $spine_rows] / 4}] end]
 set x [expr {$counter_x - round(12.0 * $dbu)}]
 place_row_group [lsort -dictionary $inputs] $middle $x [expr {round(24.0 * $dbu)}]
 
+# The partitions' ready levels for the STATUS register run along the south
+# margin: the first stage right below the partition's rx_ready pin, the second
+# halfway to the west column, and the register port's own stage at the
+# column's south end. Each stretch is then at most about 500 um.
+set part_bottom [[[$block findInst u_part0] getBBox] yMin]
+set south_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $part_bottom} {
+    lappend south_rows $row
+  }
+}
+set south_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $south_rows]
+if {[llength $south_rows] < 4} {
+  error "only [llength $south_rows] rows below the partitions"
+}
+set column_edge [[[$block findInst u_part0] getBBox] xMin]
+set status_span [expr {round(2.0 * $dbu)}]
+for {set p 0} {$p < 8} {incr p} {
+  lassign [[[$block findInst u_part$p] findITerm rx_ready] getAvgXY] found pin_x
+  set near [$block findInst "u_spine$p.rx_ready_south\$_DFF_P_"]
+  set far [$block findInst "u_spine$p.status_rx_ready\$_DFF_P_"]
+  if {$near eq "NULL" || $far eq "NULL"} {
+    error "u_spine$p has no ready level stages"
+  }
+  place_row_group [list $near] $south_rows $pin_x $status_span
+  place_row_group [list $far] $south_rows [expr {($pin_x + $column_edge) / 2}] $status_span
+}
+set ready_stages {}
+foreach inst [$block getInsts] {
+  if {[string match "u_regport.rx_ready_q*" [$inst getName]]} {
+    lappend ready_stages $inst
+  }
+}
+if {[llength $ready_stages] != 8} {
+  error "[llength $ready_stages] register port ready stages"
+}
+place_row_group [lsort -dictionary $ready_stages] $south_rows [expr {$column_edge - round(8.0 * $dbu)}] [expr {round(6.0 * $dbu)}]
+
 # The register port and the clock controller are held to the north end of
 # the west column, by their pins and the spine. Global placement does not
 # keep a region's cells inside it, so they are laid into the rows there and
 # fixed until it is done.
-set column_edge [[[$block findInst u_part0] getBBox] xMin]
 set core [$block getCoreArea]
 
 # Synthesis flattened the top, so only registers keep their unit's name. The
@@ -185,9 +222,12 @@ set core [$block getCoreArea]
 # walking back from the registers.
 set west_set [dict create]
 set work {}
+# The partitions' read data and the ready levels stay free, so that the
+# placer sets their registers between the spine and the column.
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_regport|u_clock_ctrl|u_reg_clock_mux)[./]} [$inst getName]]} {
-    dict set west_set [$inst getName] 1
+  set name [$inst getName]
+  if {[regexp {^(u_regport|u_clock_ctrl|u_reg_clock_mux)[./]} $name] && ![regexp {^u_regport\.(rdata_q|ecr_ready_q|rx_ready_q)} $name]} {
+    dict set west_set $name 1
     lappend work $inst
   }
 }
@@ -243,7 +283,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.50 -timing_driven -pad_left 1 -pad_right 1
 
 # Synthesis leaves one tie cell for each constant, whose net then runs to
 # the partitions' port_id pins and the clock gates across the whole die.
@@ -288,8 +328,12 @@ if {[llength $strays]} {
 # for the repair, which would otherwise leave their die-wide nets unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports
+detailed_placement
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 10 -max_buffer_percent 20
+detailed_placement
 
 write_db $build/place.odb
 
