@@ -11,30 +11,6 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Each partition's clock gate stands in the spine right above the
-# partition's clock pin, so that the gate drives a short net and the tree
-# from clk fans out to the gates.
-set dbu [$block getDbUnitsPerMicron]
-for {set p 0} {$p < 8} {incr p} {
-  set pin [[$block findInst u_part$p] findITerm clk]
-  set gate {}
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-    }
-  }
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-    error "u_part$p/clk is not driven by a clock gate"
-  }
-  lassign [$pin getAvgXY] found x y
-  set top [[[$block findInst u_part$p] getBBox] yMax]
-  $gate setLocation $x [expr {$top + round(1.0 * $dbu)}]
-  $gate setPlacementStatus PLACED
-}
-
-detailed_placement
-check_placement -verbose
-
 # The builder would balance the registers against the partitions' clock
 # arcs with 18,000 delay buffers, so their insertion delay is left out and
 # the top's registers are balanced to the partitions afterwards.
@@ -131,8 +107,13 @@ estimate_parasitics -placement
 
 write_db $build/cts_tree.odb
 
-# setup on the built tree, ahead of the hold passes
-repair_timing -setup -setup_margin 10 -max_buffer_percent 20
+# Setup on the built tree, ahead of the hold passes. The scan chains and
+# the scan enable tree are repaired for slew first, since they were built
+# after placement and their slews would count into every setup path.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 10 -max_buffer_percent 20 -skip_gate_cloning
 detailed_placement
 
 source $root/flow/common/cts_repair.tcl

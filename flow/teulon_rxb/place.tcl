@@ -173,6 +173,25 @@ set middle [lrange $spine_rows [expr {[llength $spine_rows] / 4}] end]
 set x [expr {$counter_x - round(12.0 * $dbu)}]
 place_row_group [lsort -dictionary $inputs] $middle $x [expr {round(24.0 * $dbu)}]
 
+# Each partition's clock gate stands in the spine right above the
+# partition's clock pin, so that the gate drives a short net and the tree
+# from clk fans out to the gates. The gates are fixed before global
+# placement, so that each gate's enable register is placed beside it.
+for {set p 0} {$p < 8} {incr p} {
+  set pin [[$block findInst u_part$p] findITerm clk]
+  set gate {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "u_part$p/clk is not driven by a clock gate"
+  }
+  lassign [$pin getAvgXY] found x y
+  place_row_group [list $gate] $spine_rows [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {round(4.0 * $dbu)}]
+}
+
 # The partitions' ready levels for the STATUS register run along the south
 # margin: the first stage right below the partition's rx_ready pin, the second
 # halfway to the west column, and the register port's own stage at the
@@ -223,10 +242,13 @@ set core [$block getCoreArea]
 set west_set [dict create]
 set work {}
 # The partitions' read data and the ready levels stay free, so that the
-# placer sets their registers between the spine and the column.
+# placer sets their registers between the spine and the column, and so do
+# the clock gates, their enable registers and the test frame registers that
+# feed them.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(u_regport|u_clock_ctrl|u_reg_clock_mux)[./]} $name] && ![regexp {^u_regport\.(rdata_q|ecr_ready_q|rx_ready_q)} $name]} {
+  if {[regexp {^(u_regport|u_clock_ctrl|u_reg_clock_mux)[./]} $name] && ![regexp {^u_regport\.(rdata_q|ecr_ready_q|rx_ready_q)} $name]
+      && ![regexp {^u_clock_ctrl\.(g_gate|phase|scan_sample|scan_enable|dead_frame)} $name]} {
     dict set west_set $name 1
     lappend work $inst
   }
