@@ -486,11 +486,14 @@ buffers, and on the scan-in branch only, since the repair buffers the failing
 loads of a net.
 
 At the top each partition's clock gate stands in the spine right above the
-partition's clock pin. The gate of the top's own registers is fed through a
-chain of buffers that brings those registers to the mean arrival of the
-partitions' registers, taken from the partition's clock tree run. The clock
-controller's flops sit at the root, so the outputs that reach gated registers
-(scan enable and core reset) pass a chain of buffers that keeps their hold.
+partition's clock pin, fixed there before placement, and each gate has an
+enable register of its own beside it. The tree reaches the gates unevenly, so
+each partition's gate is fed through a chain of buffers that brings its pin
+to the latest one. The gate of the top's own registers is fed through a chain
+that brings those registers to the mean arrival of the partitions'
+registers, taken from the partition's clock tree run. The clock controller's
+flops sit at the root, so the outputs that reach gated registers (scan
+enable and core reset) pass a chain of buffers that keeps their hold.
 
 Power and IR drop
 -----------------

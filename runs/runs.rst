@@ -270,6 +270,36 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 32,916 top cells at synthesis
      - "Top: register port answer stage, partition pin access and global route"
+   * - the same clock tree database, global route repeated with two extra iterations and read
+     - teulon_rxb
+     - global route
+     - not read
+     - not read
+     - not read
+     - 539,346 (M2 195,978, M4 134,965), all in the spine's middle 400 um and the band south of it
+     - not run
+     - 5,058 um2 of cells in the 22 um spine
+     - "Top: taller spine, setup repair and clock gate enables"
+   * - 48 um spine, setup repair at placement, `mps_q` copies, ready level stages, port buffers (commit 2a6459e)
+     - teulon_rxb
+     - placement; global route of the placed database read as a trial
+     - -37.8 placed
+     - -3.2 placed
+     - not run
+     - 25,446 after two extra iterations, on the placed database without the tree
+     - not run
+     - 32,602 top cells at synthesis, 42,971 placed
+     - "Top: taller spine, setup repair and clock gate enables"
+   * - one enable register per clock gate, gates fixed before placement (commit 8ce1b99)
+     - teulon_rxb
+     - placement
+     - -40.9 placed
+     - -0.13 placed, 12 endpoints
+     - not run
+     - not run
+     - not run
+     - 42,605 top cells placed
+     - "Top: taller spine, setup repair and clock gate enables"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

@@ -85,3 +85,16 @@ the west column drove gates up to 1,000 um apart, whose clocks arrive about
 (`keep`), the gates over the partitions are fixed before global placement,
 and the enable registers and the test frame registers are left to the placer
 so that each enable lands beside its gate.
+
+Partition clock pins
+--------------------
+
+The tree on the placement of commit 8ce1b99 reached the eight partition
+clock pins between 744.5 ps (`u_part4`) and 1,085.5 ps (`u_part0`) at SS.
+The builder reaches the gates from the middle of the spine and the gates at
+the die's ends come last. Each partition's gate now gets a chain of buffers
+ahead of it that brings its pin to the latest one (0 to 13 buffers of about
+27 ps), and each of the top's own gates (placement had cloned the top's gate)
+gets a chain that brings its registers to the partitions' registers. On that
+tree the partitions' registers are then reached at 1,516.0 ps and the top's
+at 1,542.1 ps, so insertion is 2.5 times the planned 595 ps.

@@ -13,9 +13,10 @@ commit d7cb204) is routed on its 119 x 496 um outline, with a GDS, and has
 been through `signoff` with every check but coverage and mutants: 19 checks
 pass, and it misses setup by 149 ps, hold by 6 ps, the slew limit on 31 pins
 of its scan enable tree, its size bar and the RTL pairing (below). The top
-is placed and has its clock tree on the routed partition's views, and its
-global route reaches every partition pin, but the top is not routed. The
-figures below name the run that made them.
+(commit 8ce1b99) stands on a 1,052 x 552 um die with a 48 um spine, is placed
+within 41 ps of setup at SS, and has its clock tree on the routed
+partition's views, but it is not routed to GDS and has had no sign-off run.
+The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
 
@@ -30,9 +31,9 @@ figures below name the run that made them.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (testbench of commit 3781d60), top 26 of 30 and 17 of 20 (commit 260f66c) | `signoff run --only mutants`, doc/verification.rst |
 | coverage | 90% of lines and branches | 99.88% and 99.54% partition (RTL of commit 2660d02), 99.90% and 99.59% top (commit 260f66c) | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
-| top cells | 22,000 planned, 33,000 at most | 32,916 at synthesis | `make teulon_rxb-synth`, commit fd6204c, runs/teulon_rxb_route.rst |
+| top cells | 22,000 planned, 33,000 at most | 32,822 at synthesis | `make teulon_rxb-synth`, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -92.4 ps, TNS -17.2 ns (open) | global placement at six threads, commit 260f66c, runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -549.0 ps, TNS -270 ns (open) | top placement on the placed partition's views, commit 260f66c, runs/teulon_rxb_route.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -40.9 ps, TNS -0.13 ns, 12 endpoints | top placement on the placed partition's views, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
 | setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
 | hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
 | slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
@@ -45,7 +46,7 @@ figures below name the run that made them.
 | SLVT cells | at most 28% | 15.4% | the same |
 | partition utilization, routed | 54% | 49.4% (open) | the same |
 | scan chains, routed partition | eight, balanced within one flop | 2,995 and 7 x 2,994 flops; the shift simulation through every chain and the four-state reset simulation pass on the final netlist | `make dft-part`, commit 260f66c |
-| top static IR, grid only | 1.8% of the 2.4% budget | 0.53% VDD, 0.55% VSS | `make teulon_rxb-grid-ir` on the 1,051.9 x 526.0 um die, commit 2bbb656 |
+| top static IR, grid only | 1.8% of the 2.4% budget | 0.53% VDD, 0.55% VSS on the earlier 1,051.9 x 526.0 um die (not rerun on the 552 um die) | `make teulon_rxb-grid-ir`, commit 2bbb656 |
 
 The routed partition of commit 260f66c passes 19 of `signoff`'s checks,
 among them placement, grid, macros, structure, crossings, equivalence, LVS,
@@ -108,8 +109,8 @@ Open:
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
 - Partition utilization: 49.4% routed against 54%.
-- Top timing: placed at -549 ps and -653 ps after its clock tree, from one `mps_q` register feeding all eight egress ports' hint compares, the allocator's arbitration spread along the spine, and the credit counters at the die centre (runs/teulon_rxb_route.rst). These need RTL and placement work before the RTL can be frozen. Hold after the tree is -74 ps, and the tree's insertion (about 1,030 ps) is well over the planned 595 ps.
-- Top routing: global route reaches every partition pin but had not cleared its overflow after six extra iterations, since the partitions' abstracts leave M1 to M6 only in the spine, the west column and the strip south of the partitions (runs/teulon_rxb_route.rst). No detailed route, GDS, sign-off, flat timing or block clock figures.
+- Top timing: placed at -40.9 ps (TNS -0.13 ns) after the spine was made 48 um tall, setup repair was added to placement, `mps_q` was copied for each egress port, the partitions' ready levels were carried in stages and each clock gate got an enable register of its own (runs/teulon_rxb_tall_spine.rst). The tree's insertion is about 1,500 ps to the partitions' registers against the planned 595 ps, since the partition pins are balanced to the latest one by delay chains ahead of their gates.
+- Top routing: the 22 um spine overflowed in its middle 400 um (539,346). With the 48 um spine a trial global route of the placed database was down to 25,446 after two extra iterations, most of it on the few nets that cross the partitions between the south margin and the spine. No detailed route, GDS, sign-off, flat timing or block clock figures.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
