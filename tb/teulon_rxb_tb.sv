@@ -2821,17 +2821,34 @@ module teulon_rxb_tb;
     int frame_start;
     int residue;
     int changes [PORTS];
+    logic [7:0] ecr_ready_now;
+    logic [7:0] last_ecr_ready;
+    int ecr_ready_changes;
     power_up();
     @(negedge clk);
     monitors_on = 0;
     test_mode = 1;
     frame_start = -1;
     for (int p = 0; p < PORTS; p++) changes[p] = 0;
+    ecr_ready_changes = 0;
     for (int n = 0; n < 1600; n++) begin
       @(negedge clk);
       scan_in = rng();
       if (n % 4 == 0 && chance(15)) scan_en = ~scan_en;
       if ($isunknown(scan_out)) fail("scan_out is unknown in test mode");
+
+      // A core reset in mid-test shows the top's own clock: the top's registers pulse with
+      // partitions 0 and 1, so ecr_ready may change only in that cycle of the frame.
+      if (n == 800) rst_n = 0;
+      if (n == 880) rst_n = 1;
+      for (int p = 0; p < PORTS; p++) ecr_ready_now[p] = ecr_ready[p];
+      if (n > 8 && frame_start >= 0 && ecr_ready_now !== last_ecr_ready) begin
+        ecr_ready_changes++;
+        if (n % 4 != frame_start)
+          fail($sformatf("ecr_ready changed in cycle %0d of the test frame", (n % 4 - frame_start + 4) % 4));
+      end
+      last_ecr_ready = ecr_ready_now;
+
       for (int p = 0; p < PORTS; p++) begin
         if (control_unknown(p))
           fail($sformatf("port %0d: a control output is unknown in test mode", p));
@@ -2850,6 +2867,7 @@ module teulon_rxb_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (changes[p] == 0) fail($sformatf("port %0d: no output changed in test mode, so its clock phase is unchecked", p));
     end
+    if (ecr_ready_changes == 0) fail("ecr_ready did not change over a core reset in test mode, so the top's clock phase is unchecked");
     @(negedge clk);
     test_mode = 0;
     scan_en = 0;
