@@ -300,6 +300,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 42,605 top cells placed
      - "Top: taller spine, setup repair and clock gate enables"
+   * - partition gates balanced by delay chains, hold repaired in two passes (commit 208c2de)
+     - teulon_rxb
+     - global route
+     - -40.9 placed, -560.5 after the tree and hold repair
+     - -0.13 placed, -85.7 after the tree
+     - -121.6 after repair (4,617 and 232 hold buffers)
+     - 0
+     - not run
+     - 478,864 um2 design area with the partitions, 83%
+     - "Top: taller spine, setup repair and clock gate enables"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

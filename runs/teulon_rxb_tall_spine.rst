@@ -98,3 +98,77 @@ ahead of it that brings its pin to the latest one (0 to 13 buffers of about
 gets a chain that brings its registers to the partitions' registers. On that
 tree the partitions' registers are then reached at 1,516.0 ps and the top's
 at 1,542.1 ps, so insertion is 2.5 times the planned 595 ps.
+
+Hold after the tree
+-------------------
+
+Before repair the tree of commit 208c2de missed setup by 560.5 ps and hold by
+203.7 ps. At FF, 2,940 endpoints missed hold, and about 2,200 of them are
+partition input pins fed straight from die ports through their port buffers
+(313 at `u_part0`, about 266 at each of the others). For example:
+
+::
+
+  rx3_data[196]   input delay from the mean register arrival   867.9
+  u_part3/rx_data[196]                                          879.5
+  u_part3/clk     698.5, hold from the partition's view 215.9   924.5
+  slack                                                         -45.0
+
+The pins and chains were balanced at SS, where the top's registers come 26 ps
+after the partitions' registers. At FF the chains and the top's tree are
+relatively slower than the partition's own tree, so the partitions' registers
+come about 46 ps after the top's, and every pass-through input misses by that
+much. Hold repair then works through the pins one buffer at a time; its first
+pass placed about 3,000 buffers in 25 minutes with the worst endpoint (the
+enable of gate 4, whose gate is now behind a 13-buffer chain while its enable
+register is not) unchanged at -158.4 ps. Clocking each enable register from
+its gate's own clock net, and balancing the chains at FF as well as SS, are
+the fixes that follow from this; neither was made in this run.
+
+Global route
+------------
+
+On the clock tree database of commit 208c2de (after both hold passes, 4,617
+and 232 buffers) global route on M2 to M7 with 0.10 of each layer taken off
+ended with no overflow:
+
+::
+
+  Layer   Resource  Demand   Usage   Overflow
+  M2      3884530   686365   17.67%  0
+  M3      4258581   390822    9.18%  0
+  M4      3448095   474326   13.76%  0
+  M5      3042542   231988    7.62%  0
+  M6      2720861   221508    8.14%  0
+  M7      2178561     9549    0.44%  0
+  Total wirelength 1,278,995 um, 54,811 nets, 4 min 30 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - 22 um spine (commit 964625f)
+     - 48 um spine (commit 208c2de)
+   * - global route overflow
+     - 539,346
+     - 0
+   * - setup at SS, placed
+     - -549.0 ps, TNS -269.6 ns
+     - -40.9 ps, TNS -0.13 ns
+   * - setup at SS after the tree and hold repair
+     - -653.1 ps
+     - -560.5 ps (a scan link from a south margin stage), -261.6 ps on the `out<p>_ready` inputs
+   * - hold at FF after repair
+     - -74.4 ps
+     - -121.6 ps on the `rx<p>` pass-through inputs
+
+The worst setup path after the tree is a scan link that runs from
+`u_spine7.rx_ready_south`, in the south margin, to the lockup latch of chain
+7 in the spine, across the partition, so the stitching must keep the south
+margin's stages in a chain of their own order. On the `out<p>_ready`
+inputs the budget counts from the mean arrival of the top's registers
+(1,571.7 ps at SS after repair), while `u_part6/clk` is reached at 942.0 ps
+and its view asks for the input 10 ps before that edge. The partition pins
+read about 140 ps earlier here than when the chains were sized (1,079 ps),
+which was not explained in this run. Neither miss was worked on. The top has
+no detailed route, GDS or sign-off run.

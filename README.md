@@ -13,9 +13,10 @@ commit d7cb204) is routed on its 119 x 496 um outline, with a GDS, and has
 been through `signoff` with every check but coverage and mutants: 19 checks
 pass, and it misses setup by 149 ps, hold by 6 ps, the slew limit on 31 pins
 of its scan enable tree, its size bar and the RTL pairing (below). The top
-(commit 8ce1b99) stands on a 1,052 x 552 um die with a 48 um spine, is placed
-within 41 ps of setup at SS, and has its clock tree on the routed
-partition's views, but it is not routed to GDS and has had no sign-off run.
+(commit 208c2de) stands on a 1,052 x 552 um die with a 48 um spine, is placed
+within 41 ps of setup at SS, has its clock tree on the routed partition's
+views, and its global route ends with no overflow, but it has no detailed
+route or GDS and has had no sign-off run.
 The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
@@ -110,7 +111,8 @@ Open:
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
 - Partition utilization: 49.4% routed against 54%.
 - Top timing: placed at -40.9 ps (TNS -0.13 ns) after the spine was made 48 um tall, setup repair was added to placement, `mps_q` was copied for each egress port, the partitions' ready levels were carried in stages and each clock gate got an enable register of its own (runs/teulon_rxb_tall_spine.rst). The tree's insertion is about 1,500 ps to the partitions' registers against the planned 595 ps, since the partition pins are balanced to the latest one by delay chains ahead of their gates.
-- Top routing: the 22 um spine overflowed in its middle 400 um (539,346). With the 48 um spine a trial global route of the placed database was down to 25,446 after two extra iterations, most of it on the few nets that cross the partitions between the south margin and the spine. No detailed route, GDS, sign-off, flat timing or block clock figures.
+- Top timing after the tree: setup -560.5 ps at SS on a scan link from a south margin stage across a partition to a lockup latch, and about -250 ps on the `out<p>_ready` inputs, whose budget counts from the top's registers; hold -121.6 ps at FF on the `rx<p>` pass-through inputs after 4,849 hold buffers (runs/teulon_rxb_tall_spine.rst).
+- Top routing: the 22 um spine overflowed in its middle 400 um (539,346); with the 48 um spine global route ends with no overflow (commit 208c2de). No detailed route, GDS, sign-off, flat timing or block clock figures.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
