@@ -162,6 +162,11 @@ ended with no overflow:
      - -74.4 ps
      - -121.6 ps on the `rx<p>` pass-through inputs
 
+The stage's later steps (slew repair on the routed wires, incremental
+route, the database and its timing report) were stopped before they ended,
+to leave memory to a mutant run beside it, so the stage wrote no database and
+the figures above are the global route's own.
+
 The worst setup path after the tree is a scan link that runs from
 `u_spine7.rx_ready_south`, in the south margin, to the lockup latch of chain
 7 in the spine, across the partition, so the stitching must keep the south
