@@ -33,7 +33,7 @@ set column 50.0
 set gap 4.0
 set channel 6.0
 set margin 4.0
-# The spine is twice the planned 22 um. At 22 um the global route of
+# The spine is 48 um tall against the planned 22. At 22 um the global route of
 # commit 964625f was left with 539,346 overflow, all of it in the spine's
 # middle 400 um, where the allocator and credit counters sat at 60% density,
 # and in the band over the partitions next to it.
