@@ -73,7 +73,7 @@ Runs
      - read values and `reg_err`
    * - `shift`
      - 1,600 cycles of test mode with random `scan_in` and `scan_en`, then a reset and traffic
-     - no unknown control output or `scan_out`; partition `p` changes its outputs only in cycle 0 or cycle p / 2 of the four-cycle frame
+     - no unknown control output or `scan_out`; partition `p` changes its outputs only in cycle 0 or cycle p / 2 of the four-cycle frame; over a core reset in mid-test, `ecr<e>_ready` changes, and only in cycle 0
    * - `slow_path`
      - every egress port starts without posted and non-posted credit, which comes late and four at a time; completion headers are infinite on VC0 and completion data on VC1; 100 TLPs a port on both VCs to two egress ports, through windows, bus ranges and below 1 MB, with RO, IDO, split completions, digests, starts on DW4 and odd idles inside TLPs; then, after a core reset, VC0 writes fill each window behind withheld credit with one or eight more waiting, and the window that routes them is closed through the register port; on VC1, a write in entry 13 with reads behind it in a full window, or in entry 5 with younger reads in entries 0 to 4; on VC1 also a read to A in entry 5 behind writes to U, an IDO read refilling entry 15 behind a write from its own requester in entry 16, and a read to U in entry 13 behind a write to U in entry 10
      - both windows fill and later TLPs take the slow path; ordering, credits and data as in every run; every VC0 TLP beyond the window's 18 goes to the upstream port after the route write is acknowledged, the first 18 to either; the VC1 reads leave only after the write; the read in entry 5 and the IDO read to U leave by cycle 300
@@ -137,6 +137,17 @@ on commit 260f66c, after the register port's answer stage and the
 testbench's reset start: 26 of 30 and 17 of 20 again, with the same
 survivors, and coverage of 99.90% of lines and 99.59% of branches. The
 partition's mutants and coverage were not rerun after those changes.
+
+On commit 8ce1b99, which gives each clock gate an enable register of its own,
+the top's run caught 25 of 30 in the all draw. Survivor 18 inverts the
+test-mode term of the top's own gate enable (`g_gate[8].enable_d`), so that
+the top's registers pulse in the three wrong cycles of each test frame, and
+no run looked at the top's registers in test mode. The `shift` run now
+resets the core for 80 cycles in mid-test and fails when `ecr<e>_ready`
+changes outside cycle 0 of the frame, or never changes. On an own copy of
+the sources with that mutant written in by hand it fails (changes in cycles
+2 and 3), and on the design it passes. A sign-off mutant run with this
+testbench was started but had not finished at hand-in.
 
 The second part of `slow_path` was later extended for three survivors that
 the VC1 windows can show. On odd ports a read to A in entry 5, behind writes

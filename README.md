@@ -29,8 +29,8 @@ The figures below name the run that made them.
 | first beat out, uncontended | at most 14 cycles | 14 | testbench `latency`, the same run |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst`, the same run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (testbench of commit 3781d60), top 26 of 30 and 17 of 20 (commit 260f66c) | `signoff run --only mutants`, doc/verification.rst |
-| coverage | 90% of lines and branches | 99.88% and 99.54% partition (RTL of commit 2660d02), 99.90% and 99.59% top (commit 260f66c) | `signoff run --only coverage`, doc/verification.rst |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (testbench of commit 3781d60), top 25 of 30 and 17 of 20 on the RTL of commit 8ce1b99 (open: survivor 18, now failed by the `shift` run in an own run of that mutant, sign-off run not repeated) | `signoff run --only mutants`, doc/verification.rst |
+| coverage | 90% of lines and branches | 99.88% and 99.54% partition (RTL of commit 2660d02), 99.90% and 99.59% top (commit 260f66c); the top's check passes again on the RTL of commit 8ce1b99 (its percentages were not kept) | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 32,822 at synthesis | `make teulon_rxb-synth`, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -92.4 ps, TNS -17.2 ns (open) | global placement at six threads, commit 260f66c, runs/rxb_part_rebuild.rst |
@@ -101,8 +101,9 @@ constraints of both levels in three modes; scan stitching at both levels with
 the hand-off chain list; the partition through clock tree, global and detailed
 route, fill, extraction, GDS and views, with its gate-level runs passing from
 random and all-ones starts; the partition's sign-off run on that layout; the
-top through placement and clock tree on the routed partition's views; the
-partition abstract's pin access, with its own check; the own check scripts.
+top through placement, clock tree and a global route with no overflow on the
+routed partition's views; the partition abstract's pin access, with its own
+check; the own check scripts.
 
 Open:
 - Partition size: 137,065 cells against the bar of 72,000, after a reduction from 181,852. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
