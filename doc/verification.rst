@@ -146,8 +146,11 @@ no run looked at the top's registers in test mode. The `shift` run now
 resets the core for 80 cycles in mid-test and fails when `ecr<e>_ready`
 changes outside cycle 0 of the frame, or never changes. On an own copy of
 the sources with that mutant written in by hand it fails (changes in cycles
-2 and 3), and on the design it passes. A sign-off mutant run with this
-testbench was started but had not finished at hand-in.
+2 and 3), and on the design it passes. `signoff run signoff/teulon_rxb.toml
+--only lock,design,bench,mutants -j 2` with this testbench (commit 82bcc38)
+then caught 26 of 30 and 17 of 20, with survivors 4, 20, 22, 29, 91, 96 and
+99 as before. Its step that tries survivors for unused differences timed out,
+because that process was paused for memory while the other proof ran.
 
 The second part of `slow_path` was later extended for three survivors that
 the VC1 windows can show. On odd ports a read to A in entry 5, behind writes

@@ -29,7 +29,7 @@ The figures below name the run that made them.
 | first beat out, uncontended | at most 14 cycles | 14 | testbench `latency`, the same run |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles | testbench `stall_burst`, the same run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (testbench of commit 3781d60), top 25 of 30 and 17 of 20 on the RTL of commit 8ce1b99 (open: survivor 18, now failed by the `shift` run in an own run of that mutant, sign-off run not repeated) | `signoff run --only mutants`, doc/verification.rst |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (testbench of commit 3781d60), top 26 of 30 and 17 of 20 (commit 82bcc38, after the `shift` run gained a check for the new survivor 18) | `signoff run --only mutants`, doc/verification.rst |
 | coverage | 90% of lines and branches | 99.88% and 99.54% partition (RTL of commit 2660d02), 99.90% and 99.59% top (commit 260f66c); the top's check passes again on the RTL of commit 8ce1b99 (its percentages were not kept) | `signoff run --only coverage`, doc/verification.rst |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 32,822 at synthesis | `make teulon_rxb-synth`, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
