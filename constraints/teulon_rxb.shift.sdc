@@ -43,8 +43,11 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
     }
   }
 }
-if {[llength $top_gate] != 1} {
-  error "[llength $top_gate] clock gates found for the top's own registers"
+# The clock tree builder may copy the top's gate for registers that lie
+# apart from the rest (the ready level stages in the south margin); every
+# copy passes the same pulses.
+if {[llength $top_gate] == 0} {
+  error "no clock gate found for the top's own registers"
 }
 
 # The gates pass one clk pulse in four, a core period apart: ph0 on

@@ -189,7 +189,12 @@ for {set p 0} {$p < 8} {incr p} {
     error "u_part$p/clk is not driven by a clock gate"
   }
   lassign [$pin getAvgXY] found x y
-  place_row_group [list $gate] $spine_rows [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {round(4.0 * $dbu)}]
+  # the gate's enable register beside it, on the same clock branch
+  set enable [$block findInst "u_clock_ctrl.g_gate\\\[$p\\\].enable_q\$_DFF_P_"]
+  if {$enable eq "NULL"} {
+    error "gate $p has no enable register"
+  }
+  place_row_group [list $gate $enable] $spine_rows [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {round(8.0 * $dbu)}]
 }
 
 # The partitions' ready levels for the STATUS register run along the south
@@ -354,7 +359,9 @@ buffer_ports
 detailed_placement
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 10 -max_buffer_percent 20
+# No gate cloning: a copy of the top's clock gate would be a second gate for
+# the top's registers, which the shift mode's constraints do not allow.
+repair_timing -setup -setup_margin 10 -max_buffer_percent 20 -skip_gate_cloning
 detailed_placement
 
 write_db $build/place.odb

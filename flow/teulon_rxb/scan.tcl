@@ -71,10 +71,57 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set orders {}
-foreach order [chain_order $block $flops 8 4.32 x] {
-  lappend orders [lsort -command {apply {{a b} {string compare [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName]}}} $order]
+# The ready level stages stand in the south margin, below the partitions,
+# where a link to the spine crosses about 500 um of partition with no room
+# for a buffer. In each clock's run of a chain they come first, in order from
+# the west, so that a chain never ends on one: its last link runs to the
+# lockup latch at the scan output pin with a single cycle in func.
+set part_bottom [[[$block findInst u_part0] getBBox] yMin]
+proc south_first {order part_bottom} {
+  set runs {}
+  set clock {}
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne $clock} {
+      lappend runs {}
+      set clock $net
+    }
+    lset runs end [concat [lindex $runs end] [list $inst]]
+  }
+  set result {}
+  foreach run $runs {
+    set south {}
+    set rest {}
+    foreach inst $run {
+      if {[[$inst getBBox] yMax] <= $part_bottom} {
+        lappend south [list $inst [[$inst getBBox] xMin]]
+      } else {
+        lappend rest $inst
+      }
+    }
+    foreach pair [lsort -integer -index 1 $south] {
+      lappend result [lindex $pair 0]
+    }
+    set result [concat $result $rest]
+  }
+  return $result
 }
+set orders {}
+set south_count 0
+foreach order [chain_order $block $flops 8 4.32 x] {
+  set order [lsort -command {apply {{a b} {string compare [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName]}}} $order]
+  set order [south_first $order $part_bottom]
+  foreach inst $order {
+    if {[[$inst getBBox] yMax] <= $part_bottom} {
+      incr south_count
+    }
+  }
+  if {[[[lindex $order end] getBBox] yMax] <= $part_bottom} {
+    error "a chain ends on [[lindex $order end] getName] in the south margin"
+  }
+  lappend orders $order
+}
+puts "south margin flops at the front of their runs: $south_count"
 set chains [stitch_chains $block $orders $scan_in_nets $scan_out_nets top_scan]
 set lengths {}
 foreach chain $chains {
