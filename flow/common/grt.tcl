@@ -22,6 +22,12 @@ global_route -verbose -allow_congestion -congestion_iterations $iterations -cong
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+# A level may ask for a bounded setup repair on the routed wires, then hold
+# again on what that repair changed.
+if {[info exists grt_timing_repair]} {
+  repair_timing -setup {*}$grt_timing_repair
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
 check_placement -verbose

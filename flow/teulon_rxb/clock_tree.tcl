@@ -58,9 +58,10 @@ proc mean_x {insts} {
 
 # Builds the tree. gates: the eight partition gates, west to east. groups:
 # {name insts} of other sinks, each hung on the nearest node of the second
-# level by a branch of the leaves' length. root_loads stay on the pin's net.
-# Returns a dict of the leaf nets by gate name and group name.
-proc build_clock_tree {port gates groups root_loads} {
+# level by a branch of the leaves' length. trunk_groups: {name insts} hung on
+# the trunk's end by one repeater at the group. root_loads stay on the pin's
+# net. Returns a dict of the leaf nets by gate name and group name.
+proc build_clock_tree {port gates groups trunk_groups root_loads} {
   set block [ord::get_db_block]
   set root [$port getNet]
   lassign [$port getFirstPinLocation] found port_x port_y
@@ -110,6 +111,15 @@ proc build_clock_tree {port gates groups root_loads} {
         set ::leaf_length $leaf_length
       }
     }
+  }
+
+  # groups at the trunk's end, which is the first level's root
+  foreach {name insts} $trunk_groups {
+    set group_x [mean_x $insts]
+    set box [[lindex $insts 0] getBBox]
+    dict set leaves $name [tree_repeater trunk_$name $group_x [$box yMin] $trunk]
+    puts [format "group %s: %d cells at x = %.1f um, on the trunk's end at x = %.1f um" $name [llength $insts] \
+      [expr {$group_x / $dbu}] [expr {$middle / $dbu}]]
   }
 
   # other groups from the nearest second-level node, as many repeaters as a leaf

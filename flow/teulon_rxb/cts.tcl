@@ -15,9 +15,8 @@ source [file dirname [info script]]/clock_tree.tcl
 set clock_tree_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_step 100
 
-# The nine gates, their enable registers and the test frame registers are
-# the tree's sinks; the reset synchronizer and the core reset register stay
-# at the pin.
+# The nine gates, their enable registers, the test frame registers and the
+# reset synchronizer with the core reset register are the tree's sinks.
 set part_gates {}
 for {set p 0} {$p < 8} {incr p} {
   set gate {}
@@ -50,22 +49,19 @@ proc enable_register {gate} {
   return $inst
 }
 set control {}
-set root_loads {}
+set reset {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_clock_ctrl\.(phase|scan_sample|scan_enable|dead_frame)} $name]} {
     lappend control $inst
   } elseif {[regexp {^u_clock_ctrl\.(u_reset_sync|core_rst_n)} $name] && [[$inst getMaster] isSequential]} {
-    lappend root_loads [$inst findITerm CLK]
+    lappend reset $inst
   }
 }
 set port [$block findBTerm clk]
 set known [dict create]
-foreach inst [concat $part_gates $top_gate $control [lmap gate [concat $part_gates $top_gate] {enable_register $gate}]] {
+foreach inst [concat $part_gates $top_gate $control $reset [lmap gate [concat $part_gates $top_gate] {enable_register $gate}]] {
   dict set known [$inst getName] 1
-}
-foreach iterm $root_loads {
-  dict set known [[$iterm getInst] getName] 1
 }
 foreach iterm [[$port getNet] getITerms] {
   if {[$iterm isInputSignal] && ![dict exists $known [[$iterm getInst] getName]]} {
@@ -76,7 +72,10 @@ foreach iterm [[$port getNet] getITerms] {
 # The top's registers lie along the whole spine. Their gate and its enable
 # register move to the middle of the partition row, at the trunk's height,
 # so that the builder's tree from that gate reaches both ends alike; from
-# the west end it was 13 buffers deep and 540 ps long.
+# the west end it was 13 buffers deep and 540 ps long. The gate takes its
+# clock from the trunk's end, since the builder's tree behind it is longer
+# than the partitions' own, and it is made a four-fold gate: the single
+# one drove the tree's root with a 313 ps slew.
 set top_sinks [list $top_gate [enable_register $top_gate]]
 lassign [$port getFirstPinLocation] found port_x port_y
 set middle [expr {round([mean_x $part_gates])}]
@@ -85,13 +84,16 @@ foreach inst $top_sinks {
   $inst setPlacementStatus PLACED
   incr middle [[$inst getMaster] getWidth]
 }
-set leaves [build_clock_tree $port $part_gates [list control $control top $top_sinks] $root_loads]
+$top_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set leaves [build_clock_tree $port $part_gates [list control $control reset $reset] [list top $top_sinks] {}]
 foreach gate $part_gates {
   [$gate findITerm CLK] connect [dict get $leaves [$gate getName]]
   [[enable_register $gate] findITerm CLK] connect [dict get $leaves [$gate getName]]
 }
-foreach inst $control {
-  [$inst findITerm CLK] connect [dict get $leaves control]
+foreach group {control reset} {
+  foreach inst [set $group] {
+    [$inst findITerm CLK] connect [dict get $leaves $group]
+  }
 }
 foreach inst $top_sinks {
   [$inst findITerm CLK] connect [dict get $leaves top]
@@ -108,18 +110,22 @@ estimate_parasitics -placement
 
 # The branches differ only in the last wire to each gate and in where
 # legalization put the repeaters. A chain of buffers after a gate that is
-# more than half a buffer early brings its pin to the latest one.
-set pin_arrival {}
-for {set p 0} {$p < 8} {incr p} {
-  lappend pin_arrival [get_property [get_pins u_part$p/clk] arrival_max_rise]
+# more than half a buffer early brings its pin to the latest one. A buffer
+# right after a gate takes less than the 27 ps of one in a chain, so the
+# pins are measured again and the chains lengthened once.
+foreach pass {a b} {
+  set pin_arrival {}
+  for {set p 0} {$p < 8} {incr p} {
+    lappend pin_arrival [get_property [get_pins u_part$p/clk] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}$pin_arrival]
+  foreach gate $part_gates p {0 1 2 3 4 5 6 7} {
+    set count [expr {int(round(($latest - [lindex $pin_arrival $p]) / 27.0))}]
+    delay_after $gate $count part$p$pass
+    puts [format "u_part%d/clk at %.1f ps, %d buffers after its gate" $p [lindex $pin_arrival $p] $count]
+  }
+  estimate_parasitics -placement
 }
-set latest [tcl::mathfunc::max {*}$pin_arrival]
-foreach gate $part_gates p {0 1 2 3 4 5 6 7} {
-  set count [expr {int(round(($latest - [lindex $pin_arrival $p]) / 27.0))}]
-  delay_after $gate $count part$p
-  puts [format "u_part%d/clk at %.1f ps, %d buffers after its gate" $p [lindex $pin_arrival $p] $count]
-}
-estimate_parasitics -placement
 set pin_arrival {}
 for {set p 0} {$p < 8} {incr p} {
   lappend pin_arrival [get_property [get_pins u_part$p/clk] arrival_max_rise]
@@ -129,9 +135,79 @@ puts [format "partition clock pins at SS: %.1f to %.1f ps" [tcl::mathfunc::min {
 # The top's registers and the register port's clock mux behind the top's
 # gate get a tree from the builder.
 set top_net [[$top_gate findITerm GCLK] getNet]
+
+# The ready level stages in the south margin lie beyond the partition row,
+# which has no rows for buffers. Left to the builder, it copied the top's
+# gate into the margin with a 500 um unbuffered clock and enable wire; a
+# branch from the top's gate along the spine, down the west column and
+# along the margin brought them 630 ps after the partitions' registers,
+# which hold repair could not undo. They leave the builder's net and get a
+# copy of the top's gate of their own below.
+set part_bottom [[[$block findInst u_part0] getBBox] yMin]
+set south {}
+foreach iterm [$top_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getBBox] yMax] <= $part_bottom} {
+    lappend south $iterm
+    $iterm disconnect
+  }
+}
 clock_tree_synthesis -clk_nets [list [$top_net getName] reg_clk_mux] -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 read_sdc $root/constraints/teulon_rxb.func.sdc
+
+# The copy of the top's gate stands at the south end of the west column. Its
+# clock leaves the trunk at the first repeater and runs down the column; its
+# enable is the top gate's. From the copy a branch runs east along the south
+# margin with a repeater every 100 um, and each stage takes the clock from
+# the repeater nearest west of it.
+set dbu [$block getDbUnitsPerMicron]
+set column_x [expr {[[[$block findInst u_part0] getBBox] xMin] - round(10 * $dbu)}]
+set margin_y [expr {$part_bottom / 2}]
+set south_gate [odb::dbInst_create $block [[ord::get_db] findMaster ICGx4_ASAP7_75t_R] clone_south_gate8]
+foreach pin {ENA SE} {
+  set net [[$top_gate findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "the top's gate has no net on $pin"
+  }
+  [$south_gate findITerm $pin] connect $net
+}
+$south_gate setLocation $column_x $margin_y
+$south_gate setPlacementStatus PLACED
+set tap [$block findNet clktree_trunk_1_net]
+set tap_x 0
+foreach iterm [$tap getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+}
+lassign [$port getFirstPinLocation] found port_x port_y
+set length [expr {abs($tap_x - $column_x) + $port_y - $margin_y}]
+set net [tree_wire south_clock $tap $tap_x $port_y $column_x $margin_y [tree_count $length]]
+[$south_gate findITerm CLK] connect $net
+set net [odb::dbNet_create $block clknet_south_gate8]
+$net setSigType CLOCK
+[$south_gate findITerm GCLK] connect $net
+set net [tree_repeater south_root $column_x $margin_y $net]
+set south_x {}
+foreach iterm $south {
+  set box [[$iterm getInst] getBBox]
+  lappend south_x [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set south_x [lsort -integer -index 1 $south_x]
+set step [expr {round($clock_tree_step * $dbu)}]
+set x $column_x
+set k 0
+foreach pair $south_x {
+  lassign $pair iterm load_x
+  while {$load_x > $x + $step} {
+    set net [tree_repeater south_east_[incr k] [expr {$x + $step}] $margin_y $net]
+    incr x $step
+  }
+  $iterm connect $net
+}
+puts "south margin: [llength $south] registers behind a copy of the top's gate, $k repeaters along the margin"
+detailed_placement
 estimate_parasitics -placement
 
 # The top's registers are balanced to the partitions' registers by a chain
@@ -185,17 +261,65 @@ set count [expr {int(round(($target - $arrival) / 27.0))}]
 delay_after $top_gate $count top
 puts [format "%d buffers after %s, whose registers were at %.1f ps against the partitions' %.1f ps" $count [$top_gate getName] $arrival $target]
 estimate_parasitics -placement
+set arrival [gate_register_arrival $south_gate]
+set count [expr {int(round(($target - $arrival) / 27.0))}]
+delay_after $south_gate $count south
+puts [format "%d buffers after the south copy, whose registers were at %.1f ps against the partitions' %.1f ps" $count $arrival $target]
+estimate_parasitics -placement
 puts [format "partition registers %.1f ps, top registers %.1f ps" [block_arrival] [register_clock_arrival]]
 
-# The core reset register sits at the pin and the scan enable register at a
-# leaf of the tree, both hundreds of picoseconds ahead of the registers that
-# their outputs reach. A chain of buffers at each of those outputs keeps hold
-# there, in place of thousands of hold buffers at the loads.
-set reference [register_clock_arrival]
+# The first ready level stage of each partition takes the partition's
+# rx_ready straight from its pin, while its clock runs the length of the
+# south margin: at FF the margin's wires do not speed up as the partition's
+# tree does, and the east stages missed hold by up to 265 ps, which hold
+# repair left alone. Each stage's input gets a chain sized at FF to 40 ps
+# past its clock; setup there had more than 900 ps at SS.
+foreach inst [$block getInsts] {
+  if {![string match {u_spine*.rx_ready_south$_DFF_P_} [$inst getName]]} continue
+  set pin [get_pins "[$inst getName]/D"]
+  set data [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+  set clock [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+  set count [expr {int(ceil(($clock + 40.0 - $data) / 10.7))}]
+  if {$count <= 0} continue
+  set input [$inst findITerm D]
+  set net [$input getNet]
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [string map {. _ $ _} [$inst getName]]_hold$index]
+    set next [odb::dbNet_create $block [string map {. _ $ _} [$inst getName]]_hold${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  $input connect $net
+  puts [format "%s: data at %.1f ps and clock at %.1f ps at FF, %d hold buffers" [$inst getName] $data $clock $count]
+}
+estimate_parasitics -placement
+
+# The core reset and scan enable registers sit at leaves of the tree, some
+# hundreds of picoseconds ahead of the registers that their outputs reach. A
+# chain of buffers at each of those outputs keeps hold there, in place of
+# thousands of hold buffers at the loads. Hold is judged at FF, where a
+# chain buffer takes about 10.7 ps against 27 ps at SS, so the chain is
+# sized at FF: it brings the output to the mean register clock there.
+proc register_clock_arrival_fast {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || [get_property $pin lib_pin_name] ne "CLK"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set reference [register_clock_arrival_fast]
 foreach inst [$block getInsts] {
   if {![regexp {^u_clock_ctrl\.(scan_enable|core_rst_n)} [$inst getName]]} continue
-  set clock_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  set count [expr {int(($reference - $clock_arrival - 100.0) / 27.0)}]
+  set clock_arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  set count [expr {int(round(($reference - $clock_arrival) / 10.7))}]
   set output [$inst findITerm QN]
   set loads [[$output getNet] getITerms]
   set net [$output getNet]
@@ -215,18 +339,8 @@ foreach inst [$block getInsts] {
     $output disconnect
     $output connect $net
   }
-  puts "[$inst getName]: $count buffers after the output"
+  puts [format "%s: %d buffers after the output, clock at %.1f ps at FF against the registers' %.1f ps" [$inst getName] $count $clock_arrival $reference]
 }
 estimate_parasitics -placement
 
 write_db $build/cts_tree.odb
-
-# Slew on the scan chains and the scan enable tree, which were built after
-# placement, with the test pins free. Setup repair after the tree was tried
-# here and had not finished after 45 minutes at eight threads, so setup is
-# repaired at placement only.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
-source $root/flow/common/cts_repair.tcl

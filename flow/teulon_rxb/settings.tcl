@@ -15,3 +15,14 @@ set congestion_iterations 10
 
 # database names of the later stages
 set stages {cts cts grt grt route route}
+
+# The top's setup after the tree was repaired nowhere (a full repair there
+# had not finished in 45 minutes), so the global route stage runs a bounded
+# one on the routed wires: a quarter of the failing endpoints, at most 400
+# moves, no gate cloning (a copied gate would be a clock gate).
+set grt_timing_repair {-setup_margin 0 -repair_tns 25 -max_iterations 400 -skip_gate_cloning -skip_last_gasp}
+
+# The first hold pass after the tree of commit 434fecc placed 4,700 buffers;
+# from about iteration 2,400 its total stayed at -16.8 ns while it went on
+# adding buffers. Each pass stops at 2,500 iterations.
+set hold_repair_limit {-max_iterations 2500}

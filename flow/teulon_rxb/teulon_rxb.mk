@@ -100,9 +100,11 @@ $(TEULON_RXB_BUILD)/scan.odb: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RXB_FLOW)/s
 TEULON_RXB_STAGE = RXB_BUILD=$(TEULON_RXB_BUILD) RXB_LEVEL_FLOW=$(TEULON_RXB_FLOW) RXB_PART_VIEWS=$(RXB_PART_VIEWS) \
 	RXB_PART_LATENCY=$(RXB_PART_BUILD)/8_cts_latency.txt \
 	openroad -exit -no_init -threads $(TEULON_RXB_THREADS)
-$(TEULON_RXB_BUILD)/cts.odb: $(TEULON_RXB_BUILD)/scan.odb $(TEULON_RXB_FLOW)/cts.tcl $(TEULON_RXB_FLOW)/clock_tree.tcl $(RXB_ROOT)/flow/common/cts_repair.tcl \
+$(TEULON_RXB_BUILD)/cts_tree.odb: $(TEULON_RXB_BUILD)/scan.odb $(TEULON_RXB_FLOW)/cts.tcl $(TEULON_RXB_FLOW)/clock_tree.tcl \
 		$(RXB_PART_BUILD)/8_cts.odb $(RXB_PART_VIEWS)/rxb_part.lef $(RXB_PART_VIEWS)/rxb_part_slow.lib $(RXB_PART_VIEWS)/rxb_part_fast.lib
-	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/cts.log $(TEULON_RXB_FLOW)/cts.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/cts_tree.log $(TEULON_RXB_FLOW)/cts.tcl
+$(TEULON_RXB_BUILD)/cts.odb: $(TEULON_RXB_BUILD)/cts_tree.odb $(TEULON_RXB_FLOW)/cts_hold.tcl $(RXB_ROOT)/flow/common/cts_repair.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/cts.log $(TEULON_RXB_FLOW)/cts_hold.tcl
 $(TEULON_RXB_BUILD)/grt.odb: $(TEULON_RXB_BUILD)/cts.odb $(RXB_ROOT)/flow/common/grt.tcl
 	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/grt.log $(RXB_ROOT)/flow/common/grt.tcl
 $(TEULON_RXB_BUILD)/route.odb: $(TEULON_RXB_BUILD)/grt.odb $(RXB_ROOT)/flow/common/drt.tcl
