@@ -23,6 +23,7 @@ set stages {cts cts grt grt route route}
 set grt_timing_repair {-setup_margin 0 -repair_tns 25 -max_iterations 400 -skip_gate_cloning -skip_last_gasp}
 
 # The first hold pass after the tree of commit 434fecc placed 4,700 buffers;
-# from about iteration 2,400 its total stayed at -16.8 ns while it went on
-# adding buffers. Each pass stops at 2,500 iterations.
-set hold_repair_limit {-max_iterations 2500}
+# from about iteration 2,400 (4,300 buffers) its total stayed at -16.8 ns
+# while it went on adding buffers, and an iteration limit does not stop it.
+# Each pass stops at 9% of the instances in buffers, about 4,400.
+set hold_buffer_percent 9
