@@ -33,10 +33,10 @@ repair_design -slew_margin 20 -cap_margin 10
 # misses by hundreds of picoseconds on thousands of endpoints: a trial
 # repair here made no progress on the worst endpoint in 80 iterations.
 unset_case_analysis [get_ports {test_mode scan_en}]
-# A level may bound the buffers of each hold pass (hold_buffer_percent),
-# where repair stops converging.
-set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 60}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent $hold_buffers -verbose
+# A level may bound the buffers of the two hold passes (hold_buffer_percent,
+# one figure for each), where repair stops converging.
+set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : {60 60}}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent [lindex $hold_buffers 0] -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # the scan inputs of the chains' first flops, found from the scan_in ports
@@ -80,7 +80,7 @@ puts "second hold pass: [llength $scan_links] scan links left out, [dict size $c
 if {[llength $scan_links]} {
   set_false_path -hold -to $scan_links
 }
-repair_timing -hold -hold_margin 20 -max_buffer_percent $hold_buffers -verbose
+repair_timing -hold -hold_margin 20 -max_buffer_percent [lindex $hold_buffers 1] -verbose
 if {[llength $scan_links]} {
   unset_path_exceptions -hold -to $scan_links
 }

@@ -25,5 +25,7 @@ set grt_timing_repair {-setup_margin 0 -repair_tns 25 -max_iterations 400 -skip_
 # The first hold pass after the tree of commit 434fecc placed 4,700 buffers;
 # from about iteration 2,400 (4,300 buffers) its total stayed at -16.8 ns
 # while it went on adding buffers, and an iteration limit does not stop it.
-# Each pass stops at 9% of the instances in buffers, about 4,400.
-set hold_buffer_percent 9
+# At 9% of the instances (about 4,950 buffers) the last 500 took over 20
+# minutes. The first pass stops at 8% (about 4,400), the second, in func
+# with more margin, at 2%.
+set hold_buffer_percent {8 2}
