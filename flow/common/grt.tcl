@@ -25,8 +25,8 @@ repair_design -slew_margin 20 -cap_margin 10
 # A level may ask for a bounded setup repair on the routed wires, then hold
 # again on what that repair changed.
 if {[info exists grt_timing_repair]} {
-  repair_timing -setup {*}$grt_timing_repair
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  repair_timing -setup {*}[dict get $grt_timing_repair setup]
+  repair_timing -hold {*}[dict get $grt_timing_repair hold]
 }
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
