@@ -36,7 +36,17 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # A level may bound the buffers of the two hold passes (hold_buffer_percent,
 # one figure for each), where repair stops converging.
 set hold_buffers [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : {60 60}}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent [lindex $hold_buffers 0] -verbose
+# Reaching the bound ends repair with an error (RSZ-0060), which stops this
+# pass only; any other error stops the stage.
+proc bounded_hold_repair {args} {
+  if {[catch {repair_timing -hold {*}$args} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at its buffer bound: $message"
+  }
+}
+bounded_hold_repair -hold_margin 10 -max_buffer_percent [lindex $hold_buffers 0] -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # the scan inputs of the chains' first flops, found from the scan_in ports
@@ -80,7 +90,7 @@ puts "second hold pass: [llength $scan_links] scan links left out, [dict size $c
 if {[llength $scan_links]} {
   set_false_path -hold -to $scan_links
 }
-repair_timing -hold -hold_margin 20 -max_buffer_percent [lindex $hold_buffers 1] -verbose
+bounded_hold_repair -hold_margin 20 -max_buffer_percent [lindex $hold_buffers 1] -verbose
 if {[llength $scan_links]} {
   unset_path_exceptions -hold -to $scan_links
 }

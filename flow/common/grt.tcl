@@ -26,7 +26,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # again on what that repair changed.
 if {[info exists grt_timing_repair]} {
   repair_timing -setup {*}[dict get $grt_timing_repair setup]
-  repair_timing -hold {*}[dict get $grt_timing_repair hold]
+  if {[catch {repair_timing -hold {*}[dict get $grt_timing_repair hold]} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair stopped at its buffer bound: $message"
+  }
 }
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
