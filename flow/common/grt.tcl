@@ -7,6 +7,11 @@ read_sdc $root/constraints/$level.func.sdc
 set_dont_use $dont_use
 source $platform/setRC.tcl
 
+# a level's own changes to the database before routing
+if {[info exists grt_prelude]} {
+  source $grt_prelude
+}
+
 set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -34,3 +34,6 @@ set grt_timing_repair {
 # minutes. The first pass stops at 8% (about 4,400), the second, in func
 # with more margin, at 2%.
 set hold_buffer_percent {8 2}
+
+# tie cells for the top's clock gates, which the tree stage moved
+set grt_prelude [file dirname [info script]]/gate_ties.tcl
