@@ -16,16 +16,10 @@ set congestion_iterations 10
 # database names of the later stages
 set stages {cts cts grt grt route route}
 
-# The top's setup after the tree was repaired nowhere (a full repair there
-# had not finished in 45 minutes), so the global route stage runs a bounded
-# one on the routed wires: a quarter of the failing endpoints, at most 400
-# moves, no gate cloning (a copied gate would be a clock gate). Hold is then
-# repaired again with at most 1% of the instances in buffers, since hold
-# repair on the top grinds on where it stops converging.
-set grt_timing_repair {
-  setup {-setup_margin 0 -repair_tns 25 -max_iterations 400 -skip_gate_cloning -skip_last_gasp}
-  hold {-hold_margin 10 -max_buffer_percent 1}
-}
+# The top's setup after the tree is repaired nowhere: a full repair there
+# had not finished in 45 minutes, and a bounded one at global route (a
+# quarter of the 2,208 failing endpoints, at most 400 moves) had not finished
+# ten moves in eight minutes on the database of commit 90c13d5.
 
 # The first hold pass after the tree of commit 434fecc placed 4,700 buffers;
 # from about iteration 2,400 (4,300 buffers) its total stayed at -16.8 ns

@@ -34,7 +34,8 @@ The figures below name the run that made them.
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 32,822 at synthesis | `make teulon_rxb-synth`, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -92.4 ps, TNS -17.2 ns (open) | global placement at six threads, commit 260f66c, runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -40.9 ps, TNS -0.13 ns, 12 endpoints | top placement on the placed partition's views, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -8.6 ps, TNS -0.07 ns, 11 endpoints | top placement on the placed partition's views, commit 434fecc, runs/teulon_rxb_clock_tree.rst |
+| partition clock pins at the top | within about 20 ps | 714.3 to 729.6 ps at SS (15.3 ps), placement-estimated wires | the top's tree stage, commit 2ddccbd, runs/teulon_rxb_clock_tree.rst |
 | setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
 | hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
 | slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
@@ -47,7 +48,7 @@ The figures below name the run that made them.
 | SLVT cells | at most 28% | 15.4% | the same |
 | partition utilization, routed | 54% | 49.4% (open) | the same |
 | scan chains, routed partition | eight, balanced within one flop | 2,995 and 7 x 2,994 flops; the shift simulation through every chain and the four-state reset simulation pass on the final netlist | `make dft-part`, commit 260f66c |
-| top static IR, grid only | 1.8% of the 2.4% budget | 0.53% VDD, 0.55% VSS on the earlier 1,051.9 x 526.0 um die (not rerun on the 552 um die) | `make teulon_rxb-grid-ir`, commit 2bbb656 |
+| top static IR, grid only | 1.8% of the 2.4% budget | 0.49% VDD, 0.51% VSS on the 1,052 x 552 um die | `make teulon_rxb-grid-ir`, commit 6833028 |
 
 The routed partition of commit 260f66c passes 19 of `signoff`'s checks,
 among them placement, grid, macros, structure, crossings, equivalence, LVS,
