@@ -486,14 +486,22 @@ buffers, and on the scan-in branch only, since the repair buffers the failing
 loads of a net.
 
 At the top each partition's clock gate stands in the spine right above the
-partition's clock pin, fixed there before placement, and each gate has an
-enable register of its own beside it. The tree reaches the gates unevenly, so
-each partition's gate is fed through a chain of buffers that brings its pin
-to the latest one. The gate of the top's own registers is fed through a chain
-that brings those registers to the mean arrival of the partitions'
-registers, taken from the partition's clock tree run. The clock controller's
-flops sit at the root, so the outputs that reach gated registers (scan
-enable and core reset) pass a chain of buffers that keeps their hold.
+partition's clock pin, fixed there before placement with its enable register
+beside it on the same clock net. The clock is not left to the tree builder:
+a trunk runs along the spine from the clk pin on the west edge to the middle
+of the partition row, and a binary tree of equal branches (the same length
+and number of repeaters at each level) reaches the eight gates, so that the
+pins stay together at every corner. A gate more than half a buffer early
+gets a short chain after it. The test frame and reset registers hang on
+branches of a leaf's length. The top's own gate stands at the middle of the
+spine on the trunk's end; the builder makes the tree behind it, and a chain
+after the gate brings those registers to the mean arrival of the partitions'
+registers, taken from the partition's clock tree run. The ready level stages
+in the south margin, which the spine cannot reach through the partition row,
+are clocked by a copy of the top's gate at the foot of the west column, fed
+from the trunk's first repeater. The scan enable and core reset registers
+sit at leaves, hundreds of picoseconds ahead of the registers they reach, so
+their outputs pass a chain of buffers sized for hold at FF.
 
 Power and IR drop
 -----------------

@@ -310,6 +310,36 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 478,864 um2 design area with the partitions, 83%
      - "Top: taller spine, setup repair and clock gate enables"
+   * - no gate cloning at placement, enable registers placed beside their gates, ready stages first in their chain runs (commit 434fecc)
+     - teulon_rxb
+     - placement and scan
+     - -8.6 placed
+     - -0.07 placed, 11 endpoints
+     - not run
+     - not run
+     - not run
+     - 42,901 top cells placed
+     - "Top: hand-built clock tree, south margin branch and first route"
+   * - hand-built trunk and equal-branch tree, south margin behind a copy of the top's gate, hold passes bounded at 8% and 2% (commits 2ddccbd to f18189b)
+     - teulon_rxb
+     - clock tree and hold repair
+     - -304.4 after the tree
+     - -45.6 after the tree
+     - -33.9 after repair (4,361 and 1,179 hold buffers)
+     - not run
+     - not run
+     - partition clock pins within 15.3 ps at SS
+     - "Top: hand-built clock tree, south margin branch and first route"
+   * - tie cells beside the top's gates, no setup repair at global route (commit 94039f3)
+     - teulon_rxb
+     - global route
+     - -433.1 on global-route wires (core reset to `u_part7/rst_n`)
+     - -152.3, 2,208 endpoints
+     - -95.3 at the south margin's first stage
+     - 0
+     - not run
+     - 478,986 um2 design area with the partitions, 83%
+     - "Top: hand-built clock tree, south margin branch and first route"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

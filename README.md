@@ -112,9 +112,9 @@ Open:
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
 - Partition utilization: 49.4% routed against 54%.
-- Top timing: placed at -40.9 ps (TNS -0.13 ns) after the spine was made 48 um tall, setup repair was added to placement, `mps_q` was copied for each egress port, the partitions' ready levels were carried in stages and each clock gate got an enable register of its own (runs/teulon_rxb_tall_spine.rst). The tree's insertion is about 1,500 ps to the partitions' registers against the planned 595 ps, since the partition pins are balanced to the latest one by delay chains ahead of their gates.
-- Top timing after the tree: setup -560.5 ps at SS on a scan link from a south margin stage across a partition to a lockup latch, and about -250 ps on the `out<p>_ready` inputs, whose budget counts from the top's registers; hold -121.6 ps at FF on the `rx<p>` pass-through inputs after 4,849 hold buffers (runs/teulon_rxb_tall_spine.rst).
-- Top routing: the 22 um spine overflowed in its middle 400 um (539,346); with the 48 um spine global route ends with no overflow (commit 208c2de). No detailed route, GDS, sign-off, flat timing or block clock figures.
+- Top timing: placed at -8.6 ps (TNS -0.07 ns) with no gate cloning (commit 434fecc). The top's clock is now a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 15.3 ps at SS and the partitions' registers at about 1,166 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Top timing after the tree, on global-route wires (commit 94039f3): setup -433.1 ps (TNS -152.3 ns, 2,208 endpoints), worst on the core reset to the far partitions, whose output chain was sized at FF for hold; the register port's read data and the allocator-to-egress paths across the spine miss by about 240 and 214 ps; there is no setup repair after placement. Hold -95.3 ps at FF at the south margin's first ready stages, whose clock branch runs the length of the margin. Hold repair after the tree stops converging and is bounded at 8% and 2% of the instances in buffers.
+- Top routing: global route ends with no overflow on the 48 um spine.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
