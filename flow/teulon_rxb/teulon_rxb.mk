@@ -33,7 +33,7 @@ teulon_rxb-floorplan: $(TEULON_RXB_BUILD)/floorplan.odb
 teulon_rxb-grid: $(TEULON_RXB_BUILD)/grid.odb
 teulon_rxb-grid-ir: $(TEULON_RXB_BUILD)/grid_ir.log
 teulon_rxb-place: $(TEULON_RXB_BUILD)/place.odb
-teulon_rxb-picture: $(RXB_ROOT)/runs/teulon_rxb_floorplan.png $(RXB_ROOT)/runs/teulon_rxb_place.png
+teulon_rxb-picture: $(RXB_ROOT)/runs/teulon_rxb_floorplan.png $(RXB_ROOT)/runs/teulon_rxb_place.png $(RXB_ROOT)/runs/teulon_rxb_route.png
 
 $(RXB_PART_PLACED_VIEWS)/rxb_part.lef: $(RXB_PART_BUILD)/6_gplace.odb $(RXB_PART_VIEW_SCRIPT) $(RXB_PART_FLOW)/abstract_pins.py $(RXB_PART_FLOW)/abstract_check.tcl
 	mkdir -p $(@D)
@@ -85,6 +85,10 @@ $(TEULON_RXB_BUILD)/place.odb: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)/p
 	RXB_PART_LIB=$(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib $(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/place.log $(TEULON_RXB_FLOW)/place.tcl
 
 $(RXB_ROOT)/runs/teulon_rxb_place.png: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RXB_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen RXB_ODB=$< RXB_PICTURE=$@ \
+		openroad -exit -no_init -threads $(TEULON_RXB_THREADS) $(TEULON_RXB_FLOW)/picture.tcl
+
+$(RXB_ROOT)/runs/teulon_rxb_route.png: $(TEULON_RXB_BUILD)/final.odb $(TEULON_RXB_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen RXB_ODB=$< RXB_PICTURE=$@ \
 		openroad -exit -no_init -threads $(TEULON_RXB_THREADS) $(TEULON_RXB_FLOW)/picture.tcl
 
