@@ -129,3 +129,44 @@ hold by 95.3 ps at FF:
 A bounded setup repair here (a quarter of the failing endpoints, at most 400
 moves) had not finished ten moves in eight minutes and was taken out; the
 stage keeps slew and capacitance repair only.
+
+Detailed route
+--------------
+
+Detailed route of that global route (commit 94039f3, 14 threads, M2 to M7)
+did not finish in this session. Its first two passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations
+     - largest kinds
+   * - 0
+     - 24 min 27 s
+     - 73,822
+     - end-of-line keep-out on M2 (15,720), shorts on M3 and M2 (9,662 and 9,245), keep-out on M4 (5,629)
+   * - 1
+     - 28 min 48 s
+     - 44,488
+     - keep-out on M2 (8,511), shorts on M3 and M2 (8,569 and 4,693), keep-out on M4 (4,773)
+
+Peak memory was 20.5 GB. At about 40% fewer violations a pass, the default
+40 passes would be needed, and the run was still in its third pass when the
+session's work was committed; it was stopped, so there is no routed
+database, GDS or sign-off run of the top. Where the violations lie was not
+read (the router writes its marker report at the end).
+
+A trial on the tree stage only
+------------------------------
+
+To take the core reset off its long chain, the reset synchronizer and the
+core reset register were clocked through a chain from the pin to the
+registers' mean arrival (41 buffers), which left 6 buffers on the output.
+On the tree database with placement-estimated wires the far partitions'
+`rst_n` pins still missed setup (-411.7 ps at `u_part7`, -335.3 ps at
+`u_part6`): the partition's reset pin leaves about 480 ps from the top's
+register clock for 1,000 um of wire, whatever the launch. The trial was not
+kept. The partitions' resets need a stage in the spine above each partition
+(an RTL change whose reset timing the specification would have to state).
