@@ -340,6 +340,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 478,986 um2 design area with the partitions, 83%
      - "Top: hand-built clock tree, south margin branch and first route"
+   * - detailed route of that global route, 14 threads (commit 94039f3)
+     - teulon_rxb
+     - detailed route, passes 0 and 1 of 40, not finished
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 73,822 after pass 0, 44,488 after pass 1
+     - 20.5 GB peak
+     - "Top: hand-built clock tree, south margin branch and first route"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

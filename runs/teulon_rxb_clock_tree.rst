@@ -152,11 +152,12 @@ did not finish in this session. Its first two passes:
      - 44,488
      - keep-out on M2 (8,511), shorts on M3 and M2 (8,569 and 4,693), keep-out on M4 (4,773)
 
-Peak memory was 20.5 GB. At about 40% fewer violations a pass, the default
-40 passes would be needed, and the run was still in its third pass when the
-session's work was committed; it was stopped, so there is no routed
-database, GDS or sign-off run of the top. Where the violations lie was not
-read (the router writes its marker report at the end).
+Peak memory was 20.5 GB. At the first two passes' pace (40% fewer
+violations a pass, about 26 minutes each) the route needs several hours
+more; it was in its third pass when this record was written and is ended
+with the session's runs, so there is no routed database, GDS or sign-off run
+of the top. Where the violations lie was not read (the router writes its
+marker report only at the end).
 
 A trial on the tree stage only
 ------------------------------
