@@ -159,7 +159,8 @@ with the session's runs, so there is no routed database, GDS or sign-off run
 of the top. Where the violations lie was not read (the router writes its
 marker report only at the end). Cell area on the global-route database is at
 most 54% of the row area in any 20 um square (the allocator's, x = 540 to
-560 um, y = 500 to 520 um), so crowded cells are not their cause.
+560 um, y = 500 to 520 um; a one-off count on the database, not kept in the
+repository), so crowded cells are not their cause.
 
 A trial on the tree stage only
 ------------------------------
