@@ -342,12 +342,12 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - "Top: hand-built clock tree, south margin branch and first route"
    * - detailed route of that global route, 14 threads (commit 94039f3)
      - teulon_rxb
-     - detailed route, passes 0 and 1 of 40, not finished
+     - detailed route, passes 0 to 2 of 40, not converging, not finished
      - not read
      - not read
      - not read
      - 0 (global route)
-     - 73,822 after pass 0, 44,488 after pass 1
+     - 73,822 after pass 0, 44,488 after pass 1, 44,342 after pass 2
      - 20.5 GB peak
      - "Top: hand-built clock tree, south margin branch and first route"
 

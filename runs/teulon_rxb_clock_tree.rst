@@ -151,12 +151,18 @@ did not finish in this session. Its first two passes:
      - 28 min 48 s
      - 44,488
      - keep-out on M2 (8,511), shorts on M3 and M2 (8,569 and 4,693), keep-out on M4 (4,773)
+   * - 2
+     - 20 min 14 s
+     - 44,342
+     - keep-out on M2 (8,301), shorts on M3 and M2 (8,585 and 4,399), keep-out on M4 (5,117)
 
-Peak memory was 20.5 GB. At the first two passes' pace (40% fewer
-violations a pass, about 26 minutes each) the route needs several hours
-more; it was in its third pass when this record was written and is ended
-with the session's runs, so there is no routed database, GDS or sign-off run
-of the top. Where the violations lie was not read (the router writes its
+Peak memory was 20.5 GB. The second pass took off only 146 violations, so
+the route is not converging; the shorts on M3 and the keep-out markers on
+M2 and M4 stay at about the same count from pass to pass, which points to
+places the router cannot resolve rather than to a lack of passes. It was in
+its fourth pass when this record was written and is ended with the
+session's runs, so there is no routed database, GDS or sign-off run of the
+top. Where the violations lie was not read (the router writes its
 marker report only at the end). Cell area on the global-route database is at
 most 54% of the row area in any 20 um square (the allocator's, x = 540 to
 560 um, y = 500 to 520 um; a one-off count on the database, not kept in the

@@ -17,9 +17,9 @@ of its scan enable tree, its size bar and the RTL pairing (below). The top
 within 9 ps of setup at SS, has a hand-built clock tree on the routed
 partition's views that brings the partition clock pins within 15 ps, and its
 global route ends with no overflow; after the tree it misses setup by
-433 ps and hold by 95 ps on global-route wires. Its detailed route had
-not finished (44,488 violations after two passes), so it has no GDS and has
-had no sign-off run.
+433 ps and hold by 95 ps on global-route wires. Its detailed route does
+not converge (44,342 violations after three passes) and was not finished,
+so it has no GDS and has had no sign-off run.
 The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
@@ -61,7 +61,7 @@ windows that the run samples. Coverage and mutants were left out of that run
 (the top's were rerun, and CI runs both at both levels). Size, slack,
 electrical, RTL pairing and record stand open in signoff/pending
 (runs/rxb_part_rebuild.rst). The top was taken through placement, its clock
-tree, global route and two passes of detailed route, so its routing, GDS and
+tree, global route and three passes of detailed route, so its routing, GDS and
 sign-off runs are not made, and neither are flat timing and the block-level
 clock figures
 (runs/teulon_rxb_route.rst).
@@ -118,7 +118,7 @@ Open:
 - Partition utilization: 49.4% routed against 54%.
 - Top timing: placed at -8.6 ps (TNS -0.07 ns) with no gate cloning (commit 434fecc). The top's clock is now a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 15.3 ps at SS and the partitions' registers at about 1,166 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree, on global-route wires (commit 94039f3): setup -433.1 ps (TNS -152.3 ns, 2,208 endpoints), worst on the core reset to the far partitions, whose output chain was sized at FF for hold; the register port's read data and the allocator-to-egress paths across the spine miss by about 240 and 214 ps; there is no setup repair after placement. Hold -95.3 ps at FF at the south margin's first ready stages, whose clock branch runs the length of the margin. Hold repair after the tree stops converging and is bounded at 8% and 2% of the instances in buffers.
-- Top routing: global route ends with no overflow on the 48 um spine; detailed route left 73,822 violations after its first pass and 44,488 after its second (about 26 minutes each, 14 threads) and was not finished, so the top has no routed database, GDS, sign-off run, flat timing or block clock figures (runs/teulon_rxb_clock_tree.rst).
+- Top routing: global route ends with no overflow on the 48 um spine; detailed route left 73,822 violations after its first pass, 44,488 after its second and 44,342 after its third (20 to 29 minutes each, 14 threads), so it is not converging, and it was not finished; so the top has no routed database, GDS, sign-off run, flat timing or block clock figures (runs/teulon_rxb_clock_tree.rst).
 - Top reset: the core reset reaches the far partitions' `rst_n` pins over about 1,000 um with some 480 ps left by the partition's pin timing; neither a chain at the reset register's output nor a late clock for it meets setup there (-433 ps on global-route wires, -412 ps in the trial). A reset stage in the spine above each partition is the fix, and its timing must be stated in the specification.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
