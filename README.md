@@ -118,7 +118,7 @@ Open:
 - Partition utilization: 49.4% routed against 54%.
 - Top timing: placed at -8.6 ps (TNS -0.07 ns) with no gate cloning (commit 434fecc). The top's clock is now a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 15.3 ps at SS and the partitions' registers at about 1,166 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree, on global-route wires (commit 94039f3): setup -433.1 ps (TNS -152.3 ns, 2,208 endpoints), worst on the core reset to the far partitions, whose output chain was sized at FF for hold; the register port's read data and the allocator-to-egress paths across the spine miss by about 240 and 214 ps; there is no setup repair after placement. Hold -95.3 ps at FF at the south margin's first ready stages, whose clock branch runs the length of the margin. Hold repair after the tree stops converging and is bounded at 8% and 2% of the instances in buffers.
-- Top routing: global route ends with no overflow on the 48 um spine; detailed route left 73,822 violations after its first pass, 44,488 after its second and 44,342 after its third (20 to 29 minutes each, 14 threads), so it is not converging, and it was not finished; so the top has no routed database, GDS, sign-off run, flat timing or block clock figures (runs/teulon_rxb_clock_tree.rst).
+- Top routing: global route ends with no overflow on the 48 um spine; detailed route left 73,822 violations after its first pass, 44,488 after its second and 44,342 after its third (20 to 29 minutes each, 14 threads), so it is not converging; it was not finished, and the top has no routed database, GDS, sign-off run, flat timing or block clock figures (runs/teulon_rxb_clock_tree.rst).
 - Top reset: the core reset reaches the far partitions' `rst_n` pins over about 1,000 um with some 480 ps left by the partition's pin timing; neither a chain at the reset register's output nor a late clock for it meets setup there (-433 ps on global-route wires, -412 ps in the trial). A reset stage in the spine above each partition is the fix, and its timing must be stated in the specification.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
