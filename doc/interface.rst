@@ -498,7 +498,7 @@ Resets
      - the register port side
      - every core register
 
-From the fourth rising edge of `clk` after `rst_n` falls until the fifth
+From the fifth rising edge of `clk` after `rst_n` falls until the sixth
 rising edge after it rises, the core is in reset:
 `rx<p>_ready`, `ufc<p>_valid`, `out<p>_valid` and `ecr<e>_ready` are low and
 every ingress beat and credit return is discarded. A register request that is

@@ -373,15 +373,19 @@ Resets
 ~~~~~~
 
 `rst_n` is asserted asynchronously in a two-flop synchronizer in the top,
-released on `clk`, and passed through one pipeline register to every partition,
-which registers it once more at its pin, so all eight leave reset in the same
-cycle. Every flop has a synchronous reset or none, because no ASAP7 scan flop
-has an asynchronous one. The core is in reset for five cycles after `rst_n`
-rises. A register request made while the core is in reset waits. The minimum
-low time of `rst_n`, eight `clk` and four `reg_clk` cycles, covers the
-synchronizer and pipeline (four cycles) and the register side's round trip of
-the acknowledge (two synchronizer stages and the output register on
-`reg_clk`).
+released on `clk`, and passed through one pipeline register in the west column
+and one stage in the spine above each partition, which registers it once more
+at its pin, so all eight leave reset in the same cycle. The spine stage is
+there because the far partitions lie about 1,000 um from the west column,
+more than a wire can cross in the part of the cycle that the partition's pin
+budget leaves. The top's own logic takes the reset through two registers as
+well, so that it leaves reset in the same cycle as the partitions. Every flop
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. The core is in reset for six cycles after `rst_n` rises. A
+register request made while the core is in reset waits. The minimum low time
+of `rst_n`, eight `clk` and four `reg_clk` cycles, covers the synchronizer and
+pipeline (five cycles) and the register side's round trip of the acknowledge
+(two synchronizer stages and the output register on `reg_clk`).
 
 `reg_rst_n` resets the register side alone. While it is low the core side
 finishes the transfer in progress or drops it, and waits for the synchronized

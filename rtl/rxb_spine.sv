@@ -2,6 +2,10 @@ module rxb_spine (
   input  logic        clk,
   input  logic        rst_n,
 
+  // core reset to the partition below, one register stage in the spine
+  input  logic        core_rst_n,
+  output logic        part_rst_n,
+
   // egress credit return of this port, from the die pins
   input  logic        ecr_valid,
   input  logic        ecr_vc,
@@ -53,6 +57,13 @@ module rxb_spine (
   // otherwise merge the eight copies into one that drives the whole die.
   (* keep *) always_ff @(posedge clk) begin
     spine_rst_n <= rst_n;
+  end
+
+  // The partition's reset stage stands above its rst_n pin: from the core
+  // reset register in the west column the far partitions are about 1,000 um
+  // away, more than the partition's pin budget leaves a wire within a cycle.
+  (* keep *) always_ff @(posedge clk) begin
+    part_rst_n <= core_rst_n;
   end
 
   // ecr ready rises one cycle after the spine leaves reset, and a report

@@ -273,7 +273,9 @@ module teulon_rxb
   logic [8:0] gclk;
   logic       scan_enable;
   logic       core_rst_n;
+  logic       top_rst_q;
   logic       top_rst_n;
+  logic [7:0] part_rst_n;
   logic       reg_clk_mux;
 
   rxb_clock_ctrl u_clock_ctrl (
@@ -286,9 +288,11 @@ module teulon_rxb
     .core_rst_n  (core_rst_n)
   );
 
-  // the top registers the core reset once more, as every partition does at its pin
+  // The top registers the core reset twice, as each partition's does: once
+  // in the spine above the partition and once at the partition's pin.
   always_ff @(posedge gclk[8]) begin
-    top_rst_n <= core_rst_n;
+    top_rst_q <= core_rst_n;
+    top_rst_n <= top_rst_q;
   end
 
   // the register side runs on ph0 in the test modes, so that its flops can be scanned
@@ -402,6 +406,8 @@ module teulon_rxb
   rxb_spine u_spine0 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[0]),
     .ecr_valid    (ecr0_valid),
     .ecr_vc       (ecr0_vc),
     .ecr_class    (ecr0_class),
@@ -444,6 +450,8 @@ module teulon_rxb
   rxb_spine u_spine1 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[1]),
     .ecr_valid    (ecr1_valid),
     .ecr_vc       (ecr1_vc),
     .ecr_class    (ecr1_class),
@@ -486,6 +494,8 @@ module teulon_rxb
   rxb_spine u_spine2 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[2]),
     .ecr_valid    (ecr2_valid),
     .ecr_vc       (ecr2_vc),
     .ecr_class    (ecr2_class),
@@ -528,6 +538,8 @@ module teulon_rxb
   rxb_spine u_spine3 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[3]),
     .ecr_valid    (ecr3_valid),
     .ecr_vc       (ecr3_vc),
     .ecr_class    (ecr3_class),
@@ -570,6 +582,8 @@ module teulon_rxb
   rxb_spine u_spine4 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[4]),
     .ecr_valid    (ecr4_valid),
     .ecr_vc       (ecr4_vc),
     .ecr_class    (ecr4_class),
@@ -612,6 +626,8 @@ module teulon_rxb
   rxb_spine u_spine5 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[5]),
     .ecr_valid    (ecr5_valid),
     .ecr_vc       (ecr5_vc),
     .ecr_class    (ecr5_class),
@@ -654,6 +670,8 @@ module teulon_rxb
   rxb_spine u_spine6 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[6]),
     .ecr_valid    (ecr6_valid),
     .ecr_vc       (ecr6_vc),
     .ecr_class    (ecr6_class),
@@ -696,6 +714,8 @@ module teulon_rxb
   rxb_spine u_spine7 (
     .clk          (gclk[8]),
     .rst_n        (top_rst_n),
+    .core_rst_n   (core_rst_n),
+    .part_rst_n   (part_rst_n[7]),
     .ecr_valid    (ecr7_valid),
     .ecr_vc       (ecr7_vc),
     .ecr_class    (ecr7_class),
@@ -737,7 +757,7 @@ module teulon_rxb
 
   rxb_part u_part0 (
     .clk          (gclk[0]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[0]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[3]),
@@ -793,7 +813,7 @@ module teulon_rxb
 
   rxb_part u_part1 (
     .clk          (gclk[1]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[1]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[0]),
@@ -849,7 +869,7 @@ module teulon_rxb
 
   rxb_part u_part2 (
     .clk          (gclk[2]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[2]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[5]),
@@ -905,7 +925,7 @@ module teulon_rxb
 
   rxb_part u_part3 (
     .clk          (gclk[3]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[2]),
@@ -961,7 +981,7 @@ module teulon_rxb
 
   rxb_part u_part4 (
     .clk          (gclk[4]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[4]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[7]),
@@ -1017,7 +1037,7 @@ module teulon_rxb
 
   rxb_part u_part5 (
     .clk          (gclk[5]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[5]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[4]),
@@ -1073,7 +1093,7 @@ module teulon_rxb
 
   rxb_part u_part6 (
     .clk          (gclk[6]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[6]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (scan_in),
@@ -1129,7 +1149,7 @@ module teulon_rxb
 
   rxb_part u_part7 (
     .clk          (gclk[7]),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[7]),
     .test_mode    (test_mode),
     .scan_en      (scan_enable),
     .scan_in      (chain[6]),

@@ -11,9 +11,9 @@ module teulon_rxb_tb;
   localparam int MAX_ERRORS = 20;
   localparam real REG_PERIOD = 10.03;
 
-  // clk edges for a core reset to reach the outputs (synchronizer, pipeline register, partition pin register)
-  localparam int RESET_ENTRY = 4;
-  localparam int RESET_EXIT = 5;
+  // clk edges for a core reset to reach the outputs (synchronizer, pipeline register, spine stage, partition pin register)
+  localparam int RESET_ENTRY = 5;
+  localparam int RESET_EXIT = 6;
   localparam int REG_RESET_ENTRY = 3;
   localparam int ECR_READY_CYCLES = 8;
 
