@@ -43,7 +43,19 @@ signoff-early: rxb_part-place rxb_part-views teulon_rxb-synth
 	signoff run signoff/rxb_part.toml --early $(RXB_PART_BUILD)/6_gplace.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_rxb_part
 	signoff run signoff/teulon_rxb.toml --early $(TEULON_RXB_BUILD)/synth.v -D views=views_placed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_teulon_rxb
 
-ci: model-test cases signoff-function rxb_part-place rxb_part-check signoff-early
+# The sign-off runs of the sources go beside the flow through placement. Each
+# level's mutant run first builds one proof model in a single process (about
+# 50 minutes and 28 GB at the top), so the two levels stay one after the other;
+# the flow beside them takes six threads and a few GB.
+.PHONY: ci-function ci-flow
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) -j1 signoff-function
+
+ci-flow:
+	$(MAKE) -j1 model-test cases rxb_part-place rxb_part-check signoff-early
 
 # Every level to GDS, then sign-off of both levels with both power workloads
 # and the project's own scripts. A failing run does not stop the next; the
