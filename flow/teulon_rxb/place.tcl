@@ -2,6 +2,8 @@ set root [file normalize [file dirname [info script]]/../..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(RXB_BUILD)
 
+source [file dirname [info script]]/settings.tcl
+
 read_db $build/grid.odb
 
 # slow corner only, the partitions by their placed-stage view
@@ -46,7 +48,11 @@ foreach inst [$block getInsts] {
 
 # Lay a group of cells into free sites of one row from the given x, and on
 # to the next row where they do not fit within the given span.
-proc place_row_group {insts rows x span} {
+# Cells of a group are laid side by side along the rows from x, with a gap
+# after each so that they fill the given share of the row: abutted, the
+# allocator's input registers and the west column's cells were the two places
+# where the detailed route of commit 94039f3 failed to converge.
+proc place_row_group {insts rows x span {fill 0.5}} {
   global taken
   set index 0
   set row [lindex $rows $index]
@@ -83,7 +89,7 @@ proc place_row_group {insts rows x span} {
     $inst setLocation $cursor [$box yMin]
     $inst setPlacementStatus FIRM
     dict lappend taken [$box yMin] [list $cursor [expr {$cursor + $width}]]
-    set cursor [expr {$cursor + $width}]
+    set cursor [expr {$cursor + round($width / $fill)}]
   }
 }
 
@@ -194,7 +200,7 @@ for {set p 0} {$p < 8} {incr p} {
   if {$enable eq "NULL"} {
     error "gate $p has no enable register"
   }
-  place_row_group [list $gate $enable] $spine_rows [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {round(8.0 * $dbu)}]
+  place_row_group [list $gate $enable] $spine_rows [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {round(8.0 * $dbu)}] 1.0
 }
 
 # The partitions' ready levels for the STATUS register run along the south
@@ -310,7 +316,14 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-global_placement -density 0.50 -timing_driven -pad_left 1 -pad_right 1
+# Routability-driven, with the global route's layer adjustments, and two
+# sites of padding a side: on the placement of commit 434fecc (one site, no
+# routability mode) the spine's middle 300 um held the cell clusters where
+# detailed route failed to converge.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density 0.50 -timing_driven -routability_driven -pad_left 2 -pad_right 2
 
 # Synthesis leaves one tie cell for each constant, whose net then runs to
 # the partitions' port_id pins and the clock gates across the whole die.

@@ -7,10 +7,14 @@ set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
 # The partitions' abstracts cover M1 to M6 over most of the die, so the
-# spine and the west column carry every net below M7. At 0.25 a layer the
-# first global route of the top was still in overflow after seven extra
-# iterations of about five minutes each.
-set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# spine and the west column carry every net below M7. With 0.10 on every
+# layer the global route of commit 94039f3 had no overflow, but detailed
+# route left 31,822 markers after two passes, 26,000 of them in the spine
+# between x = 350 and 650 um where the allocator and credit counters sit,
+# mostly M2 and M3 shorts and end-of-line keep-outs. The partition's
+# adjustments, under which its detailed route converged, stand here too, so
+# that placement and global route see the spine's real capacity.
+set layer_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set congestion_iterations 10
 
 # database names of the later stages

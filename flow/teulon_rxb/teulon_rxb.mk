@@ -80,9 +80,9 @@ $(TEULON_RXB_BUILD)/grid_ir.log: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)
 	mv $@.tmp $@
 
 # spine registers, then global placement and the timing report at the slow corner
-$(TEULON_RXB_BUILD)/place.odb: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)/place.tcl $(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib \
-		$(RXB_ROOT)/constraints/teulon_rxb.func.sdc
-	RXB_PART_LIB=$(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib $(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/place.log $(TEULON_RXB_FLOW)/place.tcl
+$(TEULON_RXB_BUILD)/place.odb: $(TEULON_RXB_BUILD)/grid.odb $(TEULON_RXB_FLOW)/place.tcl $(TEULON_RXB_FLOW)/settings.tcl \
+		$(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib $(RXB_ROOT)/constraints/teulon_rxb.func.sdc
+	RXB_PART_LIB=$(RXB_PART_PLACED_VIEWS)/rxb_part_slow.lib RXB_PART_VIEWS=$(RXB_PART_PLACED_VIEWS) $(TEULON_RXB_OPENROAD) -log $(TEULON_RXB_BUILD)/place.log $(TEULON_RXB_FLOW)/place.tcl
 
 $(RXB_ROOT)/runs/teulon_rxb_place.png: $(TEULON_RXB_BUILD)/place.odb $(TEULON_RXB_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen RXB_ODB=$< RXB_PICTURE=$@ \

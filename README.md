@@ -87,7 +87,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases unchanged, signoff `lock,design,bench,coverage,mutants` at both levels, partition synthesis to global placement and scan stitching with the floorplan, placement and chain checks, partition views, top synthesis, signoff `--early` on both levels |
+| `make ci` | the test command, in two make jobs side by side: signoff `lock,design,bench,coverage,mutants` at both levels, one level after the other; and model tests, generated cases unchanged, partition synthesis to global placement and scan stitching with the floorplan, placement and chain checks, partition views, top synthesis, signoff `--early` on both levels |
 | `make bench` | the top-level testbench on the RTL, every run |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make rxb_part-place` | partition synthesis, floorplan, pins, macros, grid, scan flops, global placement |
