@@ -23,23 +23,26 @@ set iterations [expr {[info exists congestion_iterations] ? $congestion_iteratio
 global_route -verbose -allow_congestion -congestion_iterations $iterations -congestion_report_file $reports/[dict get $stages grt]_congestion.rpt
 
 # Slew and capacitance on the routed wires. The kit's LEF has no antenna
-# rules, so no diodes are placed.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-# A level may ask for a bounded setup repair on the routed wires, then hold
-# again on what that repair changed.
-if {[info exists grt_timing_repair]} {
-  repair_timing -setup {*}[dict get $grt_timing_repair setup]
-  if {[catch {repair_timing -hold {*}[dict get $grt_timing_repair hold]} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
+# rules, so no diodes are placed. A level may leave this repair to the tree
+# stage's, where its global route is congested (see its settings).
+if {![info exists grt_repair_design] || $grt_repair_design} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  # A level may ask for a bounded setup repair on the routed wires, then hold
+  # again on what that repair changed.
+  if {[info exists grt_timing_repair]} {
+    repair_timing -setup {*}[dict get $grt_timing_repair setup]
+    if {[catch {repair_timing -hold {*}[dict get $grt_timing_repair hold]} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "hold repair stopped at its buffer bound: $message"
     }
-    puts "hold repair stopped at its buffer bound: $message"
   }
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
 }
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/[dict get $stages grt]_congestion_final.rpt
 check_placement -verbose
 global_connect
 

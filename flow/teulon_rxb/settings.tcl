@@ -16,6 +16,12 @@ set max_routing_layer M7
 # that placement and global route see the spine's real capacity.
 set layer_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set congestion_iterations 10
+# No slew and capacitance repair on the global-route wires: with the spine's
+# remaining overflow, each repeater that repair_design placed sent the
+# router back into maze routing, and the repair of the RTL of commit 9f1458b
+# had not finished its first net group in 25 minutes. The tree stage's
+# repair on estimated wires stands.
+set grt_repair_design 0
 
 # database names of the later stages
 set stages {cts cts grt grt route route}
