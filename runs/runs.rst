@@ -350,6 +350,46 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - 73,822 after pass 0, 44,488 after pass 1, 44,342 after pass 2
      - 20.5 GB peak
      - "Top: hand-built clock tree, south margin branch and first route"
+   * - detailed route of the same global route, passes 0 and 1, for the marker report (commit 94039f3)
+     - teulon_rxb
+     - detailed route, two passes
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 31,822 markers in the report, 26,400 of them in the spine between x = 350 and 650 um and 3,018 at the west column's north end
+     - 20.5 GB peak, 58 minutes at 14 threads
+     - "Top: where detailed route failed, placement for routability and the spine reset stage"
+   * - spine reset stage, register groups at half density, routability-driven placement, two sites of padding, the partition's layer adjustments (RTL of commit 9f1458b, flow of commit d84bfd6)
+     - teulon_rxb
+     - global placement, and a global route of it as a check
+     - -41.3
+     - -3.5
+     - not read
+     - 719 (spine, x = 400 to 600 um)
+     - not run
+     - 45,667 cells without taps, 477,975 um2 design area with the partitions, 82%
+     - "Top: where detailed route failed, placement for routability and the spine reset stage"
+   * - hand-built tree and bounded hold repair on that placement
+     - teulon_rxb
+     - clock tree
+     - -188.1 (propagated clocks)
+     - -89.6
+     - -55.2 at FF
+     - not run
+     - not run
+     - 478,930 um2, 83%; 4,538 and 1,226 hold buffers
+     - "Top: where detailed route failed, placement for routability and the spine reset stage"
+   * - global route with no slew repair on its wires, then detailed route, 14 threads (commit 2ba8532)
+     - teulon_rxb
+     - detailed route, first pass
+     - -337.8 on global-route wires, -187.8 on estimated wires
+     - -362.5 on global-route wires
+     - -131.3 on global-route wires
+     - 2,117 (spine, x = 400 to 600 um)
+     - 53,598 after pass 0
+     - 16.3 GB at pass 0
+     - "Top: where detailed route failed, placement for routability and the spine reset stage"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

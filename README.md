@@ -12,14 +12,19 @@ The design is not signed off. The partition of commit 260f66c (RTL of
 commit d7cb204) is routed on its 119 x 496 um outline, with a GDS, and has
 been through `signoff` with every check but coverage and mutants: 19 checks
 pass, and it misses setup by 149 ps, hold by 6 ps, the slew limit on 31 pins
-of its scan enable tree, its size bar and the RTL pairing (below). The top
-(commit 94039f3) stands on a 1,052 x 552 um die with a 48 um spine, is placed
-within 9 ps of setup at SS, has a hand-built clock tree on the routed
-partition's views that brings the partition clock pins within 15 ps, and its
-global route ends with no overflow; after the tree it misses setup by
-433 ps and hold by 95 ps on global-route wires. Its detailed route does
-not converge (44,342 violations after three passes) and was not finished,
-so it has no GDS and has had no sign-off run.
+of its scan enable tree, its size bar and the RTL pairing (below).
+The top stands on a 1,052 x 552 um die with a 48 um spine. On the RTL of
+commit 9f1458b, which gives each partition a reset stage in the spine above
+it, and the placement of commit d84bfd6 (register groups at half density,
+routability-driven, the partition's route capacity settings), it is placed
+within 42 ps of setup at SS, and its hand-built clock tree on the routed
+partition's views brings the partition clock pins within 12 ps. Its global
+route is left with 2,117 overflow in the middle of the spine, where about
+1,860 nets span each vertical cut; after the tree it misses setup by 338 ps
+and hold by 131 ps on global-route wires. Its detailed route left 53,598
+violations after the first pass (73,822 before these changes) and had not
+ended when this was written (runs/teulon_rxb_routability.rst), so the top
+has no GDS and has had no sign-off run.
 The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
@@ -37,8 +42,8 @@ The figures below name the run that made them.
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 32,822 at synthesis | `make teulon_rxb-synth`, commit 8ce1b99, runs/teulon_rxb_tall_spine.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -92.4 ps, TNS -17.2 ns (open) | global placement at six threads, commit 260f66c, runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -8.6 ps, TNS -0.07 ns, 11 endpoints | top placement on the placed partition's views, commit 434fecc, runs/teulon_rxb_clock_tree.rst |
-| partition clock pins at the top | within about 20 ps | 714.3 to 729.6 ps at SS (15.3 ps), placement-estimated wires | the top's tree stage, commit 2ddccbd, runs/teulon_rxb_clock_tree.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -41.3 ps, TNS -3.5 ns (-8.6 ps at commit 434fecc, before the placement for routability) | top placement on the placed partition's views, RTL of commit 9f1458b, flow of commit d84bfd6, runs/teulon_rxb_routability.rst |
+| partition clock pins at the top | within about 20 ps | 687.1 to 698.7 ps at SS (11.6 ps), placement-estimated wires | the top's tree stage on the placement of commit d84bfd6, runs/teulon_rxb_routability.rst |
 | setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
 | hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
 | slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
@@ -105,7 +110,9 @@ testbench, whose twelve runs pass at RTL; mutants at both levels (the survivors 
 constraints of both levels in three modes; scan stitching at both levels with
 the hand-off chain list; the partition through clock tree, global and detailed
 route, fill, extraction, GDS and views, with its gate-level runs passing from
-random and all-ones starts; the partition's sign-off run on that layout; the
+random and all-ones starts; the core reset's stage in the spine above each partition (commit
+9f1458b: the reset no longer appears among the top's setup misses on
+estimated wires, where it was -327 ps before); the partition's sign-off run on that layout; the
 top through placement, clock tree and a global route with no overflow on the
 routed partition's views; the partition abstract's pin access, with its own
 check; the own check scripts.
@@ -116,10 +123,9 @@ Open:
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
 - Partition utilization: 49.4% routed against 54%.
-- Top timing: placed at -8.6 ps (TNS -0.07 ns) with no gate cloning (commit 434fecc). The top's clock is now a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 15.3 ps at SS and the partitions' registers at about 1,166 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
-- Top timing after the tree, on global-route wires (commit 94039f3): setup -433.1 ps (TNS -152.3 ns, 2,208 endpoints), worst on the core reset to the far partitions, whose output chain was sized at FF for hold; the register port's read data and the allocator-to-egress paths across the spine miss by about 240 and 214 ps; there is no setup repair after placement. Hold -95.3 ps at FF at the south margin's first ready stages, whose clock branch runs the length of the margin. Hold repair after the tree stops converging and is bounded at 8% and 2% of the instances in buffers.
-- Top routing: global route ends with no overflow on the 48 um spine; detailed route left 73,822 violations after its first pass, 44,488 after its second and 44,342 after its third (20 to 29 minutes each, 14 threads), so it is not converging; it was not finished, and the top has no routed database, GDS, sign-off run, flat timing or block clock figures (runs/teulon_rxb_clock_tree.rst).
-- Top reset: the core reset reaches the far partitions' `rst_n` pins over about 1,000 um with some 480 ps left by the partition's pin timing; neither a chain at the reset register's output nor a late clock for it meets setup there (-433 ps on global-route wires, -412 ps in the trial). A reset stage in the spine above each partition is the fix, and its timing must be stated in the specification.
+- Top timing: placed at -41.3 ps (TNS -3.5 ns) on the placement of commit d84bfd6, which spreads the spine's middle for routing (-8.6 ps at commit 434fecc). The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.6 ps at SS and the partitions' registers at about 1,140 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Top timing after the tree (commit d84bfd6 and 2ba8532): setup -188.1 ps (TNS -89.6 ns) on estimated wires and -337.8 ps (TNS -362.5 ns) on global-route wires, worst on the `out<p>_ready` inputs into the partitions, the register port's write data and the allocator's arbitration and the egress credit counters across the spine; there is no setup repair after placement, and no slew repair on the global-route wires, which stalled in the congested route. Hold -55.2 ps at FF after the bounded repair and -131.3 ps on global-route wires. The builder's tree behind the top's gate spreads the top's registers over about 100 ps, and the south margin's branch over 570 ps from west to east.
+- Top routing: the spine's middle is short of horizontal tracks. About 1,860 nets have pins on both sides of a vertical cut at x = 450 or 540 um (counted on the tree stage's database), against about 3,000 horizontal tracks of M2, M4 and M6 in the spine's 48 um, 2,100 after the route's adjustments, and the global route is left with 2,117 overflow there (M6 936, M4 729, M2 419). Detailed route of that global route left 53,598 violations after its first pass (runs/teulon_rxb_routability.rst); the top has no routed database, GDS, sign-off run, flat timing or block clock figures. A taller spine, or fewer nets along it (the register read data as a chain from spine to spine in place of 256 bits to the west column), are the next steps.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
