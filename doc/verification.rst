@@ -29,7 +29,7 @@ The following are checked in every cycle of every run:
 - no TLP leaves on credit that its egress partner has not advertised
 - the first six UpdateFC reports carry the initial credits of each queue, no
   report returns more than was taken, and every credit is back at the end
-- from the fourth `clk` edge of a core reset to the fifth after it, `rx<p>_ready`,
+- from the fifth `clk` edge of a core reset to the sixth after it, `rx<p>_ready`,
   `ufc<p>_valid`, `out<p>_valid` and `ecr<e>_ready` are low, `ecr<e>_ready`
   rises by the eighth edge, and no control output is unknown after reset
 - `reg_ack`, `reg_rdata` and `reg_err` change only at a rising `reg_clk` edge

@@ -382,13 +382,13 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - "Top: where detailed route failed, placement for routability and the spine reset stage"
    * - global route with no slew repair on its wires, then detailed route, 14 threads (commit 2ba8532)
      - teulon_rxb
-     - detailed route, first pass
+     - detailed route, two passes, not finished
      - -337.8 on global-route wires, -187.8 on estimated wires
      - -362.5 on global-route wires
      - -131.3 on global-route wires
      - 2,117 (spine, x = 400 to 600 um)
-     - 53,598 after pass 0
-     - 16.3 GB at pass 0
+     - 53,598 after pass 0, 15,908 after pass 1
+     - 18.7 GB peak
      - "Top: where detailed route failed, placement for routability and the spine reset stage"
 
 The testbench runs that set the window depth and the egress read head are in

@@ -146,4 +146,6 @@ Detailed route of that global route (14 threads) left 53,598 violations
 after its first pass, in 21 minutes, against 73,822 after the first pass of
 commit 94039f3: M2 end-of-line keep-outs 8,718, M3 shorts 4,267, M2 and M3
 rechecks 3,631 and 3,148, M6 spacing 3,431. It was still running when this
-record was written.
+record was written. Its second pass (31 minutes, beside a placement trial
+at four threads) left 15,908 (44,488 at commit 94039f3): M3 shorts 3,478,
+M2 end-of-line keep-outs 2,685, M4 keep-outs 1,927, peak 18.7 GB.
