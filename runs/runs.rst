@@ -382,12 +382,12 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - "Top: where detailed route failed, placement for routability and the spine reset stage"
    * - global route with no slew repair on its wires, then detailed route, 14 threads (commit 2ba8532)
      - teulon_rxb
-     - detailed route, two passes, not finished
+     - detailed route, four passes, converging, not finished
      - -337.8 on global-route wires, -187.8 on estimated wires
      - -362.5 on global-route wires
      - -131.3 on global-route wires
      - 2,117 (spine, x = 400 to 600 um)
-     - 53,598 after pass 0, 15,908 after pass 1
+     - 53,598 after pass 0, 15,908 after pass 1, 14,333 after pass 2, 2,474 after pass 3
      - 18.7 GB peak
      - "Top: where detailed route failed, placement for routability and the spine reset stage"
 

@@ -149,3 +149,12 @@ rechecks 3,631 and 3,148, M6 spacing 3,431. It was still running when this
 record was written. Its second pass (31 minutes, beside a placement trial
 at four threads) left 15,908 (44,488 at commit 94039f3): M3 shorts 3,478,
 M2 end-of-line keep-outs 2,685, M4 keep-outs 1,927, peak 18.7 GB.
+The third pass left 14,333 (16 minutes) and the fourth 2,474 (13 minutes):
+M3 shorts 562, M5 spacing 307, M4 keep-outs 216, M2 keep-outs 189, M5
+end-of-line 194. The route converges now; it was in its fifth pass (2,290
+markers at 20%) when the work was committed, and that run ends with it.
+
+A trial with a 64 um spine (a scratch copy of the floorplan script, not
+committed, die 1,052 x 568 um) placed at -465.1 ps (TNS -334.9 ns), far
+worse than the 48 um spine, for reasons not read; its global route had not
+ended.
