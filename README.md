@@ -126,7 +126,7 @@ Open:
 - Partition utilization: 49.4% routed against 54%.
 - Top timing: placed at -41.3 ps (TNS -3.5 ns) on the placement of commit d84bfd6, which spreads the spine's middle for routing (-8.6 ps at commit 434fecc). The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.6 ps at SS and the partitions' registers at about 1,140 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree (commit d84bfd6 and 2ba8532): setup -188.1 ps (TNS -89.6 ns) on estimated wires and -337.8 ps (TNS -362.5 ns) on global-route wires, worst on the `out<p>_ready` inputs into the partitions, the register port's write data and the allocator's arbitration and the egress credit counters across the spine; there is no setup repair after placement, and no slew repair on the global-route wires, which stalled in the congested route. Hold -55.2 ps at FF after the bounded repair and -131.3 ps on global-route wires. The builder's tree behind the top's gate spreads the top's registers over about 100 ps, and the south margin's branch over 570 ps from west to east.
-- Top routing: the spine's middle is short of horizontal tracks. About 1,860 nets have pins on both sides of a vertical cut at x = 450 or 540 um (counted on the tree stage's database), against about 3,000 horizontal tracks of M2, M4 and M6 in the spine's 48 um, 2,100 after the route's adjustments, and the global route is left with 2,117 overflow there (M6 936, M4 729, M2 419). Detailed route of that global route left 53,598 violations after its first pass, 15,908 after its second and 2,474 after its fourth, and converges, but had not ended (runs/teulon_rxb_routability.rst); the top has no routed database, GDS, sign-off run, flat timing or block clock figures. A taller spine, or fewer nets along it (the register read data as a chain from spine to spine in place of 256 bits to the west column), are the next steps.
+- Top routing: the spine's middle is short of horizontal tracks. About 1,860 nets have pins on both sides of a vertical cut at x = 450 or 540 um (counted on the tree stage's database), against about 3,000 horizontal tracks of M2, M4 and M6 in the spine's 48 um, 2,100 after the route's adjustments, and the global route is left with 2,117 overflow there (M6 936, M4 729, M2 419). Detailed route of that global route left 53,598 violations after its first pass, 15,908 after its second and 2,474 after its fourth, and converges, but had not ended (runs/teulon_rxb_routability.rst); the top has no routed database, GDS, sign-off run, flat timing or block clock figures. The route's detours cost about 150 ps of setup against estimated wires; fewer nets along the spine (the register read data as a chain from spine to spine in place of 256 bits to the west column) would give back tracks, while a trial with a 64 um spine placed at -465 ps and was not pursued.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
