@@ -440,6 +440,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - the two unchanged netlists differ only in their source-path attributes
      - "Top: paths read after the tree, and the RTL changes they called for"
+   * - RTL of commit bc028e0, allocator and credit counters fenced into x = 260 to 750 um during global placement, seven threads
+     - teulon_rxb
+     - global placement
+     - -70.1
+     - -35.9
+     - not read
+     - not run
+     - not run
+     - 43,465 cells without taps; fence at 300 to 720 um: -157.5 ps, TNS -87.2 ns; fence at 260 to 750 um with the default step limit: stopped (GPL-0307)
+     - "Top: a fence for the allocator and the credit counters"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

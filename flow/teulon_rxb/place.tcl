@@ -335,7 +335,77 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_placement -density 0.50 -timing_driven -routability_driven -pad_left 2 -pad_right 2
+# The allocator and the egress credit counters are fenced into the spine's
+# middle during global placement. Left free, the new RTL of commit bc028e0
+# placed with the credit counters spread from x = 0 to 1,050 um along the
+# spine and missed setup by 389 ps, and runs on one netlist parted in the
+# initial placement. The group is every movable register of the two units
+# and the logic cells whose loads all lie in the group, about 29,000 cells
+# and 3,650 um2 of the 4,165 um2 of top cells. The fence spans the middle of
+# the spine's height, so that the answer, register bus and credit input
+# stages in its lowest and highest rows keep their room, and it is removed
+# before the repairs, so that their buffers go where the nets need them.
+set fence_x {260.0 750.0}
+set fence_margin 6.0
+set fence_set [dict create]
+set work {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_alloc|u_egress_credit)[./]} [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    dict set fence_set [$inst getName] 1
+    lappend work $inst
+  }
+}
+set fence_registers [llength $work]
+while {[llength $work]} {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[dict exists $fence_set [$source getName]] || [$master isSequential] || [$master getType] ne "CORE"
+          || [$source getPlacementStatus] in {FIRM LOCKED}} continue
+      set inside 1
+      foreach output [$source getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $fence_set [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        dict set fence_set [$source getName] 1
+        lappend work $source
+      }
+    }
+  }
+}
+if {$fence_registers < 2000} {
+  error "only $fence_registers allocator and credit registers to fence"
+}
+set spine_low [[[lindex $spine_rows 0] getBBox] yMin]
+set spine_high [[[lindex $spine_rows end] getBBox] yMax]
+set fence_box [list [expr {round([lindex $fence_x 0] * $dbu)}] [expr {$spine_low + round($fence_margin * $dbu)}] \
+  [expr {round([lindex $fence_x 1] * $dbu)}] [expr {$spine_high - round($fence_margin * $dbu)}]]
+set fence_region [odb::dbRegion_create $block alloc_credit_fence]
+$fence_region setRegionType EXCLUSIVE
+odb::dbBox_create $fence_region {*}$fence_box
+set fence_group [odb::dbGroup_create $fence_region alloc_credit]
+foreach name [dict keys $fence_set] {
+  $fence_group addInst [$block findInst $name]
+}
+puts "fence: $fence_registers registers, [dict size $fence_set] cells in [lmap v $fence_box {expr {$v / double($dbu)}}]"
+
+# The placer's default step limit (-max_phi_coef 1.05) diverged with this
+# fence (GPL-0307, the fence's overflow held at 0.6 to 0.9 while the rest
+# converged); at 1.03 it converges.
+global_placement -density 0.50 -timing_driven -routability_driven -pad_left 2 -pad_right 2 -max_phi_coef 1.03
 
 # Synthesis leaves one tie cell for each constant, whose net then runs to
 # the partitions' port_id pins and the clock gates across the whole die.
@@ -345,6 +415,20 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # Global placement can leave a few cells on the keep-out's edge, so the
 # cells are legalized here, and the keep-out must then be empty.
 detailed_placement
+
+set strays 0
+foreach name [dict keys $fence_set] {
+  # repair_tie_fanout has replaced the tie cells
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [lindex $fence_box 0] || [$box xMax] > [lindex $fence_box 2] || [$box yMin] < [lindex $fence_box 1] || [$box yMax] > [lindex $fence_box 3]} {
+    incr strays
+  }
+}
+puts "fence: $strays cells outside it after legalization"
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence_region
 
 set intruders {}
 foreach blockage [$block getBlockages] {
