@@ -75,7 +75,9 @@ foreach inst [$block getInsts] {
 # where a link to the spine crosses about 500 um of partition with no room
 # for a buffer. In each clock's run of a chain they come first, in order from
 # the west, so that a chain never ends on one: its last link runs to the
-# lockup latch at the scan output pin with a single cycle in func.
+# lockup latch at the scan output pin with a single cycle in func. Since
+# commit bc028e0 they have a clock gate of their own (gate 9), so a run can
+# hold south margin flops alone; such runs go ahead of the others.
 set part_bottom [[[$block findInst u_part0] getBBox] yMin]
 proc south_first {order part_bottom} {
   set runs {}
@@ -88,8 +90,23 @@ proc south_first {order part_bottom} {
     }
     lset runs end [concat [lindex $runs end] [list $inst]]
   }
-  set result {}
+  set south_runs {}
+  set other_runs {}
   foreach run $runs {
+    set all_south 1
+    foreach inst $run {
+      if {[[$inst getBBox] yMax] > $part_bottom} {
+        set all_south 0
+      }
+    }
+    if {$all_south} {
+      lappend south_runs $run
+    } else {
+      lappend other_runs $run
+    }
+  }
+  set result {}
+  foreach run [concat $south_runs $other_runs] {
     set south {}
     set rest {}
     foreach inst $run {
