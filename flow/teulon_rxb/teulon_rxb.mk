@@ -111,8 +111,8 @@ $(TEULON_RXB_BUILD)/cts.odb: $(TEULON_RXB_BUILD)/cts_tree.odb $(TEULON_RXB_FLOW)
 	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/cts.log $(TEULON_RXB_FLOW)/cts_hold.tcl
 $(TEULON_RXB_BUILD)/grt.odb: $(TEULON_RXB_BUILD)/cts.odb $(RXB_ROOT)/flow/common/grt.tcl $(TEULON_RXB_FLOW)/gate_ties.tcl $(TEULON_RXB_FLOW)/settings.tcl
 	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/grt.log $(RXB_ROOT)/flow/common/grt.tcl
-$(TEULON_RXB_BUILD)/route.odb: $(TEULON_RXB_BUILD)/grt.odb $(RXB_ROOT)/flow/common/drt.tcl
-	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/route.log $(RXB_ROOT)/flow/common/drt.tcl
+$(TEULON_RXB_BUILD)/route.odb: $(TEULON_RXB_BUILD)/grt.odb $(TEULON_RXB_FLOW)/drt.tcl $(RXB_ROOT)/flow/common/setup.tcl
+	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/route.log $(TEULON_RXB_FLOW)/drt.tcl
 $(TEULON_RXB_BUILD)/final.odb: $(TEULON_RXB_BUILD)/route.odb $(RXB_ROOT)/flow/common/final.tcl
 	$(TEULON_RXB_STAGE) -log $(TEULON_RXB_BUILD)/final.log $(RXB_ROOT)/flow/common/final.tcl
 
