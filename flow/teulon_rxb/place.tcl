@@ -253,6 +253,43 @@ if {$south_gate eq "NULL" || $south_enable eq "NULL"} {
 }
 place_row_group [list $south_gate $south_enable] [lrange $south_rows 2 end] [expr {$column_edge - round(20.0 * $dbu)}] [expr {round(10.0 * $dbu)}] 1.0
 
+# Adds to a set of cells, a dict keyed by name, the logic cells whose
+# every load lies in the set, walking back from the given cells. Registers,
+# macros and cells driving a port stay out, and fixed cells too if asked.
+proc absorb_logic {members work skip_fixed} {
+  while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $members [$source getName]] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        if {$skip_fixed && [$source getPlacementStatus] in {FIRM LOCKED}} continue
+        set inside 1
+        foreach output [$source getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+            }
+          }
+          if {[llength [[$output getNet] getBTerms]]} {
+            set inside 0
+          }
+        }
+        if {$inside} {
+          dict set members [$source getName] 1
+          lappend work $source
+        }
+      }
+    }
+  }
+  return $members
+}
+
 # The register port and the clock controller are held to the north end of
 # the west column, by their pins and the spine. Global placement does not
 # keep a region's cells inside it, so they are laid into the rows there and
@@ -276,35 +313,7 @@ foreach inst [$block getInsts] {
     lappend work $inst
   }
 }
-while {[llength $work]} {
-  set inst [lindex $work end]
-  set work [lrange $work 0 end-1]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set source [$driver getInst]
-      set master [$source getMaster]
-      if {[dict exists $west_set [$source getName]] || [$master isSequential] || [$master getType] ne "CORE"} continue
-      set inside 1
-      foreach output [$source getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && ![dict exists $west_set [[$load getInst] getName]]} {
-            set inside 0
-          }
-        }
-        if {[llength [[$output getNet] getBTerms]]} {
-          set inside 0
-        }
-      }
-      if {$inside} {
-        dict set west_set [$source getName] 1
-        lappend work $source
-      }
-    }
-  }
-}
+set west_set [absorb_logic $west_set $work 0]
 set west_cells {}
 foreach name [lsort -dictionary [dict keys $west_set]] {
   lappend west_cells [$block findInst $name]
@@ -356,36 +365,7 @@ foreach inst [$block getInsts] {
   }
 }
 set fence_registers [llength $work]
-while {[llength $work]} {
-  set inst [lindex $work end]
-  set work [lrange $work 0 end-1]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set source [$driver getInst]
-      set master [$source getMaster]
-      if {[dict exists $fence_set [$source getName]] || [$master isSequential] || [$master getType] ne "CORE"
-          || [$source getPlacementStatus] in {FIRM LOCKED}} continue
-      set inside 1
-      foreach output [$source getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && ![dict exists $fence_set [[$load getInst] getName]]} {
-            set inside 0
-          }
-        }
-        if {[llength [[$output getNet] getBTerms]]} {
-          set inside 0
-        }
-      }
-      if {$inside} {
-        dict set fence_set [$source getName] 1
-        lappend work $source
-      }
-    }
-  }
-}
+set fence_set [absorb_logic $fence_set $work 1]
 if {$fence_registers < 2000} {
   error "only $fence_registers allocator and credit registers to fence"
 }
