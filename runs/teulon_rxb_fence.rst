@@ -91,3 +91,60 @@ so its repeatability is not measured; the two runs at 300 to 720 um (the
 first stopped after global placement) ended global placement at different
 wire lengths, 936,102 um at iteration 1,058 and 918,142 um at iteration
 1,066. The layout picture is runs/teulon_rxb_place.png.
+
+After the tree and global route
+-------------------------------
+
+The same placement through the flow's scan, tree and global route stages
+(14 threads; flow of commit 405a992):
+
+- Scan: 3,780 flops, top segments of 472 to 475 cells with their lockup
+  latches; the 24 south margin flops lead their runs.
+- Tree: the partition clock pins at 705.9 to 717.3 ps at SS; 12 repeaters
+  after the top's gate bring its registers from 838.0 ps to the partitions'
+  registers at 1,162.1 ps.
+- Hold, after the tree stage's two bounded passes: -60.7 ps at FF (from
+  -149.0 ps), with 5,538 hold buffers (4,359 and 1,179, each pass stopped at
+  its buffer bound).
+- Setup after the tree: -213.3 ps, TNS -129.1 ns (estimated wires).
+- Global route: 284 overflow (M6 185, M4 63, M2 34, M3 2), against 2,117 on
+  the RTL of commit 9f1458b without the fence; setup -286.1 ps (TNS
+  -263.2 ns) and hold -107.6 ps on global-route wires.
+
+The worst setup paths after the tree (placement-estimated wires, SS, read
+with report_checks on the tree stage's database) are the allocator's and the
+credit counters' own updates, now limited by the clock rather than by wire::
+
+  u_egress_credit.g_egress[7].data_q[47]/CLK    1249.8 (clock, late)
+  .. 21 cells: comparison chain (MAJx2) ..       1038.7  2288.5
+  u_alloc.after_data[97]/D                               2288.5
+  capture clock 1030.6 (early) + 1000 - 30 uncertainty
+    + 92.2 common path - 18.1 setup                      2074.7
+  slack                                                  -213.8
+
+The data path takes about 1,040 ps, which is the -70 ps of the placement;
+the rest is the clock. The registers of the two units reach their clock pins
+between 1,158 and 1,254 ps at SS (5th to 95th percentile 1,163 to 1,227 ps),
+so that a launch at the late end and a capture at the early end lose about
+100 ps to skew, and the derates on the part of the tree that the two do not
+share take about 35 ps more. The worst group endpoints after the tree (the same
+read for every endpoint, -format end, grouped by register name; TNS
+-128.5 ns)::
+
+  WNS (ps)  endpoints  TNS (ns)  endpoint group
+   -213.8       16      -2.7     u_alloc.after_data[] (no reset)
+   -208.9       96     -16.4     u_alloc.after_data[]
+   -198.4        8      -1.5     u_part<p>/out_ready
+   -183.5       34      -3.3     u_alloc.plain_data[] (no reset)
+   -177.7      230     -17.3     u_alloc.plain_data[]
+   -169.2      457     -39.9     u_egress_credit.g_egress[].data_q[]
+   -159.0      336     -29.0     u_egress_credit.g_egress[].hdr_q[]
+   -129.2       16      -1.7     u_alloc.ans_granted[]
+   -124.0      120     -13.0     u_alloc.last_win[]
+    -81.5       44      -1.2     u_spine<p>.ret_hit[]
+    -71.8       37      -1.1     u_part<p>/chint[]
+
+The allocator's after_data and plain_data updates and the credit
+counters need either a second cycle in the RTL or a tree whose skew among
+the 3,681 registers behind the top's gate is well under 100 ps; neither is
+made yet.
