@@ -148,3 +148,26 @@ The allocator's after_data and plain_data updates and the credit
 counters need either a second cycle in the RTL or a tree whose skew among
 the 3,681 registers behind the top's gate is well under 100 ps; neither is
 made yet.
+
+Where the skew among the top's registers comes from
+---------------------------------------------------
+
+Traced on the tree stage's database (SS, clock wires on M5): the earliest
+register of the two units (u_alloc.in_credits[35], 1,157.6 ps) and the
+latest (u_alloc.after_data[72], 1,246.0 ps at its leaf buffer) share the
+gate, the 12 repeaters after it and the builder's tree down to its second
+level (969.6 ps). The late one's branch then runs to x = 821 um and back,
+and ends in a repeater that the builder's long-wire repair put on the leaf
+level (a BUFx16f driving 12 leaf buffers), whose leaf buffer 87 um away is
+reached 106 ps later. The builder laid its H-tree over a sink region of
+981 x 50 um (the whole spine, since the spine stages' registers are on the
+same gate) in five levels, leaving leaf regions of about 120 x 13 um with
+ten clusters each, and it repaired seven long wires of that tree.
+
+A tree stage run with the sink clusters held to 20 um across (from the
+builder's own choice of 50) gave the same spread, 1,150 to 1,258 ps (5th to
+95th percentile 1,155 to 1,232 ps, against 1,159 to 1,223 ps), and still
+five long-wire repeaters; it was not taken further. Not tried: a tree of
+its own for the fence's registers, split from the spine stages' registers
+at the last of the 12 repeaters, so that its H-tree covers the 490 x 40 um
+fence only.
