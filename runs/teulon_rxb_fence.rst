@@ -167,7 +167,45 @@ ten clusters each, and it repaired seven long wires of that tree.
 A tree stage run with the sink clusters held to 20 um across (from the
 builder's own choice of 50) gave the same spread, 1,150 to 1,258 ps (5th to
 95th percentile 1,155 to 1,232 ps, against 1,159 to 1,223 ps), and still
-five long-wire repeaters; it was not taken further. Not tried: a tree of
-its own for the fence's registers, split from the spine stages' registers
-at the last of the 12 repeaters, so that its H-tree covers the 490 x 40 um
-fence only.
+five long-wire repeaters; it was not taken further.
+
+Two tree stage runs split the top gate's net at the builder's input: the
+2,943 registers inside the fence's box went onto a net of their own behind
+one BUFx12f at the fence's middle, and the builder was given that net beside
+the gate's (scratch copies of flow/teulon_rxb/cts.tcl, one thread, on the
+scan stage's database of this placement; read before the tree stage's
+repairs, SS, clock wires on M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - the two units' registers (ps)
+     - spine stage registers (ps)
+     - setup, worst groups (ps)
+   * - the flow's (one net)
+     - 1,154 to 1,250
+     - 1,148 to 1,263
+     - -528.4 u_alloc.last_win, -523.2 ans_granted, -424.6 u_part<p>/chint,
+       -218.4 after_data; TNS -187.9 ns
+   * - split, with -no_insertion_delay (as the flow)
+     - 1,349 to 1,374
+     - 1,038 to 1,366
+     - not read
+   * - split, without -no_insertion_delay
+     - 1,246 to 1,271
+     - 1,062 to 1,263
+     - -505.1 u_part<p>/chint, -442.5 last_win, -438.4 out_ready,
+       -432.3 ans_granted, -354.6 u_spine<p>.ret_hit, -279.7 on 2,048
+       u_part<p>/rx_data pins; TNS -384.4 ns
+
+The split tree brings the two units' registers within 25 ps of each other,
+but with the builder told of the branch's own delay it leaves them about
+80 ps after the spine stages and the register port, and the die port and
+partition input paths then lose up to 250 ps: their budgets are taken at
+the register whose clock arrival is nearest the mean (the sign-off SDC
+helper's reference pin), which the later branch moves. Neither split run
+was taken through the tree stage's repairs, so neither is a result for the
+flow's timing; the flow keeps the one-net tree. A split with the branch
+balanced to the spine stages by the tree stage's own delay chains, and the
+reference pin's effect on the port budgets, are the next steps here.
