@@ -450,6 +450,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 43,465 cells without taps; fence at 300 to 720 um: -157.5 ps, TNS -87.2 ns; fence at 260 to 750 um with the default step limit: stopped (GPL-0307)
      - "Top: a fence for the allocator and the credit counters"
+   * - the fenced placement through scan, tree, global route and eight passes of detailed route (flow of commit 405a992, 14 threads)
+     - teulon_rxb
+     - detailed route
+     - -213.8 after the tree, -286.1 at global route
+     - -128.5, -263.2
+     - -60.7 after the tree, -107.6 at global route
+     - 284
+     - 1,265 after eight passes (451 at the south edge's rx pins, 541 at the allocator's input registers)
+     - 50,432 cells after the tree, 5,538 of them hold buffers
+     - "Top: a fence for the allocator and the credit counters"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

@@ -209,3 +209,33 @@ was taken through the tree stage's repairs, so neither is a result for the
 flow's timing; the flow keeps the one-net tree. A split with the branch
 balanced to the spine stages by the tree stage's own delay chains, and the
 reference pin's effect on the port budgets, are the next steps here.
+
+Detailed route
+--------------
+
+The global route above through flow/teulon_rxb/drt.tcl (eight passes, 14
+threads): 47,031, 16,535, 16,385, 3,235, 1,661, 1,473, 1,300 and 1,265
+violations after passes 0 to 7, in 1 h 59 min (passes of 25.5, 30.8, 18.5,
+13.6, 7.6, 6.2, 5.2 and 4.9 min), at most 19.0 GB. check_antennas found no
+violation, so the antenna round did not run. The runs on the old RTL's
+global route (2,117 overflow) had 53,598, 15,908, 14,333, 2,474, 1,607,
+1,368, 1,276 and 1,155 after the same passes.
+
+The 1,265 left (reports/route_drc.rpt of the route stage) are 352 metal
+spacing, 338 shorts, 277 end-of-line keep-out, 207 end-of-line spacing, 72
+cut spacing, 17 recheck and 2 cut shorts, and they lie in two places:
+
+- 451 along the die's south edge, in the groups of each partition's `rx`
+  input pins (x = 50 to 1,050 um, y < 5 um), 449 of them on M5: spacing
+  and end-of-line spacing between the pins' wires and VSS metal on M5 at
+  the core's south edge (for example rx1_data[76] against VSS at y = 0.23 to
+  0.24 um); what that VSS metal is was not read.
+- 541 in the spine at x = 500 to 600 um, most of them at x = 530 to 560 um
+  and y = 500 to 520 um, where the allocator's input registers are laid into
+  rows of 24 um before global placement and the offers of all eight
+  partitions end: shorts and end-of-line keep-outs, 258 on M3, 120 on M4,
+  97 on M2, 29 on M5 and 37 on vias.
+
+The rest, 16 to 51 in each 100 um of the spine, spread along it. The next
+route needs the die's rx pins kept clear of that supply metal and the
+allocator's input registers spread over a wider span; neither is made.
