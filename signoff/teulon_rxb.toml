@@ -49,6 +49,44 @@ what = "latch"
 names = ["top_scan_lockup*"]
 reason = "the top's chain segments end in lockup latches, open while the clock is low, so that the next segment on an earlier shift phase takes the last bit a half cycle later"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and its bits [1:0] are ignored (Interface, Register port)"
+
+# clock domain crossings: the register port's four-phase handshake between
+# reg_clk and clk (Interface, Register port), the two raw resets, and the
+# test frame's links into the register port's reg_clk registers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each raw reset enters a reset synchronizer of its own clock (u_clock_ctrl.u_reset_sync, u_regport.u_reg_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_hold", "u_regport.core_ack"]
+reason = "the request level into clk and the acknowledge level back into reg_clk, each through a two-flop synchronizer (u_req_sync, u_ack_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.req_we", "u_regport.req_addr", "u_regport.req_wdata"]
+reason = "the request fields are loaded before req_hold rises and held until the acknowledge returns; the core side reads them only once req_hold has crossed through u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata", "u_regport.core_err"]
+reason = "the core's answer is held under core_ack until the request falls; the register side takes it only once core_ack has crossed through u_ack_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock_ctrl.scan_enable"]
+reason = "the scan enable register is low from the first cycle while test_mode is low (an assertion in the clock controller holds this), so the scan enable pins of the register port's reg_clk flops never change in functional use"
+
+[[crossing]]
+scheme = "other"
+from = ["top_scan_lockup0_1", "top_scan_lockup0_2"]
+reason = "scan links of the top's chain segment into the register port's reg_clk flops; their SI pins are read only while the scan enable is high, which is only in test mode, where the shift clock clocks both sides"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,8 +4,9 @@ TEULON_RXB_BUILD ?= $(RXB_ROOT)/build/teulon_rxb
 TEULON_RXB_THREADS ?= 4
 
 # Partition views, each corner in a session of its own: from its placed
-# database for the top's synthesis and placement, and from its final database
-# for the top's clock tree, routing and sign-off.
+# database for the top's synthesis and the timing of its placement (ideal
+# clocks), and from its final database for the abstract of the top's
+# layout, its clock tree, routing and sign-off.
 RXB_PART_PLACED_VIEWS = $(RXB_PART_BUILD)/views_placed
 RXB_PART_VIEWS = $(RXB_PART_BUILD)/views
 RXB_PART_CORNERS = slow typical fast
@@ -14,9 +15,14 @@ RXB_PART_VIEW_SCRIPT = $(RXB_PART_FLOW)/views.tcl $(RXB_ROOT)/constraints/rxb_pa
 RXB_PART_ABSTRACT_CHECK = RXB_ABSTRACT_LEF=$@.tmp RXB_ABSTRACT_WORK=$(@D)/abstract_check \
 	openroad -exit -no_init -threads 4 -log $(@D)/abstract_check.log $(RXB_PART_FLOW)/abstract_check.tcl
 
-# the top's synthesized netlist and the partition's abstract
+# the top's synthesized netlist and the partition's abstract. The top's
+# layout is built on the routed partition's abstract from the floorplan on:
+# built on the placed partition's abstract, whose obstructions stop 0.2 to
+# 0.6 um short of the routed partition's metal at its east and west edges,
+# the top failed sign-off's macro check (12 differences from the LEF that
+# the layout was made with).
 TEULON_RXB_NETLIST ?= $(TEULON_RXB_BUILD)/synth.v
-TEULON_RXB_PART_LEF ?= $(RXB_PART_PLACED_VIEWS)/rxb_part.lef
+TEULON_RXB_PART_LEF ?= $(RXB_PART_VIEWS)/rxb_part.lef
 
 # full load at the typical corner, for the grid's drop before placement
 TEULON_RXB_LOAD_MW ?= 480
