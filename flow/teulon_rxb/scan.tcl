@@ -139,6 +139,43 @@ foreach order [chain_order $block $flops 8 4.32 x] {
   lappend orders $order
 }
 puts "south margin flops at the front of their runs: $south_count"
+
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so in the chains the second stage follows the first: it is taken from
+# wherever the ordering put it and set right after. Left to the ordering,
+# the register port's two first stages drove the scan input of an unrelated
+# flop, and sign-off's crossing check failed on them.
+set pairs 0
+foreach inst $flops {
+  if {![regexp {^(.*)\.meta\$} [$inst getName] -> prefix]} continue
+  set second {}
+  foreach other $flops {
+    set name [$other getName]
+    if {[string equal -length [string length $prefix] $prefix $name]
+        && [regexp {^\.(data_out|rst_n_out)\$} [string range $name [string length $prefix] end]]} {
+      set second $other
+    }
+  }
+  if {$second eq ""} {
+    error "synchronizer stage [$inst getName] has no second stage among the scan flops"
+  }
+  for {set k 0} {$k < [llength $orders]} {incr k} {
+    lset orders $k [lsearch -all -inline -not -exact [lindex $orders $k] $second]
+  }
+  for {set k 0} {$k < [llength $orders]} {incr k} {
+    set at [lsearch -exact [lindex $orders $k] $inst]
+    if {$at >= 0} {
+      lset orders $k [linsert [lindex $orders $k] [expr {$at + 1}] $second]
+    }
+  }
+  incr pairs
+}
+# the register port's request and acknowledge synchronizers; the reset
+# synchronizers have an asynchronous set and stay plain flops
+if {$pairs != 2} {
+  error "$pairs synchronizers found among the scan flops, where the register port's two were expected"
+}
+puts "synchronizers with their stages side by side: $pairs"
 set chains [stitch_chains $block $orders $scan_in_nets $scan_out_nets top_scan]
 set lengths {}
 foreach chain $chains {
