@@ -14,27 +14,20 @@ been through `signoff` with every check but coverage and mutants: 19 checks
 pass, and it misses setup by 149 ps, hold by 6 ps, the slew limit on 31 pins
 of its scan enable tree, its size bar and the RTL pairing (below).
 The top stands on a 1,052 x 552 um die with a 48 um spine. On the RTL of
-commit 9f1458b and the placement of commit d84bfd6 it is placed within 42 ps
-of setup at SS, and its hand-built clock tree on the routed partition's
-views brings the partition clock pins within 12 ps. Its global route is left
-with 2,117 overflow in the middle of the spine, where about 1,860 nets span
-each vertical cut; after the tree it misses setup by 338 ps and hold by
-131 ps on global-route wires. Two runs of detailed route on that global
-route came down to 2,474 violations after four passes and 702 after
-thirteen, about 100 fewer a pass; neither ended, the second being stopped
-after three hours (runs/teulon_rxb_routability.rst). So the top has no
-routed database, no GDS and no sign-off run.
-The paths after the tree called for three top RTL changes (commit bc028e0,
-runs/teulon_rxb_top_rtl.rst): a second reset register beside each unit, a
-clock gate of its own for the south margin's ready stages, and the register
-answers on one chain through the spine in place of eight to the west column.
-The testbench, the mutants and the early sign-off run pass on it, but its
-first placement missed setup by 389 ps (TNS -307 ns), with the allocator and
-credit counters spread along the whole spine. The old RTL's netlist placed
-at anything from -41 to -243 ps, and two runs on one and the same netlist
-parted in the first iteration of the initial placement: the top's placement
-is not repeatable at six threads and cannot yet tell which change, if any,
-made this (runs/teulon_rxb_top_rtl.rst).
+commit bc028e0 (a second reset register beside each unit, a clock gate of
+its own for the south margin's ready stages, the register answers on one
+chain through the spine), with the allocator and the credit counters fenced
+into the spine's middle during global placement, it places at -70.1 ps (TNS
+-35.9 ns) at SS, and its global route is left with 284 overflow, against
+2,117 before. Its detailed route, now bounded at eight passes, ended with
+1,265 violations, most of them at the south edge's `rx` pins and at the
+allocator's input registers, and the top has a final database, a GDS and a
+first `signoff` run on it (runs/teulon_rxb_fence.rst,
+runs/teulon_rxb_signoff.rst). That run misses setup by 493 ps and hold by
+187 ps at SS in `func`, the slew limit on 529 pins, the routing and the
+gate-level runs, and its layout was built on the placed partition's
+abstract rather than the routed one's; the flow now takes the routed
+abstract from the floorplan on, but the top has not been rebuilt with it.
 The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
@@ -52,8 +45,17 @@ The figures below name the run that made them.
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 137,065 (23,953 flops), from 181,852 at commit dea1f15 (open) | `make rxb_part-synth`, commit d7cb204, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 32,667 at synthesis (32,822 at commit 8ce1b99) | `make teulon_rxb-synth`, RTL of commit bc028e0 |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -92.4 ps, TNS -17.2 ns (open) | global placement at six threads, commit 260f66c, runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -41.3 ps, TNS -3.5 ns on the RTL of commit 9f1458b (-43.3 ps, TNS -2.6 ns when rerun at two threads); -389.1 ps, TNS -306.7 ns on the RTL of commit bc028e0 (open) | top placement on the placed partition's views, flow of commit d84bfd6 and bc028e0, runs/teulon_rxb_routability.rst and runs/teulon_rxb_top_rtl.rst |
-| partition clock pins at the top | within about 20 ps | 687.1 to 698.7 ps at SS (11.6 ps), placement-estimated wires | the top's tree stage on the placement of commit d84bfd6, runs/teulon_rxb_routability.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -70.1 ps, TNS -35.9 ns on the RTL of commit bc028e0, with the allocator and credit counters fenced into the spine's middle during global placement (-389.1 ps unfenced); -41.3 ps on the RTL of commit 9f1458b (open) | top placement on the placed partition's views, seven threads, flow of commit da1a5af, runs/teulon_rxb_fence.rst |
+| partition clock pins at the top | within about 20 ps | 705.9 to 717.3 ps at SS (11.4 ps) on placement-estimated wires at the tree stage; 122.5 ps at SS on the routed top's SPEF (open) | the top's tree stage on the fenced placement, flow of commit 405a992, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_signoff.rst |
+| setup, routed top | not negative | -493.3 ps at SS in `func`, 2,313 of 6,953 endpoints, TNS -410.3 ns; -1,934 ps in `capture` (open) | `signoff run` on the top of the flow of commit 88a3d6e, runs/teulon_rxb_signoff.rst |
+| hold, routed top | not negative | -187.3 ps at SS and -172.2 ps at FF in `func` (open) | the same |
+| slew, routed top | the kit's and the SDC's limits | 529 pins over at SS, worst 2.8 ns (open) | the same |
+| skew across the block | at most 100 ps | 1,023.8 ps at SS (open) | `checks/clock_tree.tcl` on the routed top with the sign-off SPEF, the same layout |
+| insertion delay | 595 ps in `func`, 714 ps a shift phase | 1,312.9 ps at SS in `func`; 1,112.6 to 1,312.9 ps for the four shift phases (open) | the same |
+| shift phase spacing at the partition clock pins | 900 to 1,100 ps | 879.0 to 1,087.9 ps at SS, 902.3 to 1,071.9 ps at FF (open at SS) | the same |
+| hold buffers, top | under 10% of cell area | 5,538 cells, 6.52% of the top's cell area | `checks/layout_targets.py` on the routed top, the same layout |
+| SLVT cells, top | at most 28% | 16.29% | the same |
+| flat timing, top and partitions | not negative | `func` at SS: setup -493.3 ps, hold -187.3 ps; the other modes and corners did not finish | `checks/flat_sta.tcl` with both netlists and each level's SPEF, the same layout |
 | setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
 | hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
 | slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
@@ -76,10 +78,11 @@ windows that the run samples. Coverage and mutants were left out of that run
 (the top's were rerun, and CI runs both at both levels). Size, slack,
 electrical, RTL pairing and record stand open in signoff/pending
 (runs/rxb_part_rebuild.rst). The top was taken through placement, its clock
-tree, global route and three passes of detailed route, so its routing, GDS and
-sign-off runs are not made, and neither are flat timing and the block-level
-clock figures
-(runs/teulon_rxb_route.rst).
+tree, global route and eight passes of detailed route to a final database
+and a GDS, and through a first sign-off run without coverage and mutants,
+the own clock and layout scripts and the flat timing of `func` at SS
+(runs/teulon_rxb_fence.rst, runs/teulon_rxb_signoff.rst); its misses stand
+in signoff/pending.
 
 ## Documents
 
@@ -124,8 +127,8 @@ route, fill, extraction, GDS and views, with its gate-level runs passing from
 random and all-ones starts; the core reset's stage in the spine above each partition (commit
 9f1458b: the reset no longer appears among the top's setup misses on
 estimated wires, where it was -327 ps before); the partition's sign-off run on that layout; the
-top through placement, clock tree and global route (with overflow, below) on
-the routed partition's views; the partition abstract's pin access, with its own
+top through placement, clock tree, global and detailed route (with
+violations, below), fill, extraction and GDS, and a first sign-off run; the partition abstract's pin access, with its own
 check; the own check scripts; the unit testbenches, all ten of which pass
 (`tb/unit/run.sh`, doc/verification.rst); the top RTL changes of commit
 bc028e0 at RTL (testbench, unit benches, mutants and the early sign-off run
@@ -137,10 +140,11 @@ Open:
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
 - Partition utilization: 49.4% routed against 54%.
-- Top timing: placed at -41.3 ps (TNS -3.5 ns) on the RTL of commit 9f1458b and the placement of commit d84bfd6, which spreads the spine's middle for routing (-8.6 ps at commit 434fecc). The RTL of commit bc028e0 placed at -389.1 ps (TNS -306.7 ns) at eight threads and -1,317 ps at two, with the allocator and the credit counters spread along the whole spine (runs/teulon_rxb_top_rtl.rst). The RTL of commit 9f1458b placed at anything from -41 to -243 ps, and two runs on the same netlist parted in the initial placement's first iteration, so the placement must be made repeatable and stable (initial placement at one thread, a region that holds the allocator and credit counters in the spine's middle; neither tried) before it can judge the RTL. The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.6 ps at SS and the partitions' registers at about 1,140 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
-- Top timing after the tree (commit d84bfd6 and 2ba8532): setup -188.1 ps (TNS -89.6 ns) on estimated wires and -337.8 ps (TNS -362.5 ns) on global-route wires, worst on the `out<p>_ready` inputs into the partitions, the register port's write data (from the single second reset register, which commit bc028e0 copies beside each unit; not yet measured on a layout) and the allocator's arbitration and the egress credit counters across the spine; there is no setup repair after placement, and no slew repair on the global-route wires, which stalled in the congested route. The `out<p>_ready` miss (-186 ps) comes from the port budget's reference, a top register at its late arrival (1,152 ps) with no common-path credit, against the partition pin's early arrival (618 ps), on a tree with about twice the planned insertion; it needs a shorter top tree or a registered `out_ready` in the partition (runs/teulon_rxb_top_rtl.rst). Hold -55.2 ps at FF after the bounded repair and -131.3 ps on global-route wires. The builder's tree behind the top's gate spreads the top's registers over about 100 ps, and the south margin's branch over 570 ps from west to east.
-- Top routing: the spine's middle is short of horizontal tracks. About 1,860 nets have pins on both sides of a vertical cut at x = 450 or 540 um (counted on the tree stage's database), against about 3,000 horizontal tracks of M2, M4 and M6 in the spine's 48 um, 2,100 after the route's adjustments, and the global route is left with 2,117 overflow there (M6 936, M4 729, M2 419). Two detailed-route runs of that global route left 53,598, 15,908, 14,333 and 2,474 violations after their first four passes and 702 after the thirteenth, about 100 fewer a pass, and neither ended; the second was stopped after three hours, when a mutant run beside it had halved its speed (runs/teulon_rxb_routability.rst). The top has no routed database, GDS, sign-off run, flat timing or block clock figures. The route's detours cost about 150 ps of setup against estimated wires; the register answers now return on one chain of 34 wires in place of eight answers of 34 to the west column (commit bc028e0), which takes about 100 to 140 nets off the middle cuts, while a trial with a 64 um spine placed at -465 ps and was not pursued.
+- Top timing: the RTL of commit bc028e0 places at -70.1 ps (TNS -35.9 ns) with the allocator and the credit counters fenced into x = 260 to 750 um of the spine during global placement (runs/teulon_rxb_fence.rst); unfenced it placed at -389.1 ps, with the credit counters spread along the whole spine, and placements of one netlist parted in the initial placement's first iteration. The fenced placement has not been repeated, so its repeatability is not measured. The worst paths at placement are the allocator's after_data and plain_data updates and the credit counters' own updates, about 1,040 ps of logic at SS. The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Top timing after the tree (fenced placement, flow of commit 405a992): setup -213.8 ps (TNS -128.5 ns) on estimated wires and -286.1 ps (TNS -263.2 ns) on global-route wires, worst on the allocator's after_data and plain_data updates, the credit counters, the `out<p>_ready` inputs into the partitions (-198.4 ps) and the allocator's last_win and ans_granted registers; there is no setup repair after placement. The allocator's paths lose about 100 ps to skew: the builder's tree behind the top's gate spreads the two units' registers from 1,154 to 1,250 ps, since it lays one H-tree over the whole spine and repairs long leaf wires with repeaters (runs/teulon_rxb_fence.rst); a split tree for the fence brought them within 25 ps but moved the port budgets' reference and was not taken. The `out<p>_ready` miss comes from the port budget's reference, a top register at its late arrival with no common-path credit, against the partition pin's early arrival, on a tree with about twice the planned insertion; it needs a shorter top tree or a registered `out_ready` in the partition (runs/teulon_rxb_top_rtl.rst). Hold -60.7 ps at FF after the bounded repair (5,538 hold buffers) and -107.6 ps on global-route wires.
+- Top routing: with the fence, the global route is left with 284 overflow (M6 185, M4 63, M2 34), against 2,117 on the RTL of commit 9f1458b, and the detailed route, now stopped after eight passes, ends with 1,265 violations: 451 between the south edge's `rx` pin wires and VSS metal on M5 at the core's south edge, and 541 at x = 530 to 560 um in the spine, where the allocator's input registers are laid into rows of 24 um and the offers of all eight partitions end (runs/teulon_rxb_fence.rst). The pins need to stand clear of that supply metal and the input registers need a wider span; neither is made.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine; the top's detailed route (about 14 GB) ran at half speed beside a top mutant run.
+- Top sign-off (runs/teulon_rxb_signoff.rst, signoff/pending): the first run on the routed top fails crossings (the register port's synchronizers feed the scan chain from their first stage; the scan stage is mended in commit 370d3ca, not yet rebuilt), gatesim (the partitions' assertions fire in the first cycles, while the partitions' reset, which comes from a spine register, is still random after a random start; not mended), macros (the layout was built on the placed partition's abstract; the flow is mended in commit 2e14bd6, not yet rebuilt), electrical and slack, besides the checks listed there. The shift workload's power and drop runs at the top are not made.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
 - RTL freeze is not declared, since the top's timing still calls for RTL changes.
