@@ -80,3 +80,79 @@ Checks
        -172.2 ps, 1,608 endpoints. capture at SS: setup -1,934 ps, worst the
        scan enable register to the SE pins of the south margin's ready
        stages; hold -331.8 ps, worst the rx7_sop_dw4 port into partition 7
+
+The run's other checks (routing, IR, DRC, LVS, clocks, the constraint
+checks, levels and goals) had not ended when this record was written; the
+DRC step alone reads the GDS in 1,188 windows, of which 348 were done after
+73 minutes. What they give is in the section below once read.
+
+The shift workload's power and drop run at the top (`-D workload=shift -D
+tag=-shift --only power,ir`) was not made.
+
+Own scripts on the same layout
+------------------------------
+
+checks/layout_targets.py on the final database: SLVT 16.29% of the
+standard cells (bar 28%), hold buffers 5,538 cells and 6.52% of the
+standard-cell area (bar 10%), partition channels 5.85 to 6.28 um (bar 12),
+nothing in the keep-out; all four pass.
+
+checks/clock_tree.tcl on the final database with the sign-off run's SPEF
+of each corner, in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - bar
+   * - partition clock pins, latest less earliest (ps)
+     - 122.5
+     - 106.3
+     - 97.7
+     - 20
+   * - latest partition clock pin (ps)
+     - 798.6
+     - 638.5
+     - 547.2
+     - about 250 planned
+   * - skew across the block, top registers on clk and the partitions'
+       registers (ps)
+     - 1,023.8
+     - 805.9
+     - 678.4
+     - 100
+   * - insertion delay, func (ps)
+     - 1,312.9
+     - 1,031.4
+     - 868.3
+     - 595
+   * - insertion delay, shift phases 0 to 3 (ps)
+     - 1,312.9, 1,231.6, 1,125.6, 1,112.6
+     - 1,031.4, 979.4, 886.0, 876.1
+     - 868.3, 838.7, 752.3, 744.6
+     - 714
+   * - shift phase spacing at the partition clock pins (ps)
+     - 879.0 to 1,087.9
+     - 893.7 to 1,077.8
+     - 902.3 to 1,071.9
+     - 900 to 1,100
+   * - worst clock-path slew (ps)
+     - 216.1
+     - 209.1
+     - 207.8
+     - none in the SDC
+
+The partition clock pins, 11.4 ps apart on placement-estimated wires at
+the tree stage, are 122.5 ps apart on the routed wires: the trunk's
+branches, balanced by buffer count on estimated wires, were not balanced
+again after routing. The block skew and insertion figures take every
+register on clk, the south margin's ready stages included.
+
+checks/flat_sta.tcl (both netlists, the top's SPEF and each partition
+copy's, propagated clocks): `func` at SS, setup -493.3 ps (TNS -902.0 ns)
+and hold -187.3 ps, the same worst paths as the top's own run. The other
+five mode and corner runs were started and stopped unfinished to leave the
+cores to the sign-off run.
