@@ -153,6 +153,7 @@ register on clk, the south margin's ready stages included.
 
 checks/flat_sta.tcl (both netlists, the top's SPEF and each partition
 copy's, propagated clocks): `func` at SS, setup -493.3 ps (TNS -902.0 ns)
-and hold -187.3 ps, the same worst paths as the top's own run. The other
-five mode and corner runs were started and stopped unfinished to leave the
-cores to the sign-off run.
+and hold -187.3 ps; `func` at FF, setup -56.4 ps (TNS -3.5 ns) and hold
+-172.2 ps; the worst figures equal the top's own run. The other four mode
+and corner runs were started and stopped unfinished to leave the cores to
+the sign-off run.

@@ -55,7 +55,7 @@ The figures below name the run that made them.
 | shift phase spacing at the partition clock pins | 900 to 1,100 ps | 879.0 to 1,087.9 ps at SS, 902.3 to 1,071.9 ps at FF (open at SS) | the same |
 | hold buffers, top | under 10% of cell area | 5,538 cells, 6.52% of the top's cell area | `checks/layout_targets.py` on the routed top, the same layout |
 | SLVT cells, top | at most 28% | 16.29% | the same |
-| flat timing, top and partitions | not negative | `func` at SS: setup -493.3 ps, hold -187.3 ps; the other modes and corners did not finish | `checks/flat_sta.tcl` with both netlists and each level's SPEF, the same layout |
+| flat timing, top and partitions | not negative | `func` at SS: setup -493.3 ps, hold -187.3 ps; at FF: setup -56.4 ps, hold -172.2 ps; `capture` and `shift` did not finish | `checks/flat_sta.tcl` with both netlists and each level's SPEF, the same layout |
 | setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
 | hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
 | slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
