@@ -460,6 +460,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - 1,265 after eight passes (451 at the south edge's rx pins, 541 at the allocator's input registers)
      - 50,432 cells after the tree, 5,538 of them hold buffers
      - "Top: a fence for the allocator and the credit counters"
+   * - first sign-off run on the routed top (final database and GDS of the row above, configuration of commit 88a3d6e), sign-off SPEF, propagated clocks
+     - teulon_rxb
+     - sign-off
+     - -493.3
+     - -410.3
+     - -187.3 at SS, -172.2 at FF
+     - 284
+     - 1,265 (router)
+     - 50,450 standard cells, 6.52% of their area in hold buffers, 16.29% SLVT
+     - "Top: the first sign-off run on a routed top"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".
