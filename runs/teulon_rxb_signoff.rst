@@ -81,10 +81,42 @@ Checks
        scan enable register to the SE pins of the south margin's ready
        stages; hold -331.8 ps, worst the rx7_sop_dw4 port into partition 7
 
-The run's other checks (routing, IR, DRC, LVS, clocks, the constraint
-checks, levels and goals) had not ended when this record was written; the
-DRC step alone reads the GDS in 1,188 windows, of which 348 were done after
-73 minutes. What they give is in the section below once read.
+Checks that ended later in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed, and why
+   * - ir
+     - pass
+     - static drop at the full workload's power, with ideal supplies at the
+       bump points: 1.37% on VDD and 1.35% on VSS, against the top's 1.8%
+   * - sdc, exceptions
+     - pass
+     - four exceptions inside one clock are noted as needing the project's
+       proof or assertion (teulon_rxb.func.sdc lines 51, 54, 62 and 63)
+   * - clocks
+     - fail, 12 of 18
+     - port registers' clock arrivals spread 130.6 ps at SS from their mean
+       (bar 50 ps; 36 of 232 port registers over, worst the lockup latch of
+       chain 1), and 13 clock pins over the 60 ps slew bar at TT (worst
+       114.4 ps at u_spine7.spine_rst_n)
+   * - constrained
+     - fail, 25 of 26
+     - the paths between clk and reg_clk into the register port's reg_clk
+       flops' scan enable pins (from the scan enable register, under a false
+       path in the SDC) and from the scan link into u_regport.scratch[26]'s
+       SI have no bound; a false path does not count as one
+
+Routing, DRC, LVS, levels and goals had not ended when this record was
+written: the DRC step reads the GDS in 1,188 windows, of which 697 were done
+after 100 minutes.
+
+The power check passed; the top's own cells draw 16.5 mW (the sum over
+power/instances.tsv), and each partition counts with the 124.7 mW of its own
+run; the block's total was not read.
 
 The shift workload's power and drop run at the top (`-D workload=shift -D
 tag=-shift --only power,ir`) was not made.
