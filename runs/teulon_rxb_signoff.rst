@@ -103,6 +103,15 @@ Checks that ended later in the same run:
        (bar 50 ps; 36 of 232 port registers over, worst the lockup latch of
        chain 1), and 13 clock pins over the 60 ps slew bar at TT (worst
        114.4 ps at u_spine7.spine_rst_n)
+   * - lvs
+     - fail, 5 of 7
+     - 35 shorts, VDD to VSS among them, where the detailed route left its
+       violations; and 7,200 n-wells reported as reaching no tap, all given
+       at the centres of the partitions (x = 238.3, 363.6, 488.5, 613.3 and
+       988.3 um among them, y = 252.18 um), inside the partitions' GDS, whose
+       own sign-off run passed this item; the cause was not traced. The kit
+       has no LVS deck, so the check traces metal and vias to the cells' pins
+       and extracts no device
    * - constrained
      - fail, 25 of 26
      - the paths between clk and reg_clk into the register port's reg_clk
@@ -110,9 +119,9 @@ Checks that ended later in the same run:
        path in the SDC) and from the scan link into u_regport.scratch[26]'s
        SI have no bound; a false path does not count as one
 
-Routing, DRC, LVS, levels and goals had not ended when this record was
-written: the DRC step reads the GDS in 1,188 windows, of which 697 were done
-after 100 minutes.
+Routing, DRC, levels and goals had not ended when this record was written:
+the DRC step reads the GDS in 1,188 windows, of which 844 were done after
+110 minutes.
 
 The power check passed; the top's own cells draw 16.5 mW (the sum over
 power/instances.tsv), and each partition counts with the 124.7 mW of its own

@@ -146,6 +146,6 @@ Open:
 - Top routing: with the fence, the global route is left with 284 overflow (M6 185, M4 63, M2 34), against 2,117 on the RTL of commit 9f1458b, and the detailed route, now stopped after eight passes, ends with 1,265 violations: 451 between the south edge's `rx` pin wires and VSS metal on M5 at the core's south edge, and 541 at x = 530 to 560 um in the spine, where the allocator's input registers are laid into rows of 24 um and the offers of all eight partitions end (runs/teulon_rxb_fence.rst). The pins need to stand clear of that supply metal and the input registers need a wider span; neither is made.
 - A run of TLPs that end short of their Length to one queue can fill a payload write queue, after which lanes of well-formed TLPs to that SRAM are lost until the run ends (doc/plan.rst, Storage and credits).
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine; the top's detailed route (about 14 GB) ran at half speed beside a top mutant run.
-- Top sign-off (runs/teulon_rxb_signoff.rst, signoff/pending): the first run on the routed top fails crossings (the register port's synchronizers feed the scan chain from their first stage; the scan stage is mended in commit 370d3ca, not yet rebuilt), gatesim (the partitions' assertions fire in the first cycles, while the partitions' reset, which comes from a spine register, is still random after a random start; not mended), macros (the layout was built on the placed partition's abstract; the flow is mended in commit 2e14bd6, not yet rebuilt), electrical, slack, clocks (port registers' arrivals spread 130.6 ps, clock slew at TT) and constrained (unbounded scan-enable and scan-link paths between clk and reg_clk). Routing, DRC, LVS, levels and goals had not ended when this was written. The shift workload's power and drop runs at the top are not made.
+- Top sign-off (runs/teulon_rxb_signoff.rst, signoff/pending): the first run on the routed top fails crossings (the register port's synchronizers feed the scan chain from their first stage; the scan stage is mended in commit 370d3ca, not yet rebuilt), gatesim (the partitions' assertions fire in the first cycles, while the partitions' reset, which comes from a spine register, is still random after a random start; not mended), macros (the layout was built on the placed partition's abstract; the flow is mended in commit 2e14bd6, not yet rebuilt), electrical, slack, clocks (port registers' arrivals spread 130.6 ps, clock slew at TT) constrained (unbounded scan-enable and scan-link paths between clk and reg_clk) and LVS (35 shorts from the route's violations, and 7,200 n-wells inside the partitions reported without a tap, not traced). Routing, DRC, levels and goals had not ended when this was written. The shift workload's power and drop runs at the top are not made.
 - The recorded run of `make signoff` and runs/signoff.csv are not made.
 - RTL freeze is not declared, since the top's timing still calls for RTL changes.
