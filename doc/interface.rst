@@ -483,9 +483,10 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 On an idle port with egress credit and `out<p>_ready` high, the first beat of a
-TLP leaves at most 14 cycles after the beat in which it starts arrives. With
-every port streaming and every output ready, each port accepts one beat a
-cycle.
+TLP leaves at most 14 cycles after the beat in which it starts arrives, and at
+most 14 cycles after its second beat when the link layer idles between the
+two. With every port streaming and every output ready, each port accepts one
+beat a cycle.
 
 Resets
 ------

@@ -54,7 +54,8 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The first beat of a TLP on an idle port leaves within 14 cycles of the beat in
-which it starts. The stages are:
+which it starts, or of its second beat when the link layer idles between the
+two. The stages are:
 
 .. list-table::
    :header-rows: 1

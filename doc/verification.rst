@@ -105,11 +105,11 @@ Runs outside the sign-off bench
 
 A randomized probe of the first-beat latency, run outside the tree on the RTL
 of commit ea99699 (before the changes to the ordering window, the allocator
-and the payload write queue), found two further cases above the interface's figures: a TLP with an
-idle cycle inside it left its first beat 14 cycles after its second beat, and
-a TLP starting on DW4 behind one that ends in the same beat left 16 cycles
-after its start beat. The second is outside the bound's premise of an idle
-port only if the ending TLP counts as traffic on that port. Neither has a
+and the payload write queue) saw a TLP with an idle cycle inside it leave its
+first beat 14 cycles after its second beat, which the interface's bound
+allows, and a TLP starting on DW4 behind one that ends in the same beat leave
+16 cycles after its start beat. The second is outside the bound's premise of
+an idle port only if the ending TLP counts as traffic on that port. It has no
 run of its own yet.
 
 Mutants

@@ -176,7 +176,7 @@ Open:
 - Partition timing on the current RTL: global placement at -226.4 ps (TNS -95.2 ns) at SS, from -92.4 ps before the repairs. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
 - Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
 - Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
-- First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 14 cycles after a TLP's second beat with an idle inside the TLP, and 16 after a DW4 start behind a TLP that ends in the same beat (doc/verification.rst, "Runs outside the sign-off bench").
+- First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 16 cycles after a DW4 start behind a TLP that ends in the same beat (and 14 after a TLP's second beat with an idle inside the TLP, which the bound allows) (doc/verification.rst, "Runs outside the sign-off bench").
 - Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
 - Partition size: 146,723 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
