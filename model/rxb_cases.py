@@ -457,6 +457,25 @@ def stall_burst():
     return case.finish()
 
 
+# second part of the stall_burst run
+def stall_vcs():
+    case = Case("stall_vcs", 22)
+    case.set("max_cycles", 2000)
+    case.set("burst_min_rate", 1000)
+    # every port alternates TC0 and TC1, which the map puts on VC0 and VC1, so both windows of a
+    # partition hold one-beat writes to the same egress port when the stall ends
+    for port in range(m.NUM_PORTS):
+        case.ctrl(port, upstream=(port + 1) % 8)
+        case.write(m.part_address(port, 0x004), 0x02)
+    case.advertise_all(p="inf", np="inf", cplc="inf")
+    case.stalls.append((20, 60, 0xFF))
+    for port in range(m.NUM_PORTS):
+        for number in range(200):
+            case.add(port, mwr(0x100000000 + 0x40 * number, 1 + number % 4, tag=number & 0xFF, wide=True,
+                               tc=number % 2))
+    return case.finish()
+
+
 def np_stream():
     case = Case("np_stream", 16)
     case.set("max_cycles", 3000)
@@ -796,7 +815,7 @@ def credit_sizes():
 
 
 CASES = (workload, latency, ordering, credits, stall_burst, np_stream, malformed, resets, registers, shift,
-         posted_pass, dw4_collision, credit_sizes)
+         posted_pass, dw4_collision, credit_sizes, stall_vcs)
 
 
 def main(argv):

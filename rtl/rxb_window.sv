@@ -68,10 +68,13 @@ module rxb_window
   end
 
   // departure queue room for every offer in flight and the new ones; when there is room for one
-  // new offer only, it goes to the VC that holds the token, which moves on when that VC has
-  // nothing to offer
+  // new offer only, it goes to the VC that holds the token, or to the other VC in a cycle in
+  // which a reject or a withdrawal stops the holder
   logic [2:0]        in_flight [NUM_VC];
   logic [NUM_VC-1:0] request;
+  logic [NUM_VC-1:0] halt;
+  logic [NUM_VC-1:0] go;
+  logic              token_pass;
   logic [3:0]        dq_need;
   logic              room_one;
   logic              room_two;
@@ -81,13 +84,18 @@ module rxb_window
   assign dq_need = 4'(in_flight[0]) + 4'(in_flight[1]) + 4'd1;
   assign room_one = dq_free >= 6'(dq_need);
   assign room_two = dq_free > 6'(dq_need);
-  assign room[0] = room_one & (room_two | ~token);
-  assign room[1] = room_one & (room_two | token);
+  assign room[0] = room_one & (room_two | ~token | halt[1]);
+  assign room[1] = room_one & (room_two | token | halt[0]);
+
+  // the token moves on when its holder has nothing to offer, or has just offered while the other
+  // VC has something to offer, so that busy VCs take the last place in turn. go reaches only the
+  // token register here, which keeps it off the pick path.
+  assign token_pass = ~request[token] | (go[token] & request[~token]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token <= 1'b0;
-    end else if (!request[token]) begin
+    end else if (token_pass) begin
       token <= ~token;
     end
   end
@@ -102,6 +110,25 @@ module rxb_window
 
   assign gnt_valid = {gnt1_valid, gnt0_valid};
   assign gnt_granted = {gnt1_granted, gnt0_granted};
+
+  // the allocator grants one offer an egress port a cycle. of two registered offers to one
+  // egress port, one is withdrawn before the pins, the VCs taking turns, and its VC takes the
+  // entry back and offers nothing in that cycle, as after a reject.
+  logic              same_port;
+  logic              withdraw_vc;
+  logic [NUM_VC-1:0] withdraw;
+
+  assign same_port = ofr_valid[0] & ofr_valid[1] & (ofr_dest[0] == ofr_dest[1]);
+  assign withdraw[0] = same_port & ~withdraw_vc;
+  assign withdraw[1] = same_port & withdraw_vc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdraw_vc <= 1'b0;
+    end else if (same_port) begin
+      withdraw_vc <= ~withdraw_vc;
+    end
+  end
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     rxb_window_vc #(
@@ -123,12 +150,15 @@ module rxb_window
       .hint          (vc_hint[v]),
       .room          (room[v]),
       .request       (request[v]),
+      .halt          (halt[v]),
+      .go            (go[v]),
       .in_flight     (in_flight[v]),
       .ofr_valid     (ofr_valid[v]),
       .ofr_dest      (ofr_dest[v]),
       .ofr_class     (ofr_class[v]),
       .ofr_credits   (ofr_credits[v]),
       .ofr_first     (ofr_first[v]),
+      .withdraw      (withdraw[v]),
       .gnt_valid     (gnt_valid[v]),
       .gnt_granted   (gnt_granted[v]),
       .dep_valid     (dep_valid[v]),
@@ -142,15 +172,17 @@ module rxb_window
     );
   end
 
-  assign ofr0_valid = ofr_valid[0];
+  assign ofr0_valid = ofr_valid[0] & ~withdraw[0];
   assign ofr0_dest = ofr_dest[0];
   assign ofr0_class = ofr_class[0];
   assign ofr0_credits = ofr_credits[0];
   assign ofr0_first = ofr_first[0];
-  assign ofr1_valid = ofr_valid[1];
+  assign ofr1_valid = ofr_valid[1] & ~withdraw[1];
   assign ofr1_dest = ofr_dest[1];
   assign ofr1_class = ofr_class[1];
   assign ofr1_credits = ofr_credits[1];
   assign ofr1_first = ofr_first[1];
+
+  one_offer_a_port: assert property (@(posedge clk) disable iff (!rst_n) !(ofr0_valid & ofr1_valid & (ofr0_dest == ofr1_dest)));
 
 endmodule

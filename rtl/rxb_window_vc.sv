@@ -24,6 +24,8 @@ module rxb_window_vc
   input  logic [NUM_PORTS*HINTS-1:0] hint,
   input  logic         room,
   output logic         request,
+  output logic         halt,
+  output logic         go,
   output logic [2:0]   in_flight,
 
   // offer and answer
@@ -32,6 +34,7 @@ module rxb_window_vc
   output logic [1:0]   ofr_class,
   output logic [5:0]   ofr_credits,
   output logic         ofr_first,
+  input  logic         withdraw,
   input  logic         gnt_valid,
   input  logic         gnt_granted,
 
@@ -342,7 +345,6 @@ module rxb_window_vc
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] older_eligible;
   logic [DEPTH-1:0] pick;
-  logic             go;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -359,11 +361,14 @@ module rxb_window_vc
   assign pick = eligible & ~older_eligible;
   assign request = |eligible;
 
-  // no offer in the cycle that a reject is seen, because the pick has not seen the go-back
-  assign go = |eligible & room & ~reject_now;
+  // no offer in the cycle that a reject or a withdrawal is seen, because the pick has not seen
+  // the go-back
+  assign halt = reject_now | withdraw;
+  assign go = |eligible & room & ~halt;
 
-  // entry state
+  // entry state; a withdrawn entry is pending again from the next cycle
   logic [DEPTH-1:0] take;
+  logic [DEPTH-1:0] returned;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -372,6 +377,12 @@ module rxb_window_vc
   end
 
   assign take = {DEPTH{go}} & pick;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      returned[i] = withdraw & (ofr_index == INDEX_W'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,7 +393,7 @@ module rxb_window_vc
       if (reject_now) begin
         pending_kept <= valid;
       end else begin
-        pending_kept <= pending & ~take;
+        pending_kept <= (pending | returned) & ~take;
       end
     end
   end
@@ -443,7 +454,7 @@ module rxb_window_vc
       first_pending <= 1'b0;
     end else begin
       ofr_valid <= go;
-      first_pending <= reject_now | (first_pending & ~go);
+      first_pending <= reject_now | (withdraw & ofr_first) | (first_pending & ~go);
     end
   end
 
@@ -474,13 +485,14 @@ module rxb_window_vc
     ofr_credits <= credits;
   end
 
-  // in-flight record; a reject cancels every later offer, whose answers are then dropped
+  // in-flight record; a reject cancels every later offer, whose answers are then dropped, and
+  // a withdrawn offer is never answered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       gnt_valid_q <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], ofr_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], ofr_valid & ~withdraw};
       gnt_valid_q <= gnt_valid;
     end
   end
@@ -559,7 +571,7 @@ module rxb_window_vc
     .count      (free_count)
   );
 
-  assign flight_kept = flight_count - 3'(answer_live);
+  assign flight_kept = flight_count - 3'(answer_live) - 3'(withdraw);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -626,6 +638,8 @@ module rxb_window_vc
   end
 
   safe_row_covers_exact: assert property (@(posedge clk) disable iff (!rst_n || !rst_seen || test_mode) (exact_block & ~fresh_row & ~fresh) == '0 || fresh == '0);
+
+  withdrawn_is_offered: assert property (@(posedge clk) disable iff (!rst_n || !rst_seen || test_mode) withdraw |-> ofr_valid && (returned & (~valid | pending)) == '0);
 
   answer_armed_matches: assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) answer_armed == (stage_valid[STAGES-1] & ~stage_cancel[STAGES-1]));
 

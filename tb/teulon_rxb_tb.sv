@@ -2630,8 +2630,6 @@ module teulon_rxb_tb;
   // tests
 
   task automatic run_traffic();
-    int worst;
-    int rate;
     power_up();
     run_accesses(0);
     start_traffic();
@@ -2650,21 +2648,28 @@ module teulon_rxb_tb;
       if (latency_max > latency_bound) fail($sformatf("first beat out %0d cycles after arrival, bound %0d", latency_max, latency_bound));
     end
 
-    // the backlog left by a stall must leave at one TLP a cycle while one-beat TLPs keep arriving
-    if (burst_min_rate > 0) begin
-      worst = 1 << 30;
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_end[p] == port_first[p]) continue;
-        rate = burst_after[p] * 1000 / (last_out[p] - traffic_start - burst_from + 1);
-        if (rate < worst) worst = rate;
-      end
-      $display("FIGURE stall_burst_tlps_per_kcycle %0d", worst);
-      if (worst < burst_min_rate) fail($sformatf("backlog left at %0d TLPs per 1,000 cycles, bound %0d", worst, burst_min_rate));
-    end
+    check_burst_rate(test_name);
 
     if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering")
       run_second_part();
     if (test_name == "credits") run_case_part("credit_sizes");
+    if (test_name == "stall_burst") run_case_part("stall_vcs");
+  endtask
+
+  // the backlog left by a stall must leave at one TLP a cycle while one-beat TLPs keep arriving
+  task automatic check_burst_rate(string name);
+    int worst;
+    int rate;
+    if (burst_min_rate == 0) return;
+    worst = 1 << 30;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_end[p] == port_first[p]) continue;
+      rate = burst_after[p] * 1000 / (last_out[p] - traffic_start - burst_from + 1);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE %s_tlps_per_kcycle %0d", name, worst);
+    if (worst < burst_min_rate) fail($sformatf("%s: backlog left at %0d TLPs per 1,000 cycles, bound %0d", name, worst,
+                                               burst_min_rate));
   endtask
 
   task automatic clear_case();
@@ -2673,8 +2678,11 @@ module teulon_rxb_tb;
     ecr_count = 0;
     late_count = 0;
     stall_count = 0;
+    burst_from = 0;
+    burst_min_rate = 0;
     deadline_count = 0;
     for (int p = 0; p < PORTS; p++) begin
+      burst_after[p] = 0;
       sink_percent[p] = -1;
       for (int q = 0; q < QUEUES; q++) ufc_expect_given[p][q] = 0;
     end
@@ -2720,6 +2728,7 @@ module teulon_rxb_tb;
     wait_drained(1);
     run_accesses(1);
     end_checks(1);
+    check_burst_rate(name);
   endtask
 
   task automatic run_regs();

@@ -43,12 +43,18 @@ check() {
 # the faulty variants must fail, so that the checks are known to bite
 sed 's/^  STALE_GOBACK: false;/  STALE_GOBACK: true;/' "$here/offer.m" > "$out/offer_stale.m"
 sed 's/^  PICK_DURING_GOBACK: false;/  PICK_DURING_GOBACK: true;/' "$here/window.m" > "$out/window_early_pick.m"
+# two window entries with withdrawals for the other VC, and the same with the pick running in
+# the withdrawal cycle
+sed -e 's/^  DEPTH: 3;/  DEPTH: 2;/' -e 's/^  WITHDRAW: false;/  WITHDRAW: true;/' "$here/window.m" > "$out/window_withdraw.m"
+sed 's/^  PICK_DURING_WITHDRAW: false;/  PICK_DURING_WITHDRAW: true;/' "$out/window_withdraw.m" > "$out/window_withdraw_pick.m"
 # two window entries with every non-posted and completion credit held, with and without the
 # posted reserve
 sed -e 's/^  DEPTH: 3;/  DEPTH: 2;/' -e 's/^  HELD_CREDIT: false;/  HELD_CREDIT: true;/' "$here/window.m" > "$out/window_held.m"
 sed 's/^  P_RESERVE: 1;/  P_RESERVE: 0;/' "$out/window_held.m" > "$out/window_held_no_reserve.m"
 grep -q 'STALE_GOBACK: true' "$out/offer_stale.m"
 grep -q 'PICK_DURING_GOBACK: true' "$out/window_early_pick.m"
+grep -q 'WITHDRAW: true' "$out/window_withdraw.m"
+grep -q 'PICK_DURING_WITHDRAW: true' "$out/window_withdraw_pick.m"
 grep -q 'DEPTH: 2' "$out/window_held.m"
 grep -q 'HELD_CREDIT: true' "$out/window_held.m"
 grep -q 'P_RESERVE: 0' "$out/window_held_no_reserve.m"
@@ -56,6 +62,8 @@ grep -q 'P_RESERVE: 0' "$out/window_held_no_reserve.m"
 check offer "$here/offer.m" pass
 check offer_stale "$out/offer_stale.m" 'grant for an entry that is not offered'
 check window_early_pick "$out/window_early_pick.m" 'grant for a cancelled offer'
+check window_withdraw_pick "$out/window_withdraw_pick.m" 'TLP passed one that it must not pass'
+check window_withdraw "$out/window_withdraw.m" pass
 # with credit held for good a full pool only stutters, so only a stuck state is a deadlock
 check window_held "$out/window_held.m" pass stuck
 check window_held_no_reserve "$out/window_held_no_reserve.m" 'posted requests leave' stuck

@@ -12,6 +12,10 @@ const
   DQ_SIZE: 6;
   -- true lets the pick run in the cycle that a reject is seen, so its offer misses the go-back
   PICK_DURING_GOBACK: false;
+  -- true lets the other VC withdraw the offer register, never at two offers in a row
+  WITHDRAW: false;
+  -- true lets the pick run in the cycle that the offer register is withdrawn
+  PICK_DURING_WITHDRAW: false;
   -- true holds every non-posted and completion credit, so only posted requests can leave
   HELD_CREDIT: false;
 
@@ -65,6 +69,9 @@ var
   ofr: offer_rec;
   stage: array[stage_t] of stage_rec;
   first_pending: boolean;
+  -- the last offer was withdrawn for the other VC's offer to the same egress port, so the next
+  -- one goes to the pins, since the VCs take turns
+  withdrawn: boolean;
 
   -- allocator and departure queue
   reject_mode: boolean;
@@ -282,16 +289,20 @@ startstate "reset"
     stage[k].valid := false;
   end;
   first_pending := false;
+  withdrawn := false;
   reject_mode := false;
   dq_used := 0;
 end;
 
--- inputs of one cycle: an arriving TLP (0 none, 1-2 P, 3-4 NP, 5-8 Cpl), whether an offer
--- judged normally is granted (egress credit and arbitration), the credit hints as the pick
--- sees them, of any age, and an output drain
-ruleset arrival: arrival_t; win: boolean; hint_p: boolean; hint_np: boolean; hint_cpl: boolean; drain: boolean do
+-- inputs of one cycle: an arriving TLP (0 none, 1-2 P, 3-4 NP, 5-8 Cpl), whether the offer
+-- register is withdrawn for the other VC, whether an offer judged normally is granted (egress
+-- credit and arbitration), the credit hints as the pick sees them, of any age, and an output
+-- drain
+ruleset arrival: arrival_t; out: boolean; win: boolean; hint_p: boolean; hint_np: boolean; hint_cpl: boolean;
+        drain: boolean do
 rule "cycle"
-  (win -> (ofr.valid & (!reject_mode | ofr.first)))
+  (out -> (WITHDRAW & ofr.valid & !withdrawn))
+  & (win -> (ofr.valid & !out & (!reject_mode | ofr.first)))
   & (drain -> dq_used > 0)
   & (HELD_CREDIT -> (!hint_np & !hint_cpl))
   & (arrival != 0 -> (!pool_full() & queue_used(arrival_class(arrival)) < queue_size(arrival_class(arrival))))
@@ -343,15 +354,29 @@ begin
       end;
     end;
   end;
-  go := found & DQ_SIZE - dq_used >= in_flight() + 1 & (PICK_DURING_GOBACK | !reject_now);
+  go := found & DQ_SIZE - dq_used >= in_flight() + 1 & (PICK_DURING_GOBACK | !reject_now)
+        & (PICK_DURING_WITHDRAW | !out);
 
   -- allocator judges the offer on the pins
   granted_new := false;
-  if ofr.valid then
+  if ofr.valid & !out then
     if !reject_mode | ofr.first then
       granted_new := win;
       reject_mode := !granted_new;
     end;
+  end;
+
+  -- a withdrawn offer never reaches the allocator: its entry is offered again later, and its
+  -- first-after-reject flag goes with the next offer
+  if out then
+    assert ent[ofr.entry].valid & ent[ofr.entry].offered "withdrawal of an entry that is not offered";
+    ent[ofr.entry].offered := false;
+    if ofr.first then
+      first_pending := true;
+    end;
+    withdrawn := true;
+  elsif ofr.valid then
+    withdrawn := false;
   end;
 
   -- arrival joins its queue as the youngest TLP of the VC
@@ -475,7 +500,7 @@ begin
       stage[5 - k] := stage[4 - k];
     end;
   end;
-  if ofr.valid then
+  if ofr.valid & !out then
     stage[1].valid := true;
     stage[1].entry := ofr.entry;
     stage[1].granted := granted_new;

@@ -349,6 +349,11 @@ module rxb_window_tb;
 
   // inputs of one cycle
   task automatic drive_inputs();
+    // the allocator grants one offer an egress port a cycle, so the window never sends two
+    if (ofr_valid[0] && ofr_valid[1] && ofr_dest[0] == ofr_dest[1]) begin
+      fail($sformatf("offers of both VCs to egress port %0d in one cycle", ofr_dest[0]));
+    end
+
     // answers due now, then judge the offers on the pins
     for (int v = 0; v < 2; v++) begin
       gnt_valid[v] = answer_valid[v][cycle % 4];
@@ -677,6 +682,44 @@ module rxb_window_tb;
     wait_drained(100, "hint filter");
     if (errors > 0) begin
       $display("hint filter offers:%s", offer_trace(0, start));
+    end
+
+    // both VCs with a backlog to one egress port: one offer a cycle between them, the VCs
+    // taking turns, and no reject
+    begin
+      int first_offer;
+      int count [2];
+      start = cycle + 1;
+      o = rejects;
+      for (int k = 0; k < 40; k++) begin
+        for (int v = 0; v < 2; v++) begin
+          arrive(v, make_tlp(CLASS_P, 3'd3, 6'd1, 1'b0, 1'b0, 16'h0100, 24'h0));
+        end
+      end
+      drain_percent = 100;
+      step(120);
+      first_offer = -1;
+      for (int v = 0; v < 2; v++) begin
+        foreach (offers[v][i]) begin
+          if (offers[v][i].cycle >= start && (first_offer < 0 || offers[v][i].cycle < first_offer)) begin
+            first_offer = offers[v][i].cycle;
+          end
+        end
+      end
+      for (int v = 0; v < 2; v++) begin
+        count[v] = 0;
+        foreach (offers[v][i]) begin
+          if (offers[v][i].cycle >= first_offer && offers[v][i].cycle < first_offer + 80) begin
+            count[v]++;
+          end
+        end
+      end
+      if (count[0] + count[1] != 80 || count[0] < 36 || count[1] < 36 || rejects != o) begin
+        fail($sformatf("one port: %0d and %0d offers in 80 cycles, %0d rejects", count[0], count[1], rejects - o));
+        $display("one port offers:%s |%s", offer_trace(0, first_offer), offer_trace(1, first_offer));
+      end
+      wait_drained(100, "one port");
+      drain_percent = 60;
     end
 
     // random traffic with tight credits, stale hints and random rejects
