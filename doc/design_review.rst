@@ -147,3 +147,6 @@ repaired at RTL with a testbench case that fails before the repair.
    * - One-credit FetchAdds kept a counter of two NP data credits below two, so a 32-byte CAS was never offered or granted.
      - A refused offer of two or more data credits holds its counter until it is granted or 1,024 cycles pass, and such a request is offered on the one-credit hint too.
      - run `credits` (last part, `credit_sizes`)
+   * - With both VCs of a port holding one-beat writes to one egress port after an output stall, the allocator rejected one of the two offers in every cycle in which both were made. Each reject cancelled the later offers of its VC, which still held departure-queue room, so the backlog left at about three TLPs in four cycles.
+     - The partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns. A VC stopped by a reject or a withdrawal leaves the last departure-queue place to the other, and two busy VCs take that place in turn.
+     - run `stall_burst` (second part, `stall_vcs`); window unit testbench; Murphi window model with withdrawals

@@ -486,7 +486,10 @@ On an idle port with egress credit and `out<p>_ready` high, the first beat of a
 TLP leaves at most 14 cycles after the beat in which it starts arrives, and at
 most 14 cycles after its second beat when the link layer idles between the
 two. With every port streaming and every output ready, each port accepts one
-beat a cycle.
+beat a cycle. A backlog of one-beat TLPs that an output stall has left leaves
+at one TLP a cycle once `out<p>_ready` is high again, whichever VCs the TLPs
+of the port use, while their egress ports have credit and no other port sends
+to them.
 
 Resets
 ------
@@ -679,6 +682,8 @@ Where requests meet
      - the larger request holds the counter once it has been refused for credit and its egress port has no other hold, and the smaller ones then wait until it is granted or 1,024 cycles have passed
    * - an offer against a reject of an earlier offer of its VC
      - the later offer is rejected and offered again after the rejected one
+   * - TLPs of both VCs of one port to one egress port
+     - the two VCs take turns and together leave at one TLP a cycle
    * - a core reset against a register transfer
      - as in Resets
    * - an error-counter write against an error in the same cycle

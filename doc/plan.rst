@@ -302,8 +302,27 @@ later entry, so an offered entry blocks nobody.
 
 The partition offers only while its departure queue has room for every offer of
 both VCs that is in flight and not cancelled, and for the new one. When there
-is room for one new offer only, a token held by one VC decides, and it passes
-to the other VC in a cycle in which its holder has nothing eligible.
+is room for one new offer only, a token held by one VC decides. It passes to
+the other VC in a cycle in which its holder has nothing eligible, or makes an
+offer while the other VC has an eligible entry, so that two busy VCs take that
+place in turn. In a cycle in which a reject or a withdrawal (below) stops the
+holder, the other VC may take the place without the token.
+
+The allocator grants one offer an egress port a cycle. If both VCs offered to
+one egress port in the same cycle, one of them would be rejected, and with it
+every later offer of its VC. The partition therefore compares the
+destinations in the two offer registers and withdraws one of two offers to the
+same egress port before the `ofr` pins. The VCs take turns, one VC withdrawing
+at one such meeting and the other at the next. The withdrawn entry returns to
+the not-offered state and nothing else of its VC is cancelled. That VC makes no
+offer in the cycle of the withdrawal, because the pick has not yet seen the
+entry back, and a withdrawn first-after-reject flag goes with its next offer.
+The allocator never sees the withdrawn offer, so it is not answered and holds
+no departure-queue room after that cycle. With a backlog to one egress port in
+both windows, the partition offers that port one TLP a cycle, the VCs in turn.
+The compare follows the offer registers and only gates `ofr<v>_valid`, so the
+pick path keeps its depth and `ofr<v>_valid` is the one `ofr` pin that is not
+driven straight from a register.
 
 Egress
 ~~~~~~
@@ -638,7 +657,7 @@ Budgets
    * - die port delays (`func`)
      - ingress 450 ps in, egress credits 500 ps in, TLP out 550 ps out (`out<p>_ready` 550 ps in), UpdateFC 450 ps out, register port 4.5 ns, against the mean clock arrival at the registers
    * - partition pins to the top
-     - `ofr`, `gnt`, `chint`, `csr` registered on both sides, 650 ps of each cycle for the top's wire and logic, 350 ps for the partition's
+     - `ofr`, `gnt`, `chint`, `csr` registered on both sides (`ofr<v>_valid` after the withdrawal's gate), 650 ps of each cycle for the top's wire and logic, 350 ps for the partition's
    * - insertion delay
      - 595 ps in `func` (top tree about 250 ps to the partition pins, partition tree about 300 ps), 714 ps per shift phase
    * - skew

@@ -57,8 +57,8 @@ Runs
      - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues; then, after a core reset, every egress counter at one header credit returned 16 cycles after its TLP leaves, pairs of each VC and class from one port to each egress port, VC1 completion data infinite and VC0 completion data at two credits against a burst; then, after another core reset, the case `credit_sizes`: egress 7 has infinite header and two VC0 non-posted data credits, egress 6 VC0 posted and egress 5 VC0 completion data one 128-byte TLP (8 credits), each returned 9 cycles after its TLP has left, everything else infinite; ports 1 to 4 send 40 one-DW writes to egress 6 and 40 one-DW completions to egress 5, then ports 1 to 6 send one-DW FetchAdds to egress 7 back to back; port 7 sends 12 128-byte writes to egress 6 and 12 128-byte completions to egress 5; port 0 sends 36 CAS of two data credits to egress 7 (more than its 32 non-posted header credits), then a read to egress 3
      - error counters; the ingress must run out of credit; no grant beyond the advertised egress credits; the first TLP of each port out within 14 cycles; in `credit_sizes` the n-th CAS and the n-th 128-byte write and completion leave by cycle 200 + 64 n, the read by cycle 2,568
    * - `stall_burst`
-     - 120 short TLPs a port, on VC0 from even ports and VC1 (TC7) from odd ports, every output stalled for cycles 20 to 40
-     - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950
+     - 120 short TLPs a port, on VC0 from even ports and VC1 (TC7) from odd ports, every output stalled for cycles 20 to 40; then, after a core reset, the case `stall_vcs`: every credit infinite, TC1 mapped to VC1, and 200 one-beat posted writes a port (4 DW header, 1 to 4 DW of payload) to the next port, alternating TC0 and TC1, every output stalled for cycles 20 to 60
+     - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950; FIGURE `stall_vcs_tlps_per_kcycle`, TLPs out per 1,000 cycles on the least port from the end of the stall to its last TLP, fails below 1,000
    * - `np_stream`
      - 720 one-beat reads a port with ample non-posted credit, after an output stall
      - FIGURE `np_reads_per_kcycle`
@@ -401,7 +401,9 @@ The twelve sign-off runs took 32.0 seconds of simulation together on one
 thread in `make bench` on the RTL of commit 618eb38, and sign-off measured
 30.0 s on that commit and 26.3 s on commit 92f7316 in the partition's runs,
 against the 40 seconds that it allows; `routes` takes 10.2 seconds, most of it in
-its 552 register accesses, and `regs` 7.7 seconds.
+its 552 register accesses, and `regs` 7.7 seconds. With the second part of
+`stall_burst` (0.8 s for the whole run), the twelve took 28.5 s in `tb/run.sh`
+on commit c23acc6.
 
 Gate-level runs
 ---------------
@@ -447,7 +449,10 @@ Unit testbenches
 tb/unit holds a testbench for each of ten units (allocator, clock control,
 CSR block, egress, ingress, payload store, queues, register port, route and
 window) and the route reference that two of them share. They are not part of
-sign-off or CI. `tb/unit/run.sh` builds each with Verilator against the whole
+sign-off or CI. The window's bench fails when both VCs offer to one egress
+port in the same cycle, and checks that a backlog to one egress port in both
+VCs is offered at one TLP a cycle, the VCs taking about half each, without a
+reject. `tb/unit/run.sh` builds each with Verilator against the whole
 RTL and the cell and SRAM models and runs it; a bench passes with a line that
 starts with PASS and none that starts with FAIL.
 

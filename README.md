@@ -15,12 +15,14 @@ that ends short gives back the payload slots that it did not write (commit
 892d2c2), and a refused offer of two or more data credits holds its egress
 counter so that smaller requests cannot starve it (commit 618eb38). Neither
 level has been laid out on that RTL, so every layout figure below is of the
-older RTL that it names. On the current RTL the partition synthesizes to
+older RTL that it names. On the RTL of the repairs the partition synthesizes to
 146,723 cells and places at -226.4 ps (TNS -95.2 ns) at SS, against -92.4
 ps before; its worst path runs from the ingress's payload lanes through the
 short-TLP slot arithmetic into the window's slot counts (commit 618eb38,
 `make rxb_part-place`, runs/rxb_part_repairs_place.rst). The top synthesizes
-to 39,087 cells on it, over its bar of 33,000.
+to 39,087 cells on it, over its bar of 33,000. The window's withdrawal of one
+of two offers of a partition to one egress port (commit c23acc6) came after
+these figures and has not been synthesized with the partition.
 
 The partition of commit 260f66c (RTL of
 commit d7cb204, before the assertion enables of commit 82bb464) is routed on its 119 x 496 um outline, with a GDS, and has
@@ -53,7 +55,7 @@ The figures below name the run that made them.
 | throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants` on the partition, RTL and testbench of commit 92f7316 |
 | first beat out, uncontended | at most 14 cycles | 13 in `latency` (open: 15 in the run `dw4_collision`, outside the sign-off bench, and 16 in a randomized probe, below) | testbench `latency`, the same run; `make bench` for `dw4_collision` |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 798 with the VCs alternating on one port (open) | testbench `stall_burst`, the same run; the second figure from a scratch variant of it |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst`, the same run for the first figure; the second from its second part, `stall_vcs`, with `bash tb/run.sh stall_burst` on commit c23acc6 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 146,723 (25,118 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
@@ -139,12 +141,13 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package
 
 Closed: the specification, interface and review table; the reference model and
 the two protocol models; the full RTL of both levels; the self-checking
-testbench, whose twelve sign-off runs pass at RTL; three repairs at RTL, each
+testbench, whose twelve sign-off runs pass at RTL; four repairs at RTL, each
 with a test that failed before it (posted requests that pass completions and
 reads waiting for egress credit, the second part of `ordering`; short TLPs
 that give back their unwritten payload slots, a phase of `malformed`; a
 larger non-posted request that holds its egress counter against one-credit
-requests, the last part of `credits`); `make signoff` judging every own
+requests, the last part of `credits`; both VCs of a port offering to one
+egress port, the second part of `stall_burst`); `make signoff` judging every own
 check and simulation by its exit status, with a missing status or report as
 a failure, and the summed IR check reading the real full-workload runs; the
 shift power workload as continuous shift with random `scan_in` (the
@@ -177,7 +180,7 @@ Open:
 - Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
 - Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
 - First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 16 cycles after a DW4 start behind a TLP that ends in the same beat (and 14 after a TLP's second beat with an idle inside the TLP, which the bound allows) (doc/verification.rst, "Runs outside the sign-off bench").
-- Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
+- Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget, and no synthesis or placement of the partition has timed it yet. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
 - Partition size: 146,723 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
 - Partition timing on its layout (RTL of commit d7cb204): setup misses by 149 ps at SS, worst on the input pins `gnt0_valid` and `gnt0_granted` into the window's NP count, which have 350 ps inside the partition; `csr_rdata` misses its output budget by 97 ps. Hold misses by 6 ps on four scan links between flops. No repair was made on the routed database.
