@@ -394,6 +394,13 @@ lock,design,bench,coverage,mutants -j 1` on the same commit counts 99.91% of
 lines (2,152 of 2,154) and 99.62% of branches (787 of 790), and misses the
 same three places.
 
+On commit c23acc6 (the withdrawal of one of two offers to one egress port),
+`signoff run signoff/rxb_part.toml --only design,coverage -j 4` counts 1,887
+of 1,889 lines and 700 of 703 branches at the partition, and `signoff run
+signoff/teulon_rxb.toml --only design,bench,coverage -j 4` 2,160 of 2,162
+lines and 790 of 793 branches at the top. The same three places are missed,
+so every new line and branch is reached. Mutants were not run on that commit.
+
 Run time
 --------
 
