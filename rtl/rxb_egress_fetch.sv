@@ -21,8 +21,8 @@ module rxb_egress_fetch
   output logic [3:0]       rd_en,
   output logic [31:0]      rd_row,
   input  logic [65:0]      commit_cnt,
-  input  logic             open_valid,
-  input  logic [7:0]       open_idx,
+  input  logic [5:0]       open_valid,
+  input  logic [47:0]      open_idx,
   output logic [7:0]       errq_idx,
   output logic             lookup_valid,
   output logic [IDX_W-1:0] lookup_idx,
@@ -143,10 +143,13 @@ module rxb_egress_fetch
   logic [HEADS-1:0] head_looked;
   logic [HEADS-1:0] head_seen;
 
-  // commit counts of the queues at the head. a tlp with a counted slot that is no longer the
-  // open one has ended, and all that it wrote is counted. its last three slots by length can
-  // belong to the next tlp of its queue if it ended short, so it is final without them.
+  // commit counts and open tlps of the queues at the head. a tlp with a counted slot that is no
+  // longer the open one of its queue has ended, and all that it wrote is counted. its last three
+  // slots by length can belong to the next tlp of its queue if it ended short, so it is final
+  // without them.
   logic [10:0]      commit_sel [HEADS];
+  logic [HEADS-1:0] open_sel;
+  logic [7:0]       open_idx_sel [HEADS];
   logic [HEADS-1:0] seen_now;
   logic [HEADS-1:0] ended_now;
   logic [HEADS-1:0] final_now;
@@ -154,11 +157,14 @@ module rxb_egress_fetch
   always_comb begin
     for (int i = 0; i < HEADS; i++) begin
       commit_sel[i] = '0;
+      open_sel[i] = |(head_queue[i] & open_valid);
+      open_idx_sel[i] = '0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         commit_sel[i] = commit_sel[i] | (head_queue[i][q] ? commit_cnt[11*q +: 11] : 11'd0);
+        open_idx_sel[i] = open_idx_sel[i] | (head_queue[i][q] ? open_idx[8*q +: 8] : 8'd0);
       end
       seen_now[i] = head_seen[i] | (avail4(commit_sel[i] - head_cnt[i]) != 3'd0);
-      ended_now[i] = seen_now[i] & ~(open_valid & (open_idx == head_hdr_idx[i]));
+      ended_now[i] = seen_now[i] & ~(open_sel[i] & (open_idx_sel[i] == head_hdr_idx[i]));
       final_now[i] = ~behind(commit_sel[i] - head_cnt[i], 11'(head_left[i]) + 11'(head_empty[i])) | ended_now[i];
     end
   end

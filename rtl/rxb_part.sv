@@ -123,8 +123,8 @@ module rxb_part
   logic [31:0]  rd_row;
   logic [511:0] rd_data;
   logic [65:0]  commit_cnt;
-  logic         open_valid;
-  logic [7:0]   open_idx;
+  logic [5:0]   open_valid;
+  logic [47:0]  open_idx;
   logic [7:0]   errq_idx;
   logic         errq_flag;
   logic [1:0]   rel_valid;

@@ -18,8 +18,8 @@ module rxb_pld_store
   input  logic [31:0]  rd_row,
   output logic [511:0] rd_data,
   output logic [NUM_QUEUES*SLOT_CNT_W-1:0] commit_cnt,
-  output logic         open_valid,
-  output logic [7:0]   open_idx
+  output logic [NUM_QUEUES-1:0]   open_valid,
+  output logic [NUM_QUEUES*8-1:0] open_idx
 );
 
   // The assertions hold once a reset has acted here, taken as rst_n low on
@@ -117,8 +117,7 @@ module rxb_pld_store
   // pushes alternate between two banks, which gives every entry a single source.
   logic [1:0]   push_count [4];
   logic [3:0]   drain;
-  logic [4:0]   push_total [4];
-  logic [4:0]   drain_total [4];
+  logic [COUNT_W-1:0] settled [4];
   logic [3:0]   sram_ce;
   logic [7:0]   sram_addr [4];
   logic [127:0] sram_wdata [4];
@@ -142,6 +141,7 @@ module rxb_pld_store
     logic [7:0]   head_row;
 
     assign drain[k] = !rd_phase && (count != '0);
+    assign settled[k] = count - COUNT_W'(drain[k]);
     assign space = COUNT_W'(QUEUE_DEPTH) - count + COUNT_W'(drain[k]);
     assign wr_bank = |(wr_at & QUEUE_DEPTH'({(QUEUE_DEPTH / 2){2'b10}}));
 
@@ -166,8 +166,6 @@ module rxb_pld_store
         wr_at <= QUEUE_DEPTH'(1);
         rd_at <= QUEUE_DEPTH'(1);
         count <= '0;
-        push_total[k] <= '0;
-        drain_total[k] <= '0;
       end else begin
         if (push_count[k] == 2'd1) begin
           wr_at <= {wr_at[QUEUE_DEPTH-2:0], wr_at[QUEUE_DEPTH-1]};
@@ -179,8 +177,6 @@ module rxb_pld_store
           rd_at <= {rd_at[QUEUE_DEPTH-2:0], rd_at[QUEUE_DEPTH-1]};
         end
         count <= count + COUNT_W'(push_count[k]) - COUNT_W'(drain[k]);
-        push_total[k] <= push_total[k] + 5'(push_count[k]);
-        drain_total[k] <= drain_total[k] + 5'(drain[k]);
       end
     end
 
@@ -250,101 +246,139 @@ module rxb_pld_store
   );
 
   // commit records
-  // a slot counts only once every write queued up to its record has reached its sram. record a
-  // waits for its writes while record b collects the cycles after it, so at most two are held.
-  // a record also carries the TLP still open at its last cycle, so the egress sees a TLP's end
-  // no earlier than the slots written before it.
-  logic       rec_new;
-  logic [4:0] push_next [4];
-  logic       a_valid;
-  logic [4:0] a_ticket [4];
-  logic [8:0] a_count [NUM_QUEUES];
-  logic       b_valid;
-  logic [4:0] b_ticket [4];
-  logic [8:0] b_count [NUM_QUEUES];
-  logic       a_done;
-  logic       a_open;
-  logic [7:0] a_open_idx;
-  logic       b_open;
-  logic [7:0] b_open_idx;
+  // each queue counts its slots once its own writes have reached their srams, so a later tlp of
+  // another queue that writes the same sram never holds back an earlier one. record a of a queue
+  // waits while record b collects the cycles after it. a wait is the place of the queue's last
+  // write in an sram's write queue, less one at every drain. a record also carries the queue's
+  // tlp still open at its last cycle, so the egress sees a tlp's end no earlier than the slots
+  // written before it.
+  logic [NUM_QUEUES-1:0] lane_queue [3];
+  logic [NUM_QUEUES-1:0] rec_new;
+  logic [NUM_QUEUES-1:0] rec_open;
+  logic [COUNT_W-1:0]    rec_wait [NUM_QUEUES][4];
+  logic [NUM_QUEUES-1:0] a_valid;
+  logic [NUM_QUEUES-1:0] a_done;
+  logic [8:0]            a_count [NUM_QUEUES];
+  logic [COUNT_W-1:0]    a_wait [NUM_QUEUES][4];
+  logic [NUM_QUEUES-1:0] a_open;
+  logic [7:0]            a_open_idx [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] b_valid;
+  logic [8:0]            b_count [NUM_QUEUES];
+  logic [COUNT_W-1:0]    b_wait [NUM_QUEUES][4];
+  logic [NUM_QUEUES-1:0] b_open;
+  logic [7:0]            b_open_idx [NUM_QUEUES];
+
+  function automatic logic [COUNT_W-1:0] drained(logic [COUNT_W-1:0] place, logic drain_now);
+    return place - COUNT_W'(drain_now && (place != '0));
+  endfunction
 
   always_comb begin
-    rec_new = (l_valid != '0) || l_open_change;
+    for (int i = 0; i < 3; i++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        lane_queue[i][q] = l_valid[i] && ((l_slot[i] & ~10'(Q_SLOT_SIZE[q] - 1)) == 10'(Q_SLOT_BASE[q]));
+      end
+    end
+  end
+
+  // places of this cycle's writes, the second lane of an sram behind the first
+  always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      rec_new = rec_new || (l_commit[q] != '0);
+      logic [2:0] own;
+      own = {lane_queue[2][q], lane_queue[1][q], lane_queue[0][q]};
+      for (int k = 0; k < 4; k++) begin
+        if ((second[k] & own) != '0) begin
+          rec_wait[q][k] = settled[k] + COUNT_W'(2);
+        end else if ((first[k] & own) != '0) begin
+          rec_wait[q][k] = settled[k] + COUNT_W'(1);
+        end else begin
+          rec_wait[q][k] = '0;
+        end
+      end
+      rec_new[q] = (own != '0) || (l_commit[q] != '0) || l_open_change;
+      rec_open[q] = l_open && ((l_open_idx & ~8'(Q_HDR_SIZE[q] - 1)) == 8'(Q_HDR_BASE[q]));
     end
-    for (int k = 0; k < 4; k++) begin
-      push_next[k] = push_total[k] + 5'(push_count[k]);
-    end
-    a_done = a_valid;
-    for (int k = 0; k < 4; k++) begin
-      a_done = a_done && !(5'(drain_total[k] - a_ticket[k]) >= 5'd16);
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      a_done[q] = a_valid[q];
+      for (int k = 0; k < 4; k++) begin
+        a_done[q] = a_done[q] && (a_wait[q][k] == '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
+      a_valid <= '0;
+      b_valid <= '0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         a_count[q] <= '0;
         b_count[q] <= '0;
       end
-    end else if (!a_valid || a_done) begin
-      a_valid <= b_valid || rec_new;
-      b_valid <= b_valid && rec_new;
+    end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        a_count[q] <= b_valid ? b_count[q] : 9'(l_commit[q]);
-        b_count[q] <= 9'(l_commit[q]);
+        if (!a_valid[q] || a_done[q]) begin
+          a_valid[q] <= b_valid[q] || rec_new[q];
+          b_valid[q] <= b_valid[q] && rec_new[q];
+          a_count[q] <= b_valid[q] ? b_count[q] : 9'(l_commit[q]);
+          b_count[q] <= 9'(l_commit[q]);
+        end else if (rec_new[q]) begin
+          b_valid[q] <= 1'b1;
+          b_count[q] <= (b_valid[q] ? b_count[q] : 9'd0) + 9'(l_commit[q]);
+        end
       end
-    end else if (rec_new) begin
-      b_valid <= 1'b1;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        b_count[q] <= (b_valid ? b_count[q] : 9'd0) + 9'(l_commit[q]);
+    end
+  end
+
+  // a queue's later write in an sram lies behind its earlier ones, so a merged wait is the newer
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!a_valid[q] || a_done[q]) begin
+          a_wait[q][k] <= b_valid[q] ? drained(b_wait[q][k], drain[k]) : rec_wait[q][k];
+          b_wait[q][k] <= rec_wait[q][k];
+        end else begin
+          a_wait[q][k] <= drained(a_wait[q][k], drain[k]);
+          b_wait[q][k] <= (rec_wait[q][k] != '0) ? rec_wait[q][k] : drained(b_wait[q][k], drain[k]);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!a_valid || a_done) begin
-      a_open <= b_valid ? b_open : l_open;
-      a_open_idx <= b_valid ? b_open_idx : l_open_idx;
-      b_open <= l_open;
-      b_open_idx <= l_open_idx;
-    end else if (rec_new) begin
-      b_open <= l_open;
-      b_open_idx <= l_open_idx;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!a_valid || a_done) begin
-      for (int k = 0; k < 4; k++) begin
-        a_ticket[k] <= b_valid ? b_ticket[k] : push_next[k];
-        b_ticket[k] <= push_next[k];
-      end
-    end else if (rec_new) begin
-      for (int k = 0; k < 4; k++) begin
-        b_ticket[k] <= push_next[k];
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (!a_valid[q] || a_done[q]) begin
+        a_open[q] <= b_valid[q] ? b_open[q] : rec_open[q];
+        a_open_idx[q] <= b_valid[q] ? b_open_idx[q] : l_open_idx;
+        b_open[q] <= rec_open[q];
+        b_open_idx[q] <= l_open_idx;
+      end else if (rec_new[q]) begin
+        b_open[q] <= rec_open[q];
+        b_open_idx[q] <= l_open_idx;
       end
     end
   end
 
   // commit counters
   always_ff @(posedge clk) begin
-    if (a_done) begin
-      open_idx <= a_open_idx;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (a_done[q]) begin
+        open_idx[8*q +: 8] <= a_open_idx[q];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_cnt <= '0;
-      open_valid <= 1'b0;
-    end else if (a_done) begin
-      open_valid <= a_open;
+      open_valid <= '0;
+    end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        commit_cnt[SLOT_CNT_W*q +: SLOT_CNT_W] <= commit_cnt[SLOT_CNT_W*q +: SLOT_CNT_W] + SLOT_CNT_W'(a_count[q]);
+        if (a_done[q]) begin
+          open_valid[q] <= a_open[q];
+          commit_cnt[SLOT_CNT_W*q +: SLOT_CNT_W] <= commit_cnt[SLOT_CNT_W*q +: SLOT_CNT_W] + SLOT_CNT_W'(a_count[q]);
+        end
       end
     end
   end

@@ -55,8 +55,8 @@ module rxb_queues
   input  logic [31:0]  rd_row,
   output logic [511:0] rd_data,
   output logic [65:0]  commit_cnt,
-  output logic         open_valid,
-  output logic [7:0]   open_idx,
+  output logic [5:0]   open_valid,
+  output logic [47:0]  open_idx,
   input  logic [7:0]   errq_idx,
   output logic         errq_flag,
 

@@ -17,8 +17,8 @@ module rxb_egress_tb;
   logic [31:0]  rd_row;
   logic [511:0] rd_data = '0;
   logic [65:0]  commit_cnt = '0;
-  logic         open_valid = 1'b0;
-  logic [7:0]   open_idx = '0;
+  logic [5:0]   open_valid = '0;
+  logic [47:0]  open_idx = '0;
   logic [7:0]   errq_idx;
   logic         errq_flag = 1'b0;
   logic [1:0]   rel_valid;
@@ -430,8 +430,11 @@ module rxb_egress_tb;
     for (int q = 0; q < 6; q++) begin
       commit_cnt[11*q +: 11] <= commit[q];
     end
-    open_valid <= (commit_order.size() > 0);
-    open_idx <= (commit_order.size() > 0) ? 8'(tlps[commit_order[0]].hdr_idx) : 8'd0;
+    // the tlp being committed is the open one of its queue
+    for (int q = 0; q < 6; q++) begin
+      open_valid[q] <= (commit_order.size() > 0) && (tlps[commit_order[0]].q == q);
+      open_idx[8*q +: 8] <= (commit_order.size() > 0) ? 8'(tlps[commit_order[0]].hdr_idx) : 8'd0;
+    end
 
     // departures of this cycle, VC0 in lane 0
     dv = '0;

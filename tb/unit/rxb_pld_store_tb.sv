@@ -115,6 +115,44 @@ module rxb_pld_store_tb;
   int beat_now = -1;
   int reads_done = 0;
 
+  // writes in the order sent and the ones still waiting for each sram
+  int cycle_now = 0;
+  int write_slot [$];
+  int write_queue [$];
+  int write_landed [$];
+  int sram_waiting [4][$];
+  int queue_waiting [NUM_QUEUES];
+
+  // once every write of a queue has landed, its count must reach the slots sent so far within
+  // four cycles, however long writes of other queues wait in the same srams. three are the
+  // record's pipeline, and a record that follows one released in the same cycle takes one more.
+  localparam int SETTLE = 4;
+  int settle_target [NUM_QUEUES][int];
+  int settle_cycle [NUM_QUEUES][int];
+  int settle_first [NUM_QUEUES];
+  int settle_count [NUM_QUEUES];
+
+  always @(posedge clk) begin
+    cycle_now++;
+    if (rst_n && !dut.rd_phase) begin
+      for (int k = 0; k < 4; k++) begin
+        if (dut.sram_ce[k]) begin
+          if (sram_waiting[k].size() == 0) begin
+            fail($sformatf("sram %0d written with no write waiting", k));
+          end else begin
+            int w;
+            w = sram_waiting[k].pop_front();
+            if (4 * int'(dut.sram_addr[k]) + k != write_slot[w]) begin
+              fail($sformatf("sram %0d wrote slot %0d, expected %0d", k, 4 * int'(dut.sram_addr[k]) + k, write_slot[w]));
+            end
+            write_landed[w] = 1;
+            queue_waiting[write_queue[w]]--;
+          end
+        end
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n) begin
       // read data of the previous read cycle
@@ -139,6 +177,9 @@ module rxb_pld_store_tb;
             break;
           end
           slot = slot_of(q, seen_commit[q]);
+          if (written_index[q].exists(seen_commit[q]) && write_landed[written_index[q][seen_commit[q]]] == 0) begin
+            fail($sformatf("queue %0d counts slot %0d before its write landed", q, seen_commit[q]));
+          end
           if (written_index[q].exists(seen_commit[q])) begin
             read_slot[slot % 4].push_back(slot);
             read_expected[slot % 4].push_back(expected[slot]);
@@ -188,13 +229,35 @@ module rxb_pld_store_tb;
           lane_slot[10*i +: 10] = 10'(slot);
           lane_data[128*i +: 128] = data;
           expected[slot] = data;
-          written_index[queue][lane_index[beat_now][i]] = 1;
+          written_index[queue][lane_index[beat_now][i]] = write_slot.size();
+          sram_waiting[slot % 4].push_back(write_slot.size());
+          queue_waiting[queue]++;
+          write_slot.push_back(slot);
+          write_queue.push_back(queue);
+          write_landed.push_back(0);
         end
         for (int q = 0; q < NUM_QUEUES; q++) begin
           lane_commit[7*q +: 7] = 7'(beat_commit[beat_now][q]);
           sent_commit[q] += beat_commit[beat_now][q];
         end
         beat_now++;
+      end
+
+      // queues with nothing left to write
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        while (settle_first[q] < settle_count[q] && settle_cycle[q][settle_first[q]] <= cycle_now) begin
+          if (seen_commit[q] < settle_target[q][settle_first[q]]) begin
+            fail($sformatf("queue %0d counts %0d of %0d slots %0d cycles after its writes landed", q, seen_commit[q],
+                           settle_target[q][settle_first[q]], SETTLE));
+          end
+          settle_first[q]++;
+        end
+        if (queue_waiting[q] == 0 && seen_commit[q] < sent_commit[q] &&
+            (settle_count[q] == 0 || settle_target[q][settle_count[q] - 1] != sent_commit[q])) begin
+          settle_target[q][settle_count[q]] = sent_commit[q];
+          settle_cycle[q][settle_count[q]] = cycle_now + SETTLE;
+          settle_count[q]++;
+        end
       end
     end
   end
