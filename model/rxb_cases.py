@@ -721,28 +721,70 @@ def posted_pass():
 
 
 def dw4_collision():
-    # a write alone on its port ends in DW3 of its second beat and a one-DW completion starts on
-    # DW4 of that beat, both slots in one SRAM; the write leaves 15 cycles after its start beat,
-    # over the bound, so this run is a listed miss kept out of the sign-off bench's twelve runs
+    # on an idle port a TLP ends in DW0 to DW3 of a beat and the next starts on DW4 of that beat
+    # with its payload slot in the same SRAM as a slot that the first one writes in that beat.
+    # the first TLP's first beat must still leave within the bound; the second one waits for the
+    # output and has no bound. ports 0 and 1 send a 4 DW header write and a one-DW completion,
+    # ports 2 and 3 the same with a 3 DW header, ports 4 and 5 a six-DW completion from DW0 and
+    # ports 6 and 7 a five-DW completion from DW4, each followed by a one-DW configuration write.
+    # odd ports use VC1.
     case = Case("dw4_collision", 21)
-    case.set("figure", 2)
-    case.set("latency_bound", 14)
     case.set("max_cycles", 2000)
     for port in range(m.NUM_PORTS):
         case.ctrl(port, upstream=(port + 1) % 8)
         case.write(m.part_address(port, 0x004), 0x80)
-    case.advertise_all()
+    case.advertise_all(p="inf", np="inf", cplc="inf")
 
-    # slot counts start at 0 after the core reset, so pair k meets in SRAM k
     for port in range(m.NUM_PORTS):
         tc = 7 if port % 2 else 0
-        for sram in range(4):
-            at = 60 * sram
-            case.add(port, mwr(0x100000000 + (port << 24) + 0x100 * sram, 4, tag=sram, wide=True, tc=tc),
-                     at=at, start4=True)
-            case.add(port, cpl(0x0100 + port, 0x0900, sram, 1, tc=tc), at=at)
-    return case.finish()
+        shape = port // 2
+        counts = {m.CLASS_P: 0, m.CLASS_NP: 0, m.CLASS_CPL: 0}
+        tag = 0
 
+        def one_dw(cls, at):
+            nonlocal tag
+            tag += 1
+            if cls == m.CLASS_P:
+                header = mwr(0x100000 + (port << 24) + 0x10 * tag, 1, tag=tag, tc=tc)
+            elif cls == m.CLASS_NP:
+                header = cfg(0x30, 2, 0, tag, write=True, tag=tag, tc=tc)
+            else:
+                header = cpl(0x0100 + port, 0x0A00, tag, 1, tc=tc)
+            case.add(port, header, at=at)
+            counts[cls] += 1
+
+        # slot counts start at 0 after the core reset; one-DW TLPs ahead of each pair move them so
+        # that pair n meets in SRAM n mod 4. the read and write cycles of the SRAMs alternate, so
+        # the last four pairs start one cycle later than the first four.
+        for pair in range(8):
+            sram = pair % 4
+            at = 80 * pair + 40 + pair // 4
+            tag += 1
+            if shape < 2:
+                first_cls, first_slots, second_cls = m.CLASS_P, 1, m.CLASS_CPL
+                address = (0x100000000 if shape == 0 else 0x20000000) + (port << 24) + 0x100 * pair
+                first = mwr(address, 4, tag=tag, wide=(shape == 0), tc=tc)
+                start4 = True
+                offset = 0
+            elif shape == 2:
+                first_cls, first_slots, second_cls = m.CLASS_CPL, 2, m.CLASS_NP
+                first = cpl(0x0100 + port, 0x0900, tag, 6, tc=tc)
+                start4 = False
+                offset = 1
+            else:
+                first_cls, first_slots, second_cls = m.CLASS_CPL, 2, m.CLASS_NP
+                first = cpl(0x0100 + port, 0x0900, tag, 5, tc=tc)
+                start4 = True
+                offset = pair % 2
+            while (counts[first_cls] + offset) % 4 != sram:
+                one_dw(first_cls, at - 30)
+            while counts[second_cls] % 4 != sram:
+                one_dw(second_cls, at - 30)
+            tlp = case.add(port, first, at=at, start4=start4)
+            case.deadlines[id(tlp)] = at + 14
+            counts[first_cls] += first_slots
+            one_dw(second_cls, at)
+    return case.finish()
 
 
 def credit_sizes():

@@ -2665,6 +2665,7 @@ module teulon_rxb_tb;
     if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering")
       run_second_part();
     if (test_name == "credits") run_case_part("credit_sizes");
+    if (test_name == "latency") run_case_part("dw4_collision");
   endtask
 
   task automatic clear_case();
@@ -3001,7 +3002,7 @@ module teulon_rxb_tb;
     else if (test_name == "shift_power") run_shift_power();
     else if (test_name == "workload" || test_name == "latency" || test_name == "ordering" || test_name == "credits" ||
              test_name == "stall_burst" || test_name == "np_stream" || test_name == "malformed" ||
-             test_name == "slow_path" || test_name == "routes" || test_name == "dw4_collision") run_traffic();
+             test_name == "slow_path" || test_name == "routes") run_traffic();
     else fail({"unknown test ", test_name});
     finish_bench();
   end
