@@ -147,3 +147,6 @@ repaired at RTL with a testbench case that fails before the repair.
    * - One-credit FetchAdds kept a counter of two NP data credits below two, so a 32-byte CAS was never offered or granted.
      - A refused offer of two or more data credits holds its counter until it is granted or 1,024 cycles pass, and such a request is offered on the one-credit hint too.
      - run `credits` (last part, `credit_sizes`)
+   * - A TLP ending in DW0 to DW3 left its first beat 15 to 16 cycles after its start when the TLP starting on DW4 of that beat had a payload slot in the same SRAM, because a beat's slots were counted only once every write of the beat had landed.
+     - Each queue counts its slots once its own writes have landed, and passes on its own TLP whose end is still to come.
+     - run `latency` (second part, `dw4_collision`); payload store unit testbench

@@ -485,8 +485,9 @@ Latency and throughput
 On an idle port with egress credit and `out<p>_ready` high, the first beat of a
 TLP leaves at most 14 cycles after the beat in which it starts arrives, and at
 most 14 cycles after its second beat when the link layer idles between the
-two. With every port streaming and every output ready, each port accepts one
-beat a cycle.
+two. TLPs that arrive after it on the port, one that starts on DW4 of its last
+beat included, do not count as traffic for this bound. With every port
+streaming and every output ready, each port accepts one beat a cycle.
 
 Resets
 ------

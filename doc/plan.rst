@@ -187,12 +187,27 @@ readable, and a departure carries the count at the TLP's first slot. The egress
 reads slot `k` of a TLP only when the difference of the two exceeds `k`, and
 holds `out_valid` low otherwise. The last slot of a TLP counts only once its
 end has been seen, so the egress knows the TLP's length error before its last
-beat. With the counts, the payload store passes on the header entry of the TLP
-whose end is still to come, no earlier than the slots written before that
-end. A TLP that has a counted slot and is not that one has ended, and the
-egress then reads the rest of its slots up to its Length without waiting,
-because the last slots by Length of a short TLP can be the first ones of the
-next TLP of its queue. A TLP whose end does not match its Length and TD is cut
+beat.
+
+A slot is made readable once its own write and every earlier write of its
+queue have reached their SRAMs. Writes of other queues are not waited for, so
+a later TLP that writes the same SRAM never delays an earlier TLP of another
+queue. Each queue keeps two records of counts not yet readable: the oldest,
+which waits for its writes, and one that gathers every later cycle until the
+oldest is released. For each SRAM a record keeps the place of the queue's last
+write in that SRAM's write queue, which falls by one at every write of the
+SRAM, and the record is released when every place is zero. A count is
+readable at the earliest in the second cycle after the last write that it
+waits for, and in the third cycle after its beat reaches the payload store if
+it waits for none.
+
+With each queue's count, the payload store passes on the header entry of that
+queue's TLP whose end is still to come, no earlier than the slots written
+before that end. A TLP that has a counted slot and is not the open one of its
+queue has ended, and the egress then reads the rest of its slots up to its
+Length without waiting, because the last slots by Length of a short TLP can be
+the first ones of the next TLP of its queue. A TLP whose end does not match its
+Length and TD is cut
 or padded to its Length (the pad holds whatever its slots hold) and flagged on
 `out_err` at its end, which keeps a short TLP from hanging the output and
 keeps the egress credits that the grant took correct.

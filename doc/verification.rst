@@ -48,8 +48,8 @@ Runs
      - every port streams posted writes of 7 to 128 DW (3 and 4 DW headers, digests, RO), offered one beat a cycle whenever credits allow
      - FIGURE `port_beats_per_kcycle`, ingress beats per 1,000 cycles on the least port after a 300-cycle warm-up (goal at least 985); the activity for power
    * - `latency`
-     - 32 TLPs of eight kinds, one every 40 cycles on an idle block, some on VC1 and some starting on DW4
-     - FIGURE `latency_max_cycles`, fails above 14
+     - 32 TLPs of eight kinds, one every 40 cycles on an idle block, some on VC1 and some starting on DW4; then, after a core reset, the case `dw4_collision`: on each port eight pairs of TLPs 80 cycles apart, in which the first ends in DW0 to DW3 of a beat and the second starts on DW4 of that beat with its payload slot in the same SRAM as a slot that the first writes in that beat. Each SRAM is met twice, once in each parity of the SRAMs' read and write cycles, with one-DW TLPs ahead of a pair setting the slot counts. Ports 0 and 1 send a write with a 4 DW header and Length 4 from DW4 and a one-DW completion, ports 2 and 3 the same with a 3 DW header, ports 4 and 5 a completion of Length 6 from DW0 and ports 6 and 7 one of Length 5 from DW4, each followed by a one-DW configuration write. Odd ports use VC1
+     - FIGURE `latency_max_cycles`, fails above 14; in `dw4_collision` the first TLP of each pair must leave its first beat within 14 cycles of its start beat (the second waits for the output and has no bound)
    * - `ordering`
      - bridge windows, I/O and bus ranges between ports; egress ports without VC0 posted or non-posted credit until cycles 400 and 500; split completions against scarce completion credit, so offers are rejected; outputs ready 60% of cycles; then, after a core reset, four ports send completions to their own egress port E, which advertises one VC0 completion header credit and returns no credit until cycle 700 (19 completions on two ports, 12 reads held for non-posted credit with 10 completions behind them on the other two), followed by six posted writes and messages to E or to a third port
      - writes and completions behind blocked reads leave by cycle 450; in the second part every posted request leaves by cycle 160 to 210, while E still holds its credit
@@ -84,33 +84,42 @@ Runs
 Runs outside the sign-off bench
 -------------------------------
 
-`make bench` (tb/run.sh) runs two more, which are not in either level's
-`bench` list:
+`make bench` (tb/run.sh) runs one more, `shift_power` (seed 13), which is
+not in either level's `bench` list. It is the shift power workload of both
+levels' `shift` sign-off runs: test mode with `scan_en` high throughout and
+random `scan_in` in every cycle, 26,024 four-cycle frames, with the
+functional inputs held. It prints FIGURE `shift_window_from_ns`, the start of
+the power window after 25,000 frames, by when every chain carries random data.
+It checks that no control output or `scan_out` is unknown and that each
+partition's outputs change only in its own cycle of the frame.
 
-- `shift_power` (seed 13) is the shift power workload of both levels' `shift`
-  sign-off runs: test mode with `scan_en` high throughout and random
-  `scan_in` in every cycle, 26,024 four-cycle frames, with the functional
-  inputs held. It prints FIGURE `shift_window_from_ns`, the start of the
-  power window after 25,000 frames, by when every chain carries random data.
-  It checks that no control output or `scan_out` is unknown and that each
-  partition's outputs change only in its own cycle of the frame.
-- `dw4_collision` (seed 14) is a listed miss of the first-beat bound and fails.
-  On each port a write with a 4 DW header and Length 4 starts alone on DW4
-  and ends in DW3 of its second beat, and a one-DW completion starts on DW4
-  of that beat with its payload slot in the same payload SRAM as the write's
-  last slot. The write's first beat leaves 15 cycles after its start beat,
-  against the bound of 14. The payload store records a beat as written only
-  when both writes to that SRAM are done, and the SRAM takes one write a
-  cycle.
+A randomized probe of the first-beat latency, a scratch variant of the
+testbench that is not in the tree, was run on the RTL of commit c256d4c and of
+commit 5425511 before it. It used 30 seeds, each with 40 groups of one to
+three TLPs on every port 70 to 73 cycles apart, the TLPs of a group back to
+back. Kind (writes, reads, configuration writes, completions with and without
+data, messages), header size, Length (1 to 32 DW), VC and start (DW0 or DW4)
+were random, and 15% of the groups had an idle of one to three cycles after
+the first beat.
 
-A randomized probe of the first-beat latency, run outside the tree on the RTL
-of commit ea99699 (before the changes to the ordering window, the allocator
-and the payload write queue) saw a TLP with an idle cycle inside it leave its
-first beat 14 cycles after its second beat, which the interface's bound
-allows, and a TLP starting on DW4 behind one that ends in the same beat leave
-16 cycles after its start beat. The second is outside the bound's premise of
-an idle port only if the ending TLP counts as traffic on that port. It has no
-run of its own yet.
+.. list-table::
+   :header-rows: 1
+
+   * - TLPs
+     - commit 5425511
+     - commit c256d4c
+   * - first of a group, on an idle port (9,600)
+     - 35 at 15 or 16 cycles
+     - at most 14
+   * - later in a group, waiting for the output (11,440)
+     - at most 18
+     - at most 16 (one third TLP at 17)
+
+The first TLPs are counted from their start beat, or from their second beat
+where the link idled between the two. A later TLP starts on DW4 of the beat in
+which the one ahead ends, or after it, and its first beat follows that TLP's
+beats out. It is outside the bound's premise of an idle port if the TLP ahead
+counts as traffic on that port, and no run bounds it.
 
 Mutants
 -------
@@ -461,3 +470,12 @@ and it fails (six errors) on a copy of the register port whose core side
 takes a request while in reset (`rst_n` taken out of `start`). With that
 change all ten benches pass, on the RTL that gives each of the top's units
 its own second reset register and the south margin its own clock gate.
+
+The payload store's bench checks that no slot is counted before its own write
+has reached its SRAM, and that once every write of a queue has landed, the
+queue's count reaches every slot sent so far within four cycles, however long
+writes of other queues wait in the same SRAMs. Three cycles are the record's
+own pipeline, and a record that follows one released in the same cycle takes
+one more. The payload store of commit 5425511, which counted the slots of a
+beat only once every write queued up to that beat had landed, fails the second
+check 1,946 times in the bench's 80,000 beats.

@@ -51,7 +51,7 @@ The figures below name the run that made them.
 | target | specification | result | run |
 |---|---|---|---|
 | throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants` on the partition, RTL and testbench of commit 92f7316 |
-| first beat out, uncontended | at most 14 cycles | 13 in `latency` (open: 15 in the run `dw4_collision`, outside the sign-off bench, and 16 in a randomized probe, below) | testbench `latency`, the same run; `make bench` for `dw4_collision` |
+| first beat out, uncontended | at most 14 cycles | 13 in `latency`, and within 14 for the first TLP of every pair in its part `dw4_collision`; at most 14 for 9,600 TLPs on an idle port in a randomized probe (open: up to 16 for a TLP that starts behind one ending in the same beat, below) | testbench `latency`, the same run; the probe on the RTL of commit c256d4c ("Teulon-RXB verification", Runs outside the sign-off bench) |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 798 with the VCs alternating on one port (open) | testbench `stall_burst`, the same run; the second figure from a scratch variant of it |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
@@ -176,7 +176,7 @@ Open:
 - Partition timing on the current RTL: global placement at -226.4 ps (TNS -95.2 ns) at SS, from -92.4 ps before the repairs. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
 - Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
 - Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
-- First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 16 cycles after a DW4 start behind a TLP that ends in the same beat (and 14 after a TLP's second beat with an idle inside the TLP, which the bound allows) (doc/verification.rst, "Runs outside the sign-off bench").
+- First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
 - Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
 - Partition size: 146,723 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
