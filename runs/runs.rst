@@ -550,6 +550,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 146,723 cells, 51% utilization
      - "Partition: placement on the RTL of the three repairs"
+   * - synthesis on the commit records of each queue (commit c256d4c)
+     - rxb_part
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 148,337 cells
+     - "Partition: commit records of each queue"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

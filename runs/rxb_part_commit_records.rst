@@ -1,0 +1,71 @@
+Partition: commit records of each queue
+=======================================
+
+The payload store counted the slots of a beat only once every write queued up
+to that beat had reached its SRAM. A TLP that starts on DW4 of the beat in
+which another ends can have a slot in the same SRAM as a slot of the first
+one, and that SRAM takes a write every other cycle, so the later TLP's write
+held back the earlier TLP's count. The earlier TLP's first beat then left 15
+or 16 cycles after its start beat, against the bound of 14. Commit c256d4c
+gives each queue its own two commit records, each keeping, for every SRAM, the
+place of the queue's last write in that SRAM's write queue, and passes on the
+open TLP of each queue. The write queues and the lanes into them are as
+before.
+
+Synthesis (`make rxb_part-synth`, two threads) on the RTL before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 5425511 (RTL of commit 618eb38)
+     - commit c256d4c
+   * - partition cells
+     - 146,723
+     - 148,337
+   * - flops
+     - 25,118
+     - 25,327
+   * - cell area
+     - 26,198 um2
+     - 26,368 um2
+   * - `rxb_pld_store` cells
+     - 18,671
+     - 20,585
+   * - `rxb_egress_fetch` cells
+     - 3,609
+     - 3,586
+
+The growth is the six queues' records (count, four places, open flag and
+header entry, twice) and the open TLP of each queue at the output, less the
+ticket totals of the old records.
+
+Worst setup slack at SS on the synthesized netlists without wires or placement
+(OpenSTA in an OpenROAD session outside the tree, functional SDC), by
+endpoint group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - commit 5425511 (ps)
+     - commit c256d4c (ps)
+   * - whole partition
+     - 84.2
+     - 107.2
+   * - payload write queues (`g_queue` data)
+     - 429.3
+     - 429.2
+   * - commit records (tickets, then places)
+     - 464.0
+     - 468.7
+   * - commit counters
+     - 585.2
+     - 581.1
+   * - egress `head_final`
+     - 393.5
+     - 409.4
+
+These figures leave out wires, so they show only that the records and the
+egress selects are not deeper than the write path. The first figure moves
+with synthesis elsewhere in the partition.

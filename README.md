@@ -56,7 +56,7 @@ The figures below name the run that made them.
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 798 with the VCs alternating on one port (open) | testbench `stall_burst`, the same run; the second figure from a scratch variant of it |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 146,723 (25,118 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 148,337 (25,327 flops) on the current RTL (open), with the payload store's commit records of each queue; 146,723 (25,118 flops) after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit c256d4c (runs/rxb_part_commit_records.rst) and of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 39,087 at synthesis on the current RTL (open): the credit hold of commit 618eb38 changed only the allocator, the egress credit counters and their wiring, and the top stood at 32,583 on the RTL of commit a8faeda before it; the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, RTL of commit 618eb38 (the build of `make ci`); the figure of commit a8faeda from ORFS's synthesis with the same settings in a scratch build |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -226.4 ps, TNS -95.2 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 618eb38 (the build of `make ci`); the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
@@ -179,7 +179,7 @@ Open:
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
 - Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
-- Partition size: 146,723 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Partition size: 148,337 cells on the current RTL against the bar of 72,000 (146,723 before the commit records of each queue, 137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
 - Partition timing on its layout (RTL of commit d7cb204): setup misses by 149 ps at SS, worst on the input pins `gnt0_valid` and `gnt0_granted` into the window's NP count, which have 350 ps inside the partition; `csr_rdata` misses its output budget by 97 ps. Hold misses by 6 ps on four scan links between flops. No repair was made on the routed database.
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
