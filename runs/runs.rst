@@ -550,15 +550,15 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 146,723 cells, 51% utilization
      - "Partition: placement on the RTL of the three repairs"
-   * - synthesis on the commit records of each queue (commit c256d4c)
+   * - placement on the commit records of each queue (commit c256d4c, four threads)
      - rxb_part
-     - synthesis
+     - global placement
+     - -153.2
+     - -71.7
+     - -1.9
      - not run
      - not run
-     - not run
-     - not run
-     - not run
-     - 148,337 cells
+     - 148,337 cells, 51% utilization
      - "Partition: commit records of each queue"
 
 The testbench runs that set the window depth and the egress read head are in

@@ -69,3 +69,39 @@ endpoint group:
 These figures leave out wires, so they show only that the records and the
 egress selects are not deeper than the write path. The first figure moves
 with synthesis elsewhere in the partition.
+
+Global placement (`make rxb_part-place`, four threads, flow unchanged since
+commit 618eb38) on the RTL of commit c256d4c:
+
+.. code-block:: text
+
+   Design area 29493 um^2 51% utilization.
+   wns max -153.2
+   tns max -71728.5
+   worst slack min -1.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 618eb38, six threads
+     - commit c256d4c, four threads
+   * - setup WNS at SS
+     - -226.4 ps
+     - -153.2 ps
+   * - setup TNS at SS
+     - -95.2 ns
+     - -71.7 ns
+   * - hold at FF, ideal clocks
+     - -1.9 ps
+     - -1.9 ps
+   * - utilization
+     - 51%
+     - 51%
+
+The twenty worst endpoints all start at the ingress's `pld_new` and end in
+`entry_slot_cnt` of the VC0 window or the payload store's lane register
+(`l_slot`), as on commit 618eb38. None passes through the commit records or
+the egress selects. The placement of the old RTL was not repeated on four
+threads, so the difference in WNS is not shown to come from the RTL. No later
+stage was run.

@@ -15,11 +15,14 @@ that ends short gives back the payload slots that it did not write (commit
 892d2c2), and a refused offer of two or more data credits holds its egress
 counter so that smaller requests cannot starve it (commit 618eb38). Neither
 level has been laid out on that RTL, so every layout figure below is of the
-older RTL that it names. On the current RTL the partition synthesizes to
-146,723 cells and places at -226.4 ps (TNS -95.2 ns) at SS, against -92.4
-ps before; its worst path runs from the ingress's payload lanes through the
-short-TLP slot arithmetic into the window's slot counts (commit 618eb38,
-`make rxb_part-place`, runs/rxb_part_repairs_place.rst). The top synthesizes
+older RTL that it names. On the RTL of the repairs the partition
+synthesizes to 146,723 cells and places at -226.4 ps (TNS -95.2 ns) at SS,
+against -92.4 ps before; its worst path runs from the ingress's payload lanes
+through the short-TLP slot arithmetic into the window's slot counts (commit
+618eb38, `make rxb_part-place`, runs/rxb_part_repairs_place.rst). With the
+payload store's commit records of each queue (commit c256d4c) it synthesizes
+to 148,337 cells and places at -153.2 ps (TNS -71.7 ns) on four threads, with
+the same worst paths (runs/rxb_part_commit_records.rst). The top synthesizes
 to 39,087 cells on it, over its bar of 33,000.
 
 The partition of commit 260f66c (RTL of
@@ -58,7 +61,7 @@ The figures below name the run that made them.
 | coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 148,337 (25,327 flops) on the current RTL (open), with the payload store's commit records of each queue; 146,723 (25,118 flops) after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit c256d4c (runs/rxb_part_commit_records.rst) and of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 39,087 at synthesis on the current RTL (open): the credit hold of commit 618eb38 changed only the allocator, the egress credit counters and their wiring, and the top stood at 32,583 on the RTL of commit a8faeda before it; the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, RTL of commit 618eb38 (the build of `make ci`); the figure of commit a8faeda from ORFS's synthesis with the same settings in a scratch build |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -226.4 ps, TNS -95.2 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 618eb38 (the build of `make ci`); the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -153.2 ps, TNS -71.7 ns on the current RTL (open); -226.4 ps, TNS -95.2 ns on the RTL of commit 618eb38; -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at four threads, RTL of commit c256d4c (runs/rxb_part_commit_records.rst); at six threads, RTL of commit 618eb38 (the build of `make ci`); the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
@@ -173,7 +176,7 @@ nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
 - Layout on the current RTL: neither level has been laid out or signed off since the three repairs (signoff/pending, `teulon_rxb:levels`), so the sign-off figures in this README are of the older RTL named with each, and the top's views have not been written from a routed top.
-- Partition timing on the current RTL: global placement at -226.4 ps (TNS -95.2 ns) at SS, from -92.4 ps before the repairs. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
+- Partition timing on the current RTL: global placement at -153.2 ps (TNS -71.7 ns) at SS on four threads, and -226.4 ps (TNS -95.2 ns) on six threads on the RTL of the repairs, from -92.4 ps before them; the two placements differ in thread count as well as RTL, so the gain is not the commit records'. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
 - Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
 - Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
