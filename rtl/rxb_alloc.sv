@@ -12,9 +12,16 @@ module rxb_alloc
   input  logic [15:0]  ofr_first,
 
   // counter views, counter k = (2 * egress + VC) * 3 + class: header credits
-  // up to 3 in two bits, data credits up to 256 in nine bits
+  // up to 3 in two bits, data credits up to 127 in seven bits
   input  logic [95:0]  hdr_view,
-  input  logic [431:0] data_view,
+  input  logic [335:0] data_view,
+
+  // room for the largest request that each counter can serve, and the
+  // partner's advertisement as far as holds need it, per egress port and VC
+  input  logic [47:0]  room,
+  input  logic [15:0]  np_two,
+  input  logic [15:0]  cpl_known,
+  input  logic [95:0]  cpl_adv,
 
   // grants of the previous decision, data per egress port
   output logic [47:0]  take_valid,
@@ -24,7 +31,7 @@ module rxb_alloc
   output logic [15:0]  ans_valid,
   output logic [15:0]  ans_granted,
 
-  // counters held for a request of two or more data credits
+  // counter held on each egress port, one-hot in counter order
   output logic [47:0]  held
 );
 
@@ -108,21 +115,22 @@ module rxb_alloc
   // decision itself only compares. A counter left without a grant in this
   // cycle has its view less the previous grant (plain); a counter granted to
   // offer s now has that less the offer's credits too (after). Both are held
-  // up to 64, which covers any 6-bit offer.
-  logic [47:0][6:0]        plain_data;
+  // up to 32, since a TLP over Max_Payload_Size (at most 512 bytes) is never
+  // offered.
+  logic [47:0][5:0]        plain_data;
   logic [47:0]             plain_hdr;
-  logic [STREAMS-1:0][6:0] after_data;
+  logic [STREAMS-1:0][5:0] after_data;
   logic [STREAMS-1:0]      after_hdr;
 
   for (genvar k = 0; k < 48; k++) begin : g_plain
     localparam int E = k / 6;
 
-    logic [8:0] left;
+    logic [6:0] left;
 
-    assign left = data_view[9 * k +: 9] - (take_valid[k] ? {3'd0, take_data[6 * E +: 6]} : 9'd0);
+    assign left = data_view[7 * k +: 7] - (take_valid[k] ? {1'b0, take_data[6 * E +: 6]} : 7'd0);
 
     always_ff @(posedge clk) begin
-      plain_data[k] <= left[8:6] != '0 ? 7'd64 : {1'b0, left[5:0]};
+      plain_data[k] <= left[6:5] != '0 ? 6'd32 : left[5:0];
       plain_hdr[k] <= hdr_view[2 * k + 1] | (hdr_view[2 * k] & !take_valid[k]);
     end
   end
@@ -130,11 +138,11 @@ module rxb_alloc
   for (genvar s = 0; s < STREAMS; s++) begin : g_after
     localparam int VC = s % 2;
 
-    logic [8:0] view;
+    logic [6:0] view;
     logic [1:0] header;
     logic       taken;
     logic [5:0] taken_data;
-    logic [9:0] left;
+    logic [7:0] left;
 
     always_comb begin
       view = '0;
@@ -144,7 +152,7 @@ module rxb_alloc
       for (int e = 0; e < NUM_PORTS; e++) begin
         taken_data = taken_data | ({6{in_dest[s][e]}} & take_data[6 * e +: 6]);
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          view = view | ({9{target[s][3 * e + c]}} & data_view[9 * ((2 * e + VC) * 3 + c) +: 9]);
+          view = view | ({7{target[s][3 * e + c]}} & data_view[7 * ((2 * e + VC) * 3 + c) +: 7]);
           header = header | ({2{target[s][3 * e + c]}} & hdr_view[2 * ((2 * e + VC) * 3 + c) +: 2]);
           taken = taken | (target[s][3 * e + c] & take_valid[(2 * e + VC) * 3 + c]);
         end
@@ -152,33 +160,31 @@ module rxb_alloc
     end
 
     // negative only for an offer that is not granted, whose result is unused
-    assign left = {1'b0, view} - (taken ? {4'd0, taken_data} : 10'd0) - {4'd0, in_credits[s]};
+    assign left = {1'b0, view} - (taken ? {2'd0, taken_data} : 8'd0) - {2'd0, in_credits[s]};
 
     always_ff @(posedge clk) begin
-      after_data[s] <= !left[9] & (left[8:6] != '0) ? 7'd64 : {1'b0, left[5:0]};
+      after_data[s] <= !left[7] & (left[6:5] != '0) ? 6'd32 : left[5:0];
       after_hdr[s] <= header == 2'd3 | (header == 2'd2 & !taken);
     end
   end
 
-  // Holds. An offer of two or more data credits that finds its counter short
-  // takes the counter, so that smaller offers cannot keep it below that
-  // amount. Until the holder is granted there, no other partition is granted
-  // on that counter and the round robin of its egress port starts at the
-  // holder. An egress port has one hold at a time. The holder's partition is
-  // kept, since the VC follows from the counter.
-  logic [47:0][2:0]   holder;
-  logic [STREAMS-1:0] barred;
+  // Holds, one an egress port. While a port has a hold, no other partition is
+  // granted on the held counter: such an offer is made not to fit, on the
+  // register side of the compares, so that barring adds no term after the
+  // answer register.
+  logic [NUM_PORTS-1:0]                  hold_valid;
+  logic [NUM_PORTS-1:0][3:0]             hold_stream;
+  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0] hold_class;
+  logic [STREAMS-1:0]                    barred;
 
-  for (genvar s = 0; s < STREAMS; s++) begin : g_held
+  for (genvar s = 0; s < STREAMS; s++) begin : g_barred
     localparam int VC = s % 2;
-    localparam int PART = s / 2;
 
     always_comb begin
       barred[s] = 1'b0;
       for (int e = 0; e < NUM_PORTS; e++) begin
-        for (int c = 0; c < NUM_CLASSES; c++) begin
-          barred[s] = barred[s] | (target[s][3 * e + c] & held[(2 * e + VC) * 3 + c] & (holder[(2 * e + VC) * 3 + c] != 3'(PART)));
-        end
+        barred[s] = barred[s] | (in_dest[s][e] & hold_valid[e] & (hold_stream[e] != 4'(s)) & (hold_stream[e][0] == 1'(VC))
+                                 & ((in_class[s] & hold_class[e]) != '0));
       end
     end
   end
@@ -191,7 +197,7 @@ module rxb_alloc
 
   // a rejected stream stays rejected until an offer carries the first-after-reject flag
   assign reject_now = (ans_valid & ~ans_granted) | (~ans_valid & reject_q);
-  assign live = in_valid & (in_first | ~reject_now) & ~barred;
+  assign live = in_valid & (in_first | ~reject_now);
 
   always_ff @(posedge clk) begin
     ans_valid <= rst_n ? in_valid : '0;
@@ -212,7 +218,7 @@ module rxb_alloc
     logic [NUM_PORTS-1:0] same_counter;
     logic [NUM_PORTS-1:0] fit_after;
     logic                 pending;
-    logic [6:0]           plain_credit;
+    logic [5:0]           plain_credit;
     logic                 plain_header;
     logic                 fit_plain;
     logic                 fit;
@@ -221,7 +227,7 @@ module rxb_alloc
       localparam int W = 2 * p + VC;
 
       assign same_counter[p] = ans_granted[W] & ((in_dest[s] & last_dest[W]) != '0) & ((in_class[s] & last_class[W]) != '0);
-      assign fit_after[p] = after_hdr[W] & (after_data[W] >= {1'b0, in_credits[s]});
+      assign fit_after[p] = after_hdr[W] & (after_data[W] >= in_credits[s]) & !barred[s];
     end
 
     assign pending = same_counter != '0;
@@ -231,26 +237,23 @@ module rxb_alloc
       plain_header = 1'b0;
       for (int e = 0; e < NUM_PORTS; e++) begin
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          plain_credit = plain_credit | ({7{target[s][3 * e + c]}} & plain_data[(2 * e + VC) * 3 + c]);
+          plain_credit = plain_credit | ({6{target[s][3 * e + c]}} & plain_data[(2 * e + VC) * 3 + c]);
           plain_header = plain_header | (target[s][3 * e + c] & plain_hdr[(2 * e + VC) * 3 + c]);
         end
       end
     end
 
-    assign fit_plain = plain_header & (plain_credit >= {1'b0, in_credits[s]});
+    assign fit_plain = plain_header & (plain_credit >= in_credits[s]) & !barred[s];
     assign fit = pending ? ((same_counter & fit_after) != '0) : fit_plain;
     assign fits[s] = fit;
     assign request[s] = live[s] & fit;
   end
 
-  // Round robin per egress port, starting after the previous winner, or at
-  // the holder while the port has a hold. The priority of every pair of
-  // offers to one port is set up from registers, so that a request only meets
-  // one AND-OR level.
+  // Round robin per egress port, starting after the previous winner. The
+  // priority of every pair of offers to one port is set up from registers, so
+  // that a request only meets one AND-OR level.
   logic [NUM_PORTS-1:0][STREAMS-1:0] last_win;
   logic [NUM_PORTS-1:0][STREAMS-1:0] above;
-  logic [NUM_PORTS-1:0][STREAMS-1:0] from_holder;
-  logic [NUM_PORTS-1:0]              port_held;
   logic [STREAMS-1:0]                first_round;
   logic [NUM_PORTS-1:0]              busy;
 
@@ -261,16 +264,14 @@ module rxb_alloc
         above[e] = above[e] | (above[e] << span);
       end
     end
-
-    assign port_held[e] = held[6 * e +: 6] != '0;
   end
 
-  // streams above their port's previous winner, or from the holder on, come first
+  // streams above their port's previous winner come first
   always_comb begin
     first_round = '0;
     for (int s = 0; s < STREAMS; s++) begin
       for (int e = 0; e < NUM_PORTS; e++) begin
-        first_round[s] = first_round[s] | (in_dest[s][e] & (port_held[e] ? from_holder[e][s] : above[e][s]));
+        first_round[s] = first_round[s] | (in_dest[s][e] & above[e][s]);
       end
     end
   end
@@ -310,128 +311,101 @@ module rxb_alloc
     end
   end
 
-  // Short offers claim their counters three cycles after the decision, one
-  // claim an egress port at a time, the first after the port's last winner.
-  // The shortfall, the wish to claim and the claim are registered in turn, so
-  // that no claim logic follows the decision and each step stays short. A counter
-  // whose hold has just been served takes no new claim until it has made a
-  // grant without a hold, so that one partition's large requests cannot keep
-  // it.
+  // Claims. A live offer of two or more data credits that did not fit, and
+  // was not barred, is registered as short. One short stream a cycle is
+  // taken, the first after the last one taken, and registered with its
+  // counter. It then claims the counter if its port has no hold, the counter
+  // has not just served a hold, and the partner has advertised enough for it,
+  // so the hold starts three cycles after the decision.
   logic [STREAMS-1:0] short_q;
-  logic [STREAMS-1:0] last_free;
-  logic [STREAMS-1:0] wants;
-  logic [STREAMS-1:0] wants_q;
-  logic [STREAMS-1:0][NUM_PORTS-1:0]   want_dest;
-  logic [STREAMS-1:0][NUM_CLASSES-1:0] want_class;
-  logic [47:0]        open;
+  logic [STREAMS-1:0] candidate;
+  logic [STREAMS-1:0] later;
+  logic [STREAMS-1:0] ranked;
+  logic [STREAMS-1:0] choice;
+  logic [3:0]         turn;
+  logic [3:0]         chosen;
 
   always_ff @(posedge clk) begin
-    short_q <= rst_n ? live & ~fits : '0;
-    wants_q <= rst_n ? wants : '0;
-    want_dest <= last_dest;
-    want_class <= last_class;
+    short_q <= rst_n ? live & ~fits & ~barred : '0;
   end
 
-  for (genvar s = 0; s < STREAMS; s++) begin : g_wants
-    localparam int VC = s % 2;
-
-    always_comb begin
-      last_free[s] = 1'b0;
-      for (int e = 0; e < NUM_PORTS; e++) begin
-        for (int c = 0; c < NUM_CLASSES; c++) begin
-          last_free[s] = last_free[s] | (last_dest[s][e] & last_class[s][c] & !port_held[e] & open[(2 * e + VC) * 3 + c]);
-        end
-      end
-    end
-
-    assign wants[s] = short_q[s] & (last_credits[s][5:1] != '0) & last_free[s];
+  for (genvar s = 0; s < STREAMS; s++) begin : g_candidate
+    assign candidate[s] = short_q[s] & (last_credits[s][5:1] != '0);
+    assign later[s] = candidate[s] & (4'(s) > turn);
   end
 
-  logic [NUM_PORTS-1:0][STREAMS-1:0]     claim;
-  logic [NUM_PORTS-1:0]                  claim_valid;
-  logic [NUM_PORTS-1:0][2:0]             claim_part;
-  logic [NUM_PORTS-1:0]                  claim_vc;
-  logic [NUM_PORTS-1:0][NUM_CLASSES-1:0] claim_class;
+  assign ranked = later != '0 ? later : candidate;
+  assign choice = ranked & ~(ranked - 1'b1);
 
-  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_claim
-    logic [STREAMS-1:0] port_wants;
-    logic [STREAMS-1:0] later_wants;
-    logic [STREAMS-1:0] ranked;
+  logic                   claim_valid;
+  logic [3:0]             claim_stream;
+  logic [NUM_PORTS-1:0]   claim_dest;
+  logic [NUM_CLASSES-1:0] claim_class;
+  logic [5:0]             claim_credits;
+  logic [NUM_PORTS-1:0]   dest_chosen;
+  logic [NUM_CLASSES-1:0] class_chosen;
+  logic [5:0]             credits_chosen;
 
-    for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-      assign port_wants[s] = wants_q[s] & want_dest[s][e] & !port_held[e] & !claim_valid[e];
-    end
-
-    assign later_wants = port_wants & above[e];
-    assign ranked = later_wants != '0 ? later_wants : port_wants;
-
-    // lowest ranked stream, found by groups of four so that no long OR chain
-    // forms on this path
-    logic [3:0] group_any;
-
-    for (genvar g = 0; g < 4; g++) begin : g_group
-      assign group_any[g] = ranked[4 * g +: 4] != '0;
-    end
-
-    for (genvar s = 0; s < STREAMS; s++) begin : g_first
-      localparam int G = s / 4;
-      localparam int I = s % 4;
-
-      logic lower_in_group;
-      logic lower_group;
-
-      if (I == 0) begin : g_group_first
-        assign lower_in_group = 1'b0;
-      end else begin : g_group_rest
-        assign lower_in_group = ranked[4 * G +: I] != '0;
-      end
-
-      if (G == 0) begin : g_first_group
-        assign lower_group = 1'b0;
-      end else begin : g_later_group
-        assign lower_group = group_any[G-1:0] != '0;
-      end
-
-      assign claim[e][s] = ranked[s] & !lower_in_group & !lower_group;
-    end
-
-    // claimed counter, and the holder and every stream above it for the round robin
-    logic [STREAMS-1:0]     claim_and_above;
-    logic [2:0]             part;
-    logic                   vc;
-    logic [NUM_CLASSES-1:0] class_code;
-
-    for (genvar s = 0; s < STREAMS; s++) begin : g_from
-      assign claim_and_above[s] = claim[e][s:0] != '0;
-    end
-
-    always_comb begin
-      part = '0;
-      vc = 1'b0;
-      class_code = '0;
-      for (int s = 0; s < STREAMS; s++) begin
-        part = part | ({3{claim[e][s]}} & 3'(s / 2));
-        vc = vc | (claim[e][s] & (s % 2 == 1));
-        class_code = class_code | ({NUM_CLASSES{claim[e][s]}} & want_class[s]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      claim_valid[e] <= rst_n & (claim[e] != '0);
-      claim_part[e] <= part;
-      claim_vc[e] <= vc;
-      claim_class[e] <= class_code;
-      if (claim[e] != '0) begin
-        from_holder[e] <= claim_and_above;
-      end
+  always_comb begin
+    chosen = '0;
+    dest_chosen = '0;
+    class_chosen = '0;
+    credits_chosen = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      chosen = chosen | ({4{choice[s]}} & 4'(s));
+      dest_chosen = dest_chosen | ({NUM_PORTS{choice[s]}} & last_dest[s]);
+      class_chosen = class_chosen | ({NUM_CLASSES{choice[s]}} & last_class[s]);
+      credits_chosen = credits_chosen | ({6{choice[s]}} & last_credits[s]);
     end
   end
 
-  // A hold ends in the cycle after its holder is granted on the counter, as
-  // seen in the answer register, so that no hold logic follows the decision.
-  // It also ends on the sixteenth tick of 64 cycles after the claim, so that a
-  // holder that never comes back (a request larger than the partner ever
-  // advertises) frees the counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (candidate != '0) begin
+      turn <= chosen;
+    end
+    claim_valid <= rst_n & (candidate != '0);
+    claim_stream <= chosen;
+    claim_dest <= dest_chosen;
+    claim_class <= class_chosen;
+    claim_credits <= credits_chosen;
+  end
+
+  // Posted requests never exceed a legal advertisement, non-posted ones need
+  // the counter to have shown two data credits, and a completion needs no
+  // more than the partner's first CplD report.
+  logic [NUM_PORTS-1:0] port_free;
+  logic                 np_fit;
+  logic                 cpl_fit;
+  logic [5:0]           cpl_limit;
+  logic                 claim_ok;
+  logic [NUM_PORTS-1:0] closed;
+
+  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_free
+    assign port_free[e] = !hold_valid[e] & !(closed[e] & (hold_stream[e][0] == claim_stream[0]) & (hold_class[e] == claim_class));
+  end
+
+  always_comb begin
+    np_fit = 1'b0;
+    cpl_fit = 1'b0;
+    cpl_limit = '0;
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      np_fit = np_fit | (claim_dest[e] & np_two[2 * e + claim_stream[0]]);
+      cpl_fit = cpl_fit | (claim_dest[e] & cpl_known[2 * e + claim_stream[0]]);
+      cpl_limit = cpl_limit | ({6{claim_dest[e]}} & cpl_adv[6 * (2 * e + claim_stream[0]) +: 6]);
+    end
+  end
+
+  assign claim_ok = claim_valid & ((claim_dest & port_free) != '0)
+                    & (claim_class[CLASS_P] | (claim_class[CLASS_NP] & np_fit) | (claim_class[CLASS_CPL] & cpl_fit & (claim_credits <= cpl_limit)));
+
+  // A hold ends in the cycle after the holder is granted on the counter, seen
+  // as a deduction there from the hold's second cycle on, since the first one
+  // can still show a grant made before the hold. It also ends on the
+  // sixteenth tick of 64 cycles that find the counter with room, so that a
+  // holder that no longer offers cannot keep the counter once the partner
+  // has returned enough for it.
   logic [5:0] tick_count;
   logic       tick;
 
@@ -441,46 +415,43 @@ module rxb_alloc
 
   assign tick = tick_count == '1;
 
-  logic [47:0][3:0] hold_age;
+  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_hold
+    logic [5:0] counter;
+    logic       armed;
+    logic       taken;
+    logic       enough;
+    logic       served;
+    logic       expired;
+    logic [3:0] age;
 
-  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_hold_port
-    for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
-      for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
-        localparam int K = (2 * e + v) * 3 + c;
+    for (genvar k = 0; k < 6; k++) begin : g_counter
+      assign counter[k] = hold_stream[e][0] == 1'(k / 3) & hold_class[e][k % 3];
+    end
 
-        logic claimed;
-        logic served;
-        logic expired;
+    assign held[6 * e +: 6] = {6{hold_valid[e]}} & counter;
+    assign taken = (take_valid[6 * e +: 6] & counter) != '0;
+    assign enough = (room[6 * e +: 6] & counter) != '0;
+    assign served = armed & taken;
+    assign expired = tick & enough & (age == '1);
 
-        assign claimed = claim_valid[e] & (claim_vc[e] == 1'(v)) & claim_class[e][c];
-
-        always_comb begin
-          served = 1'b0;
-          for (int p = 0; p < NUM_PORTS; p++) begin
-            served = served | ((holder[K] == 3'(p)) & ans_granted[2 * p + v] & last_dest[2 * p + v][e] & last_class[2 * p + v][c]);
-          end
-        end
-
-        assign expired = tick & (hold_age[K] == '1);
-
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            held[K] <= 1'b0;
-            open[K] <= 1'b1;
-          end else if (held[K]) begin
-            held[K] <= !(served | expired);
-            open[K] <= !served;
-          end else begin
-            held[K] <= claimed;
-            open[K] <= open[K] | take_valid[K];
-          end
-          if (!held[K]) begin
-            holder[K] <= claim_part[e];
-            hold_age[K] <= '0;
-          end else if (tick) begin
-            hold_age[K] <= hold_age[K] + 4'd1;
-          end
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid[e] <= 1'b0;
+        armed <= 1'b0;
+        closed[e] <= 1'b0;
+      end else begin
+        hold_valid[e] <= hold_valid[e] ? !(served | expired) : claim_ok & claim_dest[e];
+        armed <= hold_valid[e] & !(served | expired);
+        closed[e] <= hold_valid[e] ? served : closed[e] & !taken & !(claim_ok & claim_dest[e]);
+      end
+      if (!hold_valid[e]) begin
+        age <= '0;
+      end else if (tick & enough) begin
+        age <= age + 4'd1;
+      end
+      if (claim_ok & claim_dest[e]) begin
+        hold_stream[e] <= claim_stream;
+        hold_class[e] <= claim_class;
       end
     end
   end

@@ -18,12 +18,21 @@ module rxb_egress_credit
   // counters held by the allocator for a request of two or more data credits
   input  logic [47:0]  held,
 
-  // counter views for the allocator: header credits up to 3, data credits up to 256
+  // Counter views for the allocator: header credits up to 3, data credits up
+  // to 127. No offer or hint threshold exceeds Max_Payload_Size (32 credits),
+  // and a grant takes at most that much, so the views need no more.
   output logic [95:0]  hdr_view,
-  output logic [431:0] data_view,
+  output logic [335:0] data_view,
 
   // hint bit (2 * egress + VC) * 5 + hint
-  output logic [CHINT_W-1:0] chint
+  output logic [CHINT_W-1:0] chint,
+
+  // for holds: room for the largest request of each counter's class, and per
+  // egress port and VC whether NP data ever reached two credits and the first CplD report
+  output logic [47:0]  room,
+  output logic [15:0]  np_two,
+  output logic [15:0]  cpl_known,
+  output logic [95:0]  cpl_adv
 );
 
   localparam int COUNTERS = NUM_VC * NUM_CLASSES;
@@ -123,7 +132,7 @@ module rxb_egress_credit
       end
 
       assign hdr_view[2 * K +: 2] = hdr_inf_q[j] | (hdr_q[j][7:2] != '0) ? 2'd3 : hdr_q[j][1:0];
-      assign data_view[9 * K +: 9] = data_inf_q[j] | (data_q[j][11:8] != '0) ? 9'd256 : {1'b0, data_q[j][7:0]};
+      assign data_view[7 * K +: 7] = data_inf_q[j] | (data_q[j][11:7] != '0) ? 7'd127 : data_q[j][6:0];
     end
 
     // hints per VC
@@ -135,9 +144,9 @@ module rxb_egress_credit
       logic [5:0] cpl_initial;
       logic [5:0] cpl_limit;
       logic       cpl_report;
-      logic [8:0] posted_avail;
-      logic [8:0] np_avail;
-      logic [8:0] cpl_avail;
+      logic [6:0] posted_avail;
+      logic [6:0] np_avail;
+      logic [6:0] cpl_avail;
 
       // the first completion report after ecr ready rose is the partner's initial CplD
       assign cpl_report = ret_hit[BASE + int'(CLASS_CPL)];
@@ -149,11 +158,14 @@ module rxb_egress_credit
         end
       end
 
+      assign cpl_known[2 * e + v] = cpl_seen;
+      assign cpl_adv[6 * (2 * e + v) +: 6] = cpl_initial;
+
       assign cpl_limit = cpl_seen & (cpl_initial < mps_credits) ? cpl_initial : mps_credits;
 
-      assign posted_avail = data_view[9 * (BASE + int'(CLASS_P)) +: 9];
-      assign np_avail = data_view[9 * (BASE + int'(CLASS_NP)) +: 9];
-      assign cpl_avail = data_view[9 * (BASE + int'(CLASS_CPL)) +: 9];
+      assign posted_avail = data_view[7 * (BASE + int'(CLASS_P)) +: 7];
+      assign np_avail = data_view[7 * (BASE + int'(CLASS_NP)) +: 7];
+      assign cpl_avail = data_view[7 * (BASE + int'(CLASS_CPL)) +: 7];
 
       // A held NP counter shows no room to requests of fewer than two data
       // credits, which the holder would otherwise wait behind. The P and Cpl
@@ -164,12 +176,18 @@ module rxb_egress_credit
       assign np_held = held[BASE + int'(CLASS_NP)];
 
       always_ff @(posedge clk) begin
-        hint[HINT + HINT_P] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_P)) +: 2] != '0) & (posted_avail >= {3'd0, mps_credits});
+        hint[HINT + HINT_P] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_P)) +: 2] != '0) & (posted_avail >= {1'b0, mps_credits});
         hint[HINT + HINT_NP0] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & !np_held;
         hint[HINT + HINT_NP1] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & (np_avail != '0) & !np_held;
-        hint[HINT + HINT_NP2] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & (np_avail >= 9'd2);
-        hint[HINT + HINT_CPL] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_CPL)) +: 2] != '0) & (cpl_avail >= {3'd0, cpl_limit});
+        hint[HINT + HINT_NP2] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & (np_avail >= 7'd2);
+        hint[HINT + HINT_CPL] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_CPL)) +: 2] != '0) & (cpl_avail >= {1'b0, cpl_limit});
+        np_two[2 * e + v] <= rst_n & (np_two[2 * e + v] | hint[HINT + HINT_NP2]);
       end
+
+      // the NP0 and NP1 hints are cleared by a hold, NP2 is not
+      assign room[BASE + int'(CLASS_P)] = hint[HINT + HINT_P];
+      assign room[BASE + int'(CLASS_NP)] = hint[HINT + HINT_NP2];
+      assign room[BASE + int'(CLASS_CPL)] = hint[HINT + HINT_CPL];
     end
   end
 

@@ -348,8 +348,12 @@ module teulon_rxb
   logic [47:0]  take_valid;
   logic [47:0]  take_data;
   logic [95:0]  hdr_view;
-  logic [431:0] data_view;
+  logic [335:0] data_view;
   logic [47:0]  held;
+  logic [47:0]  room;
+  logic [15:0]  np_two;
+  logic [15:0]  cpl_known;
+  logic [95:0]  cpl_adv;
 
   // register bus on both sides of its spine pipeline, and top registers
   logic [7:0]   bus_req;
@@ -383,6 +387,10 @@ module teulon_rxb
     .ofr_first   (ofr_first),
     .hdr_view    (hdr_view),
     .data_view   (data_view),
+    .room        (room),
+    .np_two      (np_two),
+    .cpl_known   (cpl_known),
+    .cpl_adv     (cpl_adv),
     .take_valid  (take_valid),
     .take_data   (take_data),
     .ans_valid   (ans_valid),
@@ -403,7 +411,11 @@ module teulon_rxb
     .held       (held),
     .hdr_view   (hdr_view),
     .data_view  (data_view),
-    .chint      (chint)
+    .chint      (chint),
+    .room       (room),
+    .np_two     (np_two),
+    .cpl_known  (cpl_known),
+    .cpl_adv    (cpl_adv)
   );
 
   rxb_regport u_regport (

@@ -37,10 +37,14 @@ module rxb_alloc_tb;
   logic [47:0]  take_valid;
   logic [47:0]  take_data;
   logic [95:0]  hdr_view;
-  logic [431:0] data_view;
+  logic [335:0] data_view;
   logic [15:0]  ans_valid;
   logic [15:0]  ans_granted;
   logic [47:0]  held;
+  logic [47:0]  room;
+  logic [15:0]  np_two;
+  logic [15:0]  cpl_known;
+  logic [95:0]  cpl_adv;
 
   rxb_alloc u_alloc (
     .clk         (clk),
@@ -52,6 +56,10 @@ module rxb_alloc_tb;
     .ofr_first   (ofr_first),
     .hdr_view    (hdr_view),
     .data_view   (data_view),
+    .room        (room),
+    .np_two      (np_two),
+    .cpl_known   (cpl_known),
+    .cpl_adv     (cpl_adv),
     .take_valid  (take_valid),
     .take_data   (take_data),
     .ans_valid   (ans_valid),
@@ -72,7 +80,11 @@ module rxb_alloc_tb;
     .held       (held),
     .hdr_view   (hdr_view),
     .data_view  (data_view),
-    .chint      (chint)
+    .chint      (chint),
+    .room       (room),
+    .np_two     (np_two),
+    .cpl_known  (cpl_known),
+    .cpl_adv    (cpl_adv)
   );
 
   for (genvar p = 0; p < 8; p++) begin : g_spine
@@ -131,20 +143,20 @@ module rxb_alloc_tb;
     cycle++;
   end
 
-  // holds as each cycle's decision saw them
+  // holds as each cycle's decision saw them, holder partition per egress port
   logic [47:0] held_seen [8];
-  logic [2:0]  holder_seen [8][48];
+  logic [2:0]  holder_seen [8][8];
 
   always @(negedge clk) begin
     held_seen[cycle % 8] = held;
-    for (int k = 0; k < 48; k++) begin
-      holder_seen[cycle % 8][k] = u_alloc.holder[k];
+    for (int e = 0; e < 8; e++) begin
+      holder_seen[cycle % 8][e] = u_alloc.hold_stream[e][3:1];
     end
   end
 
   // an offer on a counter that another partition holds is refused
   function automatic bit barred(int decision, int stream, int k);
-    return held_seen[decision % 8][k] && int'(holder_seen[decision % 8][k]) != stream / 2;
+    return held_seen[decision % 8][k] && int'(holder_seen[decision % 8][k / 6]) != stream / 2;
   endfunction
 
   // reference counters, counter k = (2 * egress + VC) * 3 + class
@@ -539,20 +551,26 @@ module rxb_alloc_tb;
       expect_answer(3, start + 1, 1'b0);
       expect_answer(5, start + 2, 1'b1);
       // stream 3 was short by one credit, so its partition holds the counter
-      if (held[21] !== 1'b1 || u_alloc.holder[21] !== 3'd1) begin
+      if (held[21] !== 1'b1 || u_alloc.hold_stream[3][3:1] !== 3'd1) begin
         fail("hold: short five-credit offer of stream 3 holds no counter");
       end
     end
     check_hints();
 
-    // Egress 6 VC0 NP has one data credit. Stream 0 offers two credits and
-    // streams 2 and 4 one each. Once stream 0 has been short, the counter is
-    // kept for it: the others are refused while two credits come back, and
-    // stream 0 is granted at its next offer.
-    send_return(37, 20, 1);
+    // Egress 6 VC0 NP shows two data credits, and a one-credit grant leaves
+    // one. Stream 0 offers two credits and streams 2 and 4 one each. Once
+    // stream 0 has been short, the counter is kept for it: the others are
+    // refused while two credits come back, and stream 0 is granted at its
+    // next offer.
+    send_return(37, 20, 2);
     settle();
     begin
       int start;
+      start = cycle + 2;
+      add_offer(start, 2, 6, 1, 1);
+      repeat (8) @(negedge clk);
+      settle();
+      expect_answer(2, start, 1'b1);
       start = cycle + 2;
       add_offer(start, 0, 6, 1, 2);
       for (int i = 1; i <= 20; i++) begin
@@ -582,6 +600,114 @@ module rxb_alloc_tb;
       repeat (10) @(negedge clk);
       settle();
       expect_answer(4, start, 1'b1);
+    end
+    check_hints();
+
+    // A partner that returns credit late. Egress 7 VC0 NP shows two data
+    // credits and a one-credit grant leaves one. Stream 0 is short by one and
+    // holds the counter; streams 2 and 4 offer one credit every four cycles
+    // and are refused for 1,500 cycles, well past the 1,024 cycles of the
+    // time limit, because the counter never has room for stream 0 meanwhile.
+    // The credit then comes back and stream 0 is granted.
+    send_return(43, 20, 2);
+    settle();
+    begin
+      int start;
+      int refused;
+      start = cycle + 2;
+      add_offer(start, 2, 7, 1, 1);
+      add_offer(start + 4, 0, 7, 1, 2);
+      for (int i = 8; i < 1500; i += 4) begin
+        add_offer(start + i, 2, 7, 1, 1);
+        add_offer(start + i + 1, 4, 7, 1, 1);
+      end
+      repeat (1502) @(negedge clk);
+      refused = 0;
+      foreach (answers[i]) begin
+        if ((answers[i].stream == 2 || answers[i].stream == 4) && answers[i].cycle >= start + 8) begin
+          if (answers[i].granted) begin
+            fail($sformatf("slow partner: stream %0d granted on the held counter at cycle %0d, %0d cycles after the claim",
+                           answers[i].stream, answers[i].cycle, answers[i].cycle - start - 4));
+          end else begin
+            refused++;
+          end
+        end
+      end
+      if (refused < 700 || held[43] !== 1'b1) begin
+        fail($sformatf("slow partner: %0d one-credit offers refused, hold %0b", refused, held[43]));
+      end
+      send_return(43, 0, 1);
+      settle();
+      start = cycle + 2;
+      add_offer(start, 0, 7, 1, 2);
+      add_offer(start, 2, 7, 1, 1);
+      repeat (10) @(negedge clk);
+      settle();
+      expect_answer(0, start, 1'b1);
+      expect_answer(2, start, 1'b0);
+      if (held[43] !== 1'b0) begin
+        fail("slow partner: counter still held after its holder was granted");
+      end
+    end
+    check_hints();
+
+    // The holder goes away: stream 6 is short on egress 7 VC0 NP and never
+    // offers again. The hold stays while the counter is short and ends within
+    // 1,024 cycles once the counter has room for it, after which a one-credit
+    // offer is granted.
+    send_return(43, 0, 1);
+    settle();
+    begin
+      int start;
+      int waited;
+      start = cycle + 2;
+      add_offer(start, 2, 7, 1, 1);
+      add_offer(start + 4, 6, 7, 1, 2);
+      repeat (40) @(negedge clk);
+      settle();
+      expect_answer(2, start, 1'b1);
+      expect_answer(6, start + 4, 1'b0);
+      if (held[43] !== 1'b1) begin
+        fail("absent holder: short two-credit offer of stream 6 holds no counter");
+      end
+      repeat (1200) @(negedge clk);
+      if (held[43] !== 1'b1) begin
+        fail("absent holder: hold ended while the counter had no room");
+      end
+      send_return(43, 0, 2);
+      waited = 0;
+      while (held[43] !== 1'b0 && waited < 1100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (held[43] !== 1'b0 || waited < 900) begin
+        fail($sformatf("absent holder: hold ended %0d cycles after the counter had room", waited));
+      end
+      settle();
+      start = cycle + 2;
+      add_offer(start, 4, 7, 1, 1);
+      repeat (10) @(negedge clk);
+      settle();
+      expect_answer(4, start, 1'b1);
+    end
+    check_hints();
+
+    // A partner that advertises one NP data credit can never take a 32-byte
+    // CAS, so the CAS claims no hold and one-credit offers go on being granted.
+    send_return(31, 20, 1);
+    settle();
+    begin
+      int start;
+      start = cycle + 2;
+      add_offer(start, 0, 5, 1, 2);
+      add_offer(start + 12, 2, 5, 1, 1);
+      repeat (24) @(negedge clk);
+      settle();
+      expect_answer(0, start, 1'b0);
+      expect_answer(2, start + 12, 1'b1);
+      if (held[31] !== 1'b0) begin
+        fail("narrow partner: a request larger than the advertisement holds the counter");
+      end
     end
     check_hints();
 
@@ -640,7 +766,11 @@ module rxb_alloc_tb;
       fail($sformatf("only %0d offers rejected in reject mode", rejects_by_mode));
     end
 
-    // holds whose holders never came back end within 1,024 cycles
+    // holds whose holders never came back end within 1,024 cycles once every counter has room
+    for (int k = 0; k < 48; k++) begin
+      send_return(k, 3, 40);
+    end
+    settle();
     begin
       int waited;
       waited = 0;
@@ -649,7 +779,7 @@ module rxb_alloc_tb;
         waited++;
       end
       if (held !== '0) begin
-        fail($sformatf("hold: counters %012h still held after %0d cycles without offers", held, waited));
+        fail($sformatf("hold: counters %012h still held after %0d cycles with room and without offers", held, waited));
       end
     end
 
@@ -733,7 +863,7 @@ module rxb_alloc_tb;
   end
 
   initial begin
-    #30000;
+    #40000;
     $display("FAIL (watchdog)");
     $finish;
   end
