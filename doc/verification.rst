@@ -54,8 +54,8 @@ Runs
      - bridge windows, I/O and bus ranges between ports; egress ports without VC0 posted or non-posted credit until cycles 400 and 500; split completions against scarce completion credit, so offers are rejected; outputs ready 60% of cycles; then, after a core reset, four ports send completions to their own egress port E, which advertises one VC0 completion header credit and returns no credit until cycle 700 (19 completions on two ports, 12 reads held for non-posted credit with 10 completions behind them on the other two), followed by six posted writes and messages to E or to a third port
      - writes and completions behind blocked reads leave by cycle 450; in the second part every posted request leaves by cycle 160 to 210, while E still holds its credit
    * - `credits`
-     - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues; then, after a core reset, every egress counter at one header credit returned 16 cycles after its TLP leaves, pairs of each VC and class from one port to each egress port, VC1 completion data infinite and VC0 completion data at two credits against a burst; then, after another core reset, the case `credit_sizes`: egress 7 has infinite header and two VC0 non-posted data credits, egress 6 VC0 posted and egress 5 VC0 completion data one 128-byte TLP (8 credits), each returned 9 cycles after its TLP has left, everything else infinite; ports 1 to 4 send 40 one-DW writes to egress 6 and 40 one-DW completions to egress 5, then ports 1 to 6 send one-DW FetchAdds to egress 7 back to back; port 7 sends 12 128-byte writes to egress 6 and 12 128-byte completions to egress 5; port 0 sends 36 CAS of two data credits to egress 7 (more than its 32 non-posted header credits), then a read to egress 3
-     - error counters; the ingress must run out of credit; no grant beyond the advertised egress credits; the first TLP of each port out within 14 cycles; in `credit_sizes` the n-th CAS and the n-th 128-byte write and completion leave by cycle 200 + 64 n, the read by cycle 2,568
+     - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues; then, after a core reset, every egress counter at one header credit returned 16 cycles after its TLP leaves, pairs of each VC and class from one port to each egress port, VC1 completion data infinite and VC0 completion data at two credits against a burst; then, after another core reset, the case `credit_sizes`: egress 7 has infinite header and two VC0 non-posted data credits, egress 6 VC0 posted and egress 5 VC0 completion data one 128-byte TLP (8 credits), each returned 9 cycles after its TLP has left, everything else infinite; ports 1 to 4 send 40 one-DW writes to egress 6 and 40 one-DW completions to egress 5, then ports 1 to 6 send one-DW FetchAdds to egress 7 back to back; port 7 sends 12 128-byte writes to egress 6 and 12 128-byte completions to egress 5; port 0 sends 36 CAS of two data credits to egress 7 (more than its 32 non-posted header credits), then a read to egress 3; then, after a third core reset, the case `credit_slow`: egress 7 has infinite header and two VC0 non-posted data credits, each returned 1,171 cycles after its TLP has left, everything else infinite; ports 1 and 2 send a one-DW FetchAdd to egress 7 at cycles 0 and 300, ports 3 to 6 one each at cycle 600, and port 0 two CAS of two data credits at cycle 600
+     - error counters; the ingress must run out of credit; no grant beyond the advertised egress credits; the first TLP of each port out within 14 cycles; in `credit_sizes` the n-th CAS and the n-th 128-byte write and completion leave by cycle 200 + 64 n, the read by cycle 2,568; in `credit_slow` the two CAS leave by cycles 3,000 and 5,500, within one late return of the credit that each waits for
    * - `stall_burst`
      - 120 short TLPs a port, on VC0 from even ports and VC1 (TC7) from odd ports, every output stalled for cycles 20 to 40
      - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950

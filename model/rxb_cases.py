@@ -795,8 +795,34 @@ def credit_sizes():
     return case.finish()
 
 
+def credit_slow():
+    case = Case("credit_slow", 22)
+    case.set("max_cycles", 9000)
+    case.set("return_delay", 1171)
+    # egress 7 partner: infinite header credit and two NP data credits, each
+    # returned 1,171 cycles after its TLP has left; everything else infinite
+    case.advertise_all(p="inf", np="inf", cplc="inf", skip=[(7, 0, 1)])
+    case.advertise(7, 0, 1, 0, 2, 1)
+    for port in range(m.NUM_PORTS):
+        case.ctrl(port, upstream=7 if port != 7 else 6)
+
+    # FetchAdds from ports 1 and 2 take both credits 300 cycles apart, so the
+    # two come back apart; ports 3 to 6 then wait with one FetchAdd each
+    case.add(1, atomic(0x40100000, 1, tag=0))
+    case.add(2, atomic(0x40200000, 1, tag=0), at=300)
+    for port in range(3, 7):
+        case.add(port, atomic(0x40000000 + (port << 20), 1, tag=0), at=600)
+
+    # port 0: two 32-byte CAS requests, each granted within one credit return
+    # after the credit that it waits for
+    for number, deadline in enumerate((3000, 5500)):
+        request = case.add(0, atomic(0x50000000 + 0x20 * number, 8, tag=number, kind=0b01110), at=600)
+        case.deadlines[id(request)] = deadline
+    return case.finish()
+
+
 CASES = (workload, latency, ordering, credits, stall_burst, np_stream, malformed, resets, registers, shift,
-         posted_pass, dw4_collision, credit_sizes)
+         posted_pass, dw4_collision, credit_sizes, credit_slow)
 
 
 def main(argv):

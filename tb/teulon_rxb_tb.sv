@@ -2665,6 +2665,7 @@ module teulon_rxb_tb;
     if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering")
       run_second_part();
     if (test_name == "credits") run_case_part("credit_sizes");
+    if (test_name == "credits") run_case_part("credit_slow");
   endtask
 
   task automatic clear_case();
