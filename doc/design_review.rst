@@ -145,5 +145,8 @@ repaired at RTL with a testbench case that fails before the repair.
      - A TLP that ends short gives back its unwritten slots (at most three), and the next TLP of its queue starts after its last written slot.
      - run `malformed` (runs of one-DW writes with Length 13 to 16)
    * - One-credit FetchAdds kept a counter of two NP data credits below two, so a 32-byte CAS was never offered or granted.
-     - A refused offer of two or more data credits holds its counter until it is granted or 1,024 cycles pass, and such a request is offered on the one-credit hint too.
-     - run `credits` (last part, `credit_sizes`)
+     - A refused offer of two or more data credits holds its counter until it is granted, and such a request is offered on the one-credit hint too.
+     - run `credits` (part `credit_sizes`)
+   * - A partner that returned each credit more than 1,024 cycles after its TLP left outlasted the hold's time limit, so a FetchAdd took the first credit back and the CAS claimed the counter again for ever.
+     - The time limit counts only cycles in which the held counter has room for the largest request of its class, and a request larger than the partner has advertised claims no hold.
+     - run `credits` (last part, `credit_slow`); allocator unit testbench

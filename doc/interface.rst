@@ -676,7 +676,7 @@ Where requests meet
    * - a credit return against a grant on one counter in one cycle
      - both apply
    * - smaller requests against a request of two or more data credits on a counter short of credit
-     - the larger request holds the counter once it has been refused for credit and its egress port has no other hold, and the smaller ones then wait until it is granted or 1,024 cycles have passed
+     - the larger request holds the counter once it has been refused for credit, its egress port has no other hold and the partner has advertised enough for it; the smaller ones then wait until it is granted, or until the counter has had room for it for 1,024 cycles without its offer
    * - an offer against a reject of an earlier offer of its VC
      - the later offer is rejected and offered again after the rejected one
    * - a core reset against a register transfer

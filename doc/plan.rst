@@ -339,48 +339,74 @@ partner's initial CplD advertisement. No threshold lies above a legal minimum
 advertisement. A hint only filters, and the grant is made against the exact
 counters, so a stale hint can cost a reject but never overdraws.
 
+The allocator sees each counter as at most three header credits and 127 data
+credits, and prepares the credit left for the next decision up to 32 data
+credits. No TLP over Max_Payload_Size (512 bytes at most) is offered and no
+hint threshold lies above it, so neither limit changes a decision.
+
 Smaller requests could keep a counter below the amount of a larger one for
 ever, since each credit that returns is granted to one of them first. An offer
-of two or more data credits that is rejected because its counter is short
+of two or more data credits that is refused because its counter is short
 therefore holds that counter. A non-posted request of two or more data credits
 is offered on the one-credit hint as well as on the two-credit one, so that it
 can claim the hold while one-credit requests keep the counter at one. An
-egress port has one hold at a time. The claim is taken three cycles after the
-decision, through registered copies of the shortfall, of the wish to claim and
-of the claim, by the first such offer after the port's last winner, and only
-on a port without a hold. The hold names the holder's partition, since the VC
-follows from the counter. While a counter is held:
+egress port has one hold at a time, kept as the holder's stream (partition and
+VC) and the counter's class.
+
+The claim takes three cycles, each from registers. The decision registers
+which live offers of two or more data credits did not fit. In the next cycle
+one of them is chosen, the first after the stream chosen last, and registered
+with its counter and amount. In the third cycle it claims the counter if all
+of these hold:
+
+- its egress port has no hold
+- the counter is not the one whose hold the port served last, unless that
+  counter has made a grant without a hold since
+- the partner has advertised enough for it: always for a posted request, for a
+  non-posted request once the counter has shown two data credits, and for a
+  completion up to the partner's first CplD report
+
+A request that the partner can never take (a 32-byte CAS to a partner that
+advertises one NP data credit, or a completion larger than the partner's CplD
+advertisement) therefore never claims and only costs its own refusals. While
+a counter is held:
 
 - no other partition is granted on it
-- the round robin of its egress port starts at the holder instead of after the
-  last winner, so the holder's offer comes first
-- its zero- and one-credit non-posted hints are clear, so smaller requests stop
-  offering to it
+- its zero- and one-credit non-posted hints are clear, so smaller requests
+  stop offering to it
 
-The hold ends in the cycle after the holder is granted on the counter, from the
-answer register, or at the sixteenth tick of a 64-cycle timer after the claim
-(961 to 1,024 cycles), so that a holder that never comes back frees the
-counter. Once a hold has been served, the counter takes no new claim until it
-has made a grant without a hold, so that holds and ordinary grants alternate
-and the smaller requests keep their turns. A held counter is drawn by the
-holder alone, so it reaches the holder's amount once the partner has returned
-that many credits. The decision on the holder's next offer then falls in the
-sixth cycle after the counter has the credits, if the partition offers the
-request at once (hint register and its copy at the top, pin register, hint
-register and pick in the window, offer register, input register). Requests of
-two or more data credits to one port take the hold one after another. While a
-port has a hold, the other streams to it are ranked from the holder on rather
-than after their last winner, which can delay them by at most the hold. The
-new terms of the decision come from registers: the barring of other partitions
-enters the offer's live term, and the start of the round robin is chosen
-between two registered masks. The shortfall leaves the decision only into a
-register, and the hold's own state is updated from registers.
+A held counter is drawn by the holder alone, so it reaches the holder's amount
+once the partner has returned that many credits, however late that is. The
+decision on the holder's next offer then falls in the sixth cycle after the
+counter has the credits, if the partition offers the request at once (hint
+register and its copy at the top, pin register, hint register and pick in the
+window, offer register, input register), and the holder is granted when it
+wins the round robin of its port.
 
-Note that a request larger than the partner ever advertises (a CAS of two data
-credits to a partner that advertises one) can never be granted. It claims its
-counter at every offer and holds it for up to 1,024 cycles each time, so the
-counter's other requests and the other claims on its port are slowed but not
-stopped.
+The hold ends in the cycle after the holder is granted on the counter, seen as
+a deduction on the held counter from the hold's second cycle on, since its
+first cycle can still show a grant decided before the claim. It also ends on
+the sixteenth tick of a 64-cycle timer that finds the counter with room for
+the largest request of its class that it can serve (the posted hint, the
+two-credit NP hint or the completion hint), so after 961 to 1,024 cycles of
+room. Room, once there, stays until the holder is granted, because nobody else
+draws on the counter. A holder whose offer goes away therefore frees the
+counter at most 1,024 cycles after the partner has returned enough for it,
+and a hold never ends by time while the partner still owes the credit that
+the holder waits for. Once a hold has been served, the port takes no new claim
+on that counter until it has made a grant without a hold, so that holds and
+ordinary grants alternate and the smaller requests keep their turns. Requests
+of two or more data credits to one port take the hold one after another.
+
+The hold adds no term after the decision's compares: the barring of other
+partitions enters the offer's live term from registers, the shortfall leaves
+the decision only into a register, and the hold's own state is updated from
+registers.
+
+Note that the timer counts room for the largest request that PCIe defines in
+each class. A non-posted request of more than two data credits, which no
+well-formed TLP carries, can lose its hold after 1,024 cycles while the
+partner still owes it credit.
 
 Register port
 ~~~~~~~~~~~~~
