@@ -34,11 +34,12 @@ TEULON_RXB_OPENROAD_RUN = RXB_BUILD=$(TEULON_RXB_BUILD) RXB_NETLIST=$(TEULON_RXB
 	RXB_PART_LEF=$(TEULON_RXB_PART_LEF) openroad -exit -no_init
 TEULON_RXB_OPENROAD = $(TEULON_RXB_OPENROAD_RUN) -threads $(TEULON_RXB_THREADS)
 
-.PHONY: rxb_part-views rxb_part-final-views teulon_rxb-synth teulon_rxb-floorplan teulon_rxb-grid teulon_rxb-grid-ir teulon_rxb-place teulon_rxb-picture
+.PHONY: rxb_part-views rxb_part-final-views teulon_rxb-synth teulon_rxb-alloc-timing teulon_rxb-floorplan teulon_rxb-grid teulon_rxb-grid-ir teulon_rxb-place teulon_rxb-picture
 
 rxb_part-views: $(RXB_PART_PLACED_VIEWS)/rxb_part.lef $(foreach corner,$(RXB_PART_CORNERS),$(RXB_PART_PLACED_VIEWS)/rxb_part_$(corner).lib)
 rxb_part-final-views: $(RXB_PART_VIEWS)/rxb_part.lef $(foreach corner,$(RXB_PART_CORNERS),$(RXB_PART_VIEWS)/rxb_part_$(corner).lib)
 teulon_rxb-synth: $(TEULON_RXB_NETLIST)
+teulon_rxb-alloc-timing: $(TEULON_RXB_BUILD)/alloc_timing/answer.txt
 teulon_rxb-floorplan: $(TEULON_RXB_BUILD)/floorplan.odb
 teulon_rxb-grid: $(TEULON_RXB_BUILD)/grid.odb
 teulon_rxb-grid-ir: $(TEULON_RXB_BUILD)/grid_ir.log
@@ -76,6 +77,20 @@ $(TEULON_RXB_BUILD)/synth.v: $(TEULON_RXB_RTL) $(TEULON_RXB_FLOW)/config.mk $(RX
 	$(TEULON_RXB_ORFS) synth
 	cp $(TEULON_RXB_BUILD)/orfs/results/asap7/teulon_rxb/base/1_2_yosys.v $@
 	cp $(TEULON_RXB_BUILD)/orfs/reports/asap7/teulon_rxb/base/synth_stat.txt $(TEULON_RXB_BUILD)/synth_stat.txt
+
+# The allocator alone at the slow corner, a logic-only record of its paths
+# beside the top's synthesis: cells, the worst register path and the worst
+# path from the answer register to last_win.
+TEULON_RXB_ALLOC = $(TEULON_RXB_BUILD)/alloc_timing
+$(TEULON_RXB_ALLOC)/answer.txt: $(RXB_ROOT)/rtl/rxb_pkg.sv $(RXB_ROOT)/rtl/rxb_alloc.sv $(TEULON_RXB_FLOW)/alloc_map.tcl $(TEULON_RXB_FLOW)/alloc_sta.tcl
+	mkdir -p $(TEULON_RXB_ALLOC)/libs
+	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib.gz; do \
+		zcat $$lib > $(TEULON_RXB_ALLOC)/libs/$$(basename $$lib .gz); done
+	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib $(TEULON_RXB_ALLOC)/libs/
+	RXB_ALLOC_OUT=$(TEULON_RXB_ALLOC) RXB_ALLOC_LIBS=$(TEULON_RXB_ALLOC)/libs RXB_ROOT=$(RXB_ROOT) \
+		yosys -q -l $(TEULON_RXB_ALLOC)/yosys.log -c $(TEULON_RXB_FLOW)/alloc_map.tcl
+	RXB_ALLOC_OUT=$(TEULON_RXB_ALLOC) RXB_ALLOC_LIBS=$(TEULON_RXB_ALLOC)/libs \
+		sta -no_init -no_splash -exit $(TEULON_RXB_FLOW)/alloc_sta.tcl > $(TEULON_RXB_ALLOC)/sta.log 2>&1
 
 $(TEULON_RXB_BUILD)/floorplan.odb: $(TEULON_RXB_NETLIST) $(TEULON_RXB_PART_LEF) $(TEULON_RXB_FLOW)/floorplan.tcl
 	mkdir -p $(TEULON_RXB_BUILD)
