@@ -397,8 +397,9 @@ same three places.
 Run time
 --------
 
-The twelve sign-off runs took 32.0 seconds of simulation together on one
-thread in `make bench` on the RTL of commit 618eb38, and sign-off measured
+The twelve sign-off runs took 27.8 seconds of simulation together on one
+thread in `make bench` on the RTL of commit d554877 (32.0 seconds on commit
+618eb38, before the `credit_slow` part, on a busier machine), and sign-off measured
 30.0 s on that commit and 26.3 s on commit 92f7316 in the partition's runs,
 against the 40 seconds that it allows; `routes` takes 10.2 seconds, most of it in
 its 552 register accesses, and `regs` 7.7 seconds.

@@ -550,6 +550,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 146,723 cells, 51% utilization
      - "Partition: placement on the RTL of the three repairs"
+   * - synthesis of the credit hold per egress port (commit d554877)
+     - teulon_rxb
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 34,422 cells (3,912 flops), from 39,087
+     - "Top: size and allocator paths of the credit hold"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

@@ -20,7 +20,8 @@ older RTL that it names. On the current RTL the partition synthesizes to
 ps before; its worst path runs from the ingress's payload lanes through the
 short-TLP slot arithmetic into the window's slot counts (commit 618eb38,
 `make rxb_part-place`, runs/rxb_part_repairs_place.rst). The top synthesizes
-to 39,087 cells on it, over its bar of 33,000.
+to 34,422 cells on it, with the hold kept per egress port (commit d554877),
+over its bar of 33,000.
 
 The partition of commit 260f66c (RTL of
 commit d7cb204, before the assertion enables of commit 82bb464) is routed on its 119 x 496 um outline, with a GDS, and has
@@ -57,7 +58,7 @@ The figures below name the run that made them.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 146,723 (25,118 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
-| top cells | 22,000 planned, 33,000 at most | 39,087 at synthesis on the current RTL (open): the credit hold of commit 618eb38 changed only the allocator, the egress credit counters and their wiring, and the top stood at 32,583 on the RTL of commit a8faeda before it; the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, RTL of commit 618eb38 (the build of `make ci`); the figure of commit a8faeda from ORFS's synthesis with the same settings in a scratch build |
+| top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commit d554877; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -226.4 ps, TNS -95.2 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 618eb38 (the build of `make ci`); the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
@@ -144,7 +145,8 @@ with a test that failed before it (posted requests that pass completions and
 reads waiting for egress credit, the second part of `ordering`; short TLPs
 that give back their unwritten payload slots, a phase of `malformed`; a
 larger non-posted request that holds its egress counter against one-credit
-requests, the last part of `credits`); `make signoff` judging every own
+requests, the part `credit_sizes` of `credits`, and keeps it while a slow
+partner still owes the credit, the part `credit_slow`); `make signoff` judging every own
 check and simulation by its exit status, with a missing status or report as
 a failure, and the summed IR check reading the real full-workload runs; the
 shift power workload as continuous shift with random `scan_in` (the
@@ -174,8 +176,8 @@ nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 Open:
 - Layout on the current RTL: neither level has been laid out or signed off since the three repairs (signoff/pending, `teulon_rxb:levels`), so the sign-off figures in this README are of the older RTL named with each, and the top's views have not been written from a routed top.
 - Partition timing on the current RTL: global placement at -226.4 ps (TNS -95.2 ns) at SS, from -92.4 ps before the repairs. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
-- Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
-- Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
+- Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells (33,806 with barring in the offer's live term). Narrower egress counters (7-bit header, 11-bit data) were not tried (runs/teulon_rxb_hold_size.rst).
+- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates; the worst register path is 576.6 ps, into `after_data`. The top has not been placed on this RTL.
 - First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 16 cycles after a DW4 start behind a TLP that ends in the same beat (and 14 after a TLP's second beat with an idle inside the TLP, which the bound allows) (doc/verification.rst, "Runs outside the sign-off bench").
 - Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
