@@ -145,11 +145,14 @@ repaired at RTL with a testbench case that fails before the repair.
      - A TLP that ends short gives back its unwritten slots (at most three), and the next TLP of its queue starts after its last written slot.
      - run `malformed` (runs of one-DW writes with Length 13 to 16)
    * - One-credit FetchAdds kept a counter of two NP data credits below two, so a 32-byte CAS was never offered or granted.
-     - A refused offer of two or more data credits holds its counter until it is granted or 1,024 cycles pass, and such a request is offered on the one-credit hint too.
-     - run `credits` (last part, `credit_sizes`)
+     - A refused offer of two or more data credits holds its counter until it is granted, and such a request is offered on the one-credit hint too.
+     - run `credits` (part `credit_sizes`)
    * - With both VCs of a port holding one-beat writes to one egress port after an output stall, the allocator rejected one of the two offers in every cycle in which both were made. Each reject cancelled the later offers of its VC, which still held departure-queue room, so the backlog left at about three TLPs in four cycles.
      - The partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns. A VC stopped by a reject or a withdrawal leaves the last departure-queue place to the other, and two busy VCs take that place in turn.
      - run `stall_burst` (second part, `stall_vcs`); window unit testbench; Murphi window model with withdrawals
    * - A TLP ending in DW0 to DW3 left its first beat 15 to 16 cycles after its start when the TLP starting on DW4 of that beat had a payload slot in the same SRAM, because a beat's slots were counted only once every write of the beat had landed.
      - Each queue counts its slots once its own writes have landed, and passes on its own TLP whose end is still to come.
      - run `latency` (second part, `dw4_collision`); payload store unit testbench
+   * - A partner that returned each credit more than 1,024 cycles after its TLP left outlasted the hold's time limit, so a FetchAdd took the first credit back and the CAS claimed the counter again for ever.
+     - The time limit counts only cycles in which the held counter has room for the largest request of its class, and a request larger than the partner has advertised claims no hold.
+     - run `credits` (last part, `credit_slow`); allocator unit testbench

@@ -2653,6 +2653,7 @@ module teulon_rxb_tb;
     if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering")
       run_second_part();
     if (test_name == "credits") run_case_part("credit_sizes");
+    if (test_name == "credits") run_case_part("credit_slow");
     if (test_name == "stall_burst") run_case_part("stall_vcs");
     if (test_name == "latency") run_case_part("dw4_collision");
   endtask
