@@ -29,7 +29,10 @@ module rxb_ingress
   output logic               end_old_valid,
   output logic               end_old_err,
   output logic               end_new_valid,
-  output logic               end_new_err
+  output logic               end_new_err,
+  output logic [1:0]         next_old_lanes,
+  output logic [1:0]         next_new_lanes,
+  output logic               next_end_old
 );
 
   // input register
@@ -434,6 +437,14 @@ module rxb_ingress
       end_new_valid <= end_new_valid_s2;
     end
   end
+
+  // lane counts and end of the beat that leaves the lane register next, so that the queues
+  // can prepare a short TLP's give-back from registers a cycle ahead
+  assign next_old_lanes = 2'(lane_valid_s2[0] && !lane_new_s2[0]) + 2'(lane_valid_s2[1] && !lane_new_s2[1])
+                        + 2'(lane_valid_s2[2] && !lane_new_s2[2]);
+  assign next_new_lanes = 2'(lane_valid_s2[0] && lane_new_s2[0]) + 2'(lane_valid_s2[1] && lane_new_s2[1])
+                        + 2'(lane_valid_s2[2] && lane_new_s2[2]);
+  assign next_end_old = end_old_valid_s2;
 
   logic [287:0] pld_data_n;
 

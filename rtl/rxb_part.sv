@@ -93,6 +93,9 @@ module rxb_part
   logic         end_old_err;
   logic         end_new_valid;
   logic         end_new_err;
+  logic [1:0]   next_old_lanes;
+  logic [1:0]   next_new_lanes;
+  logic         next_end_old;
 
   // admission into the windows, per VC
   logic [1:0]   adm_valid;
@@ -165,7 +168,10 @@ module rxb_part
     .end_old_valid (end_old_valid),
     .end_old_err   (end_old_err),
     .end_new_valid (end_new_valid),
-    .end_new_err   (end_new_err)
+    .end_new_err   (end_new_err),
+    .next_old_lanes (next_old_lanes),
+    .next_new_lanes (next_new_lanes),
+    .next_end_old   (next_end_old)
   );
 
   rxb_queues u_queues (
@@ -192,6 +198,9 @@ module rxb_part
     .end_old_err      (end_old_err),
     .end_new_valid    (end_new_valid),
     .end_new_err      (end_new_err),
+    .next_old_lanes   (next_old_lanes),
+    .next_new_lanes   (next_new_lanes),
+    .next_end_old     (next_end_old),
     .rx_ready         (rx_ready),
     .ufc_valid        (ufc_valid),
     .ufc_vc           (ufc_vc),

@@ -26,6 +26,9 @@ module rxb_queues
   input  logic         end_old_err,
   input  logic         end_new_valid,
   input  logic         end_new_err,
+  input  logic [1:0]   next_old_lanes,
+  input  logic [1:0]   next_new_lanes,
+  input  logic         next_end_old,
 
   // credits to the link layer
   output logic         rx_ready,
@@ -177,10 +180,11 @@ module rxb_queues
   logic [PTR_W-1:0] next_sel [NUM_QUEUES];
   logic [6:0]       hdr_free [NUM_QUEUES];
   logic [7:0]       data_free [NUM_QUEUES];
-  logic [10:0]      alloc_cnt [NUM_QUEUES];
-  logic [10:0]      admit_cnt [NUM_QUEUES];
   logic [10:0]      alloc_base [NUM_QUEUES];
-  logic [10:0]      admit_base [NUM_QUEUES];
+  logic [10:0]      admit_cnt [NUM_QUEUES];
+  logic [1:0]       admit_owed [NUM_QUEUES];
+  logic [1:0]       give_next [NUM_QUEUES];
+  logic [6:0]       alloc_step;
   logic [6:0]       new_kept_slots;
   logic [1:0]       new_trim;
   logic [1:0]       old_trim;
@@ -948,8 +952,9 @@ module rxb_queues
         next_sel[q] <= '0;
         hdr_free[q] <= 7'(Q_HDR_SIZE[q]);
         data_free[q] <= 8'(q_data_credits(q));
-        alloc_cnt[q] <= '0;
+        alloc_base[q] <= '0;
         admit_cnt[q] <= '0;
+        admit_owed[q] <= '0;
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -957,35 +962,35 @@ module rxb_queues
         logic returned;
         logic taken;
         logic [6:0] taken_slots;
-        logic [1:0] taken_trim;
+        logic [10:0] admit_kept;
         alloc = accept && new_onehot[q];
         returned = ret_valid && (ret_queue == 3'(q));
         taken = 1'b0;
         taken_slots = '0;
-        taken_trim = '0;
         for (int v = 0; v < NUM_VC; v++) begin
           if (take[v] && (cand_queue[v] == 3'(q))) begin
             taken = 1'b1;
-            taken_slots = cand_slots[v];
-            taken_trim = cand_trim[v];
+            taken_slots = cand_kept[v];
           end
         end
         if (alloc) begin
           tail[q] <= ptr_after(3'(q), tail[q]);
         end
-        alloc_cnt[q] <= alloc_base[q] + (alloc ? 11'(new_kept_slots) : 11'd0);
+        alloc_base[q] <= alloc_base[q] - 11'(give_next[q]) + (alloc ? 11'(alloc_step) : 11'd0);
         hdr_free[q] <= hdr_free[q] + (returned ? 7'(ret_hdr) : 7'd0) - 7'(alloc);
         data_free[q] <= data_free[q] + (returned ? 8'(ret_data) : 8'd0) - (alloc ? 8'(new_credits) : 8'd0);
         if (popped[q] || (alloc && fast_go)) begin
           next_sel[q] <= ptr_after(3'(q), next_sel[q]);
         end
+        admit_kept = admit_cnt[q] - 11'(admit_owed[q]);
         if (alloc && fast_go) begin
-          admit_cnt[q] <= admit_base[q] + 11'(new_kept_slots);
+          admit_cnt[q] <= admit_kept + 11'(new_kept_slots);
         end else if (taken) begin
-          admit_cnt[q] <= admit_base[q] + 11'(taken_slots) - 11'(taken_trim);
+          admit_cnt[q] <= admit_kept + 11'(taken_slots);
         end else begin
-          admit_cnt[q] <= admit_base[q];
+          admit_cnt[q] <= admit_kept;
         end
+        admit_owed[q] <= (rewind && (cur_queue == 3'(q)) && cur_in_window) ? old_trim : 2'd0;
       end
     end
   end
@@ -1246,6 +1251,7 @@ module rxb_queues
 
   // tlp in progress on the payload lanes
   logic        cur_accepted;
+  logic        cur_admitted;
   logic [2:0]  cur_queue;
   logic [10:0] cur_pos;
   logic [5:0]  cur_counted;
@@ -1264,29 +1270,73 @@ module rxb_queues
   logic [29:0] lane_slot;
   logic [NUM_QUEUES*7-1:0] lane_commit;
   logic [9:0]  first_slots [NUM_QUEUES][3];
-  logic [5:0]  old_written;
-  logic [1:0]  old_kept;
   logic [1:0]  new_kept;
+  logic        cur_in_window;
   logic [1:0]  entry_trim [HDR_ENTRIES];
+  logic [6:0]  cand_kept [NUM_VC];
 
-  // lanes of the tlp in progress and of a new one
-  always_comb begin
-    old_lanes = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
-    new_lanes = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
+  // lanes of the tlp in progress and of a new one, counted by the ingress a beat ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_lanes <= '0;
+      new_lanes <= '0;
+    end else begin
+      old_lanes <= next_old_lanes;
+      new_lanes <= next_new_lanes;
+    end
   end
 
   // a tlp that ends short of its length gives back its last slots, at most three, so that the
   // next tlp of its queue starts in the sram after its last written slot (after its first slot
   // if it wrote none), as it would after a well-formed tlp of the dws sent. the trim comes off
   // the allocation count at once and off the admission count when the tlp is admitted.
+  // the trim and the rewind are worked out a cycle ahead from the ingress's next lane counts,
+  // and the allocation counts are kept with the give-back of the cycle already taken off, so
+  // the lane slots and the window's slot counts start at registers.
+  logic       start_next;
+  logic       accepted_next;
+  logic [2:0] queue_next;
+  logic [1:0] last_next;
+  logic       wrote_next;
+  logic [1:0] written_next;
+  logic [1:0] kept_next;
+  logic [1:0] trim_next;
+  logic       rewind_next;
+
   always_comb begin
-    old_written = cur_written + 6'(old_lanes);
-    old_kept = (old_written == '0) ? 2'd1 : old_written[1:0];
-    old_trim = cur_last[1:0] + 2'd1 - old_kept;
-    rewind = end_old_valid && cur_accepted;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      alloc_base[q] = alloc_cnt[q] - ((rewind && (cur_queue == 3'(q))) ? 11'(old_trim) : 11'd0);
+    start_next = hdr_valid && !end_new_valid;
+    if (start_next) begin
+      accepted_next = accept;
+      queue_next = new_queue;
+      last_next = new_last[1:0];
+      wrote_next = new_lanes != '0;
+      written_next = new_lanes;
+    end else begin
+      accepted_next = cur_accepted && !end_old_valid;
+      queue_next = cur_queue;
+      last_next = cur_last[1:0];
+      wrote_next = (cur_written != '0) || (old_lanes != '0);
+      written_next = cur_written[1:0] + old_lanes;
     end
+    kept_next = (wrote_next || (next_old_lanes != '0)) ? written_next + next_old_lanes : 2'd1;
+    trim_next = last_next + 2'd1 - kept_next;
+    rewind_next = next_end_old && accepted_next;
+
+    // a tlp that starts now and ends in the next beat has its trim taken with its own slots,
+    // which keeps the admission decision out of the rest of the give-back
+    alloc_step = (start_next && next_end_old) ? new_kept_slots - 7'(trim_next) : new_kept_slots;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      give_next[q] = (!start_next && next_end_old && cur_accepted && !end_old_valid && (cur_queue == 3'(q))) ? trim_next : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewind <= 1'b0;
+    end else begin
+      rewind <= rewind_next;
+    end
+    old_trim <= trim_next;
   end
 
   always_comb begin
@@ -1295,28 +1345,62 @@ module rxb_queues
     new_kept_slots = new_slots - 7'(new_trim);
   end
 
+  // the admission count takes the trim of a tlp already in the window a cycle late. only the
+  // next tlp of the queue reads that count, and it starts in the beat of the end at the earliest,
+  // so it is still waiting in the next cycle, or it went in by the fast path, which takes its
+  // slot count from the allocation count.
   always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      logic admitted;
-      admitted = admit_cnt[q] == alloc_cnt[q];
-      for (int v = 0; v < NUM_VC; v++) begin
-        admitted = admitted || (take[v] && (cand_queue[v] == 3'(q)) && (cand_idx[v] == cur_idx));
-      end
-      admit_base[q] = admit_cnt[q] - ((rewind && (cur_queue == 3'(q)) && admitted) ? 11'(old_trim) : 11'd0);
-    end
+    cur_in_window = cur_admitted;
     for (int v = 0; v < NUM_VC; v++) begin
+      cur_in_window = cur_in_window || (take[v] && (cand_idx[v] == cur_idx));
       cand_trim[v] = entry_trim[cand_idx[v]];
+      cand_kept[v] = cand_slots[v] - 7'(cand_trim[v]);
     end
   end
 
-  // the end's trim is written last, so it wins over the late write of its own start
   always_ff @(posedge clk) begin
-    if (credits_write) begin
-      entry_trim[credits_idx] <= credits_trim;
+    if (!rst_n) begin
+      cur_admitted <= 1'b0;
+    end else if (start_next) begin
+      cur_admitted <= fast_go;
+    end else begin
+      cur_admitted <= cur_in_window;
     end
+  end
+
+  // one write port: the late write of a start and an end in the same cycle are of the same tlp,
+  // and the end's trim wins
+  always_ff @(posedge clk) begin
     if (rewind) begin
       entry_trim[cur_idx] <= old_trim;
+    end else if (credits_write) begin
+      entry_trim[credits_idx] <= credits_trim;
     end
+  end
+
+  // the precomputed give-back against the lanes of the cycle
+  logic [1:0] lanes_old_seen;
+  logic [1:0] lanes_new_seen;
+  logic [5:0] written_seen;
+  logic [1:0] kept_seen;
+  logic [1:0] trim_seen;
+
+  always_comb begin
+    lanes_old_seen = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
+    lanes_new_seen = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
+    written_seen = cur_written + 6'(lanes_old_seen);
+    kept_seen = (written_seen == '0) ? 2'd1 : written_seen[1:0];
+    trim_seen = cur_last[1:0] + 2'd1 - kept_seen;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) (old_lanes == lanes_old_seen) && (new_lanes == lanes_new_seen));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) rewind == (end_old_valid && cur_accepted));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (old_trim == trim_seen));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(rewind && credits_write && (credits_idx != cur_idx)));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (cur_admitted == (admit_cnt[cur_queue] - 11'(admit_owed[cur_queue]) == alloc_base[cur_queue] + 11'(old_trim))));
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_owed
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(take[v] && !drop[v] && (admit_owed[cand_queue[v]] != '0)));
   end
 
   // the slots of a new tlp's first three lanes in every queue, from the allocation counts after
@@ -1391,7 +1475,7 @@ module rxb_queues
     end else begin
       cur_pos <= cur_pos + 11'(old_lanes);
       cur_counted <= old_capped;
-      cur_written <= old_written;
+      cur_written <= cur_written + 6'(old_lanes);
     end
   end
 
@@ -1411,9 +1495,9 @@ module rxb_queues
     open_change = (hdr_valid && !end_new_valid && accept) || rewind;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (7'(old_written) <= 7'(cur_last) + 7'd1));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (7'(written_seen) <= 7'(cur_last) + 7'd1));
   assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(accept && end_new_valid) || (7'(new_lanes) <= new_slots));
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (alloc_cnt[cur_queue] == cur_pos - 11'(cur_written) + 11'(cur_last) + 11'd1));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !rewind || (alloc_base[cur_queue] + 11'(old_trim) == cur_pos - 11'(cur_written) + 11'(cur_last) + 11'd1));
 
   // length error flags. a tlp that ends with its header is flagged a cycle late from registers,
   // which keeps the 256-way decode of its entry off the admission path; the flag is looked up

@@ -37,6 +37,9 @@ module rxb_ingress_tb;
   logic           end_old_err;
   logic           end_new_valid;
   logic           end_new_err;
+  logic [1:0]     next_old_lanes;
+  logic [1:0]     next_new_lanes;
+  logic           next_end_old;
 
   rxb_ingress dut (
     .clk           (clk),
@@ -67,12 +70,46 @@ module rxb_ingress_tb;
     .end_old_valid (end_old_valid),
     .end_old_err   (end_old_err),
     .end_new_valid (end_new_valid),
-    .end_new_err   (end_new_err)
+    .end_new_err   (end_new_err),
+    .next_old_lanes (next_old_lanes),
+    .next_new_lanes (next_new_lanes),
+    .next_end_old   (next_end_old)
   );
 
   initial begin
     clk = 1'b0;
     forever #0.5 clk = ~clk;
+  end
+
+  // the lane counts and end given a cycle ahead match the lane register after the edge
+  logic [1:0] ahead_old;
+  logic [1:0] ahead_new;
+  logic       ahead_end;
+  logic       ahead_armed = 1'b0;
+  int         n_ahead_lanes = 0;
+  int         n_ahead_ends = 0;
+  int         ahead_errors = 0;
+
+  always @(posedge clk) begin
+    if (ahead_armed && rst_n) begin
+      logic [1:0] old_seen;
+      logic [1:0] new_seen;
+      old_seen = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
+      new_seen = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
+      if (ahead_old !== old_seen || ahead_new !== new_seen || ahead_end !== end_old_valid) begin
+        ahead_errors++;
+        if (ahead_errors < 10) begin
+          $display("ERROR next lanes %0d/%0d end %b, then lanes %0d/%0d end %b", ahead_old, ahead_new, ahead_end,
+                   old_seen, new_seen, end_old_valid);
+        end
+      end
+      n_ahead_lanes += int'(old_seen != 2'd0);
+      n_ahead_ends += int'(end_old_valid);
+    end
+    ahead_old = next_old_lanes;
+    ahead_new = next_new_lanes;
+    ahead_end = next_end_old;
+    ahead_armed = rst_n;
   end
 
   // stimulus beats of one phase
@@ -553,7 +590,10 @@ module rxb_ingress_tb;
              tlp_count, n_heads, n_slots, n_ends, n_len_err, n_dw4);
     $display("rxb_ingress_tb: %0d beats with three lanes, %0d with two ends, %0d MPS drops, %0d UR drops, %0d cut",
              n_three_lanes, n_two_ends, n_mps, n_ur, n_cut);
-    if (n_three_lanes == 0 || n_two_ends == 0 || n_mps == 0 || n_ur == 0 || n_len_err == 0 || n_cut == 0) begin
+    $display("rxb_ingress_tb: next lane counts checked on %0d beats with lanes and %0d ends", n_ahead_lanes, n_ahead_ends);
+    errors += ahead_errors;
+    if (n_three_lanes == 0 || n_two_ends == 0 || n_mps == 0 || n_ur == 0 || n_len_err == 0 || n_cut == 0
+        || n_ahead_lanes == 0 || n_ahead_ends == 0) begin
       errors++;
       $display("ERROR coverage: a framing case was never generated");
     end

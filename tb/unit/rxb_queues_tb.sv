@@ -57,14 +57,59 @@ module rxb_queues_tb;
   logic [1:0]   err_len_inc;
   logic [ROUTE_W-1:0] cfg_route;
 
+  // the generator drives the ingress side a cycle ahead of the dut, which sees it from these
+  // registers, so that the lane counts and end of the next beat can be given as the ingress does
+  logic         d_hdr_valid;
+  logic [127:0] d_hdr_data;
+  logic         d_hdr_vc;
+  logic [1:0]   d_hdr_class;
+  logic [2:0]   d_hdr_dest;
+  logic [8:0]   d_hdr_credits;
+  logic         d_hdr_drop_mps;
+  logic         d_hdr_drop_ur;
+  logic [2:0]   d_pld_valid;
+  logic [383:0] d_pld_data;
+  logic [2:0]   d_pld_new;
+  logic         d_end_old_valid;
+  logic         d_end_old_err;
+  logic         d_end_new_valid;
+  logic         d_end_new_err;
+  logic [1:0]   next_old_lanes;
+  logic [1:0]   next_new_lanes;
+  int           new_id = -1;
+  int           d_new_id = -1;
+
+  assign next_old_lanes = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
+  assign next_new_lanes = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
+
+  always @(posedge clk) begin
+    d_hdr_valid <= hdr_valid;
+    d_hdr_data <= hdr_data;
+    d_hdr_vc <= hdr_vc;
+    d_hdr_class <= hdr_class;
+    d_hdr_dest <= hdr_dest;
+    d_hdr_credits <= hdr_credits;
+    d_hdr_drop_mps <= hdr_drop_mps;
+    d_hdr_drop_ur <= hdr_drop_ur;
+    d_pld_valid <= pld_valid;
+    d_pld_data <= pld_data;
+    d_pld_new <= pld_new;
+    d_end_old_valid <= end_old_valid;
+    d_end_old_err <= end_old_err;
+    d_end_new_valid <= end_new_valid;
+    d_end_new_err <= end_new_err;
+    d_new_id <= new_id;
+  end
+
   rxb_queues dut (
     .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .scan_en (1'b0), .port_id (3'(PORT)),
     .cfg_mps (2'd2), .cfg_upstream (3'd7), .cfg_route (cfg_route),
-    .hdr_valid (hdr_valid), .hdr_data (hdr_data), .hdr_vc (hdr_vc), .hdr_class (hdr_class),
-    .hdr_dest (hdr_dest), .hdr_credits (hdr_credits), .hdr_drop_mps (hdr_drop_mps),
-    .hdr_drop_ur (hdr_drop_ur), .pld_valid (pld_valid), .pld_data (pld_data), .pld_new (pld_new),
-    .end_old_valid (end_old_valid), .end_old_err (end_old_err), .end_new_valid (end_new_valid),
-    .end_new_err (end_new_err), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
+    .hdr_valid (d_hdr_valid), .hdr_data (d_hdr_data), .hdr_vc (d_hdr_vc), .hdr_class (d_hdr_class),
+    .hdr_dest (d_hdr_dest), .hdr_credits (d_hdr_credits), .hdr_drop_mps (d_hdr_drop_mps),
+    .hdr_drop_ur (d_hdr_drop_ur), .pld_valid (d_pld_valid), .pld_data (d_pld_data), .pld_new (d_pld_new),
+    .end_old_valid (d_end_old_valid), .end_old_err (d_end_old_err), .end_new_valid (d_end_new_valid),
+    .end_new_err (d_end_new_err), .next_old_lanes (next_old_lanes), .next_new_lanes (next_new_lanes),
+    .next_end_old (end_old_valid), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
     .ufc_class (ufc_class), .ufc_hdr (ufc_hdr), .ufc_data (ufc_data), .adm_valid (adm_valid),
     .adm_hdr (adm_hdr), .adm_class (adm_class), .adm_dest (adm_dest), .adm_credits (adm_credits),
     .adm_hdr_idx (adm_hdr_idx), .adm_slot_addr (adm_slot_addr), .adm_slot_cnt (adm_slot_cnt),
@@ -283,6 +328,7 @@ module rxb_queues_tb;
     end_old_err = 0;
     end_new_valid = 0;
     end_new_err = 0;
+    new_id = -1;
   endtask
 
   function automatic int pick_queue();
@@ -385,6 +431,7 @@ module rxb_queues_tb;
       if (!respect_credits || (avail_hdr[q] >= 1 && avail_data[q] >= c)) begin
         align_queue = (align_queue + 1) % NUM_QUEUES;
         id = make_tlp(q, c, td, mps, ur, err);
+        new_id = id;
         c = tlps[id].credits;
         avail_hdr[q] -= 1;
         avail_data[q] -= c;
@@ -732,7 +779,7 @@ module rxb_queues_tb;
             if (win[v].size() > WINDOW_DEPTH || win_np_count[v] > NP_CAP) begin
               fail($sformatf("vc %0d window over its limits", v));
             end
-            if (hdr_valid && hdr_data == tlps[id].hdr) begin
+            if (d_hdr_valid && d_hdr_data == tlps[id].hdr) begin
               n_fast++;
             end else begin
               n_slow++;
@@ -742,9 +789,9 @@ module rxb_queues_tb;
       end
 
       // accepted tlps start waiting in arrival order
-      if (hdr_valid && !hdr_drop_mps && !hdr_drop_ur) begin
+      if (d_hdr_valid && !d_hdr_drop_mps && !d_hdr_drop_ur) begin
         int id;
-        id = tlps.size() - 1;
+        id = d_new_id;
         if (tlps[id].accepted) begin
           if (!tlps[id].admitted) begin
             waiting[tlps[id].q / 3].push_back(id);
@@ -829,7 +876,8 @@ module rxb_queues_tb;
     win_np_count[0] = 0;
     win_np_count[1] = 0;
     clear_inputs();
-    repeat (5) @(posedge clk);
+    // eight edges, so the unit's assertions see a reset that has acted and are armed
+    repeat (8) @(posedge clk);
     rst_n = 1;
     repeat (12) @(posedge clk);
     if (ufc_reports < NUM_QUEUES || !rx_ready) begin
