@@ -129,6 +129,20 @@ if it ended inside its header), so short TLPs load the write queues as
 well-formed TLPs do and cannot fill them. The kept slots that were not written
 are read as the TLP's pad.
 
+The ingress counts the slots that a TLP has written, and it gives the lane
+counts, the end and the slots given back of the beat that it sends next, so
+the queues have them in registers a cycle before the end. Each queue's
+allocation count is kept with the give-back of its cycle already taken off,
+and the first slots of a new TLP and the slot count that the window stores
+come from registers. A TLP that ends while it waits has its give-back kept per
+header entry, and it is taken off the slot count of the header as the header
+is read for admission. A TLP that ends after its header was read has it taken
+off in the staging place. A TLP that is already in the window when it ends, or
+enters it in the cycle of its end, takes its give-back off the admission count
+a cycle later. Only the next TLP of its queue reads that count, and in that
+cycle the next TLP is either still waiting or entered by the fast path, whose
+slot count comes from the allocation count.
+
 A TLP takes one header credit and one data credit for every 16 bytes of
 payload by Length. It occupies one header entry and the slots that its payload
 and ECRC digest fill by Length and TD, at least one, less the slots that a

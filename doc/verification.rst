@@ -451,6 +451,17 @@ sign-off or CI. `tb/unit/run.sh` builds each with Verilator against the whole
 RTL and the cell and SRAM models and runs it; a bench passes with a line that
 starts with PASS and none that starts with FAIL.
 
+The queue bench holds reset for eight edges, since the unit's assertions wait
+for six before they are armed (with five, as before, none of them ran in that
+bench). It generates the ingress side a cycle ahead and gives it to the unit a
+cycle later, so the lane counts and end of the next beat come from the
+generated beat, as the ingress gives them. A phase of short TLPs that end
+late, first with the window shut and then with its free count dropping to
+zero in random cycles, makes TLPs end while their header is read, in the route
+stage and in a staging place, and the bench requires each case. The ingress
+bench checks those counts, that end and the slots given back against the lane
+register and the header of the following cycle.
+
 On the RTL of commit 599dfbb the register port's bench failed two checks,
 "core side acknowledged during a core reset". The check compared the
 acknowledge that rose at a clock edge with the reset level sampled just after

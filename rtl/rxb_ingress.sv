@@ -32,7 +32,8 @@ module rxb_ingress
   output logic               end_new_err,
   output logic [1:0]         next_old_lanes,
   output logic [1:0]         next_new_lanes,
-  output logic               next_end_old
+  output logic               next_end_old,
+  output logic [1:0]         next_trim
 );
 
   // input register
@@ -241,6 +242,36 @@ module rxb_ingress
   assign lane_z = beat_q && (old_z || new_z);
   assign y_shifted = start_dw0 ? !four_dw : shifted;
 
+  // slots of the TLP in progress kept at its end, modulo four, for the short-TLP give-back
+  // of the queues. A y or z lane belongs to the new TLP only when new_y or new_z is set.
+  logic [1:0] old_lanes;
+  logic [1:0] new_lanes;
+  logic [1:0] head_slots;
+  logic [1:0] tlp_slots;
+  logic [1:0] tlp_written;
+  logic       tlp_wrote;
+  logic [1:0] old_kept;
+  logic [1:0] old_trim;
+
+  assign old_lanes = 2'(lane_x) + 2'(beat_q && old_y) + 2'(beat_q && old_z);
+  assign new_lanes = 2'(beat_q && new_y) + 2'(beat_q && new_z);
+  assign head_slots = with_data ? length[3:2] + 2'(digest || (length[1:0] != 2'd0)) : 2'd1;
+  assign old_kept = (tlp_wrote || (old_lanes != 2'd0)) ? tlp_written + old_lanes : 2'd1;
+  assign old_trim = tlp_slots - old_kept;
+
+  always_ff @(posedge clk) begin
+    if (beat_q) begin
+      if (sop_q) begin
+        tlp_slots <= head_slots;
+        tlp_written <= new_lanes;
+        tlp_wrote <= new_lanes != 2'd0;
+      end else begin
+        tlp_written <= tlp_written + old_lanes;
+        tlp_wrote <= tlp_wrote || (old_lanes != 2'd0);
+      end
+    end
+  end
+
   // framing register, which holds the whole beat. The beat and the lane register are kept
   // inverted because the flops have only an inverting output, and no logic lies between
   // them and the input register or the pins that would take the inversion.
@@ -255,6 +286,9 @@ module rxb_ingress
   logic         end_old_err_s2;
   logic         end_new_valid_s2;
   logic         end_new_err_s2;
+  logic [1:0]   old_lanes_s2;
+  logic [1:0]   new_lanes_s2;
+  logic [1:0]   old_trim_s2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,6 +329,17 @@ module rxb_ingress
     lane_new_s2[2] <= new_z;
     end_old_err_s2 <= old_err;
     end_new_err_s2 <= new_err;
+    old_trim_s2 <= old_trim;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_lanes_s2 <= 2'd0;
+      new_lanes_s2 <= 2'd0;
+    end else begin
+      old_lanes_s2 <= old_lanes;
+      new_lanes_s2 <= new_lanes;
+    end
   end
 
   // class, VC, credits and MPS check of the header
@@ -438,13 +483,12 @@ module rxb_ingress
     end
   end
 
-  // lane counts and end of the beat that leaves the lane register next, so that the queues
-  // can prepare a short TLP's give-back from registers a cycle ahead
-  assign next_old_lanes = 2'(lane_valid_s2[0] && !lane_new_s2[0]) + 2'(lane_valid_s2[1] && !lane_new_s2[1])
-                        + 2'(lane_valid_s2[2] && !lane_new_s2[2]);
-  assign next_new_lanes = 2'(lane_valid_s2[0] && lane_new_s2[0]) + 2'(lane_valid_s2[1] && lane_new_s2[1])
-                        + 2'(lane_valid_s2[2] && lane_new_s2[2]);
+  // lane counts, end and trim of the beat that leaves the lane register next, so that the
+  // queues can prepare a short TLP's give-back from registers a cycle ahead
+  assign next_old_lanes = old_lanes_s2;
+  assign next_new_lanes = new_lanes_s2;
   assign next_end_old = end_old_valid_s2;
+  assign next_trim = old_trim_s2;
 
   logic [287:0] pld_data_n;
 

@@ -96,6 +96,7 @@ module rxb_part
   logic [1:0]   next_old_lanes;
   logic [1:0]   next_new_lanes;
   logic         next_end_old;
+  logic [1:0]   next_trim;
 
   // admission into the windows, per VC
   logic [1:0]   adm_valid;
@@ -171,7 +172,8 @@ module rxb_part
     .end_new_err   (end_new_err),
     .next_old_lanes (next_old_lanes),
     .next_new_lanes (next_new_lanes),
-    .next_end_old   (next_end_old)
+    .next_end_old   (next_end_old),
+    .next_trim      (next_trim)
   );
 
   rxb_queues u_queues (
@@ -201,6 +203,7 @@ module rxb_part
     .next_old_lanes   (next_old_lanes),
     .next_new_lanes   (next_new_lanes),
     .next_end_old     (next_end_old),
+    .next_trim        (next_trim),
     .rx_ready         (rx_ready),
     .ufc_valid        (ufc_valid),
     .ufc_vc           (ufc_vc),

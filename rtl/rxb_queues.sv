@@ -29,6 +29,7 @@ module rxb_queues
   input  logic [1:0]   next_old_lanes,
   input  logic [1:0]   next_new_lanes,
   input  logic         next_end_old,
+  input  logic [1:0]   next_trim,
 
   // credits to the link layer
   output logic         rx_ready,
@@ -791,8 +792,16 @@ module rxb_queues
 
   logic [5:0] stored_credits;
 
+  // the slots given back by a short tlp are taken off as its header leaves the bank, so
+  // admission adds registered counts. the trim array is read with this cycle's end bypassed;
+  // a later end is taken at the staging load or in the staging place, or with the owed trims
+  // when the tlp is admitted in the cycle of its end.
+  logic [1:0] read_trim;
+
+  assign read_trim = (rewind && (cur_idx == rd2_tag[8:1])) ? old_trim : entry_trim[rd2_tag[8:1]];
   assign stored_credits = rd2_tag[0] ? 6'd0 : credits_of(stored_hdr[30], stored_hdr[9:0]);
-  assign route_tag = {rd2_tag[11:1], slots_of(stored_hdr[30], stored_hdr[15], stored_hdr[8:0]), stored_credits, rd2_tag[0]};
+  assign route_tag = {rd2_tag[11:1], slots_of(stored_hdr[30], stored_hdr[15], stored_hdr[8:0]) - 7'(read_trim),
+                      stored_credits, rd2_tag[0]};
 
   rxb_route #(
     .TAG_W      (TAG_W),
@@ -856,7 +865,9 @@ module rxb_queues
           st_class[v][k] <= rt_class;
           st_idx[v][k] <= rt_idx;
           st_credits[v][k] <= rt_credits;
-          st_slots[v][k] <= rt_slots;
+          st_slots[v][k] <= rt_slots - 7'((rewind && (cur_idx == rt_idx)) ? old_trim : 2'd0);
+        end else if (rewind && (cur_idx == st_idx[v][k])) begin
+          st_slots[v][k] <= st_slots[v][k] - 7'(old_trim);
         end
         if (load || renew) begin
           st_dest[v][k] <= rt_dest;
@@ -970,7 +981,7 @@ module rxb_queues
         for (int v = 0; v < NUM_VC; v++) begin
           if (take[v] && (cand_queue[v] == 3'(q))) begin
             taken = 1'b1;
-            taken_slots = cand_kept[v];
+            taken_slots = cand_slots[v];
           end
         end
         if (alloc) begin
@@ -1290,36 +1301,18 @@ module rxb_queues
   // next tlp of its queue starts in the sram after its last written slot (after its first slot
   // if it wrote none), as it would after a well-formed tlp of the dws sent. the trim comes off
   // the allocation count at once and off the admission count when the tlp is admitted.
-  // the trim and the rewind are worked out a cycle ahead from the ingress's next lane counts,
-  // and the allocation counts are kept with the give-back of the cycle already taken off, so
-  // the lane slots and the window's slot counts start at registers.
+  // the ingress gives the end and the trim of its next beat, and the allocation counts are
+  // kept with the give-back of the cycle already taken off, so the lane slots and the window's
+  // slot counts start at registers.
   logic       start_next;
   logic       accepted_next;
-  logic [2:0] queue_next;
-  logic [1:0] last_next;
-  logic       wrote_next;
-  logic [1:0] written_next;
-  logic [1:0] kept_next;
   logic [1:0] trim_next;
   logic       rewind_next;
 
   always_comb begin
     start_next = hdr_valid && !end_new_valid;
-    if (start_next) begin
-      accepted_next = accept;
-      queue_next = new_queue;
-      last_next = new_last[1:0];
-      wrote_next = new_lanes != '0;
-      written_next = new_lanes;
-    end else begin
-      accepted_next = cur_accepted && !end_old_valid;
-      queue_next = cur_queue;
-      last_next = cur_last[1:0];
-      wrote_next = (cur_written != '0) || (old_lanes != '0);
-      written_next = cur_written[1:0] + old_lanes;
-    end
-    kept_next = (wrote_next || (next_old_lanes != '0)) ? written_next + next_old_lanes : 2'd1;
-    trim_next = last_next + 2'd1 - kept_next;
+    accepted_next = start_next ? accept : cur_accepted && !end_old_valid;
+    trim_next = next_trim;
     rewind_next = next_end_old && accepted_next;
 
     // a tlp that starts now and ends in the next beat has its trim taken with its own slots,
@@ -1354,7 +1347,7 @@ module rxb_queues
     for (int v = 0; v < NUM_VC; v++) begin
       cur_in_window = cur_in_window || (take[v] && (cand_idx[v] == cur_idx));
       cand_trim[v] = entry_trim[cand_idx[v]];
-      cand_kept[v] = cand_slots[v] - 7'(cand_trim[v]);
+      cand_kept[v] = slots_of(cand_hdr[v][30], cand_hdr[v][15], cand_hdr[v][8:0]) - 7'(cand_trim[v]);
     end
   end
 
@@ -1401,6 +1394,7 @@ module rxb_queues
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_owed
     assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(take[v] && !drop[v] && (admit_owed[cand_queue[v]] != '0)));
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !take[v] || (cand_slots[v] == cand_kept[v]));
   end
 
   // the slots of a new tlp's first three lanes in every queue, from the allocation counts after

@@ -40,6 +40,7 @@ module rxb_ingress_tb;
   logic [1:0]     next_old_lanes;
   logic [1:0]     next_new_lanes;
   logic           next_end_old;
+  logic [1:0]     next_trim;
 
   rxb_ingress dut (
     .clk           (clk),
@@ -73,7 +74,8 @@ module rxb_ingress_tb;
     .end_new_err   (end_new_err),
     .next_old_lanes (next_old_lanes),
     .next_new_lanes (next_new_lanes),
-    .next_end_old   (next_end_old)
+    .next_end_old   (next_end_old),
+    .next_trim      (next_trim)
   );
 
   initial begin
@@ -81,14 +83,20 @@ module rxb_ingress_tb;
     forever #0.5 clk = ~clk;
   end
 
-  // the lane counts and end given a cycle ahead match the lane register after the edge
+  // the lane counts, end and trim given a cycle ahead match the lane register after the edge.
+  // the trim is the slots by Length and TD less those kept, modulo four: the lanes written,
+  // at least one.
   logic [1:0] ahead_old;
   logic [1:0] ahead_new;
   logic       ahead_end;
+  logic [1:0] ahead_trim;
   logic       ahead_armed = 1'b0;
   int         n_ahead_lanes = 0;
   int         n_ahead_ends = 0;
+  int         n_ahead_trims = 0;
   int         ahead_errors = 0;
+  int         open_slots = 0;
+  int         open_written = 0;
 
   always @(posedge clk) begin
     if (ahead_armed && rst_n) begin
@@ -105,10 +113,30 @@ module rxb_ingress_tb;
       end
       n_ahead_lanes += int'(old_seen != 2'd0);
       n_ahead_ends += int'(end_old_valid);
+      open_written += int'(old_seen);
+      if (end_old_valid) begin
+        int trim;
+        trim = (open_slots - ((open_written == 0) ? 1 : open_written)) & 3;
+        if (int'(ahead_trim) != trim) begin
+          ahead_errors++;
+          if (ahead_errors < 10) begin
+            $display("ERROR next trim %0d, expected %0d (%0d slots, %0d written)", ahead_trim, trim, open_slots,
+                     open_written);
+          end
+        end
+        n_ahead_trims += int'(trim != 0);
+      end
+      if (hdr_valid && !end_new_valid) begin
+        int part;
+        part = int'(hdr_data[15] || (hdr_data[1:0] != 2'd0));
+        open_slots = hdr_data[30] ? int'(hdr_data[8:2]) + part : 1;
+        open_written = int'(new_seen);
+      end
     end
     ahead_old = next_old_lanes;
     ahead_new = next_new_lanes;
     ahead_end = next_end_old;
+    ahead_trim = next_trim;
     ahead_armed = rst_n;
   end
 
@@ -590,10 +618,11 @@ module rxb_ingress_tb;
              tlp_count, n_heads, n_slots, n_ends, n_len_err, n_dw4);
     $display("rxb_ingress_tb: %0d beats with three lanes, %0d with two ends, %0d MPS drops, %0d UR drops, %0d cut",
              n_three_lanes, n_two_ends, n_mps, n_ur, n_cut);
-    $display("rxb_ingress_tb: next lane counts checked on %0d beats with lanes and %0d ends", n_ahead_lanes, n_ahead_ends);
+    $display("rxb_ingress_tb: next lane counts checked on %0d beats with lanes and %0d ends, %0d with a trim",
+             n_ahead_lanes, n_ahead_ends, n_ahead_trims);
     errors += ahead_errors;
     if (n_three_lanes == 0 || n_two_ends == 0 || n_mps == 0 || n_ur == 0 || n_len_err == 0 || n_cut == 0
-        || n_ahead_lanes == 0 || n_ahead_ends == 0) begin
+        || n_ahead_lanes == 0 || n_ahead_ends == 0 || n_ahead_trims == 0) begin
       errors++;
       $display("ERROR coverage: a framing case was never generated");
     end

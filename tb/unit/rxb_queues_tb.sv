@@ -77,7 +77,12 @@ module rxb_queues_tb;
   logic [1:0]   next_old_lanes;
   logic [1:0]   next_new_lanes;
   int           new_id = -1;
+  int           old_trim = 0;
   int           d_new_id = -1;
+  int           old_end_id = -1;
+  int           new_end_id = -1;
+  int           d_old_end_id = -1;
+  int           d_new_end_id = -1;
 
   assign next_old_lanes = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
   assign next_new_lanes = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
@@ -99,6 +104,8 @@ module rxb_queues_tb;
     d_end_new_valid <= end_new_valid;
     d_end_new_err <= end_new_err;
     d_new_id <= new_id;
+    d_old_end_id <= old_end_id;
+    d_new_end_id <= new_end_id;
   end
 
   rxb_queues dut (
@@ -109,7 +116,7 @@ module rxb_queues_tb;
     .hdr_drop_ur (d_hdr_drop_ur), .pld_valid (d_pld_valid), .pld_data (d_pld_data), .pld_new (d_pld_new),
     .end_old_valid (d_end_old_valid), .end_old_err (d_end_old_err), .end_new_valid (d_end_new_valid),
     .end_new_err (d_end_new_err), .next_old_lanes (next_old_lanes), .next_new_lanes (next_new_lanes),
-    .next_end_old (end_old_valid), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
+    .next_end_old (end_old_valid), .next_trim (2'(old_trim)), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
     .ufc_class (ufc_class), .ufc_hdr (ufc_hdr), .ufc_data (ufc_data), .adm_valid (adm_valid),
     .adm_hdr (adm_hdr), .adm_class (adm_class), .adm_dest (adm_dest), .adm_credits (adm_credits),
     .adm_hdr_idx (adm_hdr_idx), .adm_slot_addr (adm_slot_addr), .adm_slot_cnt (adm_slot_cnt),
@@ -155,6 +162,7 @@ module rxb_queues_tb;
     int          q;
     int          credits;
     int          slots;
+    int          trim;
     int          body;
     int          lanes;
     int          sent;
@@ -230,6 +238,9 @@ module rxb_queues_tb;
   int  force_queue = -1;
   bit  three_lanes = 0;
   int  p_end_late = 30;
+  bit  all_short = 0;
+  bit  window_closed = 0;
+  bit  window_flicker = 0;
   int  p_end_now = 75;
   bit  clean = 0;
   bit  loop_mode = 0;
@@ -249,6 +260,9 @@ module rxb_queues_tb;
   int n_bank_wait = 0;
   int n_refresh = 0;
   int n_parked_read = 0;
+  int n_read_trim = 0;
+  int n_route_trim = 0;
+  int n_staged_trim = 0;
   int n_new_table = 0;
   int max_wq = 0;
   int n_wide_beats = 0;
@@ -298,6 +312,7 @@ module rxb_queues_tb;
     if (err) begin
       t.lanes = $urandom_range(0, t.lanes);
     end
+    t.trim = 0;
     t.sent = 0;
     t.accepted = 0;
     t.admitted = 0;
@@ -329,6 +344,9 @@ module rxb_queues_tb;
     end_new_valid = 0;
     end_new_err = 0;
     new_id = -1;
+    old_end_id = -1;
+    new_end_id = -1;
+    old_trim = 0;
   endtask
 
   function automatic int pick_queue();
@@ -356,6 +374,7 @@ module rxb_queues_tb;
     kept = (tlps[id].sent == 0) ? 1 : tlps[id].sent;
     trim = (tlps[id].slots - kept) % 4;
     tlps[id].slots -= trim;
+    tlps[id].trim = trim;
     ref_alloc[tlps[id].q] = (ref_alloc[tlps[id].q] - trim + 2048) % 2048;
     if (trim != 0) begin
       n_trimmed++;
@@ -400,7 +419,8 @@ module rxb_queues_tb;
       if (tlps[cur].sent == tlps[cur].lanes && $urandom_range(0, 99) >= p_end_late) begin
         end_old_valid = 1;
         end_old_err = tlps[cur].err;
-        tlps[cur].ended = 1;
+        old_trim = (tlps[cur].slots - ((tlps[cur].sent == 0) ? 1 : tlps[cur].sent)) % 4;
+        old_end_id = cur;
         trim_at_end(cur);
         cur = -1;
       end
@@ -420,7 +440,7 @@ module rxb_queues_tb;
       td = !clean && $urandom_range(0, 3) == 0;
       mps = !clean && $urandom_range(0, 60) == 0;
       ur = !clean && !mps && $urandom_range(0, 60) == 0;
-      err = !clean && $urandom_range(0, 25) == 0;
+      err = !clean && (all_short || $urandom_range(0, 25) == 0);
 
       // every queue in turn starts a run of slots = 1 mod 4 on the same sram
       if (align) begin
@@ -484,7 +504,7 @@ module rxb_queues_tb;
         if (tlps[id].sent == tlps[id].lanes && $urandom_range(0, 99) < p_end_now) begin
           end_new_valid = 1;
           end_new_err = tlps[id].err;
-          tlps[id].ended = 1;
+          new_end_id = id;
           trim_at_end(id);
         end else begin
           cur = id;
@@ -564,7 +584,7 @@ module rxb_queues_tb;
           eg_read_count = n;
           eg_slot += n;
         end
-      end else if (eg_state == 0 && avail >= tlps[id].slots) begin
+      end else if (eg_state == 0 && avail >= tlps[id].slots + (tlps[id].ended ? 0 : tlps[id].trim)) begin
         if (!tlps[id].ended) begin
           fail($sformatf("tlp %0d fully committed before its end", id));
         end
@@ -588,8 +608,11 @@ module rxb_queues_tb;
       rd_row = 0;
       errq_idx = 0;
     end
-    win_free[4:0] = 5'(WINDOW_DEPTH - win[0].size());
-    win_free[9:5] = 5'(WINDOW_DEPTH - win[1].size());
+    win_free[4:0] = window_closed ? 5'd0 : 5'(WINDOW_DEPTH - win[0].size());
+    win_free[9:5] = window_closed ? 5'd0 : 5'(WINDOW_DEPTH - win[1].size());
+    if (window_flicker && $urandom_range(0, 1) == 0) begin
+      win_free = '0;
+    end
     win_np[4:0] = 5'(win_np_count[0]);
     win_np[9:5] = 5'(win_np_count[1]);
   end
@@ -603,6 +626,13 @@ module rxb_queues_tb;
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
+      // a tlp has ended for the egress model once the dut has taken its end
+      if (d_old_end_id >= 0) begin
+        tlps[d_old_end_id].ended = 1;
+      end
+      if (d_new_end_id >= 0) begin
+        tlps[d_new_end_id].ended = 1;
+      end
       // update fc
       if (ufc_valid) begin
         int q;
@@ -667,7 +697,7 @@ module rxb_queues_tb;
           int a;
           id = queue_list[q][queue_tail[q] - 1];
           a = committed(q, tlps[id].slot_cnt);
-          if (!tlps[id].ended && a < 1024 && a >= tlps[id].slots) begin
+          if (!tlps[id].ended && a < 1024 && a >= tlps[id].slots + tlps[id].trim) begin
             fail($sformatf("tlp %0d last slot committed before its end", id));
           end
         end
@@ -820,6 +850,20 @@ module rxb_queues_tb;
       if (dut.rd1_valid && dut.u_hdr_store.rd_parked) begin
         n_parked_read++;
       end
+      // short ends of tlps whose header is being read, in the route stage or in a staging place
+      if (dut.rd2_valid && !dut.rd2_tag[0] && dut.rewind && dut.old_trim != 0 && dut.cur_idx == dut.rd2_tag[8:1]) begin
+        n_read_trim++;
+      end
+      if (dut.rt_valid && !dut.rt_refresh && dut.rewind && dut.old_trim != 0 && dut.cur_idx == dut.rt_idx) begin
+        n_route_trim++;
+      end
+      for (int v = 0; v < NUM_VC; v++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (dut.rewind && dut.old_trim != 0 && dut.st_valid[v][k] && dut.st_idx[v][k] == dut.cur_idx) begin
+            n_staged_trim++;
+          end
+        end
+      end
       if (int'(dut.u_pld_store.g_queue[0].count) > max_wq) begin
         max_wq = int'(dut.u_pld_store.g_queue[0].count);
       end
@@ -969,6 +1013,23 @@ module rxb_queues_tb;
     p_np_depart = 30;
     p_cpl_depart = 100;
 
+    // short tlps that end late while the window has no place, so their headers wait in the
+    // staging places when they end
+    drain();
+    sending = 1;
+    window_closed = 1;
+    all_short = 1;
+    p_end_late = 97;
+    run(400);
+    window_closed = 0;
+    run(300);
+    window_flicker = 1;
+    p_end_late = 70;
+    run(3000);
+    window_flicker = 0;
+    all_short = 0;
+    p_end_late = 30;
+
     // overflow: no releases, so the credits seen here are exact
     drain();
     departing = 0;
@@ -998,9 +1059,11 @@ module rxb_queues_tb;
     end
     $display("tlps %0d fast %0d slow %0d bypass %0d completion bypass %0d double releases %0d bank waits %0d refreshes %0d parked reads %0d new table %0d wide beats %0d write queue max %0d",
       tlps.size(), n_fast, n_slow, n_bypass, n_cpl_bypass, n_two_rel, n_bank_wait, n_refresh, n_parked_read, n_new_table, n_wide_beats, max_wq);
-    $display("errors mps %0d ur %0d overflow %0d len %0d trimmed %0d", got_mps, got_ur, got_overflow, got_len, n_trimmed);
+    $display("errors mps %0d ur %0d overflow %0d len %0d trimmed %0d (%0d read, %0d in the route stage, %0d staged)", got_mps,
+      got_ur, got_overflow, got_len, n_trimmed, n_read_trim, n_route_trim, n_staged_trim);
     if (n_fast == 0 || n_slow == 0 || n_bypass == 0 || n_cpl_bypass == 0 || n_two_rel == 0 || n_bank_wait == 0 || n_refresh == 0 || n_parked_read == 0 || n_new_table == 0
-        || n_wide_beats == 0 || exp_overflow == 0 || n_trimmed == 0) begin
+        || n_wide_beats == 0 || exp_overflow == 0 || n_trimmed == 0 || n_read_trim == 0 || n_route_trim == 0
+        || n_staged_trim == 0) begin
       fail("a case was not reached");
     end
     if (errors == 0) begin
