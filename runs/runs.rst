@@ -550,6 +550,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 146,723 cells, 51% utilization
      - "Partition: placement on the RTL of the three repairs"
+   * - short-TLP give-back a beat ahead, no trim read at admission (commit aac006f)
+     - rxb_part
+     - global placement
+     - -83.6
+     - -13.6
+     - -1.9
+     - not run
+     - not run
+     - 143,999 cells, 50% utilization
+     - "Partition: placement after the short-TLP give-back was moved ahead"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

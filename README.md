@@ -16,11 +16,11 @@ that ends short gives back the payload slots that it did not write (commit
 counter so that smaller requests cannot starve it (commit 618eb38). Neither
 level has been laid out on that RTL, so every layout figure below is of the
 older RTL that it names. On the current RTL the partition synthesizes to
-146,723 cells and places at -226.4 ps (TNS -95.2 ns) at SS, against -92.4
-ps before; its worst path runs from the ingress's payload lanes through the
-short-TLP slot arithmetic into the window's slot counts (commit 618eb38,
-`make rxb_part-place`, runs/rxb_part_repairs_place.rst). The top synthesizes
-to 39,087 cells on it, over its bar of 33,000.
+143,999 cells and places at -83.6 ps (TNS -13.6 ns) at SS, against -92.4
+ps before the repairs; its worst paths run from the input `gnt0_valid` into
+the window's NP count and from `csr_rdata` to its output (commit aac006f,
+`make rxb_part-place`, runs/rxb_part_trim_place.rst). The top synthesizes
+to 39,087 cells on the RTL of commit 618eb38, over its bar of 33,000.
 
 The partition of commit 260f66c (RTL of
 commit d7cb204, before the assertion enables of commit 82bb464) is routed on its 119 x 496 um outline, with a GDS, and has
@@ -56,9 +56,9 @@ The figures below name the run that made them.
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 798 with the VCs alternating on one port (open) | testbench `stall_burst`, the same run; the second figure from a scratch variant of it |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 146,723 (25,118 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commit 618eb38 (the build of `make ci`); the older figures from the same rule, runs/rxb_part_size.rst |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 143,999 (25,143 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-place` at four threads, RTL of commit aac006f, runs/rxb_part_trim_place.rst; the older figures from `make rxb_part-synth`, runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 39,087 at synthesis on the current RTL (open): the credit hold of commit 618eb38 changed only the allocator, the egress credit counters and their wiring, and the top stood at 32,583 on the RTL of commit a8faeda before it; the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, RTL of commit 618eb38 (the build of `make ci`); the figure of commit a8faeda from ORFS's synthesis with the same settings in a scratch build |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -226.4 ps, TNS -95.2 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 618eb38 (the build of `make ci`); the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -83.6 ps, TNS -13.6 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at four threads, RTL of commit aac006f, runs/rxb_part_trim_place.rst; the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
@@ -173,13 +173,13 @@ nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
 - Layout on the current RTL: neither level has been laid out or signed off since the three repairs (signoff/pending, `teulon_rxb:levels`), so the sign-off figures in this README are of the older RTL named with each, and the top's views have not been written from a routed top.
-- Partition timing on the current RTL: global placement at -226.4 ps (TNS -95.2 ns) at SS, from -92.4 ps before the repairs. The worst paths run from the ingress's `pld_valid` through the admission count's short-TLP give-back (a rewind of the queue's slot count by the slots that the last TLP did not write) into `entry_slot_cnt` of the VC0 window, about 1,170 ps of logic and wire; the give-back needs a register stage or a count that does not depend on the same cycle's lanes.
+- Partition timing on the current RTL: global placement at -83.6 ps (TNS -13.6 ns) at SS, from -92.4 ps before the repairs and -226.4 ps after them (commit aac006f, runs/rxb_part_trim_place.rst). The short-TLP give-back is now worked out a beat ahead in the ingress and leaves no path in the worst groups; the worst run from the input `gnt0_valid` into the VC0 window's NP count and from `csr_rdata` to its output, as before the repairs.
 - Top size on the current RTL: 39,087 cells at synthesis against the bar of 33,000, from 32,583 before the credit hold (signoff/pending, `teulon_rxb:size`). The hold's claim, barring and hint logic is the growth; it has not been looked at cell by cell.
 - Top timing risk of the credit hold: a rough mapping of the allocator alone at SS (Yosys and ABC on the RVT SS libraries, OpenSTA at 1.0 ns, no buffers or wires, not a sign-off figure) gives 1,423 ps from the answer register to `last_win`, against 1,180 ps on the allocator before the hold (commit c62de0d); the top has not been synthesized or placed on it.
 - First-beat latency: the testbench run `dw4_collision` (outside the sign-off bench) fails, with a write that leaves its first beat 15 cycles after its start beat, against 14, when a one-DW completion starting on DW4 of its last beat has its payload slot in the same SRAM. A randomized probe on the RTL of commit ea99699 also saw 16 cycles after a DW4 start behind a TLP that ends in the same beat (and 14 after a TLP's second beat with an idle inside the TLP, which the bound allows) (doc/verification.rst, "Runs outside the sign-off bench").
 - Throughput with both VCs on one port: with the TLPs of one port alternating between VC0 and VC1, the backlog after a 20-cycle output stall leaves at 798 TLPs per 1,000 cycles (a scratch variant of `stall_burst` on the RTL of commit 92f7316, not in the tree); with one VC a port it leaves at 1,000. The cause was not read.
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
-- Partition size: 146,723 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Partition size: 143,999 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
 - Partition timing on its layout (RTL of commit d7cb204): setup misses by 149 ps at SS, worst on the input pins `gnt0_valid` and `gnt0_granted` into the window's NP count, which have 350 ps inside the partition; `csr_rdata` misses its output budget by 97 ps. Hold misses by 6 ps on four scan links between flops. No repair was made on the routed database.
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
