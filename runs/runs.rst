@@ -570,6 +570,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 34,422 cells (3,912 flops), from 39,087
      - "Top: size and allocator paths of the credit hold"
+   * - short-TLP give-back a beat ahead, no trim read at admission (commit aac006f)
+     - rxb_part
+     - global placement
+     - -83.6
+     - -13.6
+     - -1.9
+     - not run
+     - not run
+     - 143,999 cells, 50% utilization
+     - "Partition: placement after the short-TLP give-back was moved ahead"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

@@ -57,14 +57,66 @@ module rxb_queues_tb;
   logic [1:0]   err_len_inc;
   logic [ROUTE_W-1:0] cfg_route;
 
+  // the generator drives the ingress side a cycle ahead of the dut, which sees it from these
+  // registers, so that the lane counts and end of the next beat can be given as the ingress does
+  logic         d_hdr_valid;
+  logic [127:0] d_hdr_data;
+  logic         d_hdr_vc;
+  logic [1:0]   d_hdr_class;
+  logic [2:0]   d_hdr_dest;
+  logic [8:0]   d_hdr_credits;
+  logic         d_hdr_drop_mps;
+  logic         d_hdr_drop_ur;
+  logic [2:0]   d_pld_valid;
+  logic [383:0] d_pld_data;
+  logic [2:0]   d_pld_new;
+  logic         d_end_old_valid;
+  logic         d_end_old_err;
+  logic         d_end_new_valid;
+  logic         d_end_new_err;
+  logic [1:0]   next_old_lanes;
+  logic [1:0]   next_new_lanes;
+  int           new_id = -1;
+  int           old_trim = 0;
+  int           d_new_id = -1;
+  int           old_end_id = -1;
+  int           new_end_id = -1;
+  int           d_old_end_id = -1;
+  int           d_new_end_id = -1;
+
+  assign next_old_lanes = 2'(pld_valid[0] && !pld_new[0]) + 2'(pld_valid[1] && !pld_new[1]) + 2'(pld_valid[2] && !pld_new[2]);
+  assign next_new_lanes = 2'(pld_valid[0] && pld_new[0]) + 2'(pld_valid[1] && pld_new[1]) + 2'(pld_valid[2] && pld_new[2]);
+
+  always @(posedge clk) begin
+    d_hdr_valid <= hdr_valid;
+    d_hdr_data <= hdr_data;
+    d_hdr_vc <= hdr_vc;
+    d_hdr_class <= hdr_class;
+    d_hdr_dest <= hdr_dest;
+    d_hdr_credits <= hdr_credits;
+    d_hdr_drop_mps <= hdr_drop_mps;
+    d_hdr_drop_ur <= hdr_drop_ur;
+    d_pld_valid <= pld_valid;
+    d_pld_data <= pld_data;
+    d_pld_new <= pld_new;
+    d_end_old_valid <= end_old_valid;
+    d_end_old_err <= end_old_err;
+    d_end_new_valid <= end_new_valid;
+    d_end_new_err <= end_new_err;
+    d_new_id <= new_id;
+    d_old_end_id <= old_end_id;
+    d_new_end_id <= new_end_id;
+  end
+
   rxb_queues dut (
     .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .scan_en (1'b0), .port_id (3'(PORT)),
     .cfg_mps (2'd2), .cfg_upstream (3'd7), .cfg_route (cfg_route),
-    .hdr_valid (hdr_valid), .hdr_data (hdr_data), .hdr_vc (hdr_vc), .hdr_class (hdr_class),
-    .hdr_dest (hdr_dest), .hdr_credits (hdr_credits), .hdr_drop_mps (hdr_drop_mps),
-    .hdr_drop_ur (hdr_drop_ur), .pld_valid (pld_valid), .pld_data (pld_data), .pld_new (pld_new),
-    .end_old_valid (end_old_valid), .end_old_err (end_old_err), .end_new_valid (end_new_valid),
-    .end_new_err (end_new_err), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
+    .hdr_valid (d_hdr_valid), .hdr_data (d_hdr_data), .hdr_vc (d_hdr_vc), .hdr_class (d_hdr_class),
+    .hdr_dest (d_hdr_dest), .hdr_credits (d_hdr_credits), .hdr_drop_mps (d_hdr_drop_mps),
+    .hdr_drop_ur (d_hdr_drop_ur), .pld_valid (d_pld_valid), .pld_data (d_pld_data), .pld_new (d_pld_new),
+    .end_old_valid (d_end_old_valid), .end_old_err (d_end_old_err), .end_new_valid (d_end_new_valid),
+    .end_new_err (d_end_new_err), .next_old_lanes (next_old_lanes), .next_new_lanes (next_new_lanes),
+    .next_end_old (end_old_valid), .next_trim (2'(old_trim)), .rx_ready (rx_ready), .ufc_valid (ufc_valid), .ufc_vc (ufc_vc),
     .ufc_class (ufc_class), .ufc_hdr (ufc_hdr), .ufc_data (ufc_data), .adm_valid (adm_valid),
     .adm_hdr (adm_hdr), .adm_class (adm_class), .adm_dest (adm_dest), .adm_credits (adm_credits),
     .adm_hdr_idx (adm_hdr_idx), .adm_slot_addr (adm_slot_addr), .adm_slot_cnt (adm_slot_cnt),
@@ -110,6 +162,7 @@ module rxb_queues_tb;
     int          q;
     int          credits;
     int          slots;
+    int          trim;
     int          body;
     int          lanes;
     int          sent;
@@ -185,6 +238,9 @@ module rxb_queues_tb;
   int  force_queue = -1;
   bit  three_lanes = 0;
   int  p_end_late = 30;
+  bit  all_short = 0;
+  bit  window_closed = 0;
+  bit  window_flicker = 0;
   int  p_end_now = 75;
   bit  clean = 0;
   bit  loop_mode = 0;
@@ -204,6 +260,9 @@ module rxb_queues_tb;
   int n_bank_wait = 0;
   int n_refresh = 0;
   int n_parked_read = 0;
+  int n_read_trim = 0;
+  int n_route_trim = 0;
+  int n_staged_trim = 0;
   int n_new_table = 0;
   int max_wq = 0;
   int n_wide_beats = 0;
@@ -253,6 +312,7 @@ module rxb_queues_tb;
     if (err) begin
       t.lanes = $urandom_range(0, t.lanes);
     end
+    t.trim = 0;
     t.sent = 0;
     t.accepted = 0;
     t.admitted = 0;
@@ -283,6 +343,10 @@ module rxb_queues_tb;
     end_old_err = 0;
     end_new_valid = 0;
     end_new_err = 0;
+    new_id = -1;
+    old_end_id = -1;
+    new_end_id = -1;
+    old_trim = 0;
   endtask
 
   function automatic int pick_queue();
@@ -310,6 +374,7 @@ module rxb_queues_tb;
     kept = (tlps[id].sent == 0) ? 1 : tlps[id].sent;
     trim = (tlps[id].slots - kept) % 4;
     tlps[id].slots -= trim;
+    tlps[id].trim = trim;
     ref_alloc[tlps[id].q] = (ref_alloc[tlps[id].q] - trim + 2048) % 2048;
     if (trim != 0) begin
       n_trimmed++;
@@ -354,7 +419,8 @@ module rxb_queues_tb;
       if (tlps[cur].sent == tlps[cur].lanes && $urandom_range(0, 99) >= p_end_late) begin
         end_old_valid = 1;
         end_old_err = tlps[cur].err;
-        tlps[cur].ended = 1;
+        old_trim = (tlps[cur].slots - ((tlps[cur].sent == 0) ? 1 : tlps[cur].sent)) % 4;
+        old_end_id = cur;
         trim_at_end(cur);
         cur = -1;
       end
@@ -374,7 +440,7 @@ module rxb_queues_tb;
       td = !clean && $urandom_range(0, 3) == 0;
       mps = !clean && $urandom_range(0, 60) == 0;
       ur = !clean && !mps && $urandom_range(0, 60) == 0;
-      err = !clean && $urandom_range(0, 25) == 0;
+      err = !clean && (all_short || $urandom_range(0, 25) == 0);
 
       // every queue in turn starts a run of slots = 1 mod 4 on the same sram
       if (align) begin
@@ -385,6 +451,7 @@ module rxb_queues_tb;
       if (!respect_credits || (avail_hdr[q] >= 1 && avail_data[q] >= c)) begin
         align_queue = (align_queue + 1) % NUM_QUEUES;
         id = make_tlp(q, c, td, mps, ur, err);
+        new_id = id;
         c = tlps[id].credits;
         avail_hdr[q] -= 1;
         avail_data[q] -= c;
@@ -437,7 +504,7 @@ module rxb_queues_tb;
         if (tlps[id].sent == tlps[id].lanes && $urandom_range(0, 99) < p_end_now) begin
           end_new_valid = 1;
           end_new_err = tlps[id].err;
-          tlps[id].ended = 1;
+          new_end_id = id;
           trim_at_end(id);
         end else begin
           cur = id;
@@ -517,7 +584,7 @@ module rxb_queues_tb;
           eg_read_count = n;
           eg_slot += n;
         end
-      end else if (eg_state == 0 && avail >= tlps[id].slots) begin
+      end else if (eg_state == 0 && avail >= tlps[id].slots + (tlps[id].ended ? 0 : tlps[id].trim)) begin
         if (!tlps[id].ended) begin
           fail($sformatf("tlp %0d fully committed before its end", id));
         end
@@ -541,8 +608,11 @@ module rxb_queues_tb;
       rd_row = 0;
       errq_idx = 0;
     end
-    win_free[4:0] = 5'(WINDOW_DEPTH - win[0].size());
-    win_free[9:5] = 5'(WINDOW_DEPTH - win[1].size());
+    win_free[4:0] = window_closed ? 5'd0 : 5'(WINDOW_DEPTH - win[0].size());
+    win_free[9:5] = window_closed ? 5'd0 : 5'(WINDOW_DEPTH - win[1].size());
+    if (window_flicker && $urandom_range(0, 1) == 0) begin
+      win_free = '0;
+    end
     win_np[4:0] = 5'(win_np_count[0]);
     win_np[9:5] = 5'(win_np_count[1]);
   end
@@ -556,6 +626,13 @@ module rxb_queues_tb;
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
+      // a tlp has ended for the egress model once the dut has taken its end
+      if (d_old_end_id >= 0) begin
+        tlps[d_old_end_id].ended = 1;
+      end
+      if (d_new_end_id >= 0) begin
+        tlps[d_new_end_id].ended = 1;
+      end
       // update fc
       if (ufc_valid) begin
         int q;
@@ -620,7 +697,7 @@ module rxb_queues_tb;
           int a;
           id = queue_list[q][queue_tail[q] - 1];
           a = committed(q, tlps[id].slot_cnt);
-          if (!tlps[id].ended && a < 1024 && a >= tlps[id].slots) begin
+          if (!tlps[id].ended && a < 1024 && a >= tlps[id].slots + tlps[id].trim) begin
             fail($sformatf("tlp %0d last slot committed before its end", id));
           end
         end
@@ -732,7 +809,7 @@ module rxb_queues_tb;
             if (win[v].size() > WINDOW_DEPTH || win_np_count[v] > NP_CAP) begin
               fail($sformatf("vc %0d window over its limits", v));
             end
-            if (hdr_valid && hdr_data == tlps[id].hdr) begin
+            if (d_hdr_valid && d_hdr_data == tlps[id].hdr) begin
               n_fast++;
             end else begin
               n_slow++;
@@ -742,9 +819,9 @@ module rxb_queues_tb;
       end
 
       // accepted tlps start waiting in arrival order
-      if (hdr_valid && !hdr_drop_mps && !hdr_drop_ur) begin
+      if (d_hdr_valid && !d_hdr_drop_mps && !d_hdr_drop_ur) begin
         int id;
-        id = tlps.size() - 1;
+        id = d_new_id;
         if (tlps[id].accepted) begin
           if (!tlps[id].admitted) begin
             waiting[tlps[id].q / 3].push_back(id);
@@ -772,6 +849,20 @@ module rxb_queues_tb;
       // a header read in the cycle of its own entry's write, served from the write buffer
       if (dut.rd1_valid && dut.u_hdr_store.rd_parked) begin
         n_parked_read++;
+      end
+      // short ends of tlps whose header is being read, in the route stage or in a staging place
+      if (dut.rd2_valid && !dut.rd2_tag[0] && dut.rewind && dut.old_trim != 0 && dut.cur_idx == dut.rd2_tag[8:1]) begin
+        n_read_trim++;
+      end
+      if (dut.rt_valid && !dut.rt_refresh && dut.rewind && dut.old_trim != 0 && dut.cur_idx == dut.rt_idx) begin
+        n_route_trim++;
+      end
+      for (int v = 0; v < NUM_VC; v++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (dut.rewind && dut.old_trim != 0 && dut.st_valid[v][k] && dut.st_idx[v][k] == dut.cur_idx) begin
+            n_staged_trim++;
+          end
+        end
       end
       if (int'(dut.u_pld_store.g_queue[0].count) > max_wq) begin
         max_wq = int'(dut.u_pld_store.g_queue[0].count);
@@ -829,7 +920,8 @@ module rxb_queues_tb;
     win_np_count[0] = 0;
     win_np_count[1] = 0;
     clear_inputs();
-    repeat (5) @(posedge clk);
+    // eight edges, so the unit's assertions see a reset that has acted and are armed
+    repeat (8) @(posedge clk);
     rst_n = 1;
     repeat (12) @(posedge clk);
     if (ufc_reports < NUM_QUEUES || !rx_ready) begin
@@ -921,6 +1013,23 @@ module rxb_queues_tb;
     p_np_depart = 30;
     p_cpl_depart = 100;
 
+    // short tlps that end late while the window has no place, so their headers wait in the
+    // staging places when they end
+    drain();
+    sending = 1;
+    window_closed = 1;
+    all_short = 1;
+    p_end_late = 97;
+    run(400);
+    window_closed = 0;
+    run(300);
+    window_flicker = 1;
+    p_end_late = 70;
+    run(3000);
+    window_flicker = 0;
+    all_short = 0;
+    p_end_late = 30;
+
     // overflow: no releases, so the credits seen here are exact
     drain();
     departing = 0;
@@ -950,9 +1059,11 @@ module rxb_queues_tb;
     end
     $display("tlps %0d fast %0d slow %0d bypass %0d completion bypass %0d double releases %0d bank waits %0d refreshes %0d parked reads %0d new table %0d wide beats %0d write queue max %0d",
       tlps.size(), n_fast, n_slow, n_bypass, n_cpl_bypass, n_two_rel, n_bank_wait, n_refresh, n_parked_read, n_new_table, n_wide_beats, max_wq);
-    $display("errors mps %0d ur %0d overflow %0d len %0d trimmed %0d", got_mps, got_ur, got_overflow, got_len, n_trimmed);
+    $display("errors mps %0d ur %0d overflow %0d len %0d trimmed %0d (%0d read, %0d in the route stage, %0d staged)", got_mps,
+      got_ur, got_overflow, got_len, n_trimmed, n_read_trim, n_route_trim, n_staged_trim);
     if (n_fast == 0 || n_slow == 0 || n_bypass == 0 || n_cpl_bypass == 0 || n_two_rel == 0 || n_bank_wait == 0 || n_refresh == 0 || n_parked_read == 0 || n_new_table == 0
-        || n_wide_beats == 0 || exp_overflow == 0 || n_trimmed == 0) begin
+        || n_wide_beats == 0 || exp_overflow == 0 || n_trimmed == 0 || n_read_trim == 0 || n_route_trim == 0
+        || n_staged_trim == 0) begin
       fail("a case was not reached");
     end
     if (errors == 0) begin
