@@ -119,48 +119,52 @@ module rxb_alloc
   // offered.
   logic [47:0][5:0]        plain_data;
   logic [47:0]             plain_hdr;
-  logic [47:0][7:0]        remain;
-  logic [47:0]             two_hdr;
   logic [STREAMS-1:0][5:0] after_data;
   logic [STREAMS-1:0]      after_hdr;
 
   for (genvar k = 0; k < 48; k++) begin : g_plain
     localparam int E = k / 6;
 
-    assign remain[k] = {1'b0, data_view[7 * k +: 7]} - (take_valid[k] ? {2'd0, take_data[6 * E +: 6]} : 8'd0);
-    assign two_hdr[k] = hdr_view[2 * k + 1] & (hdr_view[2 * k] | !take_valid[k]);
+    logic [6:0] left;
+
+    assign left = data_view[7 * k +: 7] - (take_valid[k] ? {1'b0, take_data[6 * E +: 6]} : 7'd0);
 
     always_ff @(posedge clk) begin
-      plain_data[k] <= remain[k][6:5] != '0 ? 6'd32 : remain[k][5:0];
+      plain_data[k] <= left[6:5] != '0 ? 6'd32 : left[5:0];
       plain_hdr[k] <= hdr_view[2 * k + 1] | (hdr_view[2 * k] & !take_valid[k]);
     end
   end
 
-  // the remainder after the previous grant is shared with the plain values
   for (genvar s = 0; s < STREAMS; s++) begin : g_after
     localparam int VC = s % 2;
 
-    logic [7:0] view;
-    logic       header;
+    logic [6:0] view;
+    logic [1:0] header;
+    logic       taken;
+    logic [5:0] taken_data;
     logic [7:0] left;
 
     always_comb begin
       view = '0;
-      header = 1'b0;
+      header = '0;
+      taken = 1'b0;
+      taken_data = '0;
       for (int e = 0; e < NUM_PORTS; e++) begin
+        taken_data = taken_data | ({6{in_dest[s][e]}} & take_data[6 * e +: 6]);
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          view = view | ({8{target[s][3 * e + c]}} & remain[(2 * e + VC) * 3 + c]);
-          header = header | (target[s][3 * e + c] & two_hdr[(2 * e + VC) * 3 + c]);
+          view = view | ({7{target[s][3 * e + c]}} & data_view[7 * ((2 * e + VC) * 3 + c) +: 7]);
+          header = header | ({2{target[s][3 * e + c]}} & hdr_view[2 * ((2 * e + VC) * 3 + c) +: 2]);
+          taken = taken | (target[s][3 * e + c] & take_valid[(2 * e + VC) * 3 + c]);
         end
       end
     end
 
     // negative only for an offer that is not granted, whose result is unused
-    assign left = view - {2'd0, in_credits[s]};
+    assign left = {1'b0, view} - (taken ? {2'd0, taken_data} : 8'd0) - {2'd0, in_credits[s]};
 
     always_ff @(posedge clk) begin
       after_data[s] <= !left[7] & (left[6:5] != '0) ? 6'd32 : left[5:0];
-      after_hdr[s] <= header;
+      after_hdr[s] <= header == 2'd3 | (header == 2'd2 & !taken);
     end
   end
 
