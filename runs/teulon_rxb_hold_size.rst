@@ -69,10 +69,99 @@ The top stays over its bar of 33,000 and over its count before the hold, by
 1,839 cells. The hold itself adds 112 flops (the per-port state, the short
 and claim registers, the claim's turn, the tick counter and the NP
 advertisement flags) and their logic, less the 64 flops that the narrower
-prepared credit saves. Not tried: narrower egress counters (7-bit header and
-11-bit data, the largest that a legal partner can have outstanding), which
-would save 96 flops.
+prepared credit saves.
 
 The allocator mapping of the README before this commit (1,423 ps against
 1,180 ps) was made without buffering, where fanout decides the figure, and is
 not repeated by this script; no placement of the top was made on either RTL.
+
+Shared remainder
+----------------
+
+Commit 215d3d6 worked out every counter's view less the previous grant once,
+as an 8-bit remainder beside its two header flags, and let both prepared
+stages take it. The after stage of each stream then selected its counter's
+remainder and header flag among 24 and subtracted the offer's credits, where
+it selects the view, the header field and the deduction flag among 24 and the
+port's deduction among 8, and subtracts twice. The results are the same
+modulo 256, and every bench and unit run passed on it. The top synthesized to
+322 fewer cells, but the allocator alone mapped 910 cells larger and 39.2 ps
+slower from the answer register to `last_win`, so commit 460f7bc takes it out
+again and the RTL is that of commit d554877.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hold per port (d554877)
+     - shared remainder (215d3d6)
+   * - top cells, partitions as 8 cells
+     - 34,422
+     - 34,100
+   * - top flops
+     - 3,912
+     - 3,912
+   * - allocator cells alone
+     - 19,475
+     - 20,385
+   * - answer register to `last_win`
+     - 562.6 ps
+     - 601.8 ps
+
+The top figures are from `make teulon_rxb-synth`, the allocator figures from
+`make teulon_rxb-alloc-timing`, both on each commit.
+
+The credit counters gained little logic with the hold: the NP data flag of
+each port and VC (16 flops), two AND terms on the NP hints, and outputs for
+registers they already had. Mapped alone with the allocator's script, they
+grew from 11,120 to 11,600 cells. Of that, 317 cells appear with the new
+outputs alone, since the old module with 7-bit views maps to 11,228 cells and
+the new one without its hold terms to 11,545. Most of the top's growth outside
+the allocator is therefore ABC's mapping of the flattened logic, not new
+function.
+
+Other forms were synthesized the same way in scratch copies. None made the
+top smaller than commit 215d3d6, so none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on top of 215d3d6
+     - top cells
+     - top flops
+   * - plain values registered per stream from the offers before the input register
+     - 35,746
+     - 3,688
+   * - claim's stream read from the turn register
+     - 35,064
+     - 3,908
+   * - held classes per port and VC shared by the barring
+     - 34,396
+     - 3,912
+   * - the last two together
+     - 34,871
+     - 3,908
+   * - all three
+     - 34,789
+     - 3,684
+   * - after stage's header from the field and deduction flag again
+     - 35,464
+     - 3,912
+   * - plain stage with its own 7-bit subtraction
+     - 35,097
+     - 3,912
+
+The first removes 224 flops and still adds 1,646 cells. At this size ABC's
+choices move the top's count by more than a thousand cells either way, and
+the allocator's path by up to 40 ps, so a change must be judged by both
+figures and not by its flops. The last two mapped the allocator's path to
+602.6 and 599.3 ps.
+
+The egress counters were not narrowed. The interface gives 8-bit header and
+12-bit data fields with no smaller limit, and the bench's cases advertise up
+to 250 header credits and 2,048 data credits in one report, which 7-bit and
+11-bit counters would wrap.
+
+The top stays at 34,422 cells, 1,422 over its bar and 1,839 over its count
+before the hold. The scratch figures were not repeated through make, and no
+variant was placed.
