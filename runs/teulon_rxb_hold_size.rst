@@ -87,7 +87,7 @@ port's deduction among 8, and subtracts twice. The results are the same
 modulo 256, and every bench and unit run passed on it. The top synthesized to
 322 fewer cells, but the allocator alone mapped 910 cells larger and 39.2 ps
 slower from the answer register to `last_win`, so commit 460f7bc takes it out
-again and the RTL is that of commit d554877.
+again and the top's RTL is that of commit d554877.
 
 .. list-table::
    :header-rows: 1
