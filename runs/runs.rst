@@ -580,6 +580,16 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 143,999 cells, 50% utilization
      - "Partition: placement after the short-TLP give-back was moved ahead"
+   * - the later mends together: give-back a beat ahead, commit records of each queue, offer withdrawal (commit 898f7d3, six threads)
+     - rxb_part
+     - global placement
+     - -106.2
+     - -21.4
+     - -1.8
+     - not run
+     - not run
+     - 145,913 cells, 50% utilization
+     - "Partition: placement on the RTL of the later mends"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".
