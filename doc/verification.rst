@@ -127,46 +127,43 @@ Mutants
 Sign-off draws mutants of the RTL and counts one as caught when a run fails
 or hangs.
 
-On the RTL and testbench of commit 92f7316 (after the three repairs of the
-ordering window, payload store and allocator, and with `stall_burst` on both
-VCs), `signoff run signoff/rxb_part.toml --only
-lock,design,bench,coverage,mutants -j 4` catches 28 of 30 in the all draw (4
-more proved equivalent, 14 set aside and redrawn) and 14 of 20 in the control
-draw (1 more proved equivalent), and meets both bars. Survivors: all 1 (the
-slow route decoder's Fmt[1] term) and 6 (a window class read address bit);
-control 90, 92, 104 and 110 (the in-flight terms of a staged TLP's route
-refresh, its age threshold and the age's start value), 93 (the admission
-count's taken term) and 97 (the reset of the staged TLP select). From a
-reading of the RTL, not from a proof or a run: the refresh mutants change
-only when a staged TLP is routed again, and a staged TLP is admitted only
-while its route is fresh, so they move admission times but not routes or
-order; 93 writes the same count if it acts on the select of that assignment,
-since the slot and trim terms are zero when nothing is taken; and 97 is
-rewritten in the first cycle after reset before anything reads it.
-On the RTL of commit 618eb38, before `stall_burst` used VC1,
-the control draw caught 13 of 20: survivor 99, the VC1 window's count of
-offers in flight with bit 1 stuck at 1, let a later VC1 TLP pass an earlier
-one once the departure queue had filled, which only a backlog on VC1 reaches.
+On the RTL and testbench of commit 69e0b2c, `signoff run signoff/rxb_part.toml
+--only lock,design,bench,coverage,mutants -j 4` catches 28 of 30 in the all
+draw (4 more proved equivalent, 14 set aside and redrawn) and 14 of 20 in the
+control draw (1 more proved equivalent), and meets both bars. Survivors: all
+1 (the slow route decoder's Fmt[1] term) and 6 (a window class read address
+bit); control 90, 92 and 110 (the in-flight terms of a staged TLP's route
+refresh and its age threshold), 103 (the load term of the staged age), 93
+(the payload store's commit record taken as done whatever its SRAMs' waits)
+and 97 (the reset of the staged TLP select). From a reading of the RTL, not
+from a proof or a run: the refresh and age mutants change only when a staged
+TLP is routed again, and a staged TLP is admitted only while its route is
+fresh, so they move admission times but not routes or order; 97 is rewritten
+in the first cycle after reset before anything reads it; and 93 counts a
+slot before its write has reached the SRAM, which no run reads in that gap.
 
-The same run at the top level on commit 92f7316 caught 25 of 30 in the all
-draw and 17 of 20 in the control draw, so the all draw missed its bar by one.
-Survivors: all 3 (`u_part7`, VC1 window, the age bit of entries 16 and 17
-held at "17 older"), 4 and 29 (slow-path route compares), 21 (`u_part1`
-departure-queue token stuck at VC0) and 22 (`u_part7` header SRAM enable
-stuck on); control 91, 96 and 99, with the reasons given for the same places
-below. Mutant 3 survived because, since the posted reserve, the last two
-window places take only posted requests, and the second part of `slow_path`
-had put a read there, so entries 16 and 17 never held a pair that must not
-pass. That part now sends three writes from one requester into the last
-places. Built from the mutated sources of that run in the way that sign-off
-builds its bench, the testbench of commit d28fc4b fails `slow_path` with
-mutant 3 (port 7's writes to A never leave) and passes it with no mutant, and
-every mutant that `slow_path` caught in the partition's and the top's runs
-still fails it. With that testbench, `signoff run signoff/teulon_rxb.toml
---only mutants -j 1` catches 26 of 30 and 17 of 20 (5,164 s), with survivors
-4, 21, 22, 29, 91, 96 and 99, and `signoff run signoff/rxb_part.toml --only
-lock,design,bench,coverage,mutants -j 4` gives the partition's figures above
-again, so both levels meet both bars.
+`signoff run signoff/teulon_rxb.toml --only mutants -j 1` on the same commit
+catches 24 of 30 in the all draw, against the bar of 26, and 17 of 20 in the
+control draw (5,256 s). The all draw's miss is listed in signoff/pending
+(`teulon_rxb:mutants:all`). Survivors: all 4 and 29 (slow-route compares),
+5 (`accepted_next` of `u_part5`), 7 (`u_part0`'s commit record counted down
+in every cycle, the top's form of the partition's 93), 19 (`u_part2`'s first
+withdrawing VC after reset) and 22 (`u_part7`'s header SRAM enable held on);
+control 94 (`in_tlp` of `u_part2` held), 97 (a read enable term of
+`u_part6`'s fetch) and 100 (`accepted_next` of `u_part1`). From a reading
+of the RTL, not from proofs, which the top's run does not try at its size:
+4 inverts bit 54 of one level of the carry tree, which no later level and
+not the carry out reads; 5 and 100 change `accepted_next` only where the
+end's trim is taken with the TLP's own slots, so `rewind` is not needed
+there; 19 swaps which VC withdraws first, which no ordering rule sees; and
+22 keeps a header bank enabled in cycles whose read data nothing takes. 94
+was not read. 7 and 29 may
+be real gaps: 7 needs a read of a slot whose write waits behind a backlog in
+its SRAM's write queue, and 29 the last bus of a port's range routed by the
+slow path. Case variants of `malformed` with multi-beat short writes on port
+5, VC1 traffic on port 0 and completions to the last bus of a range behind
+an output stall did not catch any of them with the mutated sources, and
+were not kept.
 
 The figures below are of earlier RTL, from
 `signoff run signoff/rxb_part.toml --only mutants -j 3` and

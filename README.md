@@ -13,15 +13,24 @@ was changed at both levels by three repairs: posted requests pass
 completions and reads that wait for egress credit (commit 4c50afa), a TLP
 that ends short gives back the payload slots that it did not write (commit
 892d2c2), and a refused offer of two or more data credits holds its egress
-counter so that smaller requests cannot starve it (commit 618eb38). Neither
-level has been laid out on that RTL, so every layout figure below is of the
-older RTL that it names. On the current RTL the partition synthesizes to
-143,999 cells and places at -83.6 ps (TNS -13.6 ns) at SS, against -92.4
-ps before the repairs; its worst paths run from the input `gnt0_valid` into
-the window's NP count and from `csr_rdata` to its output (commit aac006f,
-`make rxb_part-place`, runs/rxb_part_trim_place.rst). The top synthesizes
-to 34,422 cells with the hold kept per egress port (commit d554877), over its
-bar of 33,000.
+counter so that smaller requests cannot starve it (commit 618eb38). Three
+mends followed: the hold is kept per egress port and ends by time only once
+the counter has room for the holder, so a partner that returns credit slowly
+no longer starves the holder (commit d554877); the payload store counts each
+queue's slots once that queue's own writes have landed, so a TLP's first beat
+no longer waits for a later TLP's write to the same SRAM (commit c256d4c); and
+a partition withdraws one of two offers to the same egress port before its
+pins, so both VCs of a port drain a backlog at one TLP a cycle (commit
+c23acc6). The short-TLP give-back is worked out a beat ahead in the ingress
+(commit aac006f), which takes it out of the partition's critical paths.
+Neither level has been laid out on the current RTL, so every layout figure
+below is of the older RTL that it names. On the current RTL (commit 69e0b2c)
+the partition synthesizes to 145,913 cells and places at -106.2 ps (TNS
+-21.4 ns) at SS; no path between its registers misses by more than 11 ps,
+and the failing paths start or end at its pins (`out_ready`, `csr_rdata`,
+the grants), as on the RTL of its layout, which placed at -92.4 ps
+(runs/rxb_part_mends_place.rst). The top synthesizes to 34,422 cells, over
+its bar of 33,000 (runs/teulon_rxb_hold_size.rst).
 
 The partition of commit 260f66c (RTL of
 commit d7cb204, before the assertion enables of commit 82bb464) is routed on its 119 x 496 um outline, with a GDS, and has
@@ -51,15 +60,15 @@ The figures below name the run that made them.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants` on the partition, RTL and testbench of commit 92f7316 |
+| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition, RTL and testbench of commit 69e0b2c |
 | first beat out, uncontended | at most 14 cycles | 13 in `latency`, and within 14 for the first TLP of every pair in its part `dw4_collision`; at most 14 for 9,600 TLPs on an idle port in a randomized probe (open: up to 16 for a TLP that starts behind one ending in the same beat, below) | testbench `latency`, the same run; the probe on the RTL of commit c256d4c ("Teulon-RXB verification", Runs outside the sign-off bench) |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst`, the same run for the first figure; the second from its second part, `stall_vcs`, with `bash tb/run.sh stall_burst` on commit c23acc6 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20, top 26 of 30 and 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top, testbench of commit d28fc4b (RTL unchanged since commit 618eb38); doc/verification.rst, "Mutants" |
-| coverage | 90% of lines and branches | 99.89% and 99.57% partition (commit d28fc4b), 99.91% and 99.62% top (commit 92f7316) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 143,999 (25,143 flops) on the current RTL (open), after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-place` at four threads, RTL of commit aac006f, runs/rxb_part_trim_place.rst; the older figures from `make rxb_part-synth`, runs/rxb_part_size.rst |
-| top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commit d554877; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -83.6 ps, TNS -13.6 ns on the current RTL (open); -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at four threads, RTL of commit aac006f, runs/rxb_part_trim_place.rst; the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst` and its second part `stall_vcs`, the same run |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20; top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (commit 69e0b2c; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
+| coverage | 90% of lines and branches | 99.90% and 99.59% partition, 99.91% and 99.64% top (commit 69e0b2c) | `signoff run --only lock,design,bench,coverage` at each level |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,913 (25,353 flops) on the current RTL (open); 146,723 (25,118 flops) after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-place` at six threads, RTL of commit 69e0b2c, runs/rxb_part_mends_place.rst; the older figures from `make rxb_part-synth`, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
+| top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commits d554877 and 69e0b2c; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -106.2 ps, TNS -21.4 ns on the current RTL (open), all on pin budgets (`out_ready` -106.2, `csr_rdata` -82.1, grants -67.7), registers to registers -10.8 ps; -226.4 ps, TNS -95.2 ns after the three repairs; -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 69e0b2c (runs/rxb_part_mends_place.rst); the same for commit 618eb38; the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
 | setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
@@ -140,21 +149,24 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package
 
 Closed: the specification, interface and review table; the reference model and
 the two protocol models; the full RTL of both levels; the self-checking
-testbench, whose twelve sign-off runs pass at RTL; four repairs at RTL, each
+testbench, whose twelve sign-off runs pass at RTL; five repairs at RTL, each
 with a test that failed before it (posted requests that pass completions and
 reads waiting for egress credit, the second part of `ordering`; short TLPs
 that give back their unwritten payload slots, a phase of `malformed`; a
 larger non-posted request that holds its egress counter against one-credit
 requests, the parts `credit_sizes` and `credit_slow` of `credits`, the
-latter with a slow partner that still owes the credit; both VCs of a port
-offering to one egress port, the second part of `stall_burst`); `make signoff` judging every own
+latter with a slow partner that still owes the credit; a TLP's first beat
+within 14 cycles when the TLP behind it shares a payload SRAM, the second
+part of `latency`; both VCs of a port offering to one egress port, the
+second part of `stall_burst`); the short-TLP give-back out of the
+partition's critical paths (runs/rxb_part_mends_place.rst); `make signoff` judging every own
 check and simulation by its exit status, with a missing status or report as
 a failure, and the summed IR check reading the real full-workload runs; the
 shift power workload as continuous shift with random `scan_in` (the
 testbench's `shift_power` run); the top's hand-off views (abstract LEF,
 Liberty at three corners, an SDC of each mode) written by `make
 teulon_rxb-final` and `make teulon_rxb-views`, so far only from a scratch
-placed top; mutants at both levels (the survivors are listed in doc/verification.rst) and coverage, in CI; the
+placed top; mutants at both levels (the survivors are listed in doc/verification.rst; the top's all draw is short of its bar, below) and coverage, in CI; the
 constraints of both levels in three modes; scan stitching at both levels with
 the hand-off chain list; the partition through clock tree, global and detailed
 route, fill, extraction, GDS and views, with its gate-level runs passing from
@@ -176,13 +188,14 @@ nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
 - Layout on the current RTL: neither level has been laid out or signed off since the three repairs (signoff/pending, `teulon_rxb:levels`), so the sign-off figures in this README are of the older RTL named with each, and the top's views have not been written from a routed top.
-- Partition timing on the current RTL: global placement at -83.6 ps (TNS -13.6 ns) at SS, from -92.4 ps before the repairs and -226.4 ps after them (commit aac006f, runs/rxb_part_trim_place.rst). The short-TLP give-back is now worked out a beat ahead in the ingress and leaves no path in the worst groups; the worst run from the input `gnt0_valid` into the VC0 window's NP count and from `csr_rdata` to its output, as before the repairs.
-- Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells (33,806 with barring in the offer's live term). Narrower egress counters (7-bit header, 11-bit data) were not tried (runs/teulon_rxb_hold_size.rst).
-- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates; the worst register path is 576.6 ps, into `after_data`. The top has not been placed on this RTL.
+- Partition timing on the current RTL: global placement at -106.2 ps (TNS -21.4 ns) at SS on six threads (commit 69e0b2c, runs/rxb_part_mends_place.rst), against -92.4 ps on the RTL of the partition's layout. Every failing path starts or ends at a pin: `out_ready` into the egress output register's enable (-106.2 ps, 256 endpoints; -54.7 ps in a four-thread placement of commit aac006f), `csr_rdata` (-82.1 ps) and the grants into the VC0 window's NP count (-67.7 ps); between registers the worst is -10.8 ps. The figure is not back to -92.4 ps, and the `out_ready` group has no RTL change behind it yet.
+- Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells; a shared remainder in the allocator gave 34,100 but slowed the path from the answer register to `last_win` to 601.8 ps and was taken out. The egress counters cannot be narrowed, since the interface's report fields and the bench's cases use their full width (runs/teulon_rxb_hold_size.rst).
+- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. The top has not been placed on this RTL.
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
-- Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget, and no synthesis or placement of the partition has timed it yet. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
+- Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget; the placement of commit 69e0b2c shows no `ofr` output among its failing paths. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
+- Top mutants: on the RTL and testbench of commit 69e0b2c the top's all draw catches 24 of 30 against 26 (control 17 of 20); of the survivors, 7 (a payload commit record counted down in every cycle) and 29 (the last bus of a port's range on the slow path) may be gaps of the testbench, and the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
-- Partition size: 143,999 cells on the current RTL against the bar of 72,000 (137,065 on the RTL of the partition's layout, after a reduction from 181,852). The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Partition size: 145,913 cells on the current RTL against the bar of 72,000 (146,723 after the three repairs, 137,065 on the RTL of the partition's layout, after a reduction from 181,852). The commit records of each queue added 1,614 cells, and the give-back's move saved 2,724. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
 - Partition timing on its layout (RTL of commit d7cb204): setup misses by 149 ps at SS, worst on the input pins `gnt0_valid` and `gnt0_granted` into the window's NP count, which have 350 ps inside the partition; `csr_rdata` misses its output budget by 97 ps. Hold misses by 6 ps on four scan links between flops. No repair was made on the routed database.
 - Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
 - Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
