@@ -15,7 +15,6 @@
     "rtl/rxb_egress.sv",
     "rtl/rxb_egress_beat.sv",
     "rtl/rxb_egress_fetch.sv",
-    "rtl/rxb_egress_hold.sv",
     "rtl/teulon_rxb.sv",
     "rtl/rxb_alloc.sv",
     "rtl/rxb_egress_credit.sv",

@@ -363,6 +363,12 @@ followed on DW4 of the same beat by the next one, so a TLP never takes more
 beats out than in. A stream of 256-byte posted writes with 3 DW headers takes
 8.5 beats a TLP both ways (two TLPs in 17 beats).
 
+Assembled beats enter a ring of two output registers, which is written at its
+tail and drives the `out_` pins from its head. A register is written only
+while it is free, so `out<p>_ready`, which arrives 550 ps into the cycle, moves
+only the ring's valid and pointer flops and never the enables of the 288 data
+flops. The assembly stops while both registers are full.
+
 Top
 ---
 

@@ -296,12 +296,15 @@ module rxb_egress_beat
     end
   end
 
-  // the assembly advances into the output register or, while that is held, into the skid
-  // register, so out_ready reaches only the output register's enables and not the queue logic
-  logic skid_valid;
-  logic advance;
+  // Beats go into a ring of two output registers, written at the tail and shown at the head.
+  // A register is written only while it is free, so out_ready reaches the ring's valid and
+  // pointer flops and not the 288 data enables, nor the queue logic.
+  logic [1:0] ring_valid;
+  logic       ring_head;
+  logic       ring_tail;
+  logic       advance;
 
-  assign advance = ~skid_valid & beat_ready;
+  assign advance = ~ring_valid[ring_tail] & beat_ready;
 
   // a and b after this beat, then one new TLP into the first free place
   logic             a_gone;
@@ -433,77 +436,56 @@ module rxb_egress_beat
   assign beat_vc = (a_started && pack) ? b_vc : a_vc;
   assign beat_rel = {a_end_lo & pack & b_one, a_end_lo | a_end_hi};
 
-  // skid register, loaded on every advance and valid while the output register is held
-  logic [255:0] skid_data;
-  logic [1:0]   skid_sop;
-  logic [1:0]   skid_eop;
-  logic [3:0]   skid_eop_dw;
-  logic [1:0]   skid_err;
-  logic [2:0]   skid_dest;
-  logic         skid_vc;
-  logic [1:0]   skid_rel;
-  logic [15:0]  skid_rel_idx;
+  // output ring
+  localparam int OUT_W = 256 + 2 + 2 + 4 + 2 + 3 + 1 + 2 + 16;
 
+  logic [OUT_W-1:0] beat_fields;
+  logic [OUT_W-1:0] ring_fields [2];
+  logic             out_take;
+  logic [1:0]       out_rel;
+  logic [15:0]      out_rel_idx;
+
+  assign beat_fields = {beat_data, beat_sop, beat_eop, beat_eop_dw, beat_err, beat_dest, beat_vc, beat_rel,
+                        b_hdr_idx, a_hdr_idx};
+
+  // a free register takes the beat fields in every cycle, so out_err is known from reset on
   always_ff @(posedge clk) begin
-    if (advance) begin
-      skid_data <= beat_data;
-      skid_sop <= beat_sop;
-      skid_eop <= beat_eop;
-      skid_eop_dw <= beat_eop_dw;
-      skid_err <= beat_err;
-      skid_dest <= beat_dest;
-      skid_vc <= beat_vc;
-      skid_rel <= beat_rel;
-      skid_rel_idx <= {b_hdr_idx, a_hdr_idx};
+    for (int k = 0; k < 2; k++) begin
+      if (ring_tail == k[0] && !ring_valid[k]) begin
+        ring_fields[k] <= beat_fields;
+      end
     end
   end
 
-  // output register, held until taken
-  logic        load;
-  logic [1:0]  out_rel;
-  logic [15:0] out_rel_idx;
-
-  assign load = ~out_valid | out_ready;
+  assign out_valid = ring_valid[ring_head];
+  assign out_take = out_valid & out_ready;
+  assign {out_data, out_sop_dw4, out_sop, out_eop, out_eop_dw, out_err, out_dest, out_vc, out_rel, out_rel_idx} =
+      ring_fields[ring_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      ring_valid <= '0;
+      ring_head <= 1'b0;
+      ring_tail <= 1'b0;
     end else begin
-      if (load) begin
-        out_valid <= skid_valid | beat_ready;
+      for (int k = 0; k < 2; k++) begin
+        if (advance && ring_tail == k[0]) begin
+          ring_valid[k] <= 1'b1;
+        end else if (out_take && ring_head == k[0]) begin
+          ring_valid[k] <= 1'b0;
+        end
       end
-      skid_valid <= ~load & (skid_valid | advance);
+      ring_head <= ring_head ^ out_take;
+      ring_tail <= ring_tail ^ advance;
     end
   end
-
-  // the output register is a module of its own, so that synthesis keeps its load as the last
-  // gate before each flop. inside one module it takes out_ready as early and buries it under
-  // the beat logic, although it arrives 600 ps into the cycle.
-  localparam int OUT_W = 256 + 2 + 2 + 4 + 2 + 3 + 1 + 2 + 16;
-
-  logic [OUT_W-1:0] out_next;
-  logic [OUT_W-1:0] out_held;
-
-  assign out_next = skid_valid ? {skid_data, skid_sop, skid_eop, skid_eop_dw, skid_err, skid_dest, skid_vc, skid_rel, skid_rel_idx}
-                               : {beat_data, beat_sop, beat_eop, beat_eop_dw, beat_err, beat_dest, beat_vc, beat_rel, b_hdr_idx, a_hdr_idx};
-  assign {out_data, out_sop_dw4, out_sop, out_eop, out_eop_dw, out_err, out_dest, out_vc, out_rel, out_rel_idx} = out_held;
-
-  rxb_egress_hold #(
-    .WIDTH (OUT_W)
-  ) u_out (
-    .clk      (clk),
-    .load     (load),
-    .data_in  (out_next),
-    .data_out (out_held)
-  );
 
   // release one cycle after the take, to keep out_ready off the queue logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= '0;
     end else begin
-      rel_valid <= (out_valid & out_ready) ? out_rel : 2'd0;
+      rel_valid <= out_take ? out_rel : 2'd0;
     end
     rel_hdr_idx <= out_rel_idx;
   end
