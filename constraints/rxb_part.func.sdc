@@ -54,6 +54,11 @@ set_output_delay {*}$outside -max $top_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
+# For the same reason no flop takes scan_in here. A chain's head can lie 380 um
+# from its pin, which the register pins' budget cannot cover, so the pins have
+# no setup bound in this mode and keep their hold check.
+set_false_path -setup -from [get_ports scan_in*]
+
 # on-chip variation, and twice that on the SRAMs, whose only view is typical
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -21,7 +21,23 @@ report_worst_slack -min -digits 1
 # margins allow for routed wires: the partition of commit 6d7b208, repaired
 # without them, had 243 pins over the 200 ps limit after routing (worst
 # 235.6 ps).
+# The test pins are free for this repair, or the case analysis on scan_en
+# hides the scan enable tree from it: the routed partition of commit 260f66c
+# had 31 pins of that tree over the slew limit.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# A level whose register paths meet timing at placement repairs setup here,
+# in functional mode, before hold buffers take the room (cts_setup_repair:
+# the arguments of repair_timing -setup).
+if {[info exists cts_setup_repair]} {
+  report_wns -digits 1
+  repair_timing -setup {*}$cts_setup_repair
+  puts "after setup repair"
+  report_wns -digits 1
+  report_tns -digits 1
+}
 
 # Hold is repaired twice. First with the test pins free and 10 ps of
 # margin, so that the shift paths get their buffers too. Then in functional
@@ -29,9 +45,7 @@ repair_design -slew_margin 20 -cap_margin 10
 # partition of commit 6d7b208 missed hold by 9.5 ps on three scan_in paths,
 # and flat timing reads hold inside a block a few picoseconds worse than the
 # block alone. With the links in, that pass put about 19,500 buffers on the
-# partition, nearly one on every link. Setup is left to the RTL while it
-# misses by hundreds of picoseconds on thousands of endpoints: a trial
-# repair here made no progress on the worst endpoint in 80 iterations.
+# partition, nearly one on every link.
 unset_case_analysis [get_ports {test_mode scan_en}]
 # A level may bound the buffers of the two hold passes (hold_buffer_percent,
 # one figure for each), where repair stops converging.

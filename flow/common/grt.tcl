@@ -33,7 +33,10 @@ if {[info exists grt_postlude]} {
 if {![info exists grt_repair_design] || $grt_repair_design} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  # test pins free, so that the scan enable tree is repaired too
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   # A level may ask for a bounded setup repair on the routed wires, then hold
   # again on what that repair changed.
   if {[info exists grt_timing_repair]} {

@@ -45,6 +45,20 @@ set keepouts {}
 set scan_chains 8
 set scan_stitched 0
 
+# Setup repair after the tree and on the global routes. On the RTL of
+# commit 69e0b2c the partition's register paths place within 11 ps and every
+# worse path starts or ends at a pin (runs/rxb_part_mends_place.rst), so
+# the repairs have a bounded task; at commit 260f66c they had thousands of
+# endpoints at hundreds of picoseconds and none was made.
+# Buffer removal is left out: in a trial it took repair_design's repeaters off
+# a scan_in net of 376 um, which then reached its chain head with 867 ps of
+# slew.
+set cts_setup_repair {-setup_margin 10 -max_passes 10 -skip_buffer_removal}
+set grt_timing_repair {
+  setup {-setup_margin 5 -max_passes 5 -skip_buffer_removal}
+  hold {-hold_margin 5 -max_buffer_percent 1}
+}
+
 # database names of the later stages
 set stages {cts 8_cts grt 9_grt route 10_route}
 
