@@ -165,3 +165,38 @@ to 250 header credits and 2,048 data credits in one report, which 7-bit and
 The top stays at 34,422 cells, 1,422 over its bar and 1,839 over its count
 before the hold. The scratch figures were not repeated through make, and no
 variant was placed.
+
+Placement trial
+---------------
+
+The top's netlist of this RTL (34,422 cells) was placed with `make
+teulon_rxb-place` (seven threads) in a scratch build, on the placed
+partition's abstract and views of commit 69e0b2c, since no routed partition
+of the current RTL existed. The flow wants the routed partition's abstract
+from the floorplan on, so this is a trial and not the top's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial (RTL of commit d554877)
+     - last rebuild (netlist of commit bc028e0)
+   * - setup at SS, ideal clocks
+     - -167.0 ps, 1,407 endpoints
+     - -37.2 ps
+   * - TNS
+     - -123.6 ns
+     - -11.1 ns
+   * - cells after placement repair, without taps
+     - 44,978
+     -
+
+The worst path runs from the allocator's `in_class[14]` to
+`after_data[28]`. Its gates lie between x = 400 and 685 um of the spine, and
+two wires of about 225 um each, behind BUFx24 repeaters, take 217.5 and
+183.8 ps at the gates they drive. Mapped alone with no wires, the
+allocator's worst register path (`in_dest` to `after_data`) is 576.6 ps, so
+most of the miss lies in the spine's wires. Why this netlist places so much
+worse than the last one was not traced. No tree, route or sign-off of the
+top was made on this RTL.
+
