@@ -78,7 +78,7 @@ Runs
      - every egress port starts without posted and non-posted credit, which comes late and four at a time; completion headers are infinite on VC0 and completion data on VC1; 100 TLPs a port on both VCs to two egress ports, through windows, bus ranges and below 1 MB, with RO, IDO, split completions, digests, starts on DW4 and odd idles inside TLPs; then, after a core reset, VC0 writes fill each window behind withheld credit with one or eight more waiting, and the window that routes them is closed through the register port; on VC1, a write in entry 13 with reads behind it in a full window, or in entry 5 with younger reads in entries 0 to 4; on VC1 also a read to A in entry 5 behind writes to U, an IDO read refilling entry 15 behind a write from its own requester in entry 16, and a read to U in entry 13 behind a write to U in entry 10
      - both windows fill and later TLPs take the slow path; ordering, credits and data as in every run; every VC0 TLP beyond the window's 18 goes to the upstream port after the route write is acknowledged, the first 18 to either; the VC1 reads leave only after the write; the read in entry 5 and the IDO read to U leave by cycle 300
    * - `routes`
-     - every port has all four windows open to every other port, with random edges; five-DW writes, I/O and configuration writes and completions on both sides of each edge, twice through the fast path (starting on DW0 and on DW4) and once through the slow path; a port is its own upstream port, so a TLP outside every window is dropped; a burst of completions against two completion data credits
+     - every port has all four windows open to every other port, with random edges; five-DW writes, I/O and configuration writes and completions on both sides of each edge, twice through the fast path (starting on DW0 and on DW4) and once through the slow path; a port is its own upstream port, so a TLP outside every window is dropped; a burst of completions against two completion data credits; then two parts after a core reset each, with only the bus ranges open, in which configuration writes and completions on VC1 meet the bus below, at and above both edges of every range through the slow path, behind writes that have no posted credit until cycle 300. In the second part each subordinate bus is one above or below the first part's, so that it has the other parity, and the third part has the first part's again
      - destination of every TLP by the routing rules; `ERR_UR` of every port; Max_Payload_Size code 3 reads as 2; a window offset without a register answers `reg_err`
 
 Runs outside the sign-off bench
@@ -157,13 +157,45 @@ not the carry out reads; 5 and 100 change `accepted_next` only where the
 end's trim is taken with the TLP's own slots, so `rewind` is not needed
 there; 19 swaps which VC withdraws first, which no ordering rule sees; and
 22 keeps a header bank enabled in cycles whose read data nothing takes. 94
-was not read. 7 and 29 may
-be real gaps: 7 needs a read of a slot whose write waits behind a backlog in
-its SRAM's write queue, and 29 the last bus of a port's range routed by the
-slow path. Case variants of `malformed` with multi-beat short writes on port
-5, VC1 traffic on port 0 and completions to the last bus of a range behind
-an output stall did not catch any of them with the mutated sources, and
-were not kept.
+was not read.
+
+Mutant 29 inverts bit 0 of the bus key in the propagate term of the compare
+against the secondary bus, the lower bound, whose carry in is zero. The
+propagate of bit 0 reaches only the group propagate that gates the carry in,
+so `bus_hit` is the same for every input and no test can catch it. The carry
+function was evaluated for all 65,536 pairs of bound and bus number with and
+without the inversion, and no pair differs. The same inversion in the compare
+against the subordinate bus, whose carry in is one, changes `bus_hit`
+exactly for a bus equal to an even subordinate bus or one above it. The slow
+copy of the first part of `routes` does not catch that form on `u_part0` for
+egress ports 4 to 7 or on `u_part2` for egress ports 4 and 7, although their
+subordinate buses are even, so its later TLPs do not all take the slow path.
+The second and third parts of `routes` were added for it. Their TLPs all fit
+in their queues and wait, and each subordinate bus is met with both parities.
+With the subordinate form written by hand into a copy of the RTL, one
+partition and egress port at a time, `routes` now fails for all 56 pairs
+(26 in the first part, 24 in the second and 6 in the third, each a TLP
+that never arrives). With mutant 29's own form on `u_part4` for egress
+port 3, `u_part3` for 5, `u_part6` for 1 and `u_part0` for 4 it passes.
+
+Mutant 7 counts the commit record of `u_part0`'s VC1 non-posted queue down
+in every cycle while it waits on SRAM 0, instead of at each write of that
+SRAM, and from zero it wraps to seven while the record still waits on
+another SRAM. The record then completes up to four cycles early or up to
+seven late. Written by hand into a copy of the RTL for each queue at SRAM 0
+of `u_part0`, the forms in the VC0 posted and completion queues fail
+`latency` (a first beat 19 cycles after arrival, from the late completion)
+and the other four, mutant 7 among them, pass every run. A trial third part
+of `latency` did not catch them either, and was not kept. In it, one-DW TLPs
+of the five other queues, one a beat, held at an egress port without header
+credit, filled the write queue of one SRAM ahead of a one-DW TLP of the sixth
+queue to an idle output, in every SRAM and for every queue. Such a TLP had at
+most four writes ahead of it, so its write landed at most seven cycles after
+it entered the write queue, while the egress read its slot eight (VC0) or
+fourteen (VC1) cycles after that, so an early count changed no data. Six
+one-DW TLPs cannot leave more than four writes ahead of the last, because an
+SRAM takes a write every other cycle and a beat adds one slot to it on
+average. The partition's survivor 93 was not tried by hand.
 
 The figures below are of earlier RTL, from
 `signoff run signoff/rxb_part.toml --only mutants -j 3` and
@@ -417,7 +449,10 @@ thread in `make bench` on the RTL of commit d554877 (32.0 seconds on commit
 against the 40 seconds that it allows; `routes` takes 10.2 seconds, most of it in
 its 552 register accesses, and `regs` 7.7 seconds. With the second part of
 `stall_burst` (0.8 s for the whole run), the twelve took 28.5 s in `tb/run.sh`
-on commit c23acc6.
+on commit c23acc6. With the second and third parts of `routes` they took
+46.9 s in `tb/run.sh` (`routes` 16.8 s, `regs` 9.5 s) while three other
+simulations ran beside them, so that figure is high by an unknown amount.
+They were not timed on a quiet machine, and they may be over the 40 seconds.
 
 Gate-level runs
 ---------------

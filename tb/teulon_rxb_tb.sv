@@ -1438,6 +1438,92 @@ module teulon_rxb_tb;
     end
   endtask
 
+  // After the reset only the bus ranges are open, each with its limit one bus longer or shorter
+  // than before, so the second part has every limit of the other parity from the first and the
+  // third part has the first part's limits again. In the first part the later probes of the slow
+  // copy can reach a window that is draining and take the fast path, so these parts send fewer
+  // TLPs, which all fit in their queues and wait behind writes that have no posted credit until
+  // LATE_POSTED. Completions and configuration writes then meet the bus compares of the slow path
+  // on both sides of both edges of every range.
+  task automatic build_bus_edges();
+    localparam int LATE_POSTED = 300;
+    int blocked;
+    int tag;
+    int first;
+    logic [7:0] bus [4];
+    logic [31:0] dw0;
+    for (int p = 0; p < PORTS; p++) begin
+      blocked = (p + 7) % PORTS;
+      unroutable_count[p] = 0;
+      add_access(16'((p + 1) << 12), 32'(p << 4));
+      add_access(16'((p + 1) << 12) | 16'h004, 32'hF0);
+      add_route_write(p, blocked, 'h00, {table_mem_base[p][blocked], 20'd0});
+      add_route_write(p, blocked, 'h04, {table_mem_limit[p][blocked], 20'd0});
+      for (int e = 0; e < PORTS; e++) begin
+        table_pref_base[p][e] = '1;
+        table_pref_limit[p][e] = '0;
+        table_io_base[p][e] = 20'hFFFFF;
+        table_io_limit[p][e] = 20'h00000;
+        if (e != blocked) begin
+          table_mem_base[p][e] = 12'hFFF;
+          table_mem_limit[p][e] = 12'h000;
+        end
+        if (e == p) continue;
+        table_bus_last[p][e] = table_bus_first[p][e] + ((table_bus_last[p][e] - table_bus_first[p][e]) ^ 8'd1);
+        add_route_write(p, e, 'h20, {16'd0, table_bus_last[p][e], table_bus_first[p][e]});
+      end
+    end
+
+    for (int e = 0; e < PORTS; e++) begin
+      add_credit(e, 1, 0, 0, 0, 0);
+      add_late(LATE_POSTED, e, 1, 0, 128, 2048);
+      add_credit(e, 1, 1, 128, 128, 0);
+      add_credit(e, 1, 2, 128, 0, 1);
+      add_credit(e, 0, 0, 0, 0, 1);
+      add_credit(e, 0, 1, 0, 0, 1);
+      add_credit(e, 0, 2, 0, 0, 1);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      port_first[p] = tlp_count;
+      blocked = (p + 7) % PORTS;
+      for (int n = 0; n < 24; n++) begin
+        add_generated(p, {3'b010, 5'b00000, 1'b0, 3'd4, 10'd0, 10'd1}, {16'h01FE, 8'(n), 8'h0F},
+                      {table_mem_base[p][blocked], 20'(32'h200 + 32'h10 * n)}, blocked, 0);
+      end
+      first = tlp_count;
+      tag = 0;
+      for (int e = 0; e < PORTS; e++) begin
+        if (e == p) continue;
+        bus[0] = table_bus_first[p][e] - 1;
+        bus[1] = table_bus_first[p][e];
+        bus[2] = table_bus_last[p][e];
+        bus[3] = table_bus_last[p][e] + 1;
+        for (int k = 0; k < 4; k++) begin
+          dw0 = {3'b010, 5'b00100, 1'b0, 3'd4, 4'd0, 1'b1, 5'd0, 10'd1};
+          add_generated(p, dw0, {16'h0100, 8'(tag), 8'h0F}, {bus[k], 5'(rng()), 3'(rng()), 16'(4 * k)},
+                        route_of(p, p, dw0, {bus[k], 24'd0}, 0), 1);
+          dw0 = {3'b010, 5'b01010, 1'b0, 3'd4, 10'd0, 10'd2};
+          add_generated(p, dw0, {16'h0300, 16'd8}, {bus[k], 8'(k), 8'(tag), 8'd0}, route_of(p, p, dw0, {bus[k], 24'd0}, 0), 2);
+          tag++;
+        end
+      end
+      for (int i = first; i < tlp_count; i++) begin
+        tlp_gap[i] = 0;
+        if (tlp_dest[i] == p) begin
+          tlp_outcome[i] = DROP_UNROUTABLE;
+          unroutable_count[p]++;
+        end
+      end
+      port_end[p] = tlp_count;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      add_check(16'((p + 1) << 12) | 16'h01C, 32'hFFFF, 32'(unroutable_count[p]), 0);
+      access_post[access_count - 1] = 1;
+    end
+  endtask
+
   // second parts of the credits and malformed runs, after a core reset
 
   // TC 4 to 7 on VC1, the upstream port p + 1, and a memory window and bus range to the target p + 4
@@ -2650,8 +2736,10 @@ module teulon_rxb_tb;
 
     check_burst_rate(test_name);
 
-    if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering")
+    if (test_name == "credits" || test_name == "malformed" || test_name == "slow_path" || test_name == "ordering" ||
+        test_name == "routes")
       run_second_part();
+    if (test_name == "routes") run_second_part();
     if (test_name == "credits") run_case_part("credit_sizes");
     if (test_name == "credits") run_case_part("credit_slow");
     if (test_name == "stall_burst") run_case_part("stall_vcs");
@@ -2696,6 +2784,7 @@ module teulon_rxb_tb;
     if (test_name == "credits") build_one_header();
     else if (test_name == "slow_path") build_route_change();
     else if (test_name == "ordering") read_case("posted_pass");
+    else if (test_name == "routes") build_bus_edges();
     else build_cut_starts();
     for (int p = 0; p < PORTS; p++) drv_next[p] = port_first[p];
     max_cycles = cycle + 4000 + 100 * access_count;
