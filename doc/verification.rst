@@ -450,9 +450,10 @@ against the 40 seconds that it allows; `routes` takes 10.2 seconds, most of it i
 its 552 register accesses, and `regs` 7.7 seconds. With the second part of
 `stall_burst` (0.8 s for the whole run), the twelve took 28.5 s in `tb/run.sh`
 on commit c23acc6. With the second and third parts of `routes` they took
-46.9 s in `tb/run.sh` (`routes` 16.8 s, `regs` 9.5 s) while three other
-simulations ran beside them, so that figure is high by an unknown amount.
-They were not timed on a quiet machine, and they may be over the 40 seconds.
+39.2 s in `tb/run.sh` on commit 58df693 (`routes` 16.0 s, `regs` 7.0 s)
+while a detailed route used twelve cores beside them, and 35.2 s with the
+testbench of commit a0a4d9b at a load of about six. They were not timed on a quiet machine,
+and they lie close to the 40 seconds.
 
 Gate-level runs
 ---------------
