@@ -358,7 +358,8 @@ foreach {layer adjustment} $layer_adjustments {
 # and 3,650 um2 of the 4,165 um2 of top cells. The fence spans the middle of
 # the spine's height, so that the answer, register bus and credit input
 # stages in its lowest and highest rows keep their room, and it is removed
-# before the repairs, so that their buffers go where the nets need them.
+# once global placement is done, so that the buffers of the placer and the
+# repairs go where the nets need them.
 set fence_x {260.0 750.0}
 set fence_margin 6.0
 set fence_set [dict create]
@@ -392,6 +393,13 @@ puts "fence: $fence_registers registers, [dict size $fence_set] cells in [lmap v
 # converged); at 1.03 it converges.
 global_placement -density 0.50 -timing_driven -routability_driven -pad_left 2 -pad_right 2 -max_phi_coef 1.03
 
+# The fence goes before legalization. The buffers that the timing-driven
+# passes keep on the fenced nets are no members of the group, so
+# legalization would push them out of the fence into the rows above and
+# below it, and every buffered path would run out to them and back.
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence_region
+
 # Synthesis leaves one tie cell for each constant, whose net then runs to
 # the partitions' port_id pins and the clock gates across the whole die.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
@@ -412,8 +420,6 @@ foreach name [dict keys $fence_set] {
   }
 }
 puts "fence: $strays cells outside it after legalization"
-odb::dbGroup_destroy $fence_group
-odb::dbRegion_destroy $fence_region
 
 set intruders {}
 foreach blockage [$block getBlockages] {
