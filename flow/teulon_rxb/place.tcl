@@ -354,13 +354,14 @@ foreach {layer adjustment} $layer_adjustments {
 # placed with the credit counters spread from x = 0 to 1,050 um along the
 # spine and missed setup by 389 ps, and runs on one netlist parted in the
 # initial placement. The group is every movable register of the two units
-# and the logic cells whose loads all lie in the group, about 29,000 cells
-# and 3,650 um2 of the 4,165 um2 of top cells. The fence spans the middle of
+# and the logic cells whose loads all lie in the group, about 30,500 cells
+# and 3,860 um2 of the 4,370 um2 of top cells. The fence spans the middle of
 # the spine's height, so that the answer, register bus and credit input
 # stages in its lowest and highest rows keep their room, and it is removed
 # once global placement is done, so that the buffers of the placer and the
-# repairs go where the nets need them.
-set fence_x {260.0 750.0}
+# repairs go where the nets need them. Its 370 um hold the group's padded
+# cells at 47% of its free area, just under the placement's density.
+set fence_x {330.0 700.0}
 set fence_margin 6.0
 set fence_set [dict create]
 set work {}
