@@ -57,9 +57,8 @@ outside its box.
 
 The fence is also narrower, x = 330 to 700 um instead of 260 to 750 um. At
 the old width the group filled 35% of the fence's free area, and its
-registers spread over x = 308 to 723 um. At 370 um it fills
-47%, just under the placement's density of 0.50, and the placed wire
-length falls by 5%.
+registers spread over x = 308 to 723 um. At 370 um it fills 47%, just under
+the placement's density of 0.50, and the placed wire length falls by 5%.
 
 Runs
 ----
@@ -106,6 +105,11 @@ Runs
      - 20
      - `out1_ready` to `u_part1/out_ready`; the top's registers -41.4 ps
        (`u_alloc.ans_granted[14]` to `u_alloc.plain_data[256]`)
+   * - the same flow at three threads
+     - -179.5
+     - -49.7
+     - 1,020
+     - to `u_alloc.plain_data[255]`
 
 The run without kept buffers was the first fix tried, since it keeps the
 placer's buffers out of the fence's way. Its high-fanout nets then had no
@@ -117,17 +121,17 @@ ends at 595 um, through 18 buffers, and the stage began its setup repair at
 
 The first timing-driven pass, at an overflow of 0.63, keeps about 2,190
 buffers that the top level places while the fence's cells are still
-gathered at its middle. Of the placer's 1,551 buffers outside the fence in
-the fixed flow, only 114 join nothing but cells inside it, so few of them
-outlive the second pass. With that pass made virtual, the top level ended its
+gathered at its middle. Few of them outlive the second pass: of the
+placer's 1,551 buffers in the spine outside the fence in the fixed flow,
+only 114 join nothing but cells inside it. With that pass made virtual, the top level ended its
 placement at iteration 285 instead of 816, the wire length after placement
 was 1,182,592 um against 951,296 um, and 939 endpoints failed. It is not
 kept.
 
 With the fence removed before legalization, 8,046 of the 9,597 placer's
 buffers in the spine lie inside the fence's box, and the first
-legalization lengthens the wires by 0.3% (946,206 to 948,628 um). The trial's worst endpoint, `after_data[28]`, has
-11.1 ps of slack. The narrower fence brings the wire length after placement
+legalization lengthens the wires by 0.3% (946,206 to 948,628 um). The
+trial's worst endpoint, `after_data[28]`, has 11.1 ps of slack. The narrower fence brings the wire length after placement
 from 951,296 to 900,906 um, and the endpoints that still fail are the same
 two groups (the place report's end list of the top's registers, grouped by
 name)::
@@ -167,12 +171,22 @@ by the fit compares of their eight streams.
 The layout picture of the last placement (fence x = 330 to 700 um, four
 threads) is runs/teulon_rxb_place_trial.png.
 
+The same flow at three threads placed at -179.5 ps, TNS -49.7 ns, with 1,020
+failing endpoints, the plain stage's updates worst (77 endpoints, to
+-179.5 ps), then the credit counters' `data_q` (-109.0 ps) and the
+allocator's after_data (-106.5 ps). Its fence region needed 2,935
+iterations and seven routability reverts (GPL-0087), against about 2,090
+iterations and four reverts in every four-thread run. The wide fence was not
+run at three threads, so whether the narrower fence or the thread count
+makes this spread is not known. The fixed flow's -59.0 ps is thus one draw
+of a placement that can miss by three times as much.
+
 Not done
 --------
 
-Each setting was run once, so the spread of the fixed flow's result from
-run to run is not measured, and no run was made at seven threads, the
-thread count of make's default. No tree, global route, detailed route or
+Each setting was run once at four threads, the fixed flow once more at
+three, and no run was made at seven threads, the thread count of make's
+default. No tree, global route, detailed route or
 sign-off was run on the new placement. The fence's box now holds about
 8,000 buffers that stood in the rows above and below it before, and whether
 the detailed route still converges in the spine's middle is not checked.
