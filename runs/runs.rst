@@ -590,6 +590,26 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 145,913 cells, 50% utilization
      - "Partition: placement on the RTL of the later mends"
+   * - output ring, repairs after the tree and on the global routes (RTL of commit e52704b, flow of commit 23f3d61, six threads)
+     - rxb_part
+     - detailed route, GDS and views
+     - -81.6
+     - -8.3
+     - -1.1
+     - 0
+     - no router violation
+     - 145,407 cells, 51.7% utilization routed
+     - "Partition: layout on the current RTL"
+   * - top on the current netlist, placed partition views, four threads, fence freed before legalization and narrowed to x = 330 to 700 um
+     - teulon_rxb
+     - global placement
+     - -59.0
+     - -0.8
+     - not read
+     - not run
+     - not run
+     - 34,422 cells at synthesis
+     - "Top: placement of the current netlist and the fence's buffers"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".
