@@ -192,3 +192,34 @@ sign-off was run on the new placement. The fence's box now holds about
 the detailed route still converges in the spine's middle is not checked.
 The `out_ready` budget belongs to the constraints and the partition, and is
 left as it is here.
+
+Seven threads on the routed partition's abstract
+------------------------------------------------
+
+`make teulon_rxb-place` was then run as make's default: seven threads, the
+flow of commit 9bd69c5 (this fence), the floorplan on the abstract of the
+routed partition of commit e52704b, and the placed partition's views of that
+RTL for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - WNS, TNS at SS (ideal clocks)
+     - -80.5 ps, -101.9 ns
+   * - worst top-register endpoint
+     - -54.8 ps, `u_alloc.plain_data[152]`
+   * - cells without taps and end caps
+     - 44,915
+
+Most of the TNS is on the die's `out<p>_data` outputs of all eight ports,
+down to -80.5 ps on bit 96. The partition's placed view gives that pin
+462.9 ps from its clock, since the partition's output ring now puts a
+multiplexer and the head pointer's fanout ahead of the `out_` pins, and the
+top then has 550 ps of output budget. Inside the partition the same pins
+placed at -72.6 ps against their own budget and were at -25.0 ps after the
+tree's setup repair ("Partition: layout on the current RTL"), so the routed
+partition's views will give them less delay than the placed view. The top's
+own registers are at -54.8 ps, against -41.4 ps in the four-thread run.
+No tree, route or sign-off of the top followed.
