@@ -114,3 +114,42 @@ the partition go to the tree's insertion and the derates.
 Layout targets on the final database (`checks/layout_targets.py`): SLVT
 15.33% of the standard cells (at most 28%), hold buffers 4,668 cells or
 1.51% of the cell area (under 10%), utilization 51.74% against 54%.
+
+Final database
+--------------
+
+The flow's own timing of the final database with its extraction (both
+corners loaded, `func` constraints, propagated clocks; not sign-off's
+timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this layout
+     - layout of commit 260f66c (sign-off)
+   * - setup at SS
+     - -59.0 ps, 75 endpoints, TNS -1.1 ns
+     - -148.9 ps, 641 endpoints, TNS -36.3 ns
+   * - hold at FF
+     - -1.4 ps, one scan link (`u_ingress/u_route/out_hdr[62]` SI)
+     - -5.8 ps, four scan links
+   * - pins over the 200 ps slew limit
+     - 5, worst 214.5 ps, in the route units
+     - 31, on the scan enable tree
+
+The worst setup endpoints are the VC1 window's NP count behind
+`gnt1_granted`, as after global route. No repair was made on the routed
+database.
+
+Sign-off
+--------
+
+`signoff run signoff/rxb_part.toml --only
+lock,design,bench,gatesim,logic,layout,decks,timing,project -j 2` was
+started on this layout and stopped unfinished. By then it had passed lock,
+design, structure, equivalence (with `scan_en` and `test_mode` at 0), grid,
+LVS (metal and vias traced to the cells' pins), placement and crossings, and
+failed size (listed in pending). The gate-level runs were still building,
+and RTL pairing, routing, DRC, timing, clocks, electrical, power and IR had
+not run. `checks/clock_tree.tcl` needs that run's SPEF and was not run.

@@ -8,50 +8,44 @@ classes, and offers them in an order that the PCIe ordering rules allow. The
 top level (`teulon_rxb`) grants the offers against the credits of the egress
 ports and holds the register port and the clock and reset control.
 
-The design is not signed off. After the layouts below were made, the RTL
-was changed at both levels by three repairs: posted requests pass
-completions and reads that wait for egress credit (commit 4c50afa), a TLP
-that ends short gives back the payload slots that it did not write (commit
-892d2c2), and a refused offer of two or more data credits holds its egress
-counter so that smaller requests cannot starve it (commit 618eb38). Three
-mends followed: the hold is kept per egress port and ends by time only once
-the counter has room for the holder, so a partner that returns credit slowly
-no longer starves the holder (commit d554877); the payload store counts each
-queue's slots once that queue's own writes have landed, so a TLP's first beat
-no longer waits for a later TLP's write to the same SRAM (commit c256d4c); and
-a partition withdraws one of two offers to the same egress port before its
-pins, so both VCs of a port drain a backlog at one TLP a cycle (commit
-c23acc6). The short-TLP give-back is worked out a beat ahead in the ingress
-(commit aac006f), which takes it out of the partition's critical paths.
-Neither level has been laid out on the current RTL, so every layout figure
-below is of the older RTL that it names. On the current RTL (commit 69e0b2c)
-the partition synthesizes to 145,913 cells and places at -106.2 ps (TNS
--21.4 ns) at SS; no path between its registers misses by more than 11 ps,
-and the failing paths start or end at its pins (`out_ready`, `csr_rdata`,
-the grants), as on the RTL of its layout, which placed at -92.4 ps
-(runs/rxb_part_mends_place.rst). The top synthesizes to 34,422 cells, over
-its bar of 33,000 (runs/teulon_rxb_hold_size.rst).
+The design is not signed off. Since the top's layout was made, the RTL was
+changed at both levels by three repairs: posted requests pass completions
+and reads that wait for egress credit (commit 4c50afa), a TLP that ends short
+gives back the payload slots that it did not write (commit 892d2c2), and a
+refused offer of two or more data credits holds its egress counter so that
+smaller requests cannot starve it (commit 618eb38). Mends followed: the hold
+is kept per egress port and ends by time only once the counter has room for
+the holder (commit d554877); the payload store counts each queue's slots once
+that queue's own writes have landed (commit c256d4c); a partition withdraws
+one of two offers to the same egress port before its pins (commit c23acc6);
+the short-TLP give-back is worked out a beat ahead in the ingress (commit
+aac006f); and the egress drives the `out_` pins from a ring of two output
+registers, so that `out_ready` no longer reaches 288 flop enables (commit
+e52704b).
 
-The partition of commit 260f66c (RTL of
-commit d7cb204, before the assertion enables of commit 82bb464) is routed on its 119 x 496 um outline, with a GDS, and has
-been through `signoff` with every check but coverage and mutants: 19 checks
-pass, and it misses setup by 149 ps, hold by 6 ps, the slew limit on 31 pins
-of its scan enable tree, its size bar and the RTL pairing (below).
-The top stands on a 1,052 x 552 um die with a 48 um spine. On the RTL of
-commit bc028e0 (synthesized netlist), it was rebuilt from the floorplan on
-the routed partition's abstract (runs/teulon_rxb_rebuild.rst) and placed at
--37.2 ps (TNS -11.1 ns) at SS. From that placement it was built again with
-the scan and tree changes of commits 8f1fa92 and 9c4f218
-(runs/teulon_rxb_test_modes.rst): its global route is left with 155
-overflow, and its detailed route ends after eight passes with 380
-violations, 355 of them at the allocator's input registers (x = 500 to 600
-um). Its sign-off
-run (without DRC, coverage and mutants) passes structure, crossings,
-macros, gate-level runs, equivalence, RTL, grid, placement, power,
-parasitics and the constraint checks, and misses `func` setup by 402 ps and
-hold by 151 ps at SS, `capture` and `shift` setup by 248 and 338 ps on gate
-9's enable (from about 2.9 ns on every scan enable pin), and the slew limit
-on 698 pins, worst 598 ps (from 4.1 ns).
+The partition is laid out on the current RTL (commit e52704b, flow of commit
+23f3d61, runs/rxb_part_layout.rst) on its 119 x 496 um outline: 145,407
+synthesized cells, placed at -81.6 ps (TNS -8.3 ns) at SS, -65.2 ps on 13
+endpoints after global route (the grants into the VC1 window's NP count),
+and detailed routing with no violation, then fill, extraction, GDS and
+views. Its sign-off run passed lock, design, structure, equivalence, grid,
+LVS, placement and crossings, misses its size bar, and had not reached
+timing, DRC, power and the gate-level runs when it was stopped; the flow's
+own timing of the final database gives setup -59.0 ps on 75 endpoints and
+hold -1.4 ps on one scan link.
+
+The top stands on a 1,052 x 552 um die with a 48 um spine. It has not been
+laid out on the current RTL, whose netlist has 34,422 cells against the bar
+of 33,000. Placed on the routed partition's abstract with the fence of
+commit 5cfe43c it reaches -80.5 ps (TNS -101.9 ns), most of it on the die's
+`out<p>_data` outputs behind the partition's placed view, and -54.8 ps on
+its own registers (runs/teulon_rxb_place_trial.rst); no tree, route or
+sign-off followed. The top's last layout is of the netlist of commit bc028e0
+(runs/teulon_rxb_test_modes.rst): its detailed route ends after eight passes
+with 380 violations at the allocator's input registers, and its sign-off run
+(without DRC, coverage and mutants) misses `func` setup by 402 ps and hold by
+151 ps at SS, `capture` and `shift` setup on gate 9's enable, and the slew
+limit on 698 pins.
 The figures below name the run that made them.
 
 ![partition after detailed route](runs/rxb_part_route.png)
@@ -66,10 +60,10 @@ The figures below name the run that made them.
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst` and its second part `stall_vcs`, the same run |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20; top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (commit 69e0b2c; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.90% and 99.59% partition, 99.91% and 99.64% top (commit 69e0b2c) | `signoff run --only lock,design,bench,coverage` at each level |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,913 (25,353 flops) on the current RTL (open); 146,723 (25,118 flops) after the three repairs; 137,065 (23,953 flops) on the RTL of commit d7cb204, which the partition's layout is of, from 181,852 at commit dea1f15 | `make rxb_part-place` at six threads, RTL of commit 69e0b2c, runs/rxb_part_mends_place.rst; the older figures from `make rxb_part-synth`, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,407 (25,356 flops) on the current RTL (open); 145,913 on commit 69e0b2c; 146,723 after the three repairs; 137,065 on the RTL of commit d7cb204, from 181,852 at commit dea1f15 | `make rxb_part-final`, RTL of commit e52704b, runs/rxb_part_layout.rst; the older figures from runs/rxb_part_mends_place.rst, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commits d554877 and 69e0b2c; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -106.2 ps, TNS -21.4 ns on the current RTL (open), all on pin budgets (`out_ready` -106.2, `csr_rdata` -82.1, grants -67.7), registers to registers -10.8 ps; -226.4 ps, TNS -95.2 ns after the three repairs; -92.4 ps, TNS -17.2 ns on the RTL of the partition's layout | global placement at six threads, RTL of commit 69e0b2c (runs/rxb_part_mends_place.rst); the same for commit 618eb38; the older figure from commit 260f66c, runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -37.2 ps, TNS -11.1 ns on the RTL of commit bc028e0, fenced as below, on the floorplan with the routed partition's abstract and the core two rows in from the pin edges; the same flow gave -227.6 and -254.0 ps with sparser allocator input registers, and the fenced placement of the last floorplan -70.1 ps, so the figure is not shown to repeat | top placement on the placed partition's views, seven threads, flow of commit 0990cfc, runs/teulon_rxb_rebuild.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -81.6 ps, TNS -8.3 ns on the current RTL (open), all on pin budgets (`csr_rdata` -81.6, grants -71.5, `out_data` -72.6), registers to registers -13.8 ps; -106.2 ps on commit 69e0b2c (`out_ready` -106.2); -92.4 ps, TNS -17.2 ns on the RTL of commit d7cb204 | global placement at six threads, RTL of commit e52704b (runs/rxb_part_layout.rst); the older figures from runs/rxb_part_mends_place.rst and runs/rxb_part_rebuild.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -80.5 ps, TNS -101.9 ns on the current netlist at seven threads (open), most of it on the die's `out<p>_data` outputs behind the partition's placed view, the top's registers at -54.8 ps; -59.0 ps (TNS -0.8 ns) in one run at four threads and -179.5 ps at three, so the figure does not repeat; -37.2 ps, TNS -11.1 ns on the netlist of commit bc028e0 | `make teulon_rxb-place`, flow of commit 9bd69c5, on the routed partition's abstract and its placed views, runs/teulon_rxb_place_trial.rst; the last from runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
 | hold, routed top | not negative | -151.3 ps at SS and -130.2 ps at FF in `func`; -343.3 ps at SS in `capture` and `shift`, on the rx inputs (open) | the same |
@@ -80,30 +74,27 @@ The figures below name the run that made them.
 | hold buffers, top | under 10% of cell area | 5,525 cells, 6.50% of the top's cell area | `checks/layout_targets.py` on the build of commit 9c4f218 |
 | SLVT cells, top | at most 28% | 16.63% | the same |
 | flat timing, top and partitions | not negative | on the rebuilt top, `func` at SS had not ended after 80 minutes (14.5 GB) and was stopped, so no figure; on the first build `func` at SS: setup -493.3 ps, hold -187.3 ps; at FF: setup -56.4 ps, hold -172.2 ps (open) | `checks/flat_sta.tcl` with both netlists and each level's SPEF (the partition's from `signoff run --only parasitics`), runs/teulon_rxb_signoff.rst for the first build |
-| setup, routed partition | not negative | -148.9 ps at SS in `func`, 641 of 48,662 endpoints, TNS -36.3 ns (open) | `signoff run` on the routed partition, commit 260f66c, runs/rxb_part_rebuild.rst |
-| hold, routed partition | not negative | -5.8 ps at FF, 4 scan links between flops (open) | the same |
-| slew, routed partition | 200 ps (the SDC's limit) | 31 pins over at SS, worst 482.6 ps on the scan enable tree (open) | the same |
+| setup, routed partition | not negative | -59.0 ps at SS in `func`, 75 endpoints, TNS -1.1 ns, the grants into the VC1 window's NP count (open); -148.9 ps, 641 endpoints on the layout of commit 260f66c | the flow's own timing of the final database with its extraction (not sign-off's), RTL of commit e52704b, runs/rxb_part_layout.rst; `signoff run` on commit 260f66c, runs/rxb_part_rebuild.rst |
+| hold, routed partition | not negative | -1.4 ps at FF on one scan link (open); -5.8 ps on four scan links on the layout of commit 260f66c | the same |
+| slew, routed partition | 200 ps (the SDC's limit) | 5 pins over, worst 214.5 ps, none on the scan enable tree (open); 31 on the scan enable tree on the layout of commit 260f66c | the same |
 | partition power and IR, full workload | 0.6% of VDD in the partition | 124.7 mW; 0.50% VDD, 0.55% VSS with ideal supplies at the M6 pins | `signoff run` on the routed partition, commit 260f66c |
 | partition power and IR, shift workload | 0.6% of VDD in the partition | 41.6 mW; 0.22% VDD, 0.16% VSS | `signoff run -D workload=shift --only power,ir`, timed in the shift mode, commit 260f66c |
 | partition skew | at most 80 ps | 56.9 ps at SS, 45.9 ps at TT, 43.0 ps at FF, in each of the three modes | `checks/clock_tree.tcl` on the routed partition with the sign-off SPEF, commit 260f66c |
 | partition insertion delay | about 300 ps of the 595 ps | 376 to 433 ps at SS (mean 398.8 ps), mean 265.8 ps at FF | the same |
 | SRAM clock ahead of its registers | about 40 ps | 28.6 to 45.3 ps at SS, 17.7 to 32.9 ps at FF | the same |
-| hold buffers | under 10% of cell area | 4,337 cells, 1.49% of the cell area | `checks/layout_targets.py` on the routed partition, commit 260f66c |
-| SLVT cells | at most 28% | 15.4% | the same |
-| partition utilization, routed | 54% | 49.4% (open) | the same |
+| hold buffers | under 10% of cell area | 4,668 cells, 1.51% of the cell area | `checks/layout_targets.py` on the routed partition of commit e52704b |
+| SLVT cells | at most 28% | 15.33% | the same |
+| partition utilization, routed | 54% | 51.74% (open) | the same |
 | scan chains, routed partition | eight, balanced within one flop | 2,995 and 7 x 2,994 flops; the shift simulation through every chain and the four-state reset simulation pass on the final netlist | `make dft-part`, commit 260f66c |
 | top static IR, grid only | 1.8% of the 2.4% budget | 0.49% VDD, 0.51% VSS on the 1,052 x 552 um die | `make teulon_rxb-grid-ir`, commit 6833028 |
 | top static IR, full workload | 1.8% of VDD at the top | 1.37% (9.6 mV VDD, 9.5 mV VSS), ideal supplies at the bump points | `signoff run` on the build of commit 9c4f218 |
 | top static IR, shift workload | 1.8% of VDD at the top | 1.37% (9.6 mV) for 1,013.5 mW, each partition counted with the 124.7 mW of its full-workload run, which overstates this workload | `signoff run -D workload=shift -D tag=-shift --only power,ir` on the last rebuild (flow of commit 61ba1fa), not repeated on this build |
 
-The routed partition of commit 260f66c passes 19 of `signoff`'s checks,
-among them placement, grid, macros, structure, crossings, equivalence, LVS,
-routing, the gate-level runs, parasitics, corners, clocks, the constraint
-checks, power and IR. Its GDS passed the kit's DRC deck on the 120 of 600
-windows that the run samples. Coverage and mutants were left out of that run
-(the top's were rerun, and CI runs both at both levels). Size, slack,
-electrical, RTL pairing and record stand open in signoff/pending
-(runs/rxb_part_rebuild.rst). The top was rebuilt from the floorplan on the
+The routed partition of the older RTL (commit 260f66c) passed 19 of
+`signoff`'s checks, among them routing, LVS, the gate-level runs, clocks,
+power and IR, and its GDS passed the kit's DRC deck on the 120 of 600
+windows that the run samples (runs/rxb_part_rebuild.rst); those figures
+are not yet repeated on the new layout. The top was rebuilt from the floorplan on the
 routed partition's abstract (runs/teulon_rxb_rebuild.rst) and built again
 from that placement with the scan and tree changes of this milestone
 (runs/teulon_rxb_test_modes.rst), through its clock tree, global route and
@@ -159,7 +150,7 @@ latter with a slow partner that still owes the credit; a TLP's first beat
 within 14 cycles when the TLP behind it shares a payload SRAM, the second
 part of `latency`; both VCs of a port offering to one egress port, the
 second part of `stall_burst`); the short-TLP give-back out of the
-partition's critical paths (runs/rxb_part_mends_place.rst); `make signoff` judging every own
+partition's critical paths (runs/rxb_part_mends_place.rst); the egress output ring, which takes `out_ready` off the 288 output flops' enables (commit e52704b); the partition's layout on the current RTL through detailed route with no router violation, fill, extraction, GDS and views (runs/rxb_part_layout.rst); a test of the bus ranges' edges of both parities on the slow route (the second and third parts of `routes`); `make signoff` judging every own
 check and simulation by its exit status, with a missing status or report as
 a failure, and the summed IR check reading the real full-workload runs; the
 shift power workload as continuous shift with random `scan_in` (the
@@ -187,20 +178,20 @@ the west column, which cleared every scan enable pin and the crossing scan
 nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
-- Layout on the current RTL: neither level has been laid out or signed off since the three repairs (signoff/pending, `teulon_rxb:levels`), so the sign-off figures in this README are of the older RTL named with each, and the top's views have not been written from a routed top.
-- Partition timing on the current RTL: global placement at -106.2 ps (TNS -21.4 ns) at SS on six threads (commit 69e0b2c, runs/rxb_part_mends_place.rst), against -92.4 ps on the RTL of the partition's layout. Every failing path starts or ends at a pin: `out_ready` into the egress output register's enable (-106.2 ps, 256 endpoints; -54.7 ps in a four-thread placement of commit aac006f), `csr_rdata` (-82.1 ps) and the grants into the VC0 window's NP count (-67.7 ps); between registers the worst is -10.8 ps. The figure is not back to -92.4 ps, and the `out_ready` group has no RTL change behind it yet.
+- Layout on the current RTL: the partition is routed on the RTL of commit e52704b (runs/rxb_part_layout.rst), and its sign-off run on that layout passed lock, design, structure, equivalence, grid, LVS, placement and crossings, and had not reached the gate-level runs, RTL pairing, DRC, timing, power and IR when it was stopped; the top has not been laid out on the current RTL, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
+- Partition timing on the current RTL: global placement at -81.6 ps (TNS -8.3 ns) at SS, back past the -92.4 ps of the RTL of commit d7cb204 but not within the target's -50 ps; the failing paths are pin budgets (`csr_rdata` -81.6 ps, the grants into the NP counts -71.5 ps, `out_data` -72.6 ps) and two register paths at -13.8 ps. The output ring moved `out_ready`'s 288 loads to the ring's head pointer, whose fanout now lies ahead of every `out_` pin; on the placed partition's view the top's `out<p>_data` outputs miss their die budget by up to 80.5 ps. Copies of the head pointer for groups of bits were not tried.
 - Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells; a shared remainder in the allocator gave 34,100 but slowed the path from the answer register to `last_win` to 601.8 ps and was taken out. The egress counters cannot be narrowed, since the interface's report fields and the bench's cases use their full width (runs/teulon_rxb_hold_size.rst).
-- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. The top has not been placed on this RTL.
+- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. Placed, the top's registers reach -54.8 ps at seven threads (runs/teulon_rxb_place_trial.rst).
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
 - Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget; the placement of commit 69e0b2c shows no `ofr` output among its failing paths. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
 - Top mutants: on the RTL and testbench of commit 69e0b2c the top's all draw catches 24 of 30 against 26 (control 17 of 20); of the survivors, 7 (a payload commit record counted down in every cycle) and 29 (the last bus of a port's range on the slow path) may be gaps of the testbench, and the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
-- Partition size: 145,913 cells on the current RTL against the bar of 72,000 (146,723 after the three repairs, 137,065 on the RTL of the partition's layout, after a reduction from 181,852). The commit records of each queue added 1,614 cells, and the give-back's move saved 2,724. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
-- Partition timing on its layout (RTL of commit d7cb204): setup misses by 149 ps at SS, worst on the input pins `gnt0_valid` and `gnt0_granted` into the window's NP count, which have 350 ps inside the partition; `csr_rdata` misses its output budget by 97 ps. Hold misses by 6 ps on four scan links between flops. No repair was made on the routed database.
-- Partition slew: 31 pins exceed the 200 ps limit, all on the scan enable tree, whose nets `repair_design` leaves alone while `scan_en` is held by case analysis. The test pins must be freed for that repair too.
-- Partition RTL check: 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes.
-- Partition utilization: 49.4% routed against 54%.
-- Top timing: the RTL of commit bc028e0 places at -37.2 ps (TNS -11.1 ns) with the allocator and the credit counters fenced into x = 260 to 750 um of the spine during global placement, on the rebuilt floorplan (runs/teulon_rxb_rebuild.rst), and at -70.1 ps on the last floorplan (runs/teulon_rxb_fence.rst); unfenced it placed at -389.1 ps, with the credit counters spread along the whole spine. Placements of one netlist part in the initial placement's first iteration, and on the rebuilt floorplan two sparser arrangements of the allocator's input registers placed at -227.6 and -254.0 ps, so the placed figure is not shown to repeat. The worst paths at placement are the allocator's after_data and plain_data updates and the credit counters' own updates, about 1,040 ps of logic at SS. The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Partition size: 145,407 cells on the current RTL against the bar of 72,000 (146,723 after the three repairs, 137,065 on the RTL of commit d7cb204, after a reduction from 181,852). The commit records of each queue added 1,614 cells, the give-back's move saved 2,724 and the output ring 506. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Partition timing on its layout (RTL of commit e52704b), from the flow's own timing with its extraction: setup -59.0 ps at SS on 75 endpoints, worst `gnt1_granted` into the VC1 window's NP count, which keeps about 300 ps of the pin's budget after the tree's insertion and the derates; hold -1.4 ps at FF on one scan link. Sign-off's timing of this layout was not reached, and no repair was made on the routed database.
+- Partition slew: 5 pins over the 200 ps limit in the flow's own timing of the routed partition, worst 214.5 ps in the route units; the scan enable tree, which slew repair now sees with the test pins free, has none.
+- Partition RTL check, on the layout of commit 260f66c (not yet run on the new one): 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes, also on the new layout.
+- Partition utilization: 51.74% routed against 54%.
+- Top placement: the allocator's fence now ends right after global placement, before legalization, which had pushed the 9,503 buffers of the timing-driven passes out of the fenced box (legalized wire length +15%), and the box is x = 330 to 700 um. The current netlist then placed at -59.0 ps (TNS -0.8 ns) in one four-thread run, -179.5 ps at three threads and -80.5 ps at seven, so the figure does not repeat (runs/teulon_rxb_place_trial.rst). Top timing: the RTL of commit bc028e0 places at -37.2 ps (TNS -11.1 ns) with the allocator and the credit counters fenced into x = 260 to 750 um of the spine during global placement, on the rebuilt floorplan (runs/teulon_rxb_rebuild.rst), and at -70.1 ps on the last floorplan (runs/teulon_rxb_fence.rst); unfenced it placed at -389.1 ps, with the credit counters spread along the whole spine. Placements of one netlist part in the initial placement's first iteration, and on the rebuilt floorplan two sparser arrangements of the allocator's input registers placed at -227.6 and -254.0 ps, so the placed figure is not shown to repeat. The worst paths at placement are the allocator's after_data and plain_data updates and the credit counters' own updates, about 1,040 ps of logic at SS. The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree (build of commit 9c4f218): setup -199.9 ps at SS on estimated wires and -296.5 ps on global-route wires in the clk group, worst on the `out<p>_ready` inputs into the partitions and the allocator's after_data (-287.1 ps); there is no setup repair after placement. The `out<p>_ready` miss comes from the port budget's reference, a top register at its late arrival, against the partition pin's early arrival (runs/teulon_rxb_top_rtl.rst). Gate 9's enable path misses by 248 ps in `capture` and 338 ps in `shift`: its clock must come later than the test frame registers', by more than the placement estimate of the chain ahead of it gave (runs/teulon_rxb_test_modes.rst). The rx inputs' hold in `capture` and `shift` (-343 ps) comes from budgets against `ph1` to `ph3`, which reach no register that `at_mean_arrival` counts, so the ports are timed against the phases at the gates. Hold -55.0 ps at FF after the bounded repair (5,525 hold buffers) and -102.0 ps on global-route wires.
 - Top routing (build of commit 9c4f218): the global route is left with 155 overflow (M6 91, M4 45, M2 16), and the detailed route, stopped after eight passes, ends with 380 violations, 355 of them among the allocator's input registers and the logic below them (x = 500 to 600 um), none at the die's edges (runs/teulon_rxb_test_modes.rst). Sparser input register blocks placed 190 to 217 ps worse and were not taken; the cluster has no fix yet.
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine; the top's detailed route (about 14 GB) ran at half speed beside a top mutant run.
