@@ -127,8 +127,9 @@ Mutants
 Sign-off draws mutants of the RTL and counts one as caught when a run fails
 or hangs.
 
-On the RTL and testbench of commit 69e0b2c, `signoff run signoff/rxb_part.toml
---only lock,design,bench,coverage,mutants -j 4` catches 28 of 30 in the all
+On the RTL of commit e52704b and the testbench of commit 69e0b2c, `signoff
+run signoff/rxb_part.toml --only lock,design,bench,coverage,mutants -j 4`
+catches 28 of 30 in the all
 draw (4 more proved equivalent, 14 set aside and redrawn) and 14 of 20 in the
 control draw (1 more proved equivalent), and meets both bars. Survivors: all
 1 (the slow route decoder's Fmt[1] term) and 6 (a window class read address
@@ -142,10 +143,12 @@ fresh, so they move admission times but not routes or order; 97 is rewritten
 in the first cycle after reset before anything reads it; and 93 counts a
 slot before its write has reached the SRAM, which no run reads in that gap.
 
-`signoff run signoff/teulon_rxb.toml --only mutants -j 1` on the same commit
-catches 24 of 30 in the all draw, against the bar of 26, and 17 of 20 in the
-control draw (5,256 s). The all draw's miss is listed in signoff/pending
-(`teulon_rxb:mutants:all`). Survivors: all 4 and 29 (slow-route compares),
+`signoff run signoff/teulon_rxb.toml --only mutants -j 1` on commit 58df693
+(the same RTL, and the testbench with the new parts of `routes`) catches 24
+of 30 in the all draw, against the bar of 26, and 17 of 20 in the control
+draw (5,815 s), as on commit 69e0b2c, where the bus compare's survivor was
+numbered 29. The all draw's miss is listed in signoff/pending
+(`teulon_rxb:mutants:all`). Survivors: all 4 and 28 (slow-route compares),
 5 (`accepted_next` of `u_part5`), 7 (`u_part0`'s commit record counted down
 in every cycle, the top's form of the partition's 93), 19 (`u_part2`'s first
 withdrawing VC after reset) and 22 (`u_part7`'s header SRAM enable held on);
@@ -159,7 +162,7 @@ there; 19 swaps which VC withdraws first, which no ordering rule sees; and
 22 keeps a header bank enabled in cycles whose read data nothing takes. 94
 was not read.
 
-Mutant 29 inverts bit 0 of the bus key in the propagate term of the compare
+Mutant 28 inverts bit 0 of the bus key in the propagate term of the compare
 against the secondary bus, the lower bound, whose carry in is zero. The
 propagate of bit 0 reaches only the group propagate that gates the carry in,
 so `bus_hit` is the same for every input and no test can catch it. The carry
@@ -175,7 +178,7 @@ in their queues and wait, and each subordinate bus is met with both parities.
 With the subordinate form written by hand into a copy of the RTL, one
 partition and egress port at a time, `routes` now fails for all 56 pairs
 (26 in the first part, 24 in the second and 6 in the third, each a TLP
-that never arrives). With mutant 29's own form on `u_part4` for egress
+that never arrives). With mutant 28's own form on `u_part4` for egress
 port 3, `u_part3` for 5, `u_part6` for 1 and `u_part0` for 4 it passes.
 
 Mutant 7 counts the commit record of `u_part0`'s VC1 non-posted queue down

@@ -58,7 +58,7 @@ The figures below name the run that made them.
 | first beat out, uncontended | at most 14 cycles | 13 in `latency`, and within 14 for the first TLP of every pair in its part `dw4_collision`; at most 14 for 9,600 TLPs on an idle port in a randomized probe (open: up to 16 for a TLP that starts behind one ending in the same beat, below) | testbench `latency`, the same run; the probe on the RTL of commit c256d4c ("Teulon-RXB verification", Runs outside the sign-off bench) |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst` and its second part `stall_vcs`, the same run |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20; top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (commit 69e0b2c; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (RTL of commit e52704b); top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (RTL of commit e52704b, testbench of commit 58df693; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
 | coverage | 90% of lines and branches | 99.90% and 99.59% partition, 99.91% and 99.64% top (commit 69e0b2c) | `signoff run --only lock,design,bench,coverage` at each level |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,407 (25,356 flops) on the current RTL (open); 145,913 on commit 69e0b2c; 146,723 after the three repairs; 137,065 on the RTL of commit d7cb204, from 181,852 at commit dea1f15 | `make rxb_part-final`, RTL of commit e52704b, runs/rxb_part_layout.rst; the older figures from runs/rxb_part_mends_place.rst, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commits d554877 and 69e0b2c; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
@@ -184,7 +184,7 @@ Open:
 - Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. Placed, the top's registers reach -54.8 ps at seven threads (runs/teulon_rxb_place_trial.rst).
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
 - Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget; the placement of commit 69e0b2c shows no `ofr` output among its failing paths. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
-- Top mutants: on the RTL and testbench of commit 69e0b2c the top's all draw catches 24 of 30 against 26 (control 17 of 20); of the survivors, 7 (a payload commit record counted down in every cycle) and 29 (the last bus of a port's range on the slow path) may be gaps of the testbench, and the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
+- Top mutants: on the RTL of commit e52704b and the testbench of commit 58df693 the top's all draw catches 24 of 30 against 26 (control 17 of 20). Survivor 28 (a bus compare whose carry in is zero) cannot change any output; its form in the other compare was a real gap and now fails the new parts of `routes`. Survivor 7 (a payload commit record counted down in every cycle) passed every run and a trial test in hand-made copies; the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
 - Partition size: 145,407 cells on the current RTL against the bar of 72,000 (146,723 after the three repairs, 137,065 on the RTL of commit d7cb204, after a reduction from 181,852). The commit records of each queue added 1,614 cells, the give-back's move saved 2,724 and the output ring 506. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
 - Partition timing on its layout (RTL of commit e52704b), from the flow's own timing with its extraction: setup -59.0 ps at SS on 75 endpoints, worst `gnt1_granted` into the VC1 window's NP count, which keeps about 300 ps of the pin's budget after the tree's insertion and the derates; hold -1.4 ps at FF on one scan link. Sign-off's timing of this layout was not reached, and no repair was made on the routed database.
