@@ -148,8 +148,9 @@ Sign-off
 `signoff run signoff/rxb_part.toml --only
 lock,design,bench,gatesim,logic,layout,decks,timing,project -j 2` was
 started on this layout and stopped unfinished. By then it had passed lock,
-design, structure, equivalence (with `scan_en` and `test_mode` at 0), grid,
-LVS (metal and vias traced to the cells' pins), placement and crossings, and
-failed size (listed in pending). The gate-level runs were still building,
-and RTL pairing, routing, DRC, timing, clocks, electrical, power and IR had
-not run. `checks/clock_tree.tcl` needs that run's SPEF and was not run.
+design, bench, structure, equivalence (with `scan_en` and `test_mode` at 0),
+grid, LVS (metal and vias traced to the cells' pins), placement, crossings,
+macros, power and IR (static drop 0.50% on VDD and 0.55% on VSS with ideal
+supplies at the M6 pins), and failed size (listed in pending). The
+gate-level runs were still building, and RTL pairing, routing, DRC, timing,
+clocks and electrical had not run. `checks/clock_tree.tcl` needs that run's SPEF and was not run.

@@ -28,9 +28,10 @@ The partition is laid out on the current RTL (commit e52704b, flow of commit
 synthesized cells, placed at -81.6 ps (TNS -8.3 ns) at SS, -65.2 ps on 13
 endpoints after global route (the grants into the VC1 window's NP count),
 and detailed routing with no violation, then fill, extraction, GDS and
-views. Its sign-off run passed lock, design, structure, equivalence, grid,
-LVS, placement and crossings, misses its size bar, and had not reached
-timing, DRC, power and the gate-level runs when it was stopped; the flow's
+views. Its sign-off run passed lock, design, bench, structure, equivalence,
+grid, LVS, placement, crossings, macros, power and IR (0.50% VDD, 0.55%
+VSS), misses its size bar, and had not reached timing, DRC and the
+gate-level runs when it was stopped; the flow's
 own timing of the final database gives setup -59.0 ps on 75 endpoints and
 hold -1.4 ps on one scan link.
 
@@ -59,7 +60,7 @@ The figures below name the run that made them.
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
 | one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst` and its second part `stall_vcs`, the same run |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (RTL of commit e52704b); top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (RTL of commit e52704b, testbench of commit 58df693; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
-| coverage | 90% of lines and branches | 99.90% and 99.59% partition, 99.91% and 99.64% top (commit 69e0b2c) | `signoff run --only lock,design,bench,coverage` at each level |
+| coverage | 90% of lines and branches | 99.90% and 99.59% partition (commit 69e0b2c), 99.91% and 99.64% top (commit e89f20d) | `signoff run --only lock,design,bench,coverage` at each level |
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,407 (25,356 flops) on the current RTL (open); 145,913 on commit 69e0b2c; 146,723 after the three repairs; 137,065 on the RTL of commit d7cb204, from 181,852 at commit dea1f15 | `make rxb_part-final`, RTL of commit e52704b, runs/rxb_part_layout.rst; the older figures from runs/rxb_part_mends_place.rst, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commits d554877 and 69e0b2c; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -81.6 ps, TNS -8.3 ns on the current RTL (open), all on pin budgets (`csr_rdata` -81.6, grants -71.5, `out_data` -72.6), registers to registers -13.8 ps; -106.2 ps on commit 69e0b2c (`out_ready` -106.2); -92.4 ps, TNS -17.2 ns on the RTL of commit d7cb204 | global placement at six threads, RTL of commit e52704b (runs/rxb_part_layout.rst); the older figures from runs/rxb_part_mends_place.rst and runs/rxb_part_rebuild.rst |
@@ -178,7 +179,7 @@ the west column, which cleared every scan enable pin and the crossing scan
 nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
-- Layout on the current RTL: the partition is routed on the RTL of commit e52704b (runs/rxb_part_layout.rst), and its sign-off run on that layout passed lock, design, structure, equivalence, grid, LVS, placement and crossings, and had not reached the gate-level runs, RTL pairing, DRC, timing, power and IR when it was stopped; the top has not been laid out on the current RTL, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
+- Layout on the current RTL: the partition is routed on the RTL of commit e52704b (runs/rxb_part_layout.rst), and its sign-off run on that layout passed lock, design, bench, structure, equivalence, grid, LVS, placement, crossings, macros, power and IR, and had not reached the gate-level runs, RTL pairing, routing, DRC and timing when it was stopped; the top has not been laid out on the current RTL, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
 - Partition timing on the current RTL: global placement at -81.6 ps (TNS -8.3 ns) at SS, back past the -92.4 ps of the RTL of commit d7cb204 but not within the target's -50 ps; the failing paths are pin budgets (`csr_rdata` -81.6 ps, the grants into the NP counts -71.5 ps, `out_data` -72.6 ps) and two register paths at -13.8 ps. The output ring moved `out_ready`'s 288 loads to the ring's head pointer, whose fanout now lies ahead of every `out_` pin; on the placed partition's view the top's `out<p>_data` outputs miss their die budget by up to 80.5 ps. Copies of the head pointer for groups of bits were not tried.
 - Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells; a shared remainder in the allocator gave 34,100 but slowed the path from the answer register to `last_win` to 601.8 ps and was taken out. The egress counters cannot be narrowed, since the interface's report fields and the bench's cases use their full width (runs/teulon_rxb_hold_size.rst).
 - Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. Placed, the top's registers reach -54.8 ps at seven threads (runs/teulon_rxb_place_trial.rst).
