@@ -31,8 +31,10 @@ module rxb_alloc
   output logic [15:0]  ans_valid,
   output logic [15:0]  ans_granted,
 
-  // counter held on each egress port, one-hot in counter order
-  output logic [47:0]  held
+  // counter held on each egress port, one-hot in counter order, and per
+  // egress port and VC whether a short NP request could claim its counter
+  output logic [47:0]  held,
+  output logic [15:0]  np_claim
 );
 
   localparam int STREAMS = 2 * NUM_PORTS;
@@ -384,6 +386,10 @@ module rxb_alloc
 
   for (genvar e = 0; e < NUM_PORTS; e++) begin : g_free
     assign port_free[e] = !hold_valid[e] & !(closed[e] & (hold_stream[e][0] == claim_stream[0]) & (hold_class[e] == claim_class));
+
+    for (genvar v = 0; v < NUM_VC; v++) begin : g_np_claim
+      assign np_claim[2 * e + v] = !hold_valid[e] & !(closed[e] & (hold_stream[e][0] == 1'(v)) & hold_class[e][CLASS_NP]);
+    end
   end
 
   always_comb begin

@@ -15,8 +15,10 @@ module rxb_egress_credit
   input  logic [47:0]  take_valid,
   input  logic [47:0]  take_data,
 
-  // counters held by the allocator for a request of two or more data credits
+  // counters held by the allocator for a request of two or more data credits,
+  // and per egress port and VC whether an NP request could claim a hold now
   input  logic [47:0]  held,
+  input  logic [15:0]  np_claim,
 
   // Counter views for the allocator: header credits up to 3, data credits up
   // to 127. No offer or hint threshold exceeds Max_Payload_Size (32 credits),
@@ -171,22 +173,30 @@ module rxb_egress_credit
       // credits, which the holder would otherwise wait behind. The P and Cpl
       // hints cover every size of their class in one bit, so there the
       // allocator alone keeps others off a held counter.
+      // The two-credit hint is also set at one credit while a refusal could
+      // claim the counter's hold. A request that cannot be granted and cannot
+      // claim is then not offered, so its refusals cannot take turns from the
+      // other VC's offers to the same port.
       logic np_held;
+      logic np_header;
+      logic np_wide;
 
       assign np_held = held[BASE + int'(CLASS_NP)];
+      assign np_header = hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0;
 
       always_ff @(posedge clk) begin
         hint[HINT + HINT_P] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_P)) +: 2] != '0) & (posted_avail >= {1'b0, mps_credits});
-        hint[HINT + HINT_NP0] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & !np_held;
-        hint[HINT + HINT_NP1] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & (np_avail != '0) & !np_held;
-        hint[HINT + HINT_NP2] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_NP)) +: 2] != '0) & (np_avail >= 7'd2);
+        hint[HINT + HINT_NP0] <= rst_n & np_header & !np_held;
+        hint[HINT + HINT_NP1] <= rst_n & np_header & (np_avail != '0) & !np_held;
+        hint[HINT + HINT_NP2] <= rst_n & np_header & ((np_avail >= 7'd2)
+                                 | ((np_avail != '0) & !np_held & np_claim[2 * e + v] & np_two[2 * e + v]));
         hint[HINT + HINT_CPL] <= rst_n & (hdr_view[2 * (BASE + int'(CLASS_CPL)) +: 2] != '0) & (cpl_avail >= {1'b0, cpl_limit});
-        np_two[2 * e + v] <= rst_n & (np_two[2 * e + v] | hint[HINT + HINT_NP2]);
+        np_wide <= rst_n & np_header & (np_avail >= 7'd2);
+        np_two[2 * e + v] <= rst_n & (np_two[2 * e + v] | np_wide);
       end
 
-      // the NP0 and NP1 hints are cleared by a hold, NP2 is not
       assign room[BASE + int'(CLASS_P)] = hint[HINT + HINT_P];
-      assign room[BASE + int'(CLASS_NP)] = hint[HINT + HINT_NP2];
+      assign room[BASE + int'(CLASS_NP)] = np_wide;
       assign room[BASE + int'(CLASS_CPL)] = hint[HINT + HINT_CPL];
     end
   end

@@ -164,10 +164,7 @@ module rxb_window_vc
   logic [4:0]       np_count;
   logic [2:0]       flight_count;
 
-  // Hints that let a TLP be offered: P, NP by its data credits, Cpl. A request
-  // of two or more data credits takes the one-credit hint as well, so that it
-  // is offered while one-credit requests keep the counter below two, and the
-  // allocator can hold the counter for it.
+  // hints that let a TLP be offered: P, NP by its data credits, Cpl
   function automatic logic [HINTS-1:0] hint_mask(logic [1:0] class_code, logic [5:0] credits);
     if (class_code == CLASS_NP) begin
       if (credits == 6'd0) begin
@@ -176,7 +173,7 @@ module rxb_window_vc
       if (credits == 6'd1) begin
         return HINTS'(1) << HINT_NP1;
       end
-      return (HINTS'(1) << HINT_NP1) | (HINTS'(1) << HINT_NP2);
+      return HINTS'(1) << HINT_NP2;
     end
     if (class_code == CLASS_CPL) begin
       return HINTS'(1) << HINT_CPL;

@@ -350,6 +350,7 @@ module teulon_rxb
   logic [95:0]  hdr_view;
   logic [335:0] data_view;
   logic [47:0]  held;
+  logic [15:0]  np_claim;
   logic [47:0]  room;
   logic [15:0]  np_two;
   logic [15:0]  cpl_known;
@@ -395,7 +396,8 @@ module teulon_rxb
     .take_data   (take_data),
     .ans_valid   (ans_valid),
     .ans_granted (ans_granted),
-    .held        (held)
+    .held        (held),
+    .np_claim    (np_claim)
   );
 
   rxb_egress_credit u_egress_credit (
@@ -409,6 +411,7 @@ module teulon_rxb
     .take_valid (take_valid),
     .take_data  (take_data),
     .held       (held),
+    .np_claim   (np_claim),
     .hdr_view   (hdr_view),
     .data_view  (data_view),
     .chint      (chint),

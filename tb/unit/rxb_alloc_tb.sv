@@ -41,6 +41,7 @@ module rxb_alloc_tb;
   logic [15:0]  ans_valid;
   logic [15:0]  ans_granted;
   logic [47:0]  held;
+  logic [15:0]  np_claim;
   logic [47:0]  room;
   logic [15:0]  np_two;
   logic [15:0]  cpl_known;
@@ -64,7 +65,8 @@ module rxb_alloc_tb;
     .take_data   (take_data),
     .ans_valid   (ans_valid),
     .ans_granted (ans_granted),
-    .held        (held)
+    .held        (held),
+    .np_claim    (np_claim)
   );
 
   rxb_egress_credit u_credit (
@@ -78,6 +80,7 @@ module rxb_alloc_tb;
     .take_valid (take_valid),
     .take_data  (take_data),
     .held       (held),
+    .np_claim   (np_claim),
     .hdr_view   (hdr_view),
     .data_view  (data_view),
     .chint      (chint),
@@ -146,11 +149,20 @@ module rxb_alloc_tb;
   // holds as each cycle's decision saw them, holder partition per egress port
   logic [47:0] held_seen [8];
   logic [2:0]  holder_seen [8][8];
+  logic [15:0] claim_seen [8];
+  logic [15:0] two_seen [8];
 
   always @(negedge clk) begin
     held_seen[cycle % 8] = held;
+    two_seen[cycle % 8] = np_two;
     for (int e = 0; e < 8; e++) begin
       holder_seen[cycle % 8][e] = u_alloc.hold_stream[e][3:1];
+      // a port without a hold takes an NP claim, unless its last hold served that VC's NP counter
+      for (int v = 0; v < 2; v++) begin
+        claim_seen[cycle % 8][2 * e + v] = !u_alloc.hold_valid[e]
+                                           && !(u_alloc.closed[e] && u_alloc.hold_stream[e][0] == 1'(v)
+                                                && u_alloc.hold_class[e][1]);
+      end
     end
   end
 
@@ -440,7 +452,10 @@ module rxb_alloc_tb;
         // hints show the holds of two cycles before
         want[HINT_NP0] = hdr_ok[1] && !held_seen[(cycle - 2) % 8][base + 1];
         want[HINT_NP1] = hdr_ok[1] && data[1] >= 1 && !held_seen[(cycle - 2) % 8][base + 1];
-        want[HINT_NP2] = hdr_ok[1] && data[1] >= 2;
+        // at one credit too while a refusal could claim the counter
+        want[HINT_NP2] = hdr_ok[1] && (data[1] >= 2 || (data[1] >= 1 && !held_seen[(cycle - 2) % 8][base + 1]
+                                                         && claim_seen[(cycle - 2) % 8][2 * e + v]
+                                                         && two_seen[(cycle - 2) % 8][2 * e + v]));
         want[HINT_CPL] = hdr_ok[2] && data[2] >= cpl_limit;
         for (int h = 0; h < 5; h++) begin
           if (chint[(2 * e + v) * 5 + h] !== want[h]) begin

@@ -139,6 +139,11 @@ module rxb_window_tb;
   bit np_held [8][2];
   int hint_percent = 100;
 
+  // The top sets the two-credit NP hint at one credit too while a refusal
+  // could claim the counter, which it cannot while another partition holds
+  // a counter of that egress port.
+  bit np_claim [8][2] = '{default: '{default: 1'b1}};
+
   typedef struct {
     int due;
     int port;
@@ -381,7 +386,10 @@ module rxb_window_tb;
           if ($urandom_range(0, 99) < hint_percent) begin
             int c;
             c = class_of_hint(h);
-            chint[(2*e + v)*HINTS + h] = hdr_credit[e][v][c] >= 1 && data_credit[e][v][c] >= hint_threshold(h)
+            chint[(2*e + v)*HINTS + h] = hdr_credit[e][v][c] >= 1
+                                         && (data_credit[e][v][c] >= hint_threshold(h)
+                                             || (h == HINT_NP2 && data_credit[e][v][c] >= 1 && !np_held[e][v]
+                                                 && np_claim[e][v]))
                                          && !(np_held[e][v] && (h == HINT_NP0 || h == HINT_NP1));
           end
         end
@@ -639,8 +647,8 @@ module rxb_window_tb;
 
     // hint filter: port 5 has no posted header credit and one non-posted data credit, port 4
     // no non-posted data credit. the posted write to port 5 and the one-credit read to port 4
-    // are never offered. the two-credit request to port 5 is offered on the one-credit hint
-    // and refused, and the one-credit request to port 5 then waits with it for the hold. the
+    // are never offered. the two-credit request to port 5 is offered at one credit, since a
+    // refusal can claim the counter, and refused, and the one-credit request to port 5 then waits with it for the hold. the
     // other three leave.
     hdr_credit[5][0][CLASS_P] = 0;
     data_credit[5][0][CLASS_NP] = 1;
@@ -670,7 +678,7 @@ module rxb_window_tb;
         end
       end
       if (!large_offered) begin
-        fail("hint filter: the two-credit request to port 5 was never offered on the one-credit hint");
+        fail("hint filter: the two-credit request to port 5 was never offered at one credit");
       end
     end
     if (departures != arrivals - 4) begin
@@ -683,6 +691,32 @@ module rxb_window_tb;
     if (errors > 0) begin
       $display("hint filter offers:%s", offer_trace(0, start));
     end
+
+    // no claim: port 3 has one non-posted data credit and its hold belongs to another
+    // partition, so the two-credit request is not offered until the hold is gone
+    data_credit[3][1][CLASS_NP] = 1;
+    np_claim[3][1] = 1'b0;
+    step(4);
+    start = cycle + 1;
+    arrive(1, make_tlp(CLASS_NP, 3'd3, 6'd2, 1'b0, 1'b0, 16'h0100, 24'h0));
+    step(40);
+    foreach (offers[1][i]) begin
+      if (offers[1][i].cycle >= start && offers[1][i].dest == 3'd3) begin
+        fail("no claim: the two-credit request to port 3 was offered while it could not claim the counter");
+      end
+    end
+    np_claim[3][1] = 1'b1;
+    step(20);
+    begin
+      bit offered;
+      offered = 1'b0;
+      foreach (offers[1][i]) begin
+        if (offers[1][i].cycle >= start && offers[1][i].dest == 3'd3) offered = 1'b1;
+      end
+      if (!offered) fail("no claim: the two-credit request to port 3 was not offered once it could claim");
+    end
+    data_credit[3][1][CLASS_NP] = 64;
+    wait_drained(100, "no claim");
 
     // both VCs with a backlog to one egress port: one offer a cycle between them, the VCs
     // taking turns, and no reject
