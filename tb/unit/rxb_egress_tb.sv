@@ -262,6 +262,13 @@ module rxb_egress_tb;
     errors++;
   endtask
 
+  // the pin multiplexers' copies of the ring's head pointer
+  always @(negedge clk) begin
+    if (rst_n && dut.u_beat.head_copy != {$bits(dut.u_beat.head_copy){dut.u_beat.ring_head}}) begin
+      fail($sformatf("head pointer copies %b against %b", dut.u_beat.head_copy, dut.u_beat.ring_head));
+    end
+  end
+
   task automatic end_tlp(int half, int position, logic err_bit);
     if (out_eop[half] !== 1'b1 || out_eop_dw[2*half +: 2] !== 2'(position)) begin
       fail($sformatf("end of TLP %0d not flagged in half %0d DW %0d", cur_id, half, position));
