@@ -14,6 +14,7 @@
     "rtl/rxb_late_count.sv",
     "rtl/rxb_egress.sv",
     "rtl/rxb_egress_beat.sv",
+    "rtl/rxb_egress_copy.sv",
     "rtl/rxb_egress_fetch.sv"
   ],
   "inc": [],

@@ -459,12 +459,22 @@ module rxb_egress_beat
 
   // The pin multiplexers take their select from copies of the head pointer, one for each
   // group of 18 fields and one for out_valid, so that no select net needs a buffer tree
-  // ahead of the pins. keep stops synthesis from merging the equal registers.
+  // ahead of the pins. Each copy is a module of its own, because synthesis merges equal
+  // registers within a module even when they carry keep.
   localparam int GROUP_W = 18;
   localparam int GROUPS = OUT_W / GROUP_W;
 
-  (* keep *) logic [GROUPS:0] head_copy;
-  logic [OUT_W-1:0]           shown;
+  logic [GROUPS:0]  head_copy;
+  logic [OUT_W-1:0] shown;
+
+  for (genvar g = 0; g <= GROUPS; g++) begin : g_head
+    rxb_egress_copy u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (ring_head ^ out_take),
+      .q     (head_copy[g])
+    );
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_shown
     assign shown[GROUP_W*g +: GROUP_W] = head_copy[g] ? ring_fields[1][GROUP_W*g +: GROUP_W]
@@ -474,14 +484,6 @@ module rxb_egress_beat
   assign out_valid = head_copy[GROUPS] ? ring_valid[1] : ring_valid[0];
   assign out_take = out_valid & out_ready;
   assign {out_data, out_sop_dw4, out_sop, out_eop, out_eop_dw, out_err, out_dest, out_vc, out_rel, out_rel_idx} = shown;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_copy <= '0;
-    end else begin
-      head_copy <= {(GROUPS + 1){ring_head ^ out_take}};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

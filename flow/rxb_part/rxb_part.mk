@@ -8,7 +8,7 @@ RXB_PART_ROUTE_THREADS ?= 12
 # the partition's own units, as the design file lists them
 RXB_PART_RTL ?= $(sort $(wildcard $(addprefix $(RXB_ROOT)/rtl/,rxb_pkg.sv rxb_part.sv rxb_ingress*.sv rxb_route*.sv \
 	rxb_csr*.sv rxb_queues*.sv rxb_hdr_store.sv rxb_pld_store.sv rxb_sram_*.sv rxb_window*.sv rxb_late_count.sv \
-	rxb_egress.sv rxb_egress_beat.sv rxb_egress_fetch.sv)))
+	rxb_egress.sv rxb_egress_beat.sv rxb_egress_copy.sv rxb_egress_fetch.sv)))
 RXB_PART_SDC = $(RXB_ROOT)/constraints/rxb_part.func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the addition goes on the command
