@@ -145,7 +145,7 @@ repaired at RTL with a testbench case that fails before the repair.
      - A TLP that ends short gives back its unwritten slots (at most three), and the next TLP of its queue starts after its last written slot.
      - run `malformed` (runs of one-DW writes with Length 13 to 16)
    * - One-credit FetchAdds kept a counter of two NP data credits below two, so a 32-byte CAS was never offered or granted.
-     - A refused offer of two or more data credits holds its counter until it is granted, and such a request is offered on the one-credit hint too.
+     - A refused offer of two or more data credits holds its counter until it is granted. Such a non-posted request is offered at one credit only while its refusal could claim the hold.
      - run `credits` (part `credit_sizes`)
    * - With both VCs of a port holding one-beat writes to one egress port after an output stall, the allocator rejected one of the two offers in every cycle in which both were made. Each reject cancelled the later offers of its VC, which still held departure-queue room, so the backlog left at about three TLPs in four cycles.
      - The partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns. A VC stopped by a reject or a withdrawal leaves the last departure-queue place to the other, and two busy VCs take that place in turn.

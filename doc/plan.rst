@@ -401,11 +401,18 @@ hint threshold lies above it, so neither limit changes a decision.
 Smaller requests could keep a counter below the amount of a larger one for
 ever, since each credit that returns is granted to one of them first. An offer
 of two or more data credits that is refused because its counter is short
-therefore holds that counter. A non-posted request of two or more data credits
-is offered on the one-credit hint as well as on the two-credit one, so that it
-can claim the hold while one-credit requests keep the counter at one. An
-egress port has one hold at a time, kept as the holder's stream (partition and
-VC) and the counter's class.
+therefore holds that counter. An egress port has one hold at a time, kept as
+the holder's stream (partition and VC) and the counter's class.
+
+Non-posted requests of two or more data credits use the two-credit hint, which
+is also set at one data credit while a refusal could claim the hold: the port
+has no hold, its last hold did not serve this counter, and the counter has
+shown two data credits since reset. Such a request is then offered while
+one-credit requests keep the counter at one, and its first refusal claims the
+hold. A request that could not claim is not offered until the counter has two
+credits, because its refusals would otherwise take the other VC's turns at the
+withdrawal of two offers to one egress port and hold that VC's traffic to the
+port at three offers in four cycles.
 
 The claim takes three cycles, each from registers. The decision registers
 which live offers of two or more data credits did not fit. In the next cycle
@@ -420,10 +427,10 @@ of these hold:
   non-posted request once the counter has shown two data credits, and for a
   completion up to the partner's first CplD report
 
-A request that the partner can never take (a 32-byte CAS to a partner that
-advertises one NP data credit, or a completion larger than the partner's CplD
-advertisement) therefore never claims and only costs its own refusals. While
-a counter is held:
+A 32-byte CAS to a partner that advertises one NP data credit is therefore
+never offered. A completion larger than the partner's CplD advertisement,
+which a partner within PCIe's rules never requests, is offered and refused
+without end and never claims. While a counter is held:
 
 - no other partition is granted on it
 - its zero- and one-credit non-posted hints are clear, so smaller requests
