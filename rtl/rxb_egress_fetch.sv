@@ -86,13 +86,6 @@ module rxb_egress_fetch
     return addr;
   endfunction
 
-  // slot addresses wrap inside the queue's aligned range
-  function automatic logic [9:0] slot_add(logic [9:0] addr, logic [9:0] mask, logic [2:0] step);
-    logic [9:0] sum;
-    sum = addr + 10'(step);
-    return (addr & ~mask) | (sum & mask);
-  endfunction
-
   // slots known to be readable, at most four, none when the count is behind
   function automatic logic [2:0] avail4(logic [10:0] diff);
     if (diff[10]) begin
@@ -131,8 +124,6 @@ module rxb_egress_fetch
   logic [HEADS-1:0] head_valid;
   logic [IDX_W-1:0] head_idx     [HEADS];
   logic [5:0]       head_queue   [HEADS];
-  logic [9:0]       head_mask    [HEADS];
-  logic [9:0]       head_addr    [HEADS];
   logic [10:0]      head_cnt     [HEADS];
   logic [5:0]       head_left    [HEADS];
   logic [2:0]       head_lanes   [HEADS];
@@ -142,6 +133,18 @@ module rxb_egress_fetch
   logic [HEADS-1:0] head_final;
   logic [HEADS-1:0] head_looked;
   logic [HEADS-1:0] head_seen;
+
+  // the wrap mask and the slot address follow from the queue and the slot count, so they
+  // are decoded rather than kept
+  logic [9:0]       head_mask    [HEADS];
+  logic [9:0]       head_addr    [HEADS];
+
+  always_comb begin
+    for (int i = 0; i < HEADS; i++) begin
+      head_mask[i] = slot_mask(head_queue[i]);
+      head_addr[i] = slot_of(head_queue[i], head_cnt[i]);
+    end
+  end
 
   // commit counts and open tlps of the queues at the head. a tlp with a counted slot that is no
   // longer the open one of its queue has ended, and all that it wrote is counted. its last three
@@ -394,7 +397,6 @@ module rxb_egress_fetch
   end
 
   // entries 0 and 1 can be left part read, entry 2 is read whole or not at all
-  logic [9:0]  adv_addr  [2];
   logic [10:0] adv_cnt   [2];
   logic [5:0]  adv_left  [2];
   logic [2:0]  adv_lanes [2];
@@ -402,7 +404,6 @@ module rxb_egress_fetch
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      adv_addr[i] = slot_add(head_addr[i], head_mask[i], accept_raw[i]);
       adv_cnt[i] = head_cnt[i] + 11'(accept_raw[i]);
       adv_left[i] = head_left[i] - 6'(accept_raw[i]);
       adv_lanes[i] = lanes_of(adv_left[i]);
@@ -413,13 +414,11 @@ module rxb_egress_fetch
   always_ff @(posedge clk) begin
     if (apply) begin
       if (shift <= 2'd1) begin
-        head_addr[0] <= adv_addr[shift[0]];
         head_cnt[0] <= adv_cnt[shift[0]];
         head_left[0] <= adv_left[shift[0]];
         head_lanes[0] <= adv_lanes[shift[0]];
         head_short[0] <= adv_short[shift[0]];
       end else begin
-        head_addr[0] <= head_addr[shift];
         head_cnt[0] <= head_cnt[shift];
         head_left[0] <= head_left[shift];
         head_lanes[0] <= head_lanes[shift];
@@ -427,15 +426,12 @@ module rxb_egress_fetch
       end
       head_idx[0] <= head_idx[shift];
       head_queue[0] <= head_queue[shift];
-      head_mask[0] <= head_mask[shift];
       head_empty[0] <= head_empty[shift];
       head_hdr_idx[0] <= head_hdr_idx[shift];
       for (int i = 1; i < HEADS; i++) begin
         if (shift != 2'd0 && i + int'(shift) < HEADS) begin
           head_idx[i] <= head_idx[i + int'(shift)];
           head_queue[i] <= head_queue[i + int'(shift)];
-          head_mask[i] <= head_mask[i + int'(shift)];
-          head_addr[i] <= head_addr[i + int'(shift)];
           head_cnt[i] <= head_cnt[i + int'(shift)];
           head_left[i] <= head_left[i + int'(shift)];
           head_lanes[i] <= head_lanes[i + int'(shift)];
@@ -450,8 +446,6 @@ module rxb_egress_fetch
     if (kept != 3'(HEADS)) begin
       head_idx[kept[1:0]] <= src_idx;
       head_queue[kept[1:0]] <= queue_of(src_hdr_idx);
-      head_mask[kept[1:0]] <= slot_mask(queue_of(src_hdr_idx));
-      head_addr[kept[1:0]] <= slot_of(queue_of(src_hdr_idx), src_slot_cnt);
       head_cnt[kept[1:0]] <= src_slot_cnt;
       head_left[kept[1:0]] <= src_credits + {5'd0, src_digest_slot};
       head_lanes[kept[1:0]] <= lanes_of(src_credits + {5'd0, src_digest_slot});
