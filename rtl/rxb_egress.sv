@@ -7,6 +7,7 @@ module rxb_egress
   // departures, per VC
   input  logic [1:0]   dep_valid,
   input  logic [255:0] dep_hdr,
+  input  logic [7:0]   dep_fields,
   input  logic [3:0]   dep_class,
   input  logic [5:0]   dep_dest,
   input  logic [11:0]  dep_credits,
@@ -171,10 +172,9 @@ module rxb_egress
     end
   end
 
-  assign fetch_fields[0] = fetch_bypass ? dep_hdr[128*bypass_lane + 0] : queued_fields[0];
-  assign fetch_fields[1] = fetch_bypass ? dep_hdr[128*bypass_lane + 1] : queued_fields[1];
-  assign fetch_fields[2] = fetch_bypass ? dep_hdr[128*bypass_lane + 15] : queued_fields[2];
-  assign fetch_fields[3] = fetch_bypass ? dep_hdr[128*bypass_lane + 30] : queued_fields[3];
+  // the bypass takes the size fields from their own register in the window, since the
+  // departing header comes straight from a window entry
+  assign fetch_fields = fetch_bypass ? dep_fields[4*bypass_lane +: 4] : queued_fields;
   assign fetch_hdr_idx = fetch_bypass ? dep_hdr_idx[8*bypass_lane +: 8] : queued_hdr_idx;
   assign fetch_slot_cnt = fetch_bypass ? dep_slot_cnt[11*bypass_lane +: 11] : queued_slot_cnt;
   assign fetch_credits = fetch_bypass ? dep_credits[6*bypass_lane +: 6] : queued_credits;
@@ -403,6 +403,7 @@ module rxb_egress
       if (rst_n && rst_seen && dep_valid[v]) begin
         assert (queue == 3'(3 * v) + {1'b0, dep_class[2*v +: 2]});
         assert (slot_addr == dep_slot_addr[10*v +: 10]);
+        assert (dep_fields[4*v +: 4] == {dep_hdr[128*v + 30], dep_hdr[128*v + 15], dep_hdr[128*v +: 2]});
         assert (!dep_hdr[128*v + 30] || (dep_hdr[128*v +: 10] != 10'd0 && dep_hdr[128*v +: 10] <= 10'd128));
       end
     end

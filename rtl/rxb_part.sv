@@ -113,6 +113,7 @@ module rxb_part
   // departures, per VC
   logic [1:0]   dep_valid;
   logic [255:0] dep_hdr;
+  logic [7:0]   dep_fields;
   logic [3:0]   dep_class;
   logic [5:0]   dep_dest;
   logic [11:0]  dep_credits;
@@ -268,6 +269,7 @@ module rxb_part
     .gnt1_granted  (gnt1_granted),
     .dep_valid     (dep_valid),
     .dep_hdr       (dep_hdr),
+    .dep_fields    (dep_fields),
     .dep_class     (dep_class),
     .dep_dest      (dep_dest),
     .dep_credits   (dep_credits),
@@ -282,6 +284,7 @@ module rxb_part
     .rst_n         (rst_n_q),
     .dep_valid     (dep_valid),
     .dep_hdr       (dep_hdr),
+    .dep_fields    (dep_fields),
     .dep_class     (dep_class),
     .dep_dest      (dep_dest),
     .dep_credits   (dep_credits),

@@ -39,6 +39,7 @@ module rxb_window
   // departures, per VC
   output logic [1:0]   dep_valid,
   output logic [255:0] dep_hdr,
+  output logic [7:0]   dep_fields,
   output logic [3:0]   dep_class,
   output logic [5:0]   dep_dest,
   output logic [11:0]  dep_credits,
@@ -163,6 +164,7 @@ module rxb_window
       .gnt_granted   (gnt_granted[v]),
       .dep_valid     (dep_valid[v]),
       .dep_hdr       (dep_hdr[128*v +: 128]),
+      .dep_fields    (dep_fields[4*v +: 4]),
       .dep_class     (dep_class[2*v +: 2]),
       .dep_dest      (dep_dest[3*v +: 3]),
       .dep_credits   (dep_credits[6*v +: 6]),

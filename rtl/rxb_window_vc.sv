@@ -41,6 +41,7 @@ module rxb_window_vc
   // departure
   output logic         dep_valid,
   output logic [127:0] dep_hdr,
+  output logic [3:0]   dep_fields,
   output logic [1:0]   dep_class,
   output logic [2:0]   dep_dest,
   output logic [5:0]   dep_credits,
@@ -600,25 +601,38 @@ module rxb_window_vc
   assign dep_credits = stage_credits[STAGES-1];
   assign next_class = stage_class[STAGES-2];
 
-  // one-hot read, since an indexed read of the entries maps to a wide shifter
-  logic [127:0]        next_hdr;
+  // one-hot reads, since an indexed read of the entries maps to a wide shifter. The header
+  // is read in the cycle of the answer, straight from the entry, which keeps it until the
+  // place is chosen again a cycle later; the egress registers it in its departure queue.
+  // Only the size fields (fmt data bit, TD, Length[1:0]) are registered here, for the
+  // egress fetch.
   logic [OFFSET_W-1:0] next_offset;
+  logic [3:0]          next_fields;
 
   always_comb begin
-    next_hdr = '0;
     next_offset = '0;
     next_slot_cnt = '0;
+    next_fields = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (stage_index[STAGES-2] == INDEX_W'(i)) begin
-        next_hdr = next_hdr | entry_hdr[i];
         next_offset = next_offset | entry_hdr_offset[i];
         next_slot_cnt = next_slot_cnt | entry_slot_cnt[i];
+        next_fields = next_fields | {entry_hdr[i][30], entry_hdr[i][15], entry_hdr[i][1:0]};
+      end
+    end
+  end
+
+  always_comb begin
+    dep_hdr = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stage_index[STAGES-1] == INDEX_W'(i)) begin
+        dep_hdr = dep_hdr | entry_hdr[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    dep_hdr <= next_hdr;
+    dep_fields <= next_fields;
     dep_hdr_idx <= hdr_idx_of(next_class, next_offset);
     dep_slot_addr <= slot_of(next_class, next_slot_cnt);
     dep_slot_cnt <= next_slot_cnt;

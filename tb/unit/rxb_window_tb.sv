@@ -33,6 +33,7 @@ module rxb_window_tb;
   logic [1:0]   gnt_granted;
   logic [1:0]   dep_valid;
   logic [255:0] dep_hdr;
+  logic [7:0]   dep_fields;
   logic [3:0]   dep_class;
   logic [5:0]   dep_dest;
   logic [11:0]  dep_credits;
@@ -72,6 +73,7 @@ module rxb_window_tb;
     .gnt1_granted  (gnt_granted[1]),
     .dep_valid     (dep_valid),
     .dep_hdr       (dep_hdr),
+    .dep_fields    (dep_fields),
     .dep_class     (dep_class),
     .dep_dest      (dep_dest),
     .dep_credits   (dep_credits),
@@ -336,6 +338,7 @@ module rxb_window_tb;
       fail($sformatf("vc%0d TLP %0d leaves twice or before admission", vc, id));
     end
     if (dep_hdr[128*vc +: 128] != tlps[vc][index].hdr || dep_hdr_idx[8*vc +: 8] != 8'(id)
+        || dep_fields[4*vc +: 4] != {tlps[vc][index].hdr[30], tlps[vc][index].hdr[15], tlps[vc][index].hdr[1:0]}
         || dep_slot_addr[10*vc +: 10] != 10'(id >> 8) || dep_slot_cnt[11*vc +: 11] != tlps[vc][index].slot_cnt) begin
       fail($sformatf("vc%0d TLP %0d departs with wrong fields", vc, id));
     end
