@@ -80,7 +80,6 @@ module rxb_egress
   // departure entries
   logic [127:0]      dq_hdr       [DEPTH];
   logic [2:0]        dq_dest      [DEPTH];
-  logic              dq_vc        [DEPTH];
   logic [7:0]        dq_hdr_idx   [DEPTH];
   logic [10:0]       dq_slot_cnt  [DEPTH];
   logic [5:0]        dq_credits   [DEPTH];
@@ -129,7 +128,6 @@ module rxb_egress
       if ((|dep_valid && wr_idx0 == IDX_W'(e)) || (&dep_valid && wr_idx1 == IDX_W'(e))) begin
         dq_hdr[e] <= par_hdr[e % 2];
         dq_dest[e] <= par_dest[e % 2];
-        dq_vc[e] <= lane_of[e % 2];
         dq_hdr_idx[e] <= par_hdr_idx[e % 2];
         dq_slot_cnt[e] <= par_slot_cnt[e % 2];
         dq_credits[e] <= par_credits[e % 2];
@@ -267,30 +265,61 @@ module rxb_egress
     .buf_count       (buf_count)
   );
 
-  // entry at the assembly pointer as an and-or of decoded selects
-  logic [127:0] asm_hdr;
-  logic [2:0]   asm_dest;
-  logic         asm_vc;
-  logic [7:0]   asm_hdr_idx;
+  // entry at the assembly pointer as an and-or of decoded selects. Only the size fields of
+  // its header are read here (fmt data bit, 4 DW, TD, Length[7:0]).
+  logic [DEPTH-1:0] asm_sel;
+  logic             asm_take;
+  logic [10:0]      asm_fields;
+  logic [2:0]       asm_dest;
+  logic             asm_vc;
+  logic [7:0]       asm_hdr_idx;
 
   always_comb begin
-    asm_hdr = '0;
+    asm_fields = '0;
     asm_dest = '0;
-    asm_vc = 1'b0;
     asm_hdr_idx = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (asm_ptr == IDX_W'(e)) begin
-        asm_hdr = asm_hdr | dq_hdr[e];
+      asm_sel[e] = (asm_ptr == IDX_W'(e));
+      if (asm_sel[e]) begin
+        asm_fields = asm_fields | {dq_hdr[e][30:29], dq_hdr[e][15], dq_hdr[e][7:0]};
         asm_dest = asm_dest | dq_dest[e];
-        asm_vc = asm_vc | dq_vc[e];
         asm_hdr_idx = asm_hdr_idx | dq_hdr_idx[e];
       end
     end
   end
 
+  // the vc follows from the queue of the header entry
+  always_comb begin
+    asm_vc = 1'b0;
+    for (int q = NUM_CLASSES; q < NUM_QUEUES; q++) begin
+      if ((asm_hdr_idx & ~8'(Q_HDR_SIZE[q] - 1)) == 8'(Q_HDR_BASE[q])) begin
+        asm_vc = 1'b1;
+      end
+    end
+  end
+
+  // The assembly shows the header of the entry it took last, which stays in the queue until
+  // it is popped, so the header is read from there and not copied.
+  logic [DEPTH-1:0] last_sel;
+  logic [127:0]     last_hdr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_sel <= '0;
+    end else if (asm_take) begin
+      last_sel <= asm_sel;
+    end
+  end
+
+  always_comb begin
+    last_hdr = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      last_hdr = last_hdr | ({128{last_sel[e]}} & dq_hdr[e]);
+    end
+  end
+
   // assembly source
   logic        asm_valid;
-  logic        asm_take;
   logic [1:0]  pop;
 
   assign asm_valid = (asm_left != 5'd0);
@@ -303,11 +332,12 @@ module rxb_egress
     .rst_n       (rst_n),
     .src_valid   (asm_valid),
     .src_idx     (asm_ptr),
-    .src_hdr     (asm_hdr),
+    .src_fields  (asm_fields),
     .src_dest    (asm_dest),
     .src_vc      (asm_vc),
     .src_hdr_idx (asm_hdr_idx),
     .src_take    (asm_take),
+    .last_hdr    (last_hdr),
     .pop         (pop),
     .err_known   (err_known),
     .err_flag    (err_flag),

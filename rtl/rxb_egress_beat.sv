@@ -10,11 +10,12 @@ module rxb_egress_beat
   // next departed TLP in grant order
   input  logic                src_valid,
   input  logic [IDX_W-1:0]    src_idx,
-  input  logic [127:0]        src_hdr,
+  input  logic [10:0]         src_fields,
   input  logic [2:0]          src_dest,
   input  logic                src_vc,
   input  logic [7:0]          src_hdr_idx,
   output logic                src_take,
+  input  logic [127:0]        last_hdr,
   output logic [1:0]          pop,
 
   // error flags by departure entry
@@ -186,9 +187,11 @@ module rxb_egress_beat
   logic [5:0]       b_quads;
 
   // a beat shows at most one header, that of a when it starts on DW0 or that of b when it
-  // packs behind a, so one register holds the header of the first TLP that has not started.
-  // b is taken only once a has started, which keeps that header in place.
+  // packs behind a. b is taken only once a has started, so the header to show is always that
+  // of the TLP taken last (last_hdr).
   logic [127:0]     hdr;
+
+  assign hdr = last_hdr;
 
   // quads of a new TLP; with a 3 DW header the payload sits one DW off the
   // slot boundary, and the last quad takes lane 0 of a further slot only
@@ -200,8 +203,8 @@ module rxb_egress_beat
   logic       src_tail;
   logic [1:0] src_last_dw;
 
-  assign src_h4 = src_hdr[29];
-  assign src_body = (src_hdr[30] ? src_hdr[7:0] : 8'd0) + {7'd0, src_hdr[15]};
+  assign src_h4 = src_fields[9];
+  assign src_body = (src_fields[10] ? src_fields[7:0] : 8'd0) + {7'd0, src_fields[8]};
   assign src_slots = src_body[7:2] + {5'd0, src_body[1:0] != 2'd0};
   assign src_quads = src_h4 ? src_slots + 6'd1 : src_body[7:2] + 6'd1 + {5'd0, src_body[1]};
   assign src_tail = (src_slots == src_quads);
@@ -365,9 +368,6 @@ module rxb_egress_beat
       a_tail <= src_tail;
       a_last_dw <= src_last_dw;
       a_quads <= src_quads;
-    end
-    if (src_take) begin
-      hdr <= src_hdr;
     end
     if (src_take && kept == 2'd1) begin
       b_idx <= src_idx;
