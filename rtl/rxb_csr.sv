@@ -163,26 +163,34 @@ module rxb_csr
     end
   end
 
-  // read mux, unmapped words read 0 with an error
+  // read mux, unmapped words read 0 with an error. The route registers are read as one
+  // and-or over all their words, each with its own decoded select.
   logic [31:0] read_data;
   logic        mapped;
+  logic [31:0] window_data;
+
+  always_comb begin
+    window_data = '0;
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      window_data = window_data
+        | ({32{sel_port[e] && window_reg == 4'd0}} & {mem_base[e], 20'd0})
+        | ({32{sel_port[e] && window_reg == 4'd1}} & {mem_limit[e], 20'd0})
+        | ({32{sel_port[e] && window_reg == 4'd2}} & {pref_base[e][11:0], 20'd0})
+        | ({32{sel_port[e] && window_reg == 4'd3}} & pref_base[e][43:12])
+        | ({32{sel_port[e] && window_reg == 4'd4}} & {pref_limit[e][11:0], 20'd0})
+        | ({32{sel_port[e] && window_reg == 4'd5}} & pref_limit[e][43:12])
+        | ({32{sel_port[e] && window_reg == 4'd6}} & {io_base[e], 12'd0})
+        | ({32{sel_port[e] && window_reg == 4'd7}} & {io_limit[e], 12'd0})
+        | ({32{sel_port[e] && window_reg == 4'd8}} & {16'd0, bus_subordinate[e], bus_secondary[e]});
+    end
+  end
 
   always_comb begin
     read_data = 32'd0;
     mapped = 1'b1;
     if (in_window) begin
-      case (window_reg)
-        4'd0: read_data = {mem_base[window_port], 20'd0};
-        4'd1: read_data = {mem_limit[window_port], 20'd0};
-        4'd2: read_data = {pref_base[window_port][11:0], 20'd0};
-        4'd3: read_data = pref_base[window_port][43:12];
-        4'd4: read_data = {pref_limit[window_port][11:0], 20'd0};
-        4'd5: read_data = pref_limit[window_port][43:12];
-        4'd6: read_data = {io_base[window_port], 12'd0};
-        4'd7: read_data = {io_limit[window_port], 12'd0};
-        4'd8: read_data = {16'd0, bus_subordinate[window_port], bus_secondary[window_port]};
-        default: mapped = 1'b0;
-      endcase
+      read_data = window_data;
+      mapped = (window_reg <= 4'd8);
     end else if (sel_ctrl) begin
       read_data = {25'd0, cfg_upstream, 2'd0, cfg_mps};
     end else if (sel_tc_vc) begin
