@@ -205,6 +205,8 @@ module rxb_window_tb;
     t.hdr[28:24] = (cls == CLASS_CPL) ? 5'b01010 : 5'b00000;
     t.hdr[18] = ido;
     t.hdr[13] = ro;
+    // TD alternates, which the window carries untouched, so the departing size fields are checked
+    t.hdr[15] = 1'(next_id);
     t.hdr[9:0] = 10'(credits * 4);
     t.hdr[63:48] = id;
     t.hdr[95:72] = txn;
