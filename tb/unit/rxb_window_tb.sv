@@ -33,6 +33,7 @@ module rxb_window_tb;
   logic [1:0]   gnt_granted;
   logic [1:0]   dep_valid;
   logic [255:0] dep_hdr;
+  logic [7:0]   dep_fields;
   logic [3:0]   dep_class;
   logic [5:0]   dep_dest;
   logic [11:0]  dep_credits;
@@ -72,6 +73,7 @@ module rxb_window_tb;
     .gnt1_granted  (gnt_granted[1]),
     .dep_valid     (dep_valid),
     .dep_hdr       (dep_hdr),
+    .dep_fields    (dep_fields),
     .dep_class     (dep_class),
     .dep_dest      (dep_dest),
     .dep_credits   (dep_credits),
@@ -203,6 +205,8 @@ module rxb_window_tb;
     t.hdr[28:24] = (cls == CLASS_CPL) ? 5'b01010 : 5'b00000;
     t.hdr[18] = ido;
     t.hdr[13] = ro;
+    // TD alternates, which the window carries untouched, so the departing size fields are checked
+    t.hdr[15] = 1'(next_id);
     t.hdr[9:0] = 10'(credits * 4);
     t.hdr[63:48] = id;
     t.hdr[95:72] = txn;
@@ -336,6 +340,7 @@ module rxb_window_tb;
       fail($sformatf("vc%0d TLP %0d leaves twice or before admission", vc, id));
     end
     if (dep_hdr[128*vc +: 128] != tlps[vc][index].hdr || dep_hdr_idx[8*vc +: 8] != 8'(id)
+        || dep_fields[4*vc +: 4] != {tlps[vc][index].hdr[30], tlps[vc][index].hdr[15], tlps[vc][index].hdr[1:0]}
         || dep_slot_addr[10*vc +: 10] != 10'(id >> 8) || dep_slot_cnt[11*vc +: 11] != tlps[vc][index].slot_cnt) begin
       fail($sformatf("vc%0d TLP %0d departs with wrong fields", vc, id));
     end
