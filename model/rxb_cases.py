@@ -476,6 +476,46 @@ def stall_vcs():
     return case.finish()
 
 
+# third part of the stall_burst run
+def vc_turns():
+    case = Case("vc_turns", 23)
+    case.set("max_cycles", 5000)
+    case.set("warmup", 300)
+    case.set("window", 1000)
+    case.set("window_port", 0)
+    case.set("burst_min_rate", 1000)
+    # no egress credit comes back inside the window
+    case.set("return_delay", 5000)
+    source, egress, others = 0, 4, (2, 6)
+    for port in range(m.NUM_PORTS):
+        case.ctrl(port, upstream=egress if port != egress else 0)
+        case.write(m.part_address(port, 0x004), 0x02)
+
+    # egress 4: VC0 posted credit for one 128-byte write, infinite non-posted headers and two
+    # non-posted data credits; every other counter infinite
+    case.advertise_all(p="inf", np="inf", cplc="inf", skip=[(egress, 0, cls) for cls in range(3)])
+    case.advertise(egress, 0, 0, 8, 8)
+    case.advertise(egress, 0, 1, 0, 2, 1)
+    case.advertise(egress, 0, 2, 0, 0, 1)
+    case.late.append((1500, egress, 0, 0, 0, 24))
+    case.late.append((1500, egress, 0, 1, 0, 1))
+
+    # two ports with two 128-byte writes each: one is granted, the other three wait and one of
+    # them holds the posted counter of egress 4
+    for port in others:
+        for number in range(2):
+            case.add(port, mwr(0x20000000 + (port << 20) + 0x80 * number, 32, tag=number))
+
+    # port 0: one-beat writes on VC1 from the start, and after the first hundred a FetchAdd that
+    # takes one non-posted data credit and a CAS of two that cannot be granted
+    for number in range(1700):
+        if number == 100:
+            case.add(source, atomic(0x40000000, 1, tag=0))
+            case.add(source, atomic(0x40000020, 8, tag=1, kind=0b01110))
+        case.add(source, mwr(0x100000000 + 0x40 * number, 1 + number % 4, tag=number & 0xFF, wide=True, tc=1))
+    return case.finish()
+
+
 def np_stream():
     case = Case("np_stream", 16)
     case.set("max_cycles", 3000)
@@ -883,7 +923,7 @@ def credit_slow():
 
 
 CASES = (workload, latency, ordering, credits, stall_burst, np_stream, malformed, resets, registers, shift,
-         posted_pass, dw4_collision, credit_sizes, stall_vcs, credit_slow)
+         posted_pass, dw4_collision, credit_sizes, stall_vcs, credit_slow, vc_turns)
 
 
 def main(argv):

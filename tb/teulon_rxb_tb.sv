@@ -369,6 +369,7 @@ module teulon_rxb_tb;
   // case settings
   int warmup;
   int window;
+  int window_port;
   int figure_kind;
   int max_cycles;
   int latency_bound;
@@ -608,6 +609,7 @@ module teulon_rxb_tb;
     if (key == "seed") case_seed = value;
     else if (key == "warmup") warmup = value;
     else if (key == "window") window = value;
+    else if (key == "window_port") window_port = value;
     else if (key == "figure") figure_kind = value;
     else if (key == "max_cycles") max_cycles = value;
     else if (key == "latency_bound") latency_bound = value;
@@ -1834,6 +1836,7 @@ module teulon_rxb_tb;
     case_seed = 0;
     warmup = 0;
     window = 0;
+    window_port = -1;
     figure_kind = 0;
     max_cycles = 20000;
     latency_bound = 0;
@@ -2451,6 +2454,13 @@ module teulon_rxb_tb;
     end
     if (relative() == warmup + window) begin
       window_to_ns = $realtime;
+
+      // one output port alone, since the other ports may have sent everything by now
+      if (window_port >= 0) begin
+        figure_value = (tlps_out[window_port] - window_tlps[window_port]) * 1000 / window;
+        return;
+      end
+
       figure_value = 1 << 30;
       for (int p = 0; p < PORTS; p++) begin
         if (port_end[p] == port_first[p]) continue;
@@ -2743,14 +2753,23 @@ module teulon_rxb_tb;
     if (test_name == "credits") run_case_part("credit_sizes");
     if (test_name == "credits") run_case_part("credit_slow");
     if (test_name == "stall_burst") run_case_part("stall_vcs");
+    if (test_name == "stall_burst") run_case_part("vc_turns");
     if (test_name == "latency") run_case_part("dw4_collision");
   endtask
 
-  // the backlog left by a stall must leave at one TLP a cycle while one-beat TLPs keep arriving
+  // The backlog left by a stall must leave at one TLP a cycle while one-beat TLPs keep arriving.
+  // With window_port the bound holds instead for the TLPs out of that port in the window.
   task automatic check_burst_rate(string name);
     int worst;
     int rate;
     if (burst_min_rate == 0) return;
+    if (window_port >= 0) begin
+      $display("FIGURE %s_window_tlps_per_kcycle %0d", name, figure_value);
+      if (figure_value < burst_min_rate)
+        fail($sformatf("%s: %0d TLPs per 1,000 cycles left out%0d in the window, bound %0d", name, figure_value, window_port,
+                       burst_min_rate));
+      return;
+    end
     worst = 1 << 30;
     for (int p = 0; p < PORTS; p++) begin
       if (port_end[p] == port_first[p]) continue;
@@ -2770,6 +2789,10 @@ module teulon_rxb_tb;
     stall_count = 0;
     burst_from = 0;
     burst_min_rate = 0;
+    warmup = 0;
+    window = 0;
+    window_port = -1;
+    figure_value = 0;
     deadline_count = 0;
     for (int p = 0; p < PORTS; p++) begin
       burst_after[p] = 0;
