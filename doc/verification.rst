@@ -57,8 +57,8 @@ Runs
      - a partner at one NPD credit, CplD below Max_Payload_Size, infinite credits, an egress port without credit until cycle 400; port 1 overflows its queues; then, after a core reset, every egress counter at one header credit returned 16 cycles after its TLP leaves, pairs of each VC and class from one port to each egress port, VC1 completion data infinite and VC0 completion data at two credits against a burst; then, after another core reset, the case `credit_sizes`: egress 7 has infinite header and two VC0 non-posted data credits, egress 6 VC0 posted and egress 5 VC0 completion data one 128-byte TLP (8 credits), each returned 9 cycles after its TLP has left, everything else infinite; ports 1 to 4 send 40 one-DW writes to egress 6 and 40 one-DW completions to egress 5, then ports 1 to 6 send one-DW FetchAdds to egress 7 back to back; port 7 sends 12 128-byte writes to egress 6 and 12 128-byte completions to egress 5; port 0 sends 36 CAS of two data credits to egress 7 (more than its 32 non-posted header credits), then a read to egress 3; then, after a third core reset, the case `credit_slow`: egress 7 has infinite header and two VC0 non-posted data credits, each returned 1,171 cycles after its TLP has left, everything else infinite; ports 1 and 2 send a one-DW FetchAdd to egress 7 at cycles 0 and 300, ports 3 to 6 one each at cycle 600, and port 0 two CAS of two data credits at cycle 600
      - error counters; the ingress must run out of credit; no grant beyond the advertised egress credits; the first TLP of each port out within 14 cycles; in `credit_sizes` the n-th CAS and the n-th 128-byte write and completion leave by cycle 200 + 64 n, the read by cycle 2,568; in `credit_slow` the two CAS leave by cycles 3,000 and 5,500, within one late return of the credit that each waits for
    * - `stall_burst`
-     - 120 short TLPs a port, on VC0 from even ports and VC1 (TC7) from odd ports, every output stalled for cycles 20 to 40; then, after a core reset, the case `stall_vcs`: every credit infinite, TC1 mapped to VC1, and 200 one-beat posted writes a port (4 DW header, 1 to 4 DW of payload) to the next port, alternating TC0 and TC1, every output stalled for cycles 20 to 60
-     - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950; FIGURE `stall_vcs_tlps_per_kcycle`, TLPs out per 1,000 cycles on the least port from the end of the stall to its last TLP, fails below 1,000
+     - 120 short TLPs a port, on VC0 from even ports and VC1 (TC7) from odd ports, every output stalled for cycles 20 to 40; then, after a core reset, the case `stall_vcs`: every credit infinite, TC1 mapped to VC1, and 200 one-beat posted writes a port (4 DW header, 1 to 4 DW of payload) to the next port, alternating TC0 and TC1, every output stalled for cycles 20 to 60; then, after another core reset, the case `vc_turns`: TC1 mapped to VC1, Max_Payload_Size 128 bytes, egress 4 advertises VC0 posted credit for one 128-byte write (8 header and 8 data credits), infinite VC0 non-posted headers and two VC0 non-posted data credits and returns no credit until cycle 1,500, every other counter infinite; port 0 sends one-beat posted writes on VC1 to egress 4 whenever its credit allows, ports 2 and 6 send two 128-byte VC0 writes each to egress 4, of which one is granted and one of the other three holds the posted counter, and after its hundredth write port 0 sends a one-DW FetchAdd, which takes one non-posted data credit, and a CAS of two data credits, which waits
+     - FIGURE `stall_burst_tlps_per_kcycle`, fails below 950; FIGURE `stall_vcs_tlps_per_kcycle`, TLPs out per 1,000 cycles on the least port from the end of the stall to its last TLP, fails below 1,000; FIGURE `vc_turns_window_tlps_per_kcycle`, TLPs out of `out0` per 1,000 cycles over cycles 300 to 1,300 of the part, in which only its VC1 writes to egress 4 can leave, fails below 1,000 (a CAS refused at every meeting takes every other turn from them)
    * - `np_stream`
      - 720 one-beat reads a port with ample non-posted credit, after an output stall
      - FIGURE `np_reads_per_kcycle`
