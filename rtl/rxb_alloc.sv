@@ -70,6 +70,22 @@ module rxb_alloc
     in_first <= ofr_first;
   end
 
+  // pairs of offers to one egress port, for the round robin, compared ahead
+  // of the register from the encoded destinations
+  logic [STREAMS-1:0][STREAMS-1:0] paired;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_paired
+    for (genvar t = 0; t < s; t++) begin : g_lower
+      always_ff @(posedge clk) begin
+        paired[s][t] <= ofr_dest[3 * s +: 3] == ofr_dest[3 * t +: 3];
+      end
+
+      assign paired[t][s] = paired[s][t];
+    end
+
+    assign paired[s][s] = 1'b1;
+  end
+
   // offers of the previous decision, for its deductions
   logic [STREAMS-1:0][NUM_PORTS-1:0]   last_dest;
   logic [STREAMS-1:0][NUM_CLASSES-1:0] last_class;
@@ -285,9 +301,9 @@ module rxb_alloc
       if (t == s) begin : g_self
         assign ahead[t] = 1'b0;
       end else if (t < s) begin : g_lower
-        assign ahead[t] = ((in_dest[s] & in_dest[t]) != '0) & (first_round[t] | !first_round[s]);
+        assign ahead[t] = paired[s][t] & (first_round[t] | !first_round[s]);
       end else begin : g_higher
-        assign ahead[t] = ((in_dest[s] & in_dest[t]) != '0) & first_round[t] & !first_round[s];
+        assign ahead[t] = paired[s][t] & first_round[t] & !first_round[s];
       end
     end
 
