@@ -41,11 +41,17 @@ module rxb_egress_credit
 
   // Hints are registered by the counters and again on their way to the
   // partitions, since every partition takes all of them.
+  // The copy is kept inverted, so that neither its input nor the partition
+  // pins need an inverter, since the library's flops have only an inverted
+  // output.
   logic [CHINT_W-1:0] hint;
+  logic [CHINT_W-1:0] chint_n;
 
   always_ff @(posedge clk) begin
-    chint <= hint;
+    chint_n <= ~hint;
   end
+
+  assign chint = ~chint_n;
 
   // reset register of the counters, so that the top reset wire ends here
   logic counter_rst_n;

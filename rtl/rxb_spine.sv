@@ -67,9 +67,13 @@ module rxb_spine (
   // The partition's reset stage stands above its rst_n pin: from the core
   // reset register in the west column the far partitions are about 1,000 um
   // away, more than the partition's pin budget leaves a wire within a cycle.
+  logic part_rst;
+
   (* keep *) always_ff @(posedge clk) begin
-    part_rst_n <= core_rst_n;
+    part_rst <= !core_rst_n;
   end
+
+  assign part_rst_n = !part_rst;
 
   // ecr ready rises one cycle after the spine leaves reset, and a report
   // made while it is low is dropped
@@ -90,23 +94,48 @@ module rxb_spine (
     ret_inf <= ecr_inf;
   end
 
+  // Registers that drive partition pins hold the inverted value, because the
+  // library's flops have only an inverted output. The pins then need no
+  // inverter, and the register takes its input straight from the inverted
+  // output of the register before it.
+
   // Answer pipeline register. It needs no reset: the allocator clears its
   // answers in reset, and the partition ignores the pins while in reset.
+  logic gnt0_valid_n;
+  logic gnt0_granted_n;
+  logic gnt1_valid_n;
+  logic gnt1_granted_n;
+
   always_ff @(posedge clk) begin
-    gnt0_valid <= ans0_valid;
-    gnt0_granted <= ans0_granted;
-    gnt1_valid <= ans1_valid;
-    gnt1_granted <= ans1_granted;
+    gnt0_valid_n <= !ans0_valid;
+    gnt0_granted_n <= !ans0_granted;
+    gnt1_valid_n <= !ans1_valid;
+    gnt1_granted_n <= !ans1_granted;
   end
+
+  assign gnt0_valid = !gnt0_valid_n;
+  assign gnt0_granted = !gnt0_granted_n;
+  assign gnt1_valid = !gnt1_valid_n;
+  assign gnt1_granted = !gnt1_granted_n;
 
   // Register bus request stage between the west column and the partition. A
   // reset flushes it through the register port and the partition.
+  logic        csr_req_n;
+  logic        csr_we_n;
+  logic [9:0]  csr_addr_n;
+  logic [31:0] csr_wdata_n;
+
   (* keep *) always_ff @(posedge clk) begin
-    csr_req <= bus_req;
-    csr_we <= bus_we;
-    csr_addr <= bus_addr;
-    csr_wdata <= bus_wdata;
+    csr_req_n <= !bus_req;
+    csr_we_n <= !bus_we;
+    csr_addr_n <= ~bus_addr;
+    csr_wdata_n <= ~bus_wdata;
   end
+
+  assign csr_req = !csr_req_n;
+  assign csr_we = !csr_we_n;
+  assign csr_addr = ~csr_addr_n;
+  assign csr_wdata = ~csr_wdata_n;
 
   // Answer chain: this partition's answer, taken only with its acknowledge,
   // joins the answer that comes from the spine stage to the east, and the
