@@ -129,12 +129,29 @@ module rxb_egress_credit
     assign ret_hdr_new = (both ? take_hdr_new : ret_hdr_old) + return_hdr;
     assign ret_data_new = (both ? take_data_new : ret_data_old) + return_data;
 
+    // The reset clears the return's value once for the port, and every
+    // counter then writes it, so the counters' selects carry no reset term.
+    logic [7:0]  ret_hdr_put;
+    logic [11:0] ret_data_put;
+
+    assign ret_hdr_put = counter_rst_n ? ret_hdr_new : 8'd0;
+    assign ret_data_put = counter_rst_n ? ret_data_new : 12'd0;
+
     for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
       localparam int K = COUNTERS * e + j;
 
+      logic from_return;
+
+      assign from_return = hit[j] | !counter_rst_n;
+
       always_ff @(posedge clk) begin
-        hdr_q[j] <= !counter_rst_n ? 8'd0 : hit[j] ? ret_hdr_new : take[j] ? take_hdr_new : hdr_q[j];
-        data_q[j] <= !counter_rst_n ? 12'd0 : hit[j] ? ret_data_new : take[j] ? take_data_new : data_q[j];
+        if (from_return) begin
+          hdr_q[j] <= ret_hdr_put;
+          data_q[j] <= ret_data_put;
+        end else if (take[j]) begin
+          hdr_q[j] <= take_hdr_new;
+          data_q[j] <= take_data_new;
+        end
         hdr_inf_q[j] <= counter_rst_n & (hdr_inf_q[j] | (hit[j] & hdr_marks_inf));
         data_inf_q[j] <= counter_rst_n & (data_inf_q[j] | (hit[j] & data_marks_inf));
       end
