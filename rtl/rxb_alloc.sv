@@ -70,14 +70,14 @@ module rxb_alloc
     in_first <= ofr_first;
   end
 
-  // pairs of offers to one egress port, for the round robin, compared ahead
-  // of the register from the encoded destinations
+  // pairs of offers to one egress port, for the round robin, registered
+  // beside the decoded destinations
   logic [STREAMS-1:0][STREAMS-1:0] paired;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_paired
     for (genvar t = 0; t < s; t++) begin : g_lower
       always_ff @(posedge clk) begin
-        paired[s][t] <= ofr_dest[3 * s +: 3] == ofr_dest[3 * t +: 3];
+        paired[s][t] <= (dest_decoded[s] & dest_decoded[t]) != '0;
       end
 
       assign paired[t][s] = paired[s][t];
