@@ -1024,12 +1024,6 @@ module rxb_queues
     credits_trim <= new_trim;
   end
 
-  always_ff @(posedge clk) begin
-    if (credits_write) begin
-      entry_credits[credits_idx] <= credits_value;
-    end
-  end
-
   // waiting and room flags for the fast path, one cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1361,16 +1355,6 @@ module rxb_queues
     end
   end
 
-  // one write port: the late write of a start and an end in the same cycle are of the same tlp,
-  // and the end's trim wins
-  always_ff @(posedge clk) begin
-    if (rewind) begin
-      entry_trim[cur_idx] <= old_trim;
-    end else if (credits_write) begin
-      entry_trim[credits_idx] <= credits_trim;
-    end
-  end
-
   // the precomputed give-back against the lanes of the cycle
   logic [1:0] lanes_old_seen;
   logic [1:0] lanes_new_seen;
@@ -1497,7 +1481,6 @@ module rxb_queues
   // which keeps the 256-way decode of its entry off the admission path; the flag is looked up
   // only after the tlp has left the window.
   logic       err_new_write;
-  logic [7:0] err_new_idx;
   logic       err_new_value;
 
   always_ff @(posedge clk) begin
@@ -1506,18 +1489,38 @@ module rxb_queues
     end else begin
       err_new_write <= end_new_valid && accept;
     end
-    err_new_idx <= new_idx;
     err_new_value <= end_new_err;
   end
 
-  always_ff @(posedge clk) begin
-    if (end_old_valid && cur_accepted) begin
-      entry_err[cur_idx] <= end_old_err;
-    end
-    if (err_new_write) begin
-      entry_err[err_new_idx] <= err_new_value;
+  // entry records through one decoder. the end of the tlp in progress writes its trim and error
+  // flag at its own entry, the late write of a tlp accepted in the last cycle its credits, trim
+  // and, when it ended with its header, its flag. an end and a late write in one cycle are of the
+  // same tlp, and the end's trim wins.
+  logic [7:0]   record_idx;
+  logic [255:0] record_at;
+
+  always_comb begin
+    record_idx = rewind ? cur_idx : credits_idx;
+    for (int i = 0; i < HDR_ENTRIES; i++) begin
+      record_at[i] = record_idx == 8'(i);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HDR_ENTRIES; i++) begin
+      if (record_at[i] && credits_write) begin
+        entry_credits[i] <= credits_value;
+      end
+      if (record_at[i] && (rewind || credits_write)) begin
+        entry_trim[i] <= rewind ? old_trim : credits_trim;
+      end
+      if (record_at[i] && (rewind || err_new_write)) begin
+        entry_err[i] <= rewind ? end_old_err : err_new_value;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(rewind && err_new_write));
 
   always_ff @(posedge clk) begin
     errq_flag <= entry_err[errq_idx];
