@@ -438,47 +438,76 @@ module rxb_queues
 
     logic push_pc;
     logic push_np;
-    logic push_p;
 
     assign push_pc = to_wait && (hdr_vc == 1'(v)) && !is_np;
     assign push_np = to_wait && (hdr_vc == 1'(v)) && is_np;
-    assign push_p = to_wait && (hdr_vc == 1'(v)) && (hdr_class == CLASS_P);
 
-    // a waiting completion holds the count of posted requests that had started to wait before
-    // it, and turns clear once they have all been read, so it never passes one of them. posted
-    // requests pass a completion that the reserve holds back. completions turn clear in arrival
-    // order, so as for the nps below one pointer and one stamp compare suffice.
-    logic [7:0]       p_pushes;
-    logic [7:0]       p_pops;
-    logic [7:0]       cpl_stamp [CPL_DEPTH];
-    logic [PTR_W-1:0] cpl_ptr;
-    logic [7:0]       cpl_passed;
-    logic             cpl_advance;
-    logic             cpl_tail_live;
+    // a waiting completion turns clear once every posted request that started to wait before it
+    // has been read, so it never passes one of them. posted requests pass a completion that the
+    // reserve holds back. completions that follow a waiting posted request with no other one
+    // between form a group, and that posted request is marked. a mark read out counts one group
+    // clear, and the pointer over the completions in arrival order takes one count as it passes
+    // the first completion of a group.
+    localparam int P_DEPTH = Q_HDR_SIZE[3*v];
+    localparam int GROUP_W = $clog2(CPL_DEPTH + 1);
 
-    assign cpl_passed = p_pops - cpl_stamp[cpl_ptr[$clog2(CPL_DEPTH)-1:0]];
-    assign cpl_advance = (cpl_ptr != tail[3*v+2]) && (cpl_passed < 8'd128);
+    logic [P_DEPTH-1:0]   p_marked;
+    logic [CPL_DEPTH-1:0] cpl_first;
+    logic                 p_last;
+    logic [GROUP_W-1:0]   groups_clear;
+    logic [PTR_W-1:0]     cpl_ptr;
+    logic                 cpl_advance;
+    logic                 cpl_tail_live;
+    logic                 group_start;
+    logic                 group_now;
+    logic [PTR_W-1:0]     p_newest;
+    logic                 mark_read;
+    logic                 group_passed;
+
+    assign group_start = waiting[3*v] && p_last;
+    assign group_now = to_wait && (hdr_vc == 1'(v)) && (hdr_class == CLASS_CPL) && group_start;
+    assign p_newest = tail[3*v] - PTR_W'(1);
+
+    // a mark set in the cycle of its read counts at once
+    assign mark_read = pop_pc[v] && !cpl_go[v]
+                     && (p_marked[next_sel[3*v][$clog2(P_DEPTH)-1:0]]
+                         || group_now && (next_sel[3*v][$clog2(P_DEPTH)-1:0] == p_newest[$clog2(P_DEPTH)-1:0]));
+    assign cpl_advance = (cpl_ptr != tail[3*v+2])
+                       && (!cpl_first[cpl_ptr[$clog2(CPL_DEPTH)-1:0]] || (groups_clear != '0));
+    assign group_passed = cpl_advance && cpl_first[cpl_ptr[$clog2(CPL_DEPTH)-1:0]];
     assign cpl_tail_live = (tail[3*v+2] ^ cpl_ptr) == PTR_W'(CPL_DEPTH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        p_pushes <= '0;
-        p_pops <= '0;
+        p_last <= 1'b0;
+        groups_clear <= '0;
         cpl_ptr <= '0;
       end else begin
-        p_pushes <= p_pushes + 8'(push_p);
-        if (pop_pc[v] && !cpl_go[v]) begin
-          p_pops <= p_pops + 8'd1;
+        if (push_pc) begin
+          p_last <= hdr_class == CLASS_P;
         end
+        groups_clear <= groups_clear + GROUP_W'(mark_read) - GROUP_W'(group_passed);
         if (cpl_advance || fast[v] && (hdr_class == CLASS_CPL)) begin
           cpl_ptr <= ptr_after(3'(3*v+2), cpl_ptr);
         end
       end
     end
 
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(mark_read && !group_passed && (groups_clear == GROUP_W'(CPL_DEPTH))));
+
+    // a posted entry loses its mark when it is taken again
+    always_ff @(posedge clk) begin
+      if (accept && new_onehot[3*v]) begin
+        p_marked[tail[3*v][$clog2(P_DEPTH)-1:0]] <= 1'b0;
+      end else if (group_now) begin
+        p_marked[p_newest[$clog2(P_DEPTH)-1:0]] <= 1'b1;
+      end
+    end
+
+    // the tail entry takes the group flag in every cycle, as the np stamps below
     always_ff @(posedge clk) begin
       if (!cpl_tail_live) begin
-        cpl_stamp[tail[3*v+2][$clog2(CPL_DEPTH)-1:0]] <= p_pushes;
+        cpl_first[tail[3*v+2][$clog2(CPL_DEPTH)-1:0]] <= group_start;
       end
     end
 
@@ -491,17 +520,20 @@ module rxb_queues
     // before it, and turns clear once as many have been read. it has then passed no posted
     // request, though it may pass a completion that younger posted requests have passed. nps
     // turn clear in arrival order, so one pointer marks the first that is not clear and only its
-    // stamp is compared. at most the two queues' 128 entries are older than it, so eight bits
-    // tell ahead from behind.
-    logic [7:0]       pc_pushes;
-    logic [7:0]       pc_pops;
-    logic [7:0]       np_stamp [NP_DEPTH];
-    logic [PTR_W-1:0] clear_ptr;
-    logic [7:0]       passed;
-    logic             advance;
+    // stamp is compared. the count read less the stamp lies between minus the two queues' sizes
+    // and one less than the np queue's, which sets the width.
+    localparam int PC_DEPTH = P_DEPTH + CPL_DEPTH;
+    localparam int STAMP_W = $clog2(PC_DEPTH + NP_DEPTH);
+
+    logic [STAMP_W-1:0] pc_pushes;
+    logic [STAMP_W-1:0] pc_pops;
+    logic [STAMP_W-1:0] np_stamp [NP_DEPTH];
+    logic [PTR_W-1:0]   clear_ptr;
+    logic [STAMP_W-1:0] passed;
+    logic               advance;
 
     assign passed = pc_pops - np_stamp[clear_ptr[$clog2(NP_DEPTH)-1:0]];
-    assign advance = (clear_ptr != tail[3*v+1]) && (passed < 8'd128);
+    assign advance = (clear_ptr != tail[3*v+1]) && (passed < STAMP_W'((1 << STAMP_W) - PC_DEPTH));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -509,9 +541,9 @@ module rxb_queues
         pc_pops <= '0;
         clear_ptr <= '0;
       end else begin
-        pc_pushes <= pc_pushes + 8'(push_pc);
+        pc_pushes <= pc_pushes + STAMP_W'(push_pc);
         if (pop_pc[v]) begin
-          pc_pops <= pc_pops + 8'd1;
+          pc_pops <= pc_pops + STAMP_W'(1);
         end
         if (advance || fast[v] && is_np) begin
           clear_ptr <= ptr_after(3'(3*v+1), clear_ptr);
