@@ -249,28 +249,32 @@ module rxb_pld_store
   // each queue counts its slots once its own writes have reached their srams, so a later tlp of
   // another queue that writes the same sram never holds back an earlier one. record a of a queue
   // waits while record b collects the cycles after it. a wait is the place of the queue's last
-  // write in an sram's write queue, less one at every drain. a record also carries the queue's
-  // tlp still open at its last cycle, so the egress sees a tlp's end no earlier than the slots
-  // written before it.
+  // write in the write queues, less one at every drain. every write queue that holds an entry
+  // drains in the same cycle, so one wait, the furthest place over the four srams, stands for
+  // all of them. a record also carries the queue's tlp still open at its last cycle, so the
+  // egress sees a tlp's end no earlier than the slots written before it.
+  logic                  write_phase;
   logic [NUM_QUEUES-1:0] lane_queue [3];
   logic [NUM_QUEUES-1:0] rec_new;
   logic [NUM_QUEUES-1:0] rec_open;
-  logic [COUNT_W-1:0]    rec_wait [NUM_QUEUES][4];
+  logic [COUNT_W-1:0]    rec_wait [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] a_valid;
   logic [NUM_QUEUES-1:0] a_done;
   logic [8:0]            a_count [NUM_QUEUES];
-  logic [COUNT_W-1:0]    a_wait [NUM_QUEUES][4];
+  logic [COUNT_W-1:0]    a_wait [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] a_open;
   logic [7:0]            a_open_idx [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] b_valid;
   logic [8:0]            b_count [NUM_QUEUES];
-  logic [COUNT_W-1:0]    b_wait [NUM_QUEUES][4];
+  logic [COUNT_W-1:0]    b_wait [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] b_open;
   logic [7:0]            b_open_idx [NUM_QUEUES];
 
-  function automatic logic [COUNT_W-1:0] drained(logic [COUNT_W-1:0] place, logic drain_now);
-    return place - COUNT_W'(drain_now && (place != '0));
+  function automatic logic [COUNT_W-1:0] drained(logic [COUNT_W-1:0] place);
+    return place - COUNT_W'(write_phase && (place != '0));
   endfunction
+
+  assign write_phase = !rd_phase;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -280,18 +284,23 @@ module rxb_pld_store
     end
   end
 
-  // places of this cycle's writes, the second lane of an sram behind the first
+  // furthest place of this cycle's writes, the second lane of an sram behind the first
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [2:0] own;
+      logic [COUNT_W-1:0] place;
       own = {lane_queue[2][q], lane_queue[1][q], lane_queue[0][q]};
+      rec_wait[q] = '0;
       for (int k = 0; k < 4; k++) begin
         if ((second[k] & own) != '0) begin
-          rec_wait[q][k] = settled[k] + COUNT_W'(2);
+          place = settled[k] + COUNT_W'(2);
         end else if ((first[k] & own) != '0) begin
-          rec_wait[q][k] = settled[k] + COUNT_W'(1);
+          place = settled[k] + COUNT_W'(1);
         end else begin
-          rec_wait[q][k] = '0;
+          place = '0;
+        end
+        if (place > rec_wait[q]) begin
+          rec_wait[q] = place;
         end
       end
       rec_new[q] = (own != '0) || (l_commit[q] != '0) || l_open_change;
@@ -301,10 +310,7 @@ module rxb_pld_store
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      a_done[q] = a_valid[q];
-      for (int k = 0; k < 4; k++) begin
-        a_done[q] = a_done[q] && (a_wait[q][k] == '0);
-      end
+      a_done[q] = a_valid[q] && (a_wait[q] == '0);
     end
   end
 
@@ -331,17 +337,16 @@ module rxb_pld_store
     end
   end
 
-  // a queue's later write in an sram lies behind its earlier ones, so a merged wait is the newer
+  // a merged wait is the further of the two, since this cycle's writes can fall in other
+  // srams than the earlier ones
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (!a_valid[q] || a_done[q]) begin
-          a_wait[q][k] <= b_valid[q] ? drained(b_wait[q][k], drain[k]) : rec_wait[q][k];
-          b_wait[q][k] <= rec_wait[q][k];
-        end else begin
-          a_wait[q][k] <= drained(a_wait[q][k], drain[k]);
-          b_wait[q][k] <= (rec_wait[q][k] != '0) ? rec_wait[q][k] : drained(b_wait[q][k], drain[k]);
-        end
+      if (!a_valid[q] || a_done[q]) begin
+        a_wait[q] <= b_valid[q] ? drained(b_wait[q]) : rec_wait[q];
+        b_wait[q] <= rec_wait[q];
+      end else begin
+        a_wait[q] <= drained(a_wait[q]);
+        b_wait[q] <= (rec_wait[q] > drained(b_wait[q])) ? rec_wait[q] : drained(b_wait[q]);
       end
     end
   end
@@ -360,12 +365,21 @@ module rxb_pld_store
     end
   end
 
-  // commit counters
+  // commit counters. an open tlp's entry lies in its own queue, so only its place in the queue
+  // is kept and the queue's base is put back at the output.
+  logic [7:0] open_place [NUM_QUEUES];
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (a_done[q]) begin
-        open_idx[8*q +: 8] <= a_open_idx[q];
+        open_place[q] <= a_open_idx[q] & 8'(Q_HDR_SIZE[q] - 1);
       end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      open_idx[8*q +: 8] = 8'(Q_HDR_BASE[q]) | open_place[q];
     end
   end
 
