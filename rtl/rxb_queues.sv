@@ -184,7 +184,8 @@ module rxb_queues
   logic [10:0]      alloc_base [NUM_QUEUES];
   logic [10:0]      admit_cnt [NUM_QUEUES];
   logic [1:0]       admit_owed [NUM_QUEUES];
-  logic [1:0]       give_next [NUM_QUEUES];
+  logic             give_next;
+  logic [10:0]      base_next;
   logic [6:0]       alloc_step;
   logic [6:0]       new_kept_slots;
   logic [1:0]       new_trim;
@@ -1019,7 +1020,9 @@ module rxb_queues
         if (alloc) begin
           tail[q] <= ptr_after(3'(q), tail[q]);
         end
-        alloc_base[q] <= alloc_base[q] - 11'(give_next[q]) + (alloc ? 11'(alloc_step) : 11'd0);
+        if (alloc || give_next && (cur_queue == 3'(q))) begin
+          alloc_base[q] <= base_next;
+        end
         hdr_free[q] <= hdr_free[q] + (returned ? 7'(ret_hdr) : 7'd0) - 7'(alloc);
         data_free[q] <= data_free[q] + (returned ? 8'(ret_data) : 8'd0) - (alloc ? 8'(new_credits) : 8'd0);
         if (popped[q] || (alloc && fast_go)) begin
@@ -1126,10 +1129,9 @@ module rxb_queues
         dep_set[rel_hdr_idx[8*i +: 8]] = 1'b1;
       end
     end
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (drop[v]) begin
-        dep_set[cand_idx[v]] = 1'b1;
-      end
+    // one drop a cycle at most, so the drops share a decoder
+    if (drop != '0) begin
+      dep_set[drop[0] ? cand_idx[0] : cand_idx[1]] = 1'b1;
     end
 
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -1344,10 +1346,23 @@ module rxb_queues
     // a tlp that starts now and ends in the next beat has its trim taken with its own slots,
     // which keeps the admission decision out of the rest of the give-back
     alloc_step = (start_next && next_end_old) ? new_kept_slots - 7'(trim_next) : new_kept_slots;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      give_next[q] = (!start_next && next_end_old && cur_accepted && !end_old_valid && (cur_queue == 3'(q))) ? trim_next : 2'd0;
+    give_next = !start_next && next_end_old && cur_accepted && !end_old_valid;
+
+    // a header never comes while the tlp in progress has yet to end, so one adder serves the
+    // allocation and the give-back
+    base_next = '0;
+    if (hdr_valid) begin
+      base_next = new_cnt + 11'(alloc_step);
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (cur_queue == 3'(q)) begin
+          base_next = alloc_base[q] - 11'(trim_next);
+        end
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(hdr_valid && give_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
