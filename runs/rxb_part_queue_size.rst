@@ -4,9 +4,9 @@ Partition: queue unit and payload store size after the repairs
 The repairs for admission by class, the short-TLP give-back and the commit
 records of each queue took the queue unit from 32,021 to 39,673 cells and the
 payload store from 18,468 to 20,946, and the partition to 146,161 cells
-(25,355 flops) against 137,065 on the RTL of commit d7cb204. Four changes
-take storage and duplicated ports out of the two units with the same
-behaviour at their ports.
+(25,355 flops) against 137,065 on the RTL of commit d7cb204. Seven changes
+in four steps take storage and duplicated ports out of the two units with the
+same behaviour at their ports.
 
 .. list-table::
    :header-rows: 1
@@ -112,4 +112,8 @@ window, whose RTL did not change, and the payload store's 2 ps is of the
 same order as its run-to-run spread. These paths need a look in the next
 placement.
 
-Not checked: placement and routing of this RTL, and hold.
+The top-level testbench (13 runs) passed on the final RTL in a tree that also
+ran the queue unit of commit e0d9b89 beside each partition's and compared its
+outputs every cycle, with no difference in any run. The unit benches of the
+queue unit, the payload store and the ingress pass. Not checked: placement
+and routing of this RTL, and hold.
