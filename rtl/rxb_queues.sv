@@ -184,7 +184,8 @@ module rxb_queues
   logic [10:0]      alloc_base [NUM_QUEUES];
   logic [10:0]      admit_cnt [NUM_QUEUES];
   logic [1:0]       admit_owed [NUM_QUEUES];
-  logic [1:0]       give_next [NUM_QUEUES];
+  logic             give_next;
+  logic [10:0]      base_next;
   logic [6:0]       alloc_step;
   logic [6:0]       new_kept_slots;
   logic [1:0]       new_trim;
@@ -438,47 +439,76 @@ module rxb_queues
 
     logic push_pc;
     logic push_np;
-    logic push_p;
 
     assign push_pc = to_wait && (hdr_vc == 1'(v)) && !is_np;
     assign push_np = to_wait && (hdr_vc == 1'(v)) && is_np;
-    assign push_p = to_wait && (hdr_vc == 1'(v)) && (hdr_class == CLASS_P);
 
-    // a waiting completion holds the count of posted requests that had started to wait before
-    // it, and turns clear once they have all been read, so it never passes one of them. posted
-    // requests pass a completion that the reserve holds back. completions turn clear in arrival
-    // order, so as for the nps below one pointer and one stamp compare suffice.
-    logic [7:0]       p_pushes;
-    logic [7:0]       p_pops;
-    logic [7:0]       cpl_stamp [CPL_DEPTH];
-    logic [PTR_W-1:0] cpl_ptr;
-    logic [7:0]       cpl_passed;
-    logic             cpl_advance;
-    logic             cpl_tail_live;
+    // a waiting completion turns clear once every posted request that started to wait before it
+    // has been read, so it never passes one of them. posted requests pass a completion that the
+    // reserve holds back. completions that follow a waiting posted request with no other one
+    // between form a group, and that posted request is marked. a mark read out counts one group
+    // clear, and the pointer over the completions in arrival order takes one count as it passes
+    // the first completion of a group.
+    localparam int P_DEPTH = Q_HDR_SIZE[3*v];
+    localparam int GROUP_W = $clog2(CPL_DEPTH + 1);
 
-    assign cpl_passed = p_pops - cpl_stamp[cpl_ptr[$clog2(CPL_DEPTH)-1:0]];
-    assign cpl_advance = (cpl_ptr != tail[3*v+2]) && (cpl_passed < 8'd128);
+    logic [P_DEPTH-1:0]   p_marked;
+    logic [CPL_DEPTH-1:0] cpl_first;
+    logic                 p_last;
+    logic [GROUP_W-1:0]   groups_clear;
+    logic [PTR_W-1:0]     cpl_ptr;
+    logic                 cpl_advance;
+    logic                 cpl_tail_live;
+    logic                 group_start;
+    logic                 group_now;
+    logic [PTR_W-1:0]     p_newest;
+    logic                 mark_read;
+    logic                 group_passed;
+
+    assign group_start = waiting[3*v] && p_last;
+    assign group_now = to_wait && (hdr_vc == 1'(v)) && (hdr_class == CLASS_CPL) && group_start;
+    assign p_newest = tail[3*v] - PTR_W'(1);
+
+    // a mark set in the cycle of its read counts at once
+    assign mark_read = pop_pc[v] && !cpl_go[v]
+                     && (p_marked[next_sel[3*v][$clog2(P_DEPTH)-1:0]]
+                         || group_now && (next_sel[3*v][$clog2(P_DEPTH)-1:0] == p_newest[$clog2(P_DEPTH)-1:0]));
+    assign cpl_advance = (cpl_ptr != tail[3*v+2])
+                       && (!cpl_first[cpl_ptr[$clog2(CPL_DEPTH)-1:0]] || (groups_clear != '0));
+    assign group_passed = cpl_advance && cpl_first[cpl_ptr[$clog2(CPL_DEPTH)-1:0]];
     assign cpl_tail_live = (tail[3*v+2] ^ cpl_ptr) == PTR_W'(CPL_DEPTH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        p_pushes <= '0;
-        p_pops <= '0;
+        p_last <= 1'b0;
+        groups_clear <= '0;
         cpl_ptr <= '0;
       end else begin
-        p_pushes <= p_pushes + 8'(push_p);
-        if (pop_pc[v] && !cpl_go[v]) begin
-          p_pops <= p_pops + 8'd1;
+        if (push_pc) begin
+          p_last <= hdr_class == CLASS_P;
         end
+        groups_clear <= groups_clear + GROUP_W'(mark_read) - GROUP_W'(group_passed);
         if (cpl_advance || fast[v] && (hdr_class == CLASS_CPL)) begin
           cpl_ptr <= ptr_after(3'(3*v+2), cpl_ptr);
         end
       end
     end
 
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(mark_read && !group_passed && (groups_clear == GROUP_W'(CPL_DEPTH))));
+
+    // a posted entry loses its mark when it is taken again
+    always_ff @(posedge clk) begin
+      if (accept && new_onehot[3*v]) begin
+        p_marked[tail[3*v][$clog2(P_DEPTH)-1:0]] <= 1'b0;
+      end else if (group_now) begin
+        p_marked[p_newest[$clog2(P_DEPTH)-1:0]] <= 1'b1;
+      end
+    end
+
+    // the tail entry takes the group flag in every cycle, as the np stamps below
     always_ff @(posedge clk) begin
       if (!cpl_tail_live) begin
-        cpl_stamp[tail[3*v+2][$clog2(CPL_DEPTH)-1:0]] <= p_pushes;
+        cpl_first[tail[3*v+2][$clog2(CPL_DEPTH)-1:0]] <= group_start;
       end
     end
 
@@ -491,17 +521,20 @@ module rxb_queues
     // before it, and turns clear once as many have been read. it has then passed no posted
     // request, though it may pass a completion that younger posted requests have passed. nps
     // turn clear in arrival order, so one pointer marks the first that is not clear and only its
-    // stamp is compared. at most the two queues' 128 entries are older than it, so eight bits
-    // tell ahead from behind.
-    logic [7:0]       pc_pushes;
-    logic [7:0]       pc_pops;
-    logic [7:0]       np_stamp [NP_DEPTH];
-    logic [PTR_W-1:0] clear_ptr;
-    logic [7:0]       passed;
-    logic             advance;
+    // stamp is compared. the count read less the stamp lies between minus the two queues' sizes
+    // and one less than the np queue's, which sets the width.
+    localparam int PC_DEPTH = P_DEPTH + CPL_DEPTH;
+    localparam int STAMP_W = $clog2(PC_DEPTH + NP_DEPTH);
+
+    logic [STAMP_W-1:0] pc_pushes;
+    logic [STAMP_W-1:0] pc_pops;
+    logic [STAMP_W-1:0] np_stamp [NP_DEPTH];
+    logic [PTR_W-1:0]   clear_ptr;
+    logic [STAMP_W-1:0] passed;
+    logic               advance;
 
     assign passed = pc_pops - np_stamp[clear_ptr[$clog2(NP_DEPTH)-1:0]];
-    assign advance = (clear_ptr != tail[3*v+1]) && (passed < 8'd128);
+    assign advance = (clear_ptr != tail[3*v+1]) && (passed < STAMP_W'((1 << STAMP_W) - PC_DEPTH));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -509,9 +542,9 @@ module rxb_queues
         pc_pops <= '0;
         clear_ptr <= '0;
       end else begin
-        pc_pushes <= pc_pushes + 8'(push_pc);
+        pc_pushes <= pc_pushes + STAMP_W'(push_pc);
         if (pop_pc[v]) begin
-          pc_pops <= pc_pops + 8'd1;
+          pc_pops <= pc_pops + STAMP_W'(1);
         end
         if (advance || fast[v] && is_np) begin
           clear_ptr <= ptr_after(3'(3*v+1), clear_ptr);
@@ -987,7 +1020,9 @@ module rxb_queues
         if (alloc) begin
           tail[q] <= ptr_after(3'(q), tail[q]);
         end
-        alloc_base[q] <= alloc_base[q] - 11'(give_next[q]) + (alloc ? 11'(alloc_step) : 11'd0);
+        if (alloc || give_next && (cur_queue == 3'(q))) begin
+          alloc_base[q] <= base_next;
+        end
         hdr_free[q] <= hdr_free[q] + (returned ? 7'(ret_hdr) : 7'd0) - 7'(alloc);
         data_free[q] <= data_free[q] + (returned ? 8'(ret_data) : 8'd0) - (alloc ? 8'(new_credits) : 8'd0);
         if (popped[q] || (alloc && fast_go)) begin
@@ -1022,12 +1057,6 @@ module rxb_queues
     credits_idx <= new_idx;
     credits_value <= new_credits;
     credits_trim <= new_trim;
-  end
-
-  always_ff @(posedge clk) begin
-    if (credits_write) begin
-      entry_credits[credits_idx] <= credits_value;
-    end
   end
 
   // waiting and room flags for the fast path, one cycle ahead
@@ -1100,10 +1129,9 @@ module rxb_queues
         dep_set[rel_hdr_idx[8*i +: 8]] = 1'b1;
       end
     end
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (drop[v]) begin
-        dep_set[cand_idx[v]] = 1'b1;
-      end
+    // one drop a cycle at most, so the drops share a decoder
+    if (drop != '0) begin
+      dep_set[drop[0] ? cand_idx[0] : cand_idx[1]] = 1'b1;
     end
 
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -1318,10 +1346,23 @@ module rxb_queues
     // a tlp that starts now and ends in the next beat has its trim taken with its own slots,
     // which keeps the admission decision out of the rest of the give-back
     alloc_step = (start_next && next_end_old) ? new_kept_slots - 7'(trim_next) : new_kept_slots;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      give_next[q] = (!start_next && next_end_old && cur_accepted && !end_old_valid && (cur_queue == 3'(q))) ? trim_next : 2'd0;
+    give_next = !start_next && next_end_old && cur_accepted && !end_old_valid;
+
+    // a header never comes while the tlp in progress has yet to end, so one adder serves the
+    // allocation and the give-back
+    base_next = '0;
+    if (hdr_valid) begin
+      base_next = new_cnt + 11'(alloc_step);
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (cur_queue == 3'(q)) begin
+          base_next = alloc_base[q] - 11'(trim_next);
+        end
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(hdr_valid && give_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1358,16 +1399,6 @@ module rxb_queues
       cur_admitted <= fast_go;
     end else begin
       cur_admitted <= cur_in_window;
-    end
-  end
-
-  // one write port: the late write of a start and an end in the same cycle are of the same tlp,
-  // and the end's trim wins
-  always_ff @(posedge clk) begin
-    if (rewind) begin
-      entry_trim[cur_idx] <= old_trim;
-    end else if (credits_write) begin
-      entry_trim[credits_idx] <= credits_trim;
     end
   end
 
@@ -1497,7 +1528,6 @@ module rxb_queues
   // which keeps the 256-way decode of its entry off the admission path; the flag is looked up
   // only after the tlp has left the window.
   logic       err_new_write;
-  logic [7:0] err_new_idx;
   logic       err_new_value;
 
   always_ff @(posedge clk) begin
@@ -1506,18 +1536,38 @@ module rxb_queues
     end else begin
       err_new_write <= end_new_valid && accept;
     end
-    err_new_idx <= new_idx;
     err_new_value <= end_new_err;
   end
 
-  always_ff @(posedge clk) begin
-    if (end_old_valid && cur_accepted) begin
-      entry_err[cur_idx] <= end_old_err;
-    end
-    if (err_new_write) begin
-      entry_err[err_new_idx] <= err_new_value;
+  // entry records through one decoder. the end of the tlp in progress writes its trim and error
+  // flag at its own entry, the late write of a tlp accepted in the last cycle its credits, trim
+  // and, when it ended with its header, its flag. an end and a late write in one cycle are of the
+  // same tlp, and the end's trim wins.
+  logic [7:0]   record_idx;
+  logic [255:0] record_at;
+
+  always_comb begin
+    record_idx = rewind ? cur_idx : credits_idx;
+    for (int i = 0; i < HDR_ENTRIES; i++) begin
+      record_at[i] = record_idx == 8'(i);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HDR_ENTRIES; i++) begin
+      if (record_at[i] && credits_write) begin
+        entry_credits[i] <= credits_value;
+      end
+      if (record_at[i] && (rewind || credits_write)) begin
+        entry_trim[i] <= rewind ? old_trim : credits_trim;
+      end
+      if (record_at[i] && (rewind || err_new_write)) begin
+        entry_err[i] <= rewind ? end_old_err : err_new_value;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_seen) !(rewind && err_new_write));
 
   always_ff @(posedge clk) begin
     errq_flag <= entry_err[errq_idx];
