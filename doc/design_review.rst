@@ -150,6 +150,9 @@ repaired at RTL with a testbench case that fails before the repair.
    * - With both VCs of a port holding one-beat writes to one egress port after an output stall, the allocator rejected one of the two offers in every cycle in which both were made. Each reject cancelled the later offers of its VC, which still held departure-queue room, so the backlog left at about three TLPs in four cycles.
      - The partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns. A VC stopped by a reject or a withdrawal leaves the last departure-queue place to the other, and two busy VCs take that place in turn.
      - run `stall_burst` (second part, `stall_vcs`); window unit testbench; Murphi window model with withdrawals
+   * - A 32-byte CAS offered at one credit to an egress port whose one hold belonged to another port's posted write could neither be granted nor claim the hold. It was refused after every offer and took every other turn at the withdrawal, so the other VC's one-beat writes to that port left at 750 a 1,000 cycles.
+     - The two-credit NP hint is set at one credit only while a refusal could claim the hold, so such a request is not offered until its counter has two credits.
+     - run `stall_burst` (third part, `vc_turns`); allocator and window unit testbenches
    * - A TLP ending in DW0 to DW3 left its first beat 15 to 16 cycles after its start when the TLP starting on DW4 of that beat had a payload slot in the same SRAM, because a beat's slots were counted only once every write of the beat had landed.
      - Each queue counts its slots once its own writes have landed, and passes on its own TLP whose end is still to come.
      - run `latency` (second part, `dw4_collision`); payload store unit testbench

@@ -367,7 +367,11 @@ Assembled beats enter a ring of two output registers, which is written at its
 tail and drives the `out_` pins from its head. A register is written only
 while it is free, so `out<p>_ready`, which arrives 550 ps into the cycle, moves
 only the ring's valid and pointer flops and never the enables of the 288 data
-flops. The assembly stops while both registers are full.
+flops. The assembly stops while both registers are full. The pin multiplexers
+take their select from 17 copies of the head pointer, one for each group of 18
+bits and one for `out_valid`, so that no select net needs a buffer tree ahead
+of the pins. Each copy is a flop in a module of its own (`rxb_egress_copy`),
+since synthesis merges equal registers of one module.
 
 Top
 ---

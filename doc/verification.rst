@@ -505,13 +505,19 @@ window) and the route reference that two of them share. They are not part of
 sign-off or CI. The window's bench fails when both VCs offer to one egress
 port in the same cycle, and checks that a backlog to one egress port in both
 VCs is offered at one TLP a cycle, the VCs taking about half each, without a
-reject. `tb/unit/run.sh` builds each with Verilator against the whole
+reject. The allocator's bench compares each credit hint with its own model
+of the counters and holds, including the two-credit NP hint at one credit,
+which is set only while a refusal could claim the egress port's hold. The
+window's bench shows that a two-credit request is not offered at one credit
+while it cannot claim, and is offered once it can. The egress bench checks
+the copies of the output ring's head pointer against the pointer in every
+cycle (a broken copy gave 1,927 errors). `tb/unit/run.sh` builds each with Verilator against the whole
 RTL and the cell and SRAM models and runs it; a bench passes with a line that
 starts with PASS and none that starts with FAIL.
 
-The queue bench holds reset for eight edges, since the unit's assertions wait
-for six before they are armed (with five, as before, none of them ran in that
-bench). It generates the ingress side a cycle ahead and gives it to the unit a
+The queue, egress, payload store and window benches hold reset for eight
+edges, since the units' assertions wait for six before they are armed (with
+four or five, as before, none of them ran in those benches). It generates the ingress side a cycle ahead and gives it to the unit a
 cycle later, so the lane counts and end of the next beat come from the
 generated beat, as the ingress gives them. A phase of short TLPs that end
 late, first with the window shut and then with its free count dropping to

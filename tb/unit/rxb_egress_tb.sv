@@ -565,7 +565,7 @@ module rxb_egress_tb;
       entry_final[e] = 1'b0;
       entry_err[e] = 1'b0;
     end
-    repeat (4) @(posedge clk);
+    repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     running = 1'b1;
 

@@ -316,7 +316,7 @@ module rxb_pld_store_tb;
     add_worst_case();
     add_random(8 * 40, RANDOM_TLPS);
 
-    repeat (4) @(posedge clk);
+    repeat (8) @(posedge clk);
     rst_n = 1'b1;
 
     // the worst case needs beat 0 in a write cycle, so its lanes are sent in a read cycle

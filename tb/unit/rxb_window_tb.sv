@@ -584,7 +584,7 @@ module rxb_window_tb;
     gnt_granted = '0;
     dq_free = 6'(DQ_SIZE);
     set_credits(64, 512, 64);
-    repeat (4) @(posedge clk);
+    repeat (8) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
 
