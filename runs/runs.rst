@@ -610,6 +610,46 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 34,422 cells at synthesis
      - "Top: placement of the current netlist and the fence's buffers"
+   * - head pointer copies kept as modules of their own (commit e2ab7e5, six threads)
+     - rxb_part
+     - global placement
+     - -61.0
+     - -2.0
+     - not read
+     - not run
+     - not run
+     - 146,370 cells, 50% utilization
+     - "Both levels: size after the repairs and placement of the result"
+   * - size cuts of both levels (RTL of commit dcb14cf, six threads)
+     - rxb_part
+     - global placement
+     - -48.6
+     - -1.5
+     - not read
+     - not run
+     - not run
+     - 138,666 cells, 48% utilization
+     - "Both levels: size after the repairs and placement of the result"
+   * - top of commit dcb14cf, placed views of that partition, seven threads
+     - teulon_rxb
+     - global placement
+     - -150.4
+     - -74.5
+     - not read
+     - not run
+     - not run
+     - 31,991 cells at synthesis
+     - "Both levels: size after the repairs and placement of the result"
+   * - the same at four threads
+     - teulon_rxb
+     - global placement
+     - -127.5
+     - -64.3
+     - not read
+     - not run
+     - not run
+     - 31,991 cells at synthesis
+     - "Both levels: size after the repairs and placement of the result"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".
