@@ -21,10 +21,18 @@ one of two offers to the same egress port before its pins (commit c23acc6);
 the short-TLP give-back is worked out a beat ahead in the ingress (commit
 aac006f); and the egress drives the `out_` pins from a ring of two output
 registers, so that `out_ready` no longer reaches 288 flop enables (commit
-e52704b).
+e52704b). On the RTL of commit dcb14cf, which the figures of this page are
+of unless a row names another, a non-posted request of two data credits is
+offered at one credit only while its refusal could claim its egress port's
+hold (commit ce3e0fa), so that it no longer takes the other VC's turns at
+the withdrawal; the ring's pin multiplexers take their select from 17 kept
+copies of its head pointer (commit e2ab7e5); and both levels were made
+smaller with the same behaviour at every unit's ports (partition 146,161 to
+138,666 cells, top 34,648 to 31,991; runs/repairs_size_place.rst).
 
-The partition is laid out on the current RTL (commit e52704b, flow of commit
-23f3d61, runs/rxb_part_layout.rst) on its 119 x 496 um outline: 145,407
+The last layout of the partition is of the RTL of commit e52704b (flow of
+commit 23f3d61, runs/rxb_part_layout.rst), before the hint mend, the kept
+copies and the size cuts on its 119 x 496 um outline: 145,407
 synthesized cells, placed at -81.6 ps (TNS -8.3 ns) at SS, -65.2 ps on 13
 endpoints after global route (the grants into the VC1 window's NP count),
 and detailed routing with no violation, then fill, extraction, GDS and
@@ -33,15 +41,17 @@ grid, LVS, placement, crossings, macros, power and IR (0.50% VDD, 0.55%
 VSS), misses its size bar, and had not reached timing, DRC and the
 gate-level runs when it was stopped; the flow's
 own timing of the final database gives setup -59.0 ps on 75 endpoints and
-hold -1.4 ps on one scan link.
+hold -1.4 ps on one scan link. The partition of the current RTL was placed
+only, at -48.6 ps (TNS -1.5 ns).
 
 The top stands on a 1,052 x 552 um die with a 48 um spine. It has not been
-laid out on the current RTL, whose netlist has 34,422 cells against the bar
-of 33,000. Placed on the routed partition's abstract with the fence of
-commit 5cfe43c it reaches -80.5 ps (TNS -101.9 ns), most of it on the die's
-`out<p>_data` outputs behind the partition's placed view, and -54.8 ps on
-its own registers (runs/teulon_rxb_place_trial.rst); no tree, route or
-sign-off followed. The top's last layout is of the netlist of commit bc028e0
+laid out on the current RTL, whose netlist has 31,991 cells against the bar
+of 33,000. Placed on the placed partition's abstract and views it reaches
+-150.4 ps (TNS -74.5 ns) at seven threads and -127.5 ps at four, all but 16
+bits a port on its own registers (the allocator's decision and the credit
+counters' updates), against -81.6 ps for the same netlist on an earlier
+partition view (runs/repairs_size_place.rst); no tree, route or sign-off
+followed. The top's last layout is of the netlist of commit bc028e0
 (runs/teulon_rxb_test_modes.rst): its detailed route ends after eight passes
 with 380 violations at the allocator's input registers, and its sign-off run
 (without DRC, coverage and mutants) misses `func` setup by 402 ps and hold by
@@ -55,16 +65,16 @@ The figures below name the run that made them.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition, RTL and testbench of commit 69e0b2c |
+| throughput, least port, full load | at least 985 beats a 1,000 cycles | 1000 | testbench `workload` at RTL, `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition, RTL and testbench of commit dcb14cf |
 | first beat out, uncontended | at most 14 cycles | 13 in `latency`, and within 14 for the first TLP of every pair in its part `dw4_collision`; at most 14 for 9,600 TLPs on an idle port in a randomized probe (open: up to 16 for a TLP that starts behind one ending in the same beat, below) | testbench `latency`, the same run; the probe on the RTL of commit c256d4c ("Teulon-RXB verification", Runs outside the sign-off bench) |
 | one-beat reads with a backlog | one a cycle | 1000 a 1,000 cycles | testbench `np_stream`, the same run |
-| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6) | testbench `stall_burst` and its second part `stall_vcs`, the same run |
+| one-beat TLPs after an output stall | one a cycle | 1000 a 1,000 cycles with one VC a port (VC0 from even ports, VC1 from odd ones); 1000 with every port alternating TC0 and TC1 over both VCs to one egress port (815 on the RTL before commit c23acc6); 1000 for one VC's writes to an egress port while the other VC's CAS to that port waits for credit that it cannot claim (750 on the RTL before commit ce3e0fa) | testbench `stall_burst` and its parts `stall_vcs` and `vc_turns`, `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition, RTL and testbench of commit dcb14cf |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 14 of 20 (RTL of commit e52704b); top 24 of 30 (open, signoff/pending `teulon_rxb:mutants:all`) and 17 of 20 (RTL of commit e52704b, testbench of commit 58df693; 26 of 30 on the RTL of commit 618eb38) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on the partition and `signoff run --only mutants -j 1` on the top; doc/verification.rst, "Mutants" |
-| coverage | 90% of lines and branches | 99.90% and 99.59% partition (commit 69e0b2c), 99.91% and 99.64% top (commit e89f20d) | `signoff run --only lock,design,bench,coverage` at each level |
-| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 145,407 (25,356 flops) on the current RTL (open); 145,913 on commit 69e0b2c; 146,723 after the three repairs; 137,065 on the RTL of commit d7cb204, from 181,852 at commit dea1f15 | `make rxb_part-final`, RTL of commit e52704b, runs/rxb_part_layout.rst; the older figures from runs/rxb_part_mends_place.rst, runs/rxb_part_repairs_place.rst and runs/rxb_part_size.rst |
-| top cells | 22,000 planned, 33,000 at most | 34,422 (3,912 flops) at synthesis on the current RTL (open); 39,087 with the hold per counter (commit 5425511) and 32,583 before the hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, commits d554877 and 69e0b2c; the older figures from the same rule in scratch copies, runs/teulon_rxb_hold_size.rst |
-| setup at SS, placed, partition | WNS no worse than -50 ps | -81.6 ps, TNS -8.3 ns on the current RTL (open), all on pin budgets (`csr_rdata` -81.6, grants -71.5, `out_data` -72.6), registers to registers -13.8 ps; -106.2 ps on commit 69e0b2c (`out_ready` -106.2); -92.4 ps, TNS -17.2 ns on the RTL of commit d7cb204 | global placement at six threads, RTL of commit e52704b (runs/rxb_part_layout.rst); the older figures from runs/rxb_part_mends_place.rst and runs/rxb_part_rebuild.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -80.5 ps, TNS -101.9 ns on the current netlist at seven threads (open), most of it on the die's `out<p>_data` outputs behind the partition's placed view, the top's registers at -54.8 ps; -59.0 ps (TNS -0.8 ns) in one run at four threads and -179.5 ps at three, so the figure does not repeat; -37.2 ps, TNS -11.1 ns on the netlist of commit bc028e0 | `make teulon_rxb-place`, flow of commit 9bd69c5, on the routed partition's abstract and its placed views, runs/teulon_rxb_place_trial.rst; the last from runs/teulon_rxb_rebuild.rst |
+| coverage | 90% of lines and branches | 99.90% and 99.60% partition, 99.91% and 99.64% top (commit dcb14cf) | `signoff run --only lock,design,bench,coverage` at each level |
+| partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 138,666 (24,122 flops) on the current RTL (open); 146,161 before its size cuts (commit e0d9b89); 137,065 on the RTL of commit d7cb204, before the repairs, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commits dcb14cf and e0d9b89, runs/repairs_size_place.rst; the older figures from runs/rxb_part_size.rst |
+| top cells | 22,000 planned, 33,000 at most | 31,991 (4,049 flops) at synthesis on the current RTL; 34,648 before its size cuts (commit e0d9b89); 32,583 before the credit hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, runs/repairs_size_place.rst; the older figures from runs/teulon_rxb_hold_size.rst |
+| setup at SS, placed, partition | WNS no worse than -50 ps | -48.6 ps, TNS -1.5 ns on the current RTL (`gnt1_granted` into the VC1 window -48.6, `csr_rdata` -48.1); -95.5 ps with the head pointer copies merged by synthesis (commit e0d9b89); -81.6 ps on the RTL of commit e52704b | global placement at six threads, runs/repairs_size_place.rst and runs/rxb_part_layout.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -150.4 ps, TNS -74.5 ns at seven threads and -127.5 ps, TNS -64.3 ns at four on the current netlist (open), the allocator's decision and the credit counters' updates, `out<p>_data` at -8.3 ps; the same netlist -81.6 ps on an earlier partition view, so the figure does not repeat; -37.2 ps, TNS -11.1 ns on the netlist of commit bc028e0 | `make teulon_rxb-place` on the placed partition's abstract and views of commit dcb14cf, runs/repairs_size_place.rst; the last from runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
 | hold, routed top | not negative | -151.3 ps at SS and -130.2 ps at FF in `func`; -343.3 ps at SS in `capture` and `shift`, on the rx inputs (open) | the same |
@@ -141,7 +151,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package
 
 Closed: the specification, interface and review table; the reference model and
 the two protocol models; the full RTL of both levels; the self-checking
-testbench, whose twelve sign-off runs pass at RTL; five repairs at RTL, each
+testbench, whose twelve sign-off runs pass at RTL; six repairs at RTL, each
 with a test that failed before it (posted requests that pass completions and
 reads waiting for egress credit, the second part of `ordering`; short TLPs
 that give back their unwritten payload slots, a phase of `malformed`; a
@@ -150,7 +160,9 @@ requests, the parts `credit_sizes` and `credit_slow` of `credits`, the
 latter with a slow partner that still owes the credit; a TLP's first beat
 within 14 cycles when the TLP behind it shares a payload SRAM, the second
 part of `latency`; both VCs of a port offering to one egress port, the
-second part of `stall_burst`); the short-TLP give-back out of the
+second part of `stall_burst`; a two-credit request that can neither be
+granted nor claim its egress port's hold no longer offered at one credit, the
+third part of `stall_burst`); the top's size under its bar (31,991 cells); the short-TLP give-back out of the
 partition's critical paths (runs/rxb_part_mends_place.rst); the egress output ring, which takes `out_ready` off the 288 output flops' enables (commit e52704b); the partition's layout on the current RTL through detailed route with no router violation, fill, extraction, GDS and views (runs/rxb_part_layout.rst); a test of the bus ranges' edges of both parities on the slow route (the second and third parts of `routes`); `make signoff` judging every own
 check and simulation by its exit status, with a missing status or report as
 a failure, and the summed IR check reading the real full-workload runs; the
@@ -179,20 +191,19 @@ the west column, which cleared every scan enable pin and the crossing scan
 nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 
 Open:
-- Layout on the current RTL: the partition is routed on the RTL of commit e52704b (runs/rxb_part_layout.rst), and its sign-off run on that layout passed lock, design, bench, structure, equivalence, grid, LVS, placement, crossings, macros, power and IR, and had not reached the gate-level runs, RTL pairing, routing, DRC and timing when it was stopped; the top has not been laid out on the current RTL, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
-- Partition timing on the current RTL: global placement at -81.6 ps (TNS -8.3 ns) at SS, back past the -92.4 ps of the RTL of commit d7cb204 but not within the target's -50 ps; the failing paths are pin budgets (`csr_rdata` -81.6 ps, the grants into the NP counts -71.5 ps, `out_data` -72.6 ps) and two register paths at -13.8 ps. The output ring moved `out_ready`'s 288 loads to the ring's head pointer, whose fanout now lies ahead of every `out_` pin; on the placed partition's view the top's `out<p>_data` outputs miss their die budget by up to 80.5 ps. Copies of the head pointer for groups of bits were not tried.
-- Top size on the current RTL: 34,422 cells at synthesis against the bar of 33,000, and 1,839 over the 32,583 before the credit hold, with the hold kept per egress port (signoff/pending, `teulon_rxb:size`). ABC's choices move the figure by several hundred cells; a shared remainder in the allocator gave 34,100 but slowed the path from the answer register to `last_win` to 601.8 ps and was taken out. The egress counters cannot be narrowed, since the interface's report fields and the bench's cases use their full width (runs/teulon_rxb_hold_size.rst).
-- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 562.6 ps against 556.5 ps before the hold, through the same gates, so it is 6.1 ps short of where it stood; the worst register path is 576.6 ps, into `after_data`. The earlier figures of 1,423 and 1,180 ps came from a mapping without buffers, which this rule does not repeat. Placed, the top's registers reach -54.8 ps at seven threads (runs/teulon_rxb_place_trial.rst).
+- Layout on the current RTL: neither level is laid out on the RTL of commit dcb14cf. The last routed partition is of the RTL of commit e52704b (runs/rxb_part_layout.rst), which has the repairs and mends of commits 4c50afa to e52704b but not the hint mend (its RTL lets a CAS that cannot claim the hold cut the other VC's writes to that port to 750 a 1,000 cycles), the kept head pointer copies or the size cuts, and its sign-off run on that layout passed lock, design, bench, structure, equivalence, grid, LVS, placement, crossings, macros, power and IR, and had not reached the gate-level runs, RTL pairing, routing, DRC and timing when it was stopped; the top's last layout is of the netlist of commit bc028e0, before every repair, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
+- Partition timing: the current RTL places at -48.6 ps (TNS -1.5 ns) at SS, within the target's -50 ps, on the grant inputs into the VC1 window's NP count and the `csr_rdata` outputs; it has not been laid out (runs/repairs_size_place.rst).
+- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 560.3 ps on the current RTL, against 569.2 ps for the RTL before the size cuts in the same run and 556.5 ps recorded before the hold. Placed, the same netlist's own registers miss by 81.6 to 150.4 ps (below).
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
-- Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles, and so did two scratch variants outside the tree (a 380-cycle stall, and TC0 and TC1 in random order). A VC whose offers the allocator keeps rejecting (short credit, or a hold of another partition) still takes its turns at the withdrawals, so that the other VC then gets about half of the cycles to that egress port, and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first; both follow from the RTL and were not run. `ofr<v>_valid` now passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget; the placement of commit 69e0b2c shows no `ofr` output among its failing paths. A rough mapping of the window alone (Yosys and ABC on the RVT SS libraries, not the flow) gives 36,033 cells against 35,867 before, with the same 15 gate levels to the offer decision.
+- Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles. A non-posted request of two data credits is offered at one credit only while its refusal could claim the egress port's hold (commit ce3e0fa), so in `vc_turns` the other VC's one-beat writes leave at 1,000 a 1,000 cycles while a CAS waits (750 on the RTL before). Three cases follow from the RTL and were not run: an offer refused because another partition holds its counter still takes its turns at the withdrawals until the holder is granted, which it is at its next offer once the counter has room, or its hold ends by time; a completion larger than a partner's CplD advertisement, which a partner within PCIe's rules never requests, is refused without end and takes every other turn; and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first. `ofr<v>_valid` passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget.
 - Top mutants: on the RTL of commit e52704b and the testbench of commit 58df693 the top's all draw catches 24 of 30 against 26 (control 17 of 20). Survivor 28 (a bus compare whose carry in is zero) cannot change any output; its form in the other compare was a real gap and now fails the new parts of `routes`. Survivor 7 (a payload commit record counted down in every cycle) passed every run and a trial test in hand-made copies; the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
 - Posted requests behind held traffic: with completions and reads waiting for egress credit, posted requests enter through the two reserved window places only, about two in nine cycles in the second part of `ordering`, the first 19 cycles after arrival.
-- Partition size: 145,407 cells on the current RTL against the bar of 72,000 (146,723 after the three repairs, 137,065 on the RTL of commit d7cb204, after a reduction from 181,852). The commit records of each queue added 1,614 cells, the give-back's move saved 2,724 and the output ring 506. The window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending).
+- Partition size: 138,666 cells on the current RTL against the bar of 72,000, and 1,601 over the 137,065 of the RTL before the repairs (commit d7cb204). The queue unit's per-entry trim array, which the short-TLP give-back needs for a TLP that ends while it waits, costs about 3,200 cells; the window's headers, the payload write queues, the departure queue and the slot buffer hold most of the flops (signoff/pending, runs/repairs_size_place.rst).
 - Partition timing on its layout (RTL of commit e52704b), from the flow's own timing with its extraction: setup -59.0 ps at SS on 75 endpoints, worst `gnt1_granted` into the VC1 window's NP count, which keeps about 300 ps of the pin's budget after the tree's insertion and the derates; hold -1.4 ps at FF on one scan link. Sign-off's timing of this layout was not reached, and no repair was made on the routed database.
 - Partition slew: 5 pins over the 200 ps limit in the flow's own timing of the routed partition, worst 214.5 ps in the route units; the scan enable tree, which slew repair now sees with the test pins free, has none.
 - Partition RTL check, on the layout of commit 260f66c (not yet run on the new one): 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes, also on the new layout.
 - Partition utilization: 51.74% routed against 54%.
-- Top placement: the allocator's fence now ends right after global placement, before legalization, which had pushed the 9,503 buffers of the timing-driven passes out of the fenced box (legalized wire length +15%), and the box is x = 330 to 700 um. The current netlist then placed at -59.0 ps (TNS -0.8 ns) in one four-thread run, -179.5 ps at three threads and -80.5 ps at seven, so the figure does not repeat (runs/teulon_rxb_place_trial.rst). Top timing: the RTL of commit bc028e0 places at -37.2 ps (TNS -11.1 ns) with the allocator and the credit counters fenced into x = 260 to 750 um of the spine during global placement, on the rebuilt floorplan (runs/teulon_rxb_rebuild.rst), and at -70.1 ps on the last floorplan (runs/teulon_rxb_fence.rst); unfenced it placed at -389.1 ps, with the credit counters spread along the whole spine. Placements of one netlist part in the initial placement's first iteration, and on the rebuilt floorplan two sparser arrangements of the allocator's input registers placed at -227.6 and -254.0 ps, so the placed figure is not shown to repeat. The worst paths at placement are the allocator's after_data and plain_data updates and the credit counters' own updates, about 1,040 ps of logic at SS. The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Top placement: the current netlist places at -150.4 ps (TNS -74.5 ns) at seven threads and -127.5 ps at four on the placed partition's views of the current RTL, and at -81.6 ps on an earlier partition view, against the target's -50 ps and the -37.2 ps (TNS -11.1 ns) of the netlist of commit bc028e0 (runs/teulon_rxb_rebuild.rst). The worst paths are the allocator's decision from its input registers and the credit counters' updates from it, about 1,040 ps of logic and wire at SS, with RVT gates left on them by the placement's repair; the head pointer copies took the die's `out<p>_data` outputs to -8.3 ps. The allocator and the credit counters are fenced into x = 330 to 700 um of the spine during global placement and the fence ends before legalization (runs/teulon_rxb_place_trial.rst). The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree (build of commit 9c4f218): setup -199.9 ps at SS on estimated wires and -296.5 ps on global-route wires in the clk group, worst on the `out<p>_ready` inputs into the partitions and the allocator's after_data (-287.1 ps); there is no setup repair after placement. The `out<p>_ready` miss comes from the port budget's reference, a top register at its late arrival, against the partition pin's early arrival (runs/teulon_rxb_top_rtl.rst). Gate 9's enable path misses by 248 ps in `capture` and 338 ps in `shift`: its clock must come later than the test frame registers', by more than the placement estimate of the chain ahead of it gave (runs/teulon_rxb_test_modes.rst). The rx inputs' hold in `capture` and `shift` (-343 ps) comes from budgets against `ph1` to `ph3`, which reach no register that `at_mean_arrival` counts, so the ports are timed against the phases at the gates. Hold -55.0 ps at FF after the bounded repair (5,525 hold buffers) and -102.0 ps on global-route wires.
 - Top routing (build of commit 9c4f218): the global route is left with 155 overflow (M6 91, M4 45, M2 16), and the detailed route, stopped after eight passes, ends with 380 violations, 355 of them among the allocator's input registers and the logic below them (x = 500 to 600 um), none at the die's edges (runs/teulon_rxb_test_modes.rst). Sparser input register blocks placed 190 to 217 ps worse and were not taken; the cluster has no fix yet.
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine; the top's detailed route (about 14 GB) ran at half speed beside a top mutant run.
