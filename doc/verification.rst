@@ -127,21 +127,23 @@ Mutants
 Sign-off draws mutants of the RTL and counts one as caught when a run fails
 or hangs.
 
-On the RTL of commit e52704b and the testbench of commit 69e0b2c, `signoff
-run signoff/rxb_part.toml --only lock,design,bench,coverage,mutants -j 4`
-catches 28 of 30 in the all
-draw (4 more proved equivalent, 14 set aside and redrawn) and 14 of 20 in the
-control draw (1 more proved equivalent), and meets both bars. Survivors: all
-1 (the slow route decoder's Fmt[1] term) and 6 (a window class read address
-bit); control 90, 92 and 110 (the in-flight terms of a staged TLP's route
-refresh and its age threshold), 103 (the load term of the staged age), 93
-(the payload store's commit record taken as done whatever its SRAMs' waits)
-and 97 (the reset of the staged TLP select). From a reading of the RTL, not
-from a proof or a run: the refresh and age mutants change only when a staged
-TLP is routed again, and a staged TLP is admitted only while its route is
-fresh, so they move admission times but not routes or order; 97 is rewritten
-in the first cycle after reset before anything reads it; and 93 counts a
-slot before its write has reached the SRAM, which no run reads in that gap.
+On the RTL and testbench of commit dcb14cf, `signoff run
+signoff/rxb_part.toml --only lock,design,bench,coverage,mutants -j 4`
+catches 28 of 30 in the all draw (4 more proved equivalent, 1 set aside) and
+14 of 20 in the control draw (1 more proved equivalent), and meets both bars
+(1,329 s). Survivors: all 1 (the slow route decoder's Fmt[1] term) and 6 (a
+window class read address bit); control 90 and 92 (the in-flight and age
+terms of a staged TLP's route refresh), 105 (a constant bit of the staged
+age's load), 96 (the reset of the staged TLP select), 103 (the payload
+store's record wait taken inverted) and 97 (the give-back of a TLP that ends
+short in a beat after its header, taken as never). From a reading of the
+RTL, not from a proof or a run: the refresh and age mutants change only when
+a staged TLP is routed again, and a staged TLP is admitted only while its
+route is fresh, so they move admission times but not routes or order; 96 is
+rewritten in the first cycle after reset before anything reads it. 97 and
+103 were not traced and have no test yet: 97 keeps a short TLP's unwritten
+slots when it ends in a later beat than its header, and 103 is in the
+records' wait of commit 0305b26.
 
 `signoff run signoff/teulon_rxb.toml --only mutants -j 1` on commit 58df693
 (the same RTL, and the testbench with the new parts of `routes`) catches 24
