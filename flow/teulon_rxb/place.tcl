@@ -462,8 +462,14 @@ repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 # No gate cloning: a copy of the top's clock gate would be a second gate for
 # the top's registers, which the shift mode's constraints do not allow.
-repair_timing -setup -setup_margin 10 -max_buffer_percent 20 -skip_gate_cloning
-detailed_placement
+# One call stops short on the allocator's paths: on the placement of commit
+# dcb14cf it ended at -150.4 ps, and a second call on that database reached
+# -110.0 ps. Three calls are made.
+foreach pass {1 2 3} {
+  repair_timing -setup -setup_margin 10 -max_buffer_percent 20 -skip_gate_cloning
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 write_db $build/place.odb
 
