@@ -198,7 +198,18 @@ differ from the placed one's by 0.2 to 0.6 um at the east and west edges.
        -124.0, `last_win` -122.3, `after_data` -121.8, the hold state from
        the claim -106.2; `out<p>_data` as above
 
-The top netlist of the last three rows is the same (commit e0635a2 holds the
+   * - the same, setup repair called three times (flow of commit bcc0e8b), seven
+     - -78.7
+     - -12.1
+     - `plain_data` -78.7 (64 endpoints), `last_win` -55.3, the credit
+       counters' `data_q` -48.0 (318 endpoints), `ans_granted` -46.3
+   * - the same at four threads
+     - -89.0
+     - -1.1
+     - `plain_data` -89.0 (18 endpoints), the credit counters' `data_q`
+       -17.9 (18 endpoints)
+
+The top netlist of the last five rows is the same (commit e0635a2 holds the
 top RTL of commit dcb14cf). The endpoint groups come from a timing report of
 every failing endpoint on the placed database (OpenSTA with the placement's
 wire estimate, all endpoints, grouped by register name), which gives the
@@ -218,15 +229,21 @@ updates from it. The worst path of the seven-thread run on the last views
 runs from `in_credits[61]` through the counter compare (three MAJ stages),
 the pick and two buffered wires of 70 and 89 ps to `last_win[65]`, and
 several of its gates are RVT cells that the placement's repair left in
-place. The figure of -37.2 ps of the netlist of commit bc028e0 was one
-placement of a different netlist, and no run of this netlist comes near
-it. The picture runs/teulon_rxb_place_trial.png is the seven-thread run on
-the views of commit dcb14cf.
+place. The repair log shows why: one call of `repair_timing` took the run
+from -330 ps to -150.4 ps and stopped with 1,329 endpoints failing, and a
+second call on the saved database, with the same settings, reached -110.0 ps
+(TNS -22.3 ns). The flow now calls it three times. The first call's result
+differs between the two seven-thread runs (-150.4 and -135.5 ps), although
+the netlist, views and flow ahead of it are the same, so global placement at
+seven threads did not repeat exactly on this loaded machine either. The figure of -37.2 ps of the netlist of commit bc028e0 was one
+placement of a different netlist, and with three repair calls this netlist
+reaches -78.7 and -89.0 ps. The picture runs/teulon_rxb_place_trial.png is
+the seven-thread run with three repair calls.
 
 Not done
 --------
 
 No tree, route or sign-off followed any of these placements, and no routed
 partition of the current RTL exists. The partition's placement was run once
-at six threads on each RTL. No flow setting was changed for the top's
-register paths.
+at six threads on each RTL. Apart from the repeated repair, no flow setting
+was changed for the top's register paths.

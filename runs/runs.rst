@@ -650,6 +650,26 @@ fast corner with ideal clocks. Stages that a run did not reach are marked
      - not run
      - 31,991 cells at synthesis
      - "Both levels: size after the repairs and placement of the result"
+   * - the same netlist and views, setup repair called three times (flow of commit bcc0e8b), seven threads
+     - teulon_rxb
+     - global placement
+     - -78.7
+     - -12.1
+     - not read
+     - not run
+     - not run
+     - 31,991 cells at synthesis
+     - "Both levels: size after the repairs and placement of the result"
+   * - the same at four threads
+     - teulon_rxb
+     - global placement
+     - -89.0
+     - -1.1
+     - not read
+     - not run
+     - not run
+     - 31,991 cells at synthesis
+     - "Both levels: size after the repairs and placement of the result"
 
 The testbench runs that set the window depth and the egress read head are in
 "Testbench at RTL: window depth and one-beat throughput".

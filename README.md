@@ -46,12 +46,12 @@ only, at -48.6 ps (TNS -1.5 ns).
 
 The top stands on a 1,052 x 552 um die with a 48 um spine. It has not been
 laid out on the current RTL, whose netlist has 31,991 cells against the bar
-of 33,000. Placed on the placed partition's abstract and views it reaches
--150.4 ps (TNS -74.5 ns) at seven threads and -127.5 ps at four, all but 16
-bits a port on its own registers (the allocator's decision and the credit
-counters' updates), against -81.6 ps for the same netlist on an earlier
-partition view (runs/repairs_size_place.rst); no tree, route or sign-off
-followed. The top's last layout is of the netlist of commit bc028e0
+of 33,000. Placed on the placed partition's abstract and views, with the
+setup repair called three times (flow of commit bcc0e8b), it reaches -78.7
+ps (TNS -12.1 ns) at seven threads and -89.0 ps (TNS -1.1 ns) at four, all
+but 16 bits a port on its own registers (the allocator's decision and the
+credit counters' updates; runs/repairs_size_place.rst); no tree, route or
+sign-off followed. The top's last layout is of the netlist of commit bc028e0
 (runs/teulon_rxb_test_modes.rst): its detailed route ends after eight passes
 with 380 violations at the allocator's input registers, and its sign-off run
 (without DRC, coverage and mutants) misses `func` setup by 402 ps and hold by
@@ -74,7 +74,7 @@ The figures below name the run that made them.
 | partition cells | 48,000 planned, 72,000 at most in the synthesized netlist | 138,666 (24,122 flops) on the current RTL (open); 146,161 before its size cuts (commit e0d9b89); 137,065 on the RTL of commit d7cb204, before the repairs, from 181,852 at commit dea1f15 | `make rxb_part-synth`, RTL of commits dcb14cf and e0d9b89, runs/repairs_size_place.rst; the older figures from runs/rxb_part_size.rst |
 | top cells | 22,000 planned, 33,000 at most | 31,991 (4,049 flops) at synthesis on the current RTL; 34,648 before its size cuts (commit e0d9b89); 32,583 before the credit hold (RTL of commit a8faeda); the top's layout is of the netlist of commit bc028e0 (32,667) | `make teulon_rxb-synth`, runs/repairs_size_place.rst; the older figures from runs/teulon_rxb_hold_size.rst |
 | setup at SS, placed, partition | WNS no worse than -50 ps | -48.6 ps, TNS -1.5 ns on the current RTL (`gnt1_granted` into the VC1 window -48.6, `csr_rdata` -48.1); -95.5 ps with the head pointer copies merged by synthesis (commit e0d9b89); -81.6 ps on the RTL of commit e52704b | global placement at six threads, runs/repairs_size_place.rst and runs/rxb_part_layout.rst |
-| setup at SS, placed, top | WNS no worse than -50 ps | -150.4 ps, TNS -74.5 ns at seven threads and -127.5 ps, TNS -64.3 ns at four on the current netlist (open), the allocator's decision and the credit counters' updates, `out<p>_data` at -8.3 ps; the same netlist -81.6 ps on an earlier partition view, so the figure does not repeat; -37.2 ps, TNS -11.1 ns on the netlist of commit bc028e0 | `make teulon_rxb-place` on the placed partition's abstract and views of commit dcb14cf, runs/repairs_size_place.rst; the last from runs/teulon_rxb_rebuild.rst |
+| setup at SS, placed, top | WNS no worse than -50 ps | -78.7 ps, TNS -12.1 ns at seven threads and -89.0 ps, TNS -1.1 ns at four on the current netlist (open), worst the allocator's `plain_data`, `out<p>_data` at -8.3 ps; -150.4 and -127.5 ps with one setup repair call, and -81.6 ps on an earlier partition view; -37.2 ps, TNS -11.1 ns on the netlist of commit bc028e0 | `make teulon_rxb-place`, flow of commit bcc0e8b, on the placed partition's abstract and views of commit dcb14cf, runs/repairs_size_place.rst; the last from runs/teulon_rxb_rebuild.rst |
 | partition clock pins at the top | within about 20 ps | 705.8 to 717.3 ps at SS (11.5 ps) on placement-estimated wires at the tree stage; 62.8 ps at SS and 43.3 ps at FF on the routed top's SPEF (82.0 and 60.3 ps on the last rebuild) (open) | the tree stage of the build of commit 9c4f218, and `checks/clock_tree.tcl` on its final database with the sign-off SPEF, runs/teulon_rxb_test_modes.rst |
 | setup, routed top | not negative | -401.6 ps at SS in `func`, 2,389 of 7,123 endpoints, TNS -341.4 ns; -135.9 ps at TT; passes at FF; -248.1 ps at SS in `capture` and -338.1 ps in `shift`, on gate 9's enable (from -2,858 and -2,948 ps on every scan enable pin) (open) | `signoff run` (without DRC, coverage and mutants) on the build of commit 9c4f218 (constraints of commit a8faeda), runs/teulon_rxb_test_modes.rst |
 | hold, routed top | not negative | -151.3 ps at SS and -130.2 ps at FF in `func`; -343.3 ps at SS in `capture` and `shift`, on the rx inputs (open) | the same |
@@ -193,7 +193,7 @@ nets from the top's sign-off misses (runs/teulon_rxb_test_modes.rst).
 Open:
 - Layout on the current RTL: neither level is laid out on the RTL of commit dcb14cf. The last routed partition is of the RTL of commit e52704b (runs/rxb_part_layout.rst), which has the repairs and mends of commits 4c50afa to e52704b but not the hint mend (its RTL lets a CAS that cannot claim the hold cut the other VC's writes to that port to 750 a 1,000 cycles), the kept head pointer copies or the size cuts, and its sign-off run on that layout passed lock, design, bench, structure, equivalence, grid, LVS, placement, crossings, macros, power and IR, and had not reached the gate-level runs, RTL pairing, routing, DRC and timing when it was stopped; the top's last layout is of the netlist of commit bc028e0, before every repair, and its views have not been written from a routed top (signoff/pending, `teulon_rxb:levels`).
 - Partition timing: the current RTL places at -48.6 ps (TNS -1.5 ns) at SS, within the target's -50 ps, on the grant inputs into the VC1 window's NP count and the `csr_rdata` outputs; it has not been laid out (runs/repairs_size_place.rst).
-- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 560.3 ps on the current RTL, against 569.2 ps for the RTL before the size cuts in the same run and 556.5 ps recorded before the hold. Placed, the same netlist's own registers miss by 81.6 to 150.4 ps (below).
+- Allocator paths: mapped alone with the top's libraries and ABC script (`make teulon_rxb-alloc-timing`, no wires, not a sign-off figure), the answer register reaches `last_win` in 560.3 ps on the current RTL, against 569.2 ps for the RTL before the size cuts in the same run and 556.5 ps recorded before the hold. Placed, the same netlist's own registers miss by 78.7 and 89.0 ps (below).
 - First-beat latency behind another TLP: in a randomized probe on the RTL of commit c256d4c, a TLP that starts on DW4 of the beat in which the TLP ahead ends, or right after it, left its first beat up to 16 cycles after its start beat (a third TLP 17). Every TLP that arrived on an idle port left within 14, and the pairs of the `latency` run's part `dw4_collision` meet the bound. The later TLP is outside the bound's premise of an idle port if the TLP ahead counts as traffic on that port, and no run bounds it ("Teulon-RXB verification", Runs outside the sign-off bench).
 - Both VCs of one port to one egress port: the partition withdraws one of two offers to the same egress port before its pins, the VCs taking turns, and busy VCs take the last departure-queue place in turn (commit c23acc6). The backlog of `stall_vcs` leaves at 1,000 TLPs per 1,000 cycles. A non-posted request of two data credits is offered at one credit only while its refusal could claim the egress port's hold (commit ce3e0fa), so in `vc_turns` the other VC's one-beat writes leave at 1,000 a 1,000 cycles while a CAS waits (750 on the RTL before). Three cases follow from the RTL and were not run: an offer refused because another partition holds its counter still takes its turns at the withdrawals until the holder is granted, which it is at its next offer once the counter has room, or its hold ends by time; a completion larger than a partner's CplD advertisement, which a partner within PCIe's rules never requests, is refused without end and takes every other turn; and a cycle at the last place is still lost when the token's holder runs out of eligible entries just as the other VC gets its first. `ofr<v>_valid` passes a compare of the two offer registers' destinations after its register, inside the partition's 350 ps of the pin budget.
 - Top mutants: on the RTL of commit e52704b and the testbench of commit 58df693 the top's all draw catches 24 of 30 against 26 (control 17 of 20). Survivor 28 (a bus compare whose carry in is zero) cannot change any output; its form in the other compare was a real gap and now fails the new parts of `routes`. Survivor 7 (a payload commit record counted down in every cycle) passed every run and a trial test in hand-made copies; the rest read as equivalent or unobservable (doc/verification.rst, "Mutants"; signoff/pending `teulon_rxb:mutants:all`).
@@ -203,7 +203,7 @@ Open:
 - Partition slew: 5 pins over the 200 ps limit in the flow's own timing of the routed partition, worst 214.5 ps in the route units; the scan enable tree, which slew repair now sees with the test pins free, has none.
 - Partition RTL check, on the layout of commit 260f66c (not yet run on the new one): 814 registers of the RTL and 732 of the final netlist have no partner in `signoff`'s comparison, and 22 outputs and 5,762 of 23,330 register next states are not shown equal; the cause was not found. The equivalence of the final and the synthesized netlist passes, also on the new layout.
 - Partition utilization: 51.74% routed against 54%.
-- Top placement: the current netlist places at -150.4 ps (TNS -74.5 ns) at seven threads and -127.5 ps at four on the placed partition's views of the current RTL, and at -81.6 ps on an earlier partition view, against the target's -50 ps and the -37.2 ps (TNS -11.1 ns) of the netlist of commit bc028e0 (runs/teulon_rxb_rebuild.rst). The worst paths are the allocator's decision from its input registers and the credit counters' updates from it, about 1,040 ps of logic and wire at SS, with RVT gates left on them by the placement's repair; the head pointer copies took the die's `out<p>_data` outputs to -8.3 ps. The allocator and the credit counters are fenced into x = 330 to 700 um of the spine during global placement and the fence ends before legalization (runs/teulon_rxb_place_trial.rst). The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
+- Top placement: the current netlist places at -78.7 ps (TNS -12.1 ns) at seven threads and -89.0 ps (TNS -1.1 ns) at four on the placed partition's views of the current RTL, with the setup repair now called three times (one call stopped at -150.4 and -127.5 ps), against the target's -50 ps and the -37.2 ps (TNS -11.1 ns) of the netlist of commit bc028e0 (runs/teulon_rxb_rebuild.rst). The worst paths are the allocator's decision from its input registers and the credit counters' updates from it, about 1,040 ps of logic and wire at SS, with RVT gates left on them by the placement's repair; the head pointer copies took the die's `out<p>_data` outputs to -8.3 ps. The allocator and the credit counters are fenced into x = 330 to 700 um of the spine during global placement and the fence ends before legalization (runs/teulon_rxb_place_trial.rst). The top's clock is a hand-built trunk and equal-branch tree (runs/teulon_rxb_clock_tree.rst): the partition clock pins land within 11.4 ps at SS and the partitions' registers at about 1,160 ps, against the planned 595 ps of insertion, since the clk pin is on the west edge of a 1,052 um die.
 - Top timing after the tree (build of commit 9c4f218): setup -199.9 ps at SS on estimated wires and -296.5 ps on global-route wires in the clk group, worst on the `out<p>_ready` inputs into the partitions and the allocator's after_data (-287.1 ps); there is no setup repair after placement. The `out<p>_ready` miss comes from the port budget's reference, a top register at its late arrival, against the partition pin's early arrival (runs/teulon_rxb_top_rtl.rst). Gate 9's enable path misses by 248 ps in `capture` and 338 ps in `shift`: its clock must come later than the test frame registers', by more than the placement estimate of the chain ahead of it gave (runs/teulon_rxb_test_modes.rst). The rx inputs' hold in `capture` and `shift` (-343 ps) comes from budgets against `ph1` to `ph3`, which reach no register that `at_mean_arrival` counts, so the ports are timed against the phases at the gates. Hold -55.0 ps at FF after the bounded repair (5,525 hold buffers) and -102.0 ps on global-route wires.
 - Top routing (build of commit 9c4f218): the global route is left with 155 overflow (M6 91, M4 45, M2 16), and the detailed route, stopped after eight passes, ends with 380 violations, 355 of them among the allocator's input registers and the logic below them (x = 500 to 600 um), none at the die's edges (runs/teulon_rxb_test_modes.rst). Sparser input register blocks placed 190 to 217 ps worse and were not taken; the cluster has no fix yet.
 - Detailed routing of the partition takes up to 48 GB with swap, and the mutant proofs at the top up to 35 GB, so neither can run beside the other on this machine; the top's detailed route (about 14 GB) ran at half speed beside a top mutant run.
