@@ -145,24 +145,18 @@ rewritten in the first cycle after reset before anything reads it. 97 and
 slots when it ends in a later beat than its header, and 103 is in the
 records' wait of commit 0305b26.
 
-`signoff run signoff/teulon_rxb.toml --only mutants -j 1` on commit 58df693
-(the same RTL, and the testbench with the new parts of `routes`) catches 24
-of 30 in the all draw, against the bar of 26, and 17 of 20 in the control
-draw (5,815 s), as on commit 69e0b2c, where the bus compare's survivor was
-numbered 29. The all draw's miss is listed in signoff/pending
-(`teulon_rxb:mutants:all`). Survivors: all 4 and 28 (slow-route compares),
-5 (`accepted_next` of `u_part5`), 7 (`u_part0`'s commit record counted down
-in every cycle, the top's form of the partition's 93), 19 (`u_part2`'s first
-withdrawing VC after reset) and 22 (`u_part7`'s header SRAM enable held on);
-control 94 (`in_tlp` of `u_part2` held), 97 (a read enable term of
-`u_part6`'s fetch) and 100 (`accepted_next` of `u_part1`). From a reading
-of the RTL, not from proofs, which the top's run does not try at its size:
-4 inverts bit 54 of one level of the carry tree, which no later level and
-not the carry out reads; 5 and 100 change `accepted_next` only where the
-end's trim is taken with the TLP's own slots, so `rewind` is not needed
-there; 19 swaps which VC withdraws first, which no ordering rule sees; and
-22 keeps a header bank enabled in cycles whose read data nothing takes. 94
-was not read.
+`signoff run signoff/teulon_rxb.toml --only mutants -j 1` on the RTL and
+testbench of commit dcb14cf catches 24 of 30 in the all draw, against the
+bar of 26, and 17 of 20 in the control draw (6,352 s). The all draw's miss
+is listed in signoff/pending (`teulon_rxb:mutants:all`). Survivors: all 4
+(a carry tree bit of a slow-route compare that no later level reads), 29 (an
+address key bit of a slow-route bus compare), 9 (the return term of one
+egress credit counter), 11 (a CSR window data select), 20 (the first
+withdrawing VC after reset) and 23 (a header SRAM enable held on); control
+95 (the ingress's in-TLP flag held), 98 (a fetch read enable) and 99 (the
+trim array's write select stuck on). 4, 20 and 23 read as unobservable or
+as a choice that no ordering rule sees, as before. 9, 11, 29, 95, 98 and 99
+were not traced and have no test yet.
 
 Mutant 28 inverts bit 0 of the bus key in the propagate term of the compare
 against the secondary bus, the lower bound, whose carry in is zero. The
