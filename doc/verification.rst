@@ -158,8 +158,8 @@ trim array's write select stuck on). 4, 20 and 23 read as unobservable or
 as a choice that no ordering rule sees, as before. 9, 11, 29, 95, 98 and 99
 were not traced and have no test yet.
 
-Mutant 28 inverts bit 0 of the bus key in the propagate term of the compare
-against the secondary bus, the lower bound, whose carry in is zero. The
+Mutant 28 of the draw on commit e52704b inverts bit 0 of the bus key in the
+propagate term of the compare against the secondary bus, the lower bound, whose carry in is zero. The
 propagate of bit 0 reaches only the group propagate that gates the carry in,
 so `bus_hit` is the same for every input and no test can catch it. The carry
 function was evaluated for all 65,536 pairs of bound and bus number with and
